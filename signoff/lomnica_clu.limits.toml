@@ -1,0 +1,93 @@
+# Lomnica-CLU limits, from the statement of work
+kind = "block"
+kit = "sky130hd"
+
+# planned size is about 34,000 cells; this is twice that, since synthesis settings alone move the count by half
+cells = 68000
+
+[[corner]]
+name = "ss_100C_1v60"
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "tt_025C_1v80"
+role = "typical"
+rc = "nom"
+
+[[corner]]
+name = "ff_n40C_1v95"
+role = "fast"
+rc = "min"
+
+[limits]
+ir_drop_pct = 2.0
+
+# the targets hold at ss, so power and drop are taken there
+[power]
+corner = "ss_100C_1v60"
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0
+macro_mw.sky130_sram_1kbyte_1rw1r_8x1024_8 = 3.0
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+# core clock, 80 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.4]
+
+# APB clock, 25 MHz, asynchronous to clk
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
+# scan shift, 20 MHz on both clock ports
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.0]
+
+# hit links, both directions
+[[timing.port]]
+name = "hit*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# cluster output, both directions
+[[timing.port]]
+name = "cluster*"
+modes = ["func"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# APB, against pclk
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# sustained rate, from the workload run's FIGURE hits_per_cycle
+[[goal]]
+figure = "bench_hits_per_cycle"
+min = 0.98

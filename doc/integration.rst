@@ -1,0 +1,153 @@
+===============================
+Lomnica-CLU integration notes
+===============================
+
+Lomnica-CLU is placed on each of the 24 sector chips as a strip of about 2,390 x 956 um between the link receiver to
+the north and the output framer to the south, with the APB bus coming in from the west. These notes list what the chip
+must provide and what it gets. The ports and registers are in the Lomnica-CLU interface, and the floorplan and budgets
+in the Lomnica-CLU specification. The outline is fixed only at RTL freeze, which has not been declared yet.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Port
+     - Source on the chip
+     - Functional
+     - Scan shift
+   * - ``clk``
+     - core clock, phase-locked at twice the 40 MHz system reference
+     - 80 MHz
+     - 20 MHz
+   * - ``pclk``
+     - APB bus clock, with no phase relation to ``clk``
+     - 25 MHz
+     - 20 MHz
+
+The block needs no phase relation between ``clk`` and the 40 MHz reference, because the bucket numbers come with the
+hits, and no divided clock enters it. The link receiver and the output framer must run on the same ``clk`` as the
+block. ``clk`` enters at the north edge at the centre of the logic bay. The block's own tree adds its insertion delay, which
+the Liberty view gives, and the chip's tree should balance it so that the block's registers are clocked with the
+receiver's and framer's. The port budgets below are taken against the mean clock
+arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Interface
+     - Chip side must meet
+   * - hits (``hitN_valid``, ``hitN_data``, ``hitN_ready``)
+     - 5.0 ns of the ``clk`` period outside the block, in both directions
+   * - clusters (``cluster_valid``, ``cluster_data``, ``cluster_ready``)
+     - 5.6 ns outside the block, in both directions
+   * - APB inputs and outputs
+     - 18 ns for inputs and 20 ns for outputs, of the ``pclk`` period
+
+Every port is timed with a ``sky130_fd_sc_hd__buf_2`` driver and a 20 fF load.
+
+Resets and start-up
+===================
+
+``rst_n`` and ``presetn`` can be asserted at any time and in any order. Each is released inside the block through its
+own synchroniser, so the chip only needs to release each while its clock runs. ``test_mode`` must be 0 in functional
+use, and ``scan_en`` 0.
+
+After power-up, or after a scan test, software brings the block up in this order:
+
+#. release ``presetn`` and ``rst_n`` with both clocks running,
+#. wait at least 4 ``pclk`` cycles after ``rst_n`` rises before the first APB access, or repeat any access that ends
+   with ``apb_slverr``,
+#. write all 1,024 map entries, because the map is never reset and a scan shift writes it at random,
+#. set WINDOW and SPLIT if the defaults (3.0 ns, 4.0 ns and bin shift 2) do not suit,
+#. write CTRL with enable set and the wanted links enabled.
+
+Until CTRL.enable is set every ``hitN_ready`` stays low. A ``clk`` reset alone returns CTRL, WINDOW and SPLIT to their
+reset values and stops the links, so software must repeat the last two steps after it. A ``pclk`` reset alone leaves
+the core running.
+
+Links
+=====
+
+Each link must deliver its hits in bucket order, at least one word in every bucket (a marker when it has no hit), and
+every enabled link must start within 31 buckets of the others. A link that lags is harmless but loses its words as
+stale until it catches up, and a link that runs ahead holds itself back until the others reach its bucket.
+
+Enable a link only when it is in step, that is when it sends the same bucket as the enabled links or the next one.
+A disabled link's words are still taken and discarded, and the link keeps tracking its bucket, so it can be enabled
+again once the others are in its bucket or the next. STATUS.link_silent shows a link that has sent nothing for 256
+cycles. Software should then clear that link's enable bit, because the merge waits for every enabled link and one
+silent link stops all four.
+
+Power
+=====
+
+The block's supply pins are its met5 straps, ``VPWR`` and ``VGND``, 4 um wide, ten per net at a 95.2 um pitch, running
+east-west across the whole block. They are the chip's own met5 straps, so the chip grid must continue them at the same
+pitch and offset on both the west and east edges, where the block's analysis feeds them. The exact positions are in the
+block's LEF. The block has no ring and uses nothing above met5.
+
+The static IR drops of the levels add. The block's figure, up to 2% per rail (32 mV at 1.60 V), is measured from the
+ends of its met5 straps to every cell and macro at ss, 1.60 V, 100 C, with 8 mW in each queue macro, 3 mW in each map
+and the logic's power from the workload. Our estimate is about 16 mV on met5 within the block and a few more below it.
+The chip must budget its own drop from its supply to the strap ends on top of that, so the sum at the cells is the
+chip's limit. The block's power at that corner is about 68 mW (estimate), 38 mW of it in the macros.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Ports
+   * - north
+     - ``hit0`` to ``hit3`` spread over the logic bay, ``clk`` and ``rst_n`` at its centre
+   * - south
+     - ``cluster_valid``, ``cluster_data``, ``cluster_ready`` spread over the logic bay
+   * - west
+     - ``apb_*``, ``pclk``, ``presetn``
+   * - east
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Signal pins are on met2 on the north and south edges and on met3 on the west and east edges. The six SRAM macros take
+most of the strip and block met1 to met4 over them, so the chip must route no signal over the block. Buses to the
+link receiver and the framer should reach the bay's stretch of the north and south edges directly.
+
+Scan
+====
+
+The block has nine scan chains. Chains 0 to 7 are on ``clk`` and chain 8 on ``pclk``, all shifted at 20 MHz with
+``scan_en`` and ``test_mode`` high. The lengths of the chains are in the hand-off netlist. The map must be loaded again
+after a scan test.
+
+Hand-off views
+==============
+
+The Makefile will build these views of the block from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - the block's layout with the six SRAM macros merged in
+   * - LEF
+     - the abstract with pins, met5 supply straps and obstructions on met1 to met4
+   * - Liberty
+     - timing models of the block at the slow, typical and fast corners
+   * - netlist
+     - the routed Verilog netlist, with scan chains
+   * - SPEF
+     - parasitics of the routed block at each corner
+   * - SDC
+     - the constraints of the ``func`` and ``shift`` modes, for timing the block inside the chip
+
+Timing figures inside the block that rest on the SRAM macros' typical-only model are estimates, and so are the
+corresponding arcs of the Liberty views.

@@ -1,0 +1,479 @@
+=====================
+Lomnica-CLU interface
+=====================
+
+Lomnica-CLU takes hit words from four front-end links and sends one cluster word per cluster to the output framer,
+both on ``clk``. Software loads its registers and its geometry map over APB on ``pclk``. This page gives everything
+that can be seen at the ports, so that the block can be verified from it. How the block works inside is in the
+Lomnica-CLU specification.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 18 10 28
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asserted at any time, released on ``clk``
+     - north
+     - ``clk`` domain reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - west
+     - APB clock, 25 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - asserted at any time, released on ``pclk``
+     - west
+     - ``pclk`` domain reset, active low
+   * - ``hit0_valid`` to ``hit3_valid``
+     - in
+     - 1 each
+     - ``clk``
+     - north
+     - a word is offered on link n
+   * - ``hit0_data`` to ``hit3_data``
+     - in
+     - 32 each
+     - ``clk``
+     - north
+     - hit word or marker
+   * - ``hit0_ready`` to ``hit3_ready``
+     - out
+     - 1 each
+     - ``clk``
+     - north
+     - link n can take a word
+   * - ``cluster_valid``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - a cluster word is offered
+   * - ``cluster_data``
+     - out
+     - 64
+     - ``clk``
+     - south
+     - cluster word
+   * - ``cluster_ready``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - the framer can take a word
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 1 each
+     - ``pclk``
+     - west
+     - APB control
+   * - ``apb_addr``
+     - in
+     - 13
+     - ``pclk``
+     - west
+     - byte address, bits [1:0] ignored
+   * - ``apb_wdata``
+     - in
+     - 32
+     - ``pclk``
+     - west
+     - write data
+   * - ``apb_rdata``
+     - out
+     - 32
+     - ``pclk``
+     - west
+     - read data
+   * - ``apb_ready``, ``apb_slverr``
+     - out
+     - 1 each
+     - ``pclk``
+     - west
+     - access done, with error
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - east
+     - 1 bypasses the reset synchronisers for test
+   * - ``scan_en``
+     - in
+     - 1
+     - static in ``func``
+     - east
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9 each
+     - bits 0 to 7 ``clk``, bit 8 ``pclk``
+     - east
+     - scan chains
+
+In functional use ``test_mode`` and ``scan_en`` are held at 0 and ``scan_in`` is ignored. ``scan_out`` is tied to 0 in
+the RTL and carries the last flop of each chain in the netlist.
+
+Word formats
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word
+     - Fields
+   * - Hit (32)
+     - crystal [31:22], bucket [21:16], fine time [15:8], time over threshold [7:0]
+   * - Cluster (64)
+     - bucket [63:58], time [57:48], row min [47:42], row max [41:36], column min [35:30], column max [29:24],
+       count [23:18], energy [17:5], region [4:2], split [1], overflow [0]
+   * - Map entry (16)
+     - row [15:10], column [9:4], region [3:1], dead [0]
+
+The bucket field holds the low six bits of the 25 ns bucket number. Fine time is in 100 ps units. The fine time value
+decides the kind of word: 0 to 249 is a hit, 255 is an empty-bucket marker (its bucket field counts, its crystal and
+time over threshold are ignored), and 250 to 254 is a format error.
+
+A cluster's bucket is the bucket it was formed in, and its time is the mean of its hit times, rounded half up, in
+100 ps units from the start of that bucket. A cluster that took a hit moved back from the next bucket can therefore
+have a time of 250 or more. Energy is the sum of the hits' time over threshold, count the number of hits, the box the
+smallest rectangle of map rows and columns holding them, and region the region of the first hit. Split is set on both
+parts of a split cluster. Overflow is set when any hit of the bucket was dropped for lack of queue space or of a free
+cell, or when the cluster needed a split and had no free entry.
+
+Hit links
+=========
+
+A word is taken in a cycle with ``hitN_valid`` and ``hitN_ready`` both high. ``hitN_ready`` comes from a flop and does
+not depend on ``hitN_valid`` in the same cycle. The block does not need an offered word to be held while ready is low.
+``hitN_ready`` is low while the ``clk`` domain is in reset and while CTRL.enable is 0, and otherwise falls only under
+back-pressure.
+
+Each link must send its words in bucket order and at least one word in every bucket, a marker when it has no hit. A
+marker after hits of its own bucket is allowed. The enabled links must start within 31 buckets of each other.
+
+On a link whose CTRL.link_enable bit is set, every taken word is checked in this order:
+
+#. A format error is dropped and counted in FORMAT_ERRORS n. The link's last bucket does not change.
+#. The first word after a ``clk`` reset is accepted. A later word is accepted only when its bucket equals the link's
+   last bucket or the next one (modulo 64). Any other word is dropped and counted in SEQUENCE_ERRORS n.
+#. An accepted word, hit or marker, sets the link's last bucket and goes on to the merge.
+
+A link whose CTRL.link_enable bit is clear still takes its words (while CTRL.enable is 1) and discards them without
+counting anything. A word that is not a format error still sets the link's last bucket, so the link stays in step and
+can be enabled again. The merge then no longer waits for that link.
+
+A merged word whose bucket lies 32 or more buckets behind the newest bucket seen (modulo 64) is stale. It is dropped
+and counted in STALE_WORDS. This catches a stray old word and the words of a link that lags the others.
+
+STATUS.link_silent[n] is set once ``hitN_valid`` has been low for 256 consecutive ``clk`` cycles, and is clear again
+from the cycle after a cycle in which ``hitN_valid`` is high. It runs whatever the enables, and is 0 during a ``clk``
+reset. A link that offers words which are not taken is not silent.
+
+The clusters depend only on the lists of words accepted on the enabled links, the settings and the map, never on when
+the words arrived. Within a bucket the hits count as link 0's, then link 1's, 2's and 3's, each in its own order.
+
+With every link offering a word in every cycle and the output always ready, the block takes at least 0.98 hits per
+cycle in total, measured after its queue has filled.
+
+Cluster output
+==============
+
+``cluster_valid`` does not depend on ``cluster_ready``. Once raised, it stays high and ``cluster_data`` holds until
+the word is taken in a cycle with both high. Clusters leave in bucket order, and within a bucket in rising time, the
+lower entry first on equal time. A bucket gives at most CELLS_PER_ROW clusters, and a bucket without hits gives none.
+
+Registers
+=========
+
+Registers are 32 bits at byte addresses 0x000 to 0xFFF, and map entry n is at 0x1000 + 4n for n from 0 to 1023. Bits
+not listed read 0 and ignore writes. A read or write of an address below 0x1000 that is not listed has no effect,
+returns 0 and ends with ``apb_slverr`` = 1. Writes to STATUS and ID are ignored without an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 9 40 17
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - CTRL
+     - RW
+     - [0] enable, [7:4] link_enable (bit 4 + n for link n)
+     - enable 0, link_enable 0xF
+   * - 0x004
+     - WINDOW
+     - RW
+     - [7:0] time window in 100 ps
+     - 30
+   * - 0x008
+     - SPLIT
+     - RW
+     - [9:0] spread in 100 ps, [18:16] bin_shift
+     - spread 40, bin_shift 2
+   * - 0x00C
+     - STATUS
+     - RO
+     - [3:0] link_silent, [14:8] buckets_used (0 to 64)
+     - 0
+   * - 0x010
+     - PEAK
+     - RW
+     - [6:0] high-water mark of buckets_used, a write sets it to the current buckets_used
+     - 0
+   * - 0x020 + 4n
+     - FORMAT_ERRORS n
+     - RW
+     - [15:0] counter, link n = 0 to 3
+     - 0
+   * - 0x030 + 4n
+     - SEQUENCE_ERRORS n
+     - RW
+     - [15:0] counter, link n = 0 to 3
+     - 0
+   * - 0x040
+     - STALE_WORDS
+     - RW
+     - [15:0] counter
+     - 0
+   * - 0x044
+     - QUEUE_DROPS
+     - RW
+     - [15:0] counter
+     - 0
+   * - 0x048
+     - DEAD_DROPS
+     - RW
+     - [15:0] counter
+     - 0
+   * - 0x04C
+     - CELL_DROPS
+     - RW
+     - [15:0] counter
+     - 0
+   * - 0x050
+     - SPLIT_DROPS
+     - RW
+     - [15:0] counter
+     - 0
+   * - 0x054
+     - HITS
+     - RW
+     - [15:0] counter
+     - 0
+   * - 0x058
+     - CLUSTERS
+     - RW
+     - [15:0] counter
+     - 0
+   * - 0x05C
+     - SPLITS
+     - RW
+     - [15:0] counter
+     - 0
+   * - 0x0FC
+     - ID
+     - RO
+     - 0x4C43_0100 + CELLS_PER_ROW (0x4C43_0108 at 8)
+     - same
+   * - 0x1000 + 4n
+     - MAP n
+     - RW
+     - [15:0] map entry of crystal n
+     - not reset
+
+A hit is matched to a cluster when its map position lies within one row and one column of the cluster's box and its
+time within WINDOW of the cluster's seed time. A hit moves back into the previous bucket when its time plus 250 lies
+within WINDOW of that bucket's latest own hit. SPLIT.spread and SPLIT.bin_shift set when a cluster is split (an
+offset spread above SPLIT.spread, or a gap in the offsets binned by 2 to the power bin_shift). A crystal whose map entry
+has the dead bit set is dropped.
+
+The map is kept through every reset and its content is unknown after power-up. It must be loaded before CTRL.enable is
+set. A map write takes ``apb_wdata[15:0]``, and a map read returns the entry in ``apb_rdata[15:0]`` with 0 above.
+
+Counters
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Counter
+     - Counts
+   * - FORMAT_ERRORS n
+     - words with fine time 250 to 254 on enabled link n
+   * - SEQUENCE_ERRORS n
+     - words out of sequence on enabled link n
+   * - STALE_WORDS
+     - merged words 32 or more buckets behind the newest
+   * - QUEUE_DROPS
+     - hits dropped because their bucket already held 32
+   * - DEAD_DROPS
+     - hits of crystals marked dead
+   * - CELL_DROPS
+     - hits that matched no cell and found no free one
+   * - SPLIT_DROPS
+     - clusters that needed a split but had no free entry
+   * - HITS
+     - hits stored in the queue
+   * - CLUSTERS
+     - cluster words taken at the output
+   * - SPLITS
+     - clusters split into two
+
+Every counter is 16 bits, starts at 0 after a ``clk`` reset and saturates at 0xFFFF. A write of any value clears it.
+When a clear and an increment fall in the same cycle, the clear wins and that increment is lost. A read returns the
+value before any update of the cycle in which it is performed. DEAD_DROPS and CELL_DROPS can go up by 2 in one cycle,
+one for each row, and saturate at 0xFFFF all the same.
+
+APB and the bridge
+==================
+
+The port follows APB3 without strobes or protection bits. An access is a setup phase (``apb_sel`` high, ``apb_enable``
+low) followed by an access phase (both high) that lasts until ``apb_ready`` is 1. The master must hold ``apb_addr``,
+``apb_write`` and ``apb_wdata`` through both phases. ``apb_ready`` is high for exactly the last cycle of the access
+phase, and ``apb_slverr`` and ``apb_rdata`` are valid only in that cycle. Outside it ``apb_ready`` and ``apb_slverr``
+are 0. ``apb_rdata`` is 0 on an error, and has no meaning after a write.
+
+The bridge captures the access at the end of the setup phase and passes it to the ``clk`` side by a four-phase request
+and acknowledge, each through a two-flop synchroniser. The ``clk`` side performs the access in one ``clk`` cycle (a map
+access takes port 0 for one cycle and returns its data two cycles later), holds the response and raises the
+acknowledge. The bridge then completes the APB access and drops its request. It starts the next request only after it
+has seen the acknowledge fall. The number of wait states is therefore not fixed. A register access ends between the
+2nd and the 12th cycle of its access phase, back-to-back accesses included. A map access can take longer while map
+port 0 is held (see Where requests meet).
+
+A write has taken effect on the ``clk`` side before its ``apb_ready``. Every use in a later ``clk`` cycle sees the new
+value.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released two edges of its own clock after its pin rises, or at once when
+``test_mode`` is 1. No port accepts a transfer while the logic behind it is in reset.
+
+``rst_n`` alone
+---------------
+
+While the ``clk`` domain is in reset, ``hit0_ready`` to ``hit3_ready`` and ``cluster_valid`` are low, and every hit
+and cluster in flight is lost. The registers and counters return to their reset values and the map keeps its content.
+The core's ``core_ready`` flag falls, and the bridge learns of it through its synchroniser. An APB access that is
+waiting for the core then ends with ``apb_slverr`` = 1. If the ``clk`` side had already performed it, a write has taken
+effect, so software must treat such a write as unknown. An access that starts while ``rst_n`` is low and ends before it
+rises ends with ``apb_slverr`` = 1 and has no effect.
+
+After the release the links stay stopped, because CTRL.enable is 0. In the first ``clk`` cycle after the release
+``hitN_ready`` and ``cluster_valid`` are low, and they stay so until software sets CTRL.enable. The next accepted word
+on each link restarts its sequence check, and the first merged word sets the newest bucket. The bucket in progress at
+the reset is therefore seen only in part.
+
+An APB access that is still open when ``rst_n`` rises, or whose setup phase starts less than 4 ``pclk`` cycles after
+the rise, either ends with ``apb_slverr`` = 1 and no effect or is performed normally, and which one is free. Every
+access whose setup phase starts 4 or more ``pclk`` cycles after the rise is performed normally.
+
+``presetn`` alone
+-----------------
+
+While the ``pclk`` domain is in reset, ``apb_ready`` and ``apb_slverr`` are 0, no access completes, and the core keeps
+running, so hits, clusters, registers and counters are unaffected. The bridge drops its request. A write in flight
+either takes effect with the address and data given by the master or does not, which one is free. The held address
+and data have no reset, so the ``clk`` side never sees a changed word behind a request that it has already seen.
+
+After the release the bridge waits until it sees the acknowledge low, then serves accesses normally. An access whose
+setup phase falls in the first ``pclk`` cycle after the release is performed normally within the wait-state bound. An
+access phase that the master kept up through the reset is taken up and performed after the release.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - APB map write and a reader lookup of the same crystal in one cycle
+     - The write is held for every cycle in which port 1 reads that entry. Lookups sampled before the write use the old
+       entry, later ones the new. Which hits already in the block see which entry is free, but every hit accepted at its
+       link after the write's ``apb_ready`` uses the new entry. The write waits as long as that crystal is looked up in
+       consecutive cycles.
+   * - Splitter and reader on one queue's port 1
+     - The splitter takes the cycle and the reader reads one cycle later. Only the timing changes, never a cluster.
+   * - APB and splitter on map port 0
+     - The splitter takes the cycle and the APB access waits. A split cluster's parts take the map entries as they are
+       at the re-read, so an entry written between the reader's lookup and the re-read gives the parts the new entry.
+       Which one they get is free.
+   * - APB map read and reader lookup of one entry
+     - Both are reads and both return the entry.
+   * - Counter increment and APB read in one cycle
+     - The read returns the value before the increment.
+   * - Counter increment and APB write in one cycle
+     - The counter is cleared and the increment is lost.
+   * - PEAK write and a change of buckets_used
+     - PEAK takes buckets_used of the cycle in which the write is performed.
+   * - Write of WINDOW or SPLIT while hits flow
+     - A cluster whose hits were all accepted at the links after the write's ``apb_ready`` is formed with the new value.
+       Hits already in the block may see the old value, the new one or both, which is free. To avoid mixed clusters,
+       change them while CTRL.enable is 0 and STATUS.buckets_used is 0.
+   * - Clear of CTRL.enable while hits flow
+     - ``hitN_ready`` is low by the write's ``apb_ready``. Every closed bucket still leaves, but the newest one or two
+       buckets stay open until words of later buckets arrive.
+   * - Change of CTRL.link_enable while hits flow
+     - The merge follows the new set from the next cycle. A disabled input still takes part while it holds a word.
+       A link enabled while behind the others has its words dropped as stale until it catches up, and a link ahead of
+       them waits for them.
+   * - Distributor write and reader read on one queue
+     - They never meet, because writes go only to open buckets and reads only to closed ones.
+
+Examples
+========
+
+A late hit
+----------
+
+WINDOW is 30 (3.0 ns). Bucket 8 has received its own hits at times 200 and 247, so its latest time is 247. The first
+hit of bucket 9 arrives at time 3. Then 3 + 250 = 253 and 253 - 247 = 6, which is within 30, so the hit is stored in
+bucket 8 with time 253. A second hit of bucket 9 at time 40 gives 290 - 247 = 43, so it stays in bucket 9 with time 40.
+If the hits at 247 and 253 are neighbours and form one cluster with seed 247, its time is
+floor((2 x (2 x 247 + 6) + 2) / 4) = 250, sent with bucket field 8.
+
+Moved hits never raise the latest time, so the result does not depend on their order. With bucket 8's latest at 235
+and hits of bucket 9 at 5, 12, 20 and 28, the differences are 20, 27, 35 and 43. The hits at 5 and 12 move back and the
+hits at 20 and 28 stay, in whatever order the four arrive.
+
+A split
+-------
+
+SPLIT.spread is 40 and SPLIT.bin_shift is 2, so a bin is 4 units wide and bin(o) = clamp(floor(o / 4) + 4, 0, 7). One
+cluster took six neighbouring hits, in slot order at times 100, 102, 103, 117, 118 and 120. Its seed time is 100 and
+its offsets are 0, 2, 3, 17, 18 and 20, so the spread is 20 and within 40. The offsets fall into bins 4, 4, 4, 7, 7 and
+7, and bins 5 and 6 are empty between occupied bins, so the cluster is split at the lowest empty bin, 5. The hits at
+117, 118 and 120 go to a new entry. The two parts leave with split = 1, count 3 each, and times
+floor((2 x (3 x 100 + 5) + 3) / 6) = 102 and floor((2 x (3 x 100 + 55) + 3) / 6) = 118, each with the box and
+energy of its own hits. Without a free entry the cluster would leave whole with time 110, overflow = 1, and
+SPLIT_DROPS would count it.
+
+Without a gap the midpoint decides. Offsets 0, 5, 10 and 45 fill bins 4, 5, 6 and 7 but spread 45, more than 40. The
+split point is floor((0 + 45) / 2) = 22, so only the hit at offset 45 goes to the new part.

@@ -1,0 +1,566 @@
+=========================
+Lomnica-CLU specification
+=========================
+
+Lomnica-CLU is the hit clustering and pileup-splitting core of one sector of a 1,024-crystal calorimeter trigger
+concentrator. It takes hits from four front-end links, groups them by 25 ns bucket, builds clusters of neighbouring
+crystals that are close in time, splits clusters that hold two pulses, and sends one 64-bit word per cluster to the
+output framer. It runs at 80 MHz in sky130hd and sustains one hit per cycle. The block is one flat level,
+``lomnica_clu``, of about 34,000 cells and six SRAM macros, and sits on the chip as a strip between the link receiver
+and the output framer.
+
+The ports, the word formats seen at them and the registers are given in the Lomnica-CLU interface. This
+document says how the block works and how it is laid out.
+
+Data flow
+=========
+
+A hit passes through the units below in this order. Every unit except the APB bridge runs on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Unit
+     - Module (instances)
+     - Job
+   * - Link inputs
+     - ``clu_link_input`` (``u_link0`` to ``u_link3``)
+     - Skid register, format and sequence checks, marker decode, link enable, silence counter
+   * - Merge tree
+     - ``clu_merge_tree`` with three ``clu_merge_node`` and three ``clu_fifo``
+     - Two levels of two-input merges in bucket order
+   * - Distributor
+     - ``clu_distributor``
+     - Bucket numbers, bucket table, late-hit rule, queue writes, back-pressure
+   * - Bucket queues
+     - ``clu_queue_ram`` (``u_queue0`` to ``u_queue3``)
+     - 64 buckets of 32 hits in four 512x32 macros
+   * - Reader
+     - ``clu_reader``
+     - Reads closed buckets in order, looks each hit up in the map, offers it to a row
+   * - Geometry map
+     - ``clu_map_ram`` (``u_map_lo``, ``u_map_hi``)
+     - 1,024 entries of 16 bits in two 1024x8 macros
+   * - Clustering rows
+     - ``clu_row`` (``u_row0``, ``u_row1``), each with CELLS_PER_ROW ``clu_cell``
+     - Match and update in one cycle, slot-to-cell table
+   * - Result banks
+     - ``clu_result_bank`` (``u_bank0``, ``u_bank1``)
+     - Take a finished row in one cycle
+   * - Splitter
+     - ``clu_splitter``
+     - Rebuilds a flagged cluster as two
+   * - Averager
+     - ``clu_averager``
+     - Corrects each seed time by the rounded mean offset
+   * - Collector
+     - ``clu_collector``
+     - Sorts one bucket's clusters by time onto the output
+   * - APB bridge and registers
+     - ``clu_apb_bridge`` (``pclk``), ``clu_regs``
+     - Register handshake across the clocks, registers, counters, map port 0 arbiter
+
+SRAMs, clock gates and synchronisers are reached only through the wrappers ``clu_queue_ram``, ``clu_map_ram``,
+``clu_clock_gate``, ``clu_sync`` and ``clu_reset_sync``.
+
+Time and buckets
+================
+
+Time is counted in 100 ps units. A bucket is 25 ns, one period of the 40 MHz system reference and two periods of
+``clk``, so it spans fine times 0 to 249. Each hit carries the low six bits of its bucket number and its fine time
+within the bucket. This follows the 25 ns time stamp on the 40 MHz reference in *The CERN NA62 experiment: Trigger and
+Data Acquisition*, section 2, and the 100 ps fine time of *Real-time FPGA design for the L0-trigger of the RICH
+detector of the NA62 experiment at CERN SPS*, section 4. As there (section 3.2), hits arrive sorted by bucket but not
+within one.
+
+Inside the block a bucket number is eight bits wide and wraps. Only differences modulo 256 are used, and its low six
+bits equal the link's bucket field.
+
+Internal formats
+================
+
+The link input hands each accepted word to the merge tree as 33 bits: marker, bucket [5:0], crystal [9:0], fine time
+[7:0] and time over threshold [7:0]. The queue word and the cell state are internal too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Word
+     - Fields
+   * - Queue word (32)
+     - crystal [31:22], time [21:13], time over threshold [12:5], zero [4:0]
+   * - Cell state (99)
+     - valid [0], seed time [9:1], row min [15:10], row max [21:16], column min [27:22], column max [33:28],
+       count [39:34], energy [52:40], sum of offsets [67:53] (signed), offset min [77:68] (signed),
+       offset max [87:78] (signed), region [90:88], occupancy mask [98:91]
+   * - Slot entry (5)
+     - taken [4], cell index [3:0]
+
+The queue time has nine bits because a hit moved back into the previous bucket is stored with 250 added, so it can
+reach 499. Every width is sized for the worst bucket of 32 hits (for example 32 x 255 = 8,160 fits the 13-bit energy,
+and 32 x 499 fits the 15-bit signed sum).
+
+Merge tree
+==========
+
+The level-1 nodes ``u_node0`` (links 0 and 1) and ``u_node1`` (links 2 and 3) feed ``u_root`` through FIFOs of depth
+four, and a third FIFO of depth four sits between the root and the distributor. This is the two-level merge of
+the RICH paper cited above, section 3.2, with a fixed tie rule added.
+
+Each word gets the key 2 x bucket for a hit and 2 x bucket + 1 for a marker, seven bits compared modulo 128 (a is
+before b when (a - b) mod 128 is 64 or more). A node input takes part if its link is enabled or if it still holds a
+word. With one input taking part, words pass through. With two, the node decides only when both hold a word:
+
+* two markers with equal keys leave as one marker,
+* a marker for bucket b facing a hit of bucket b+1 is dropped in the cycle that the hit leaves,
+* otherwise the lower key leaves, and input 0 leaves on equal keys.
+
+Because a node never decides on one word alone, timing never enters the decision. Within a bucket the merged order is
+link 0's hits, then link 1's, link 2's and link 3's, each in its own order, and a marker never overtakes a hit of its
+own bucket. Every later step (the late-hit rule, slot order, first-match in the cells) is a function of the merged
+order, so the clusters depend only on the four links' word lists. Valid gaps, back-pressure and stalls change when
+clusters leave, never what they are. The reference model relies on this.
+
+Distributor
+===========
+
+The distributor extends each link bucket field to an internal bucket number, which works because merged words arrive
+in order. The first word after a ``clk`` reset sets the newest bucket B and opens it. After that, a word with
+d = (bucket - B) mod 64 of 32 or more is stale and dropped. Otherwise its target is B + d, and a newer target opens the
+buckets up to it, one a cycle, and becomes B.
+
+Bucket b lives in queue b mod 4 at address 32 x ((b div 4) mod 16) + slot, that is ``{b[5:2], slot[4:0]}``. A table
+of 64 entries, indexed by b[5:0], holds each bucket's count (0 to 32), state (free, open, closed, in use) and overflow
+flag, and for the two newest buckets the latest time of the hits stored under their own number.
+
+Late hits
+---------
+
+Hits of one bucket arrive unsorted in time, and a pulse near the end of bucket B-1 can leave hits that the front end
+stamped with B. We handle this as the RICH paper's data distributor does with its previous-biggest register
+(section 4). For a hit of B at time t, latest(B-1) is the largest time among the hits stored in B-1 under B-1's own
+number. It is final when the first word of B arrives, because merged words are in bucket order. If latest(B-1) exists,
+(t + 250) - latest(B-1) is within WINDOW and B-1 holds fewer than 32 hits, the hit is stored in B-1 with time t + 250.
+A moved hit never changes latest(B-1), so the result does not depend on the order of the hits within B. Otherwise the
+hit goes into B, or is dropped and sets B's overflow flag when B already holds 32. A worked case is in the Lomnica-CLU
+interface, section Examples.
+
+Closing buckets
+---------------
+
+Bucket k closes when a word of bucket k+2 or later arrives, or a marker for k+1. A marker for k+1 means every link has
+finished k+1, so no hit can move back into k any more. Closed buckets are offered to the reader in bucket order. A word
+whose table entry is still in use waits, so the root and then the links see ready low.
+
+Reader and the R0 to R5 pipeline
+================================
+
+The reader follows its own pointer through the closed buckets, in internal bucket numbers, so a backlog of any depth
+leaves in order. An empty closed bucket is released at once. The n-th non-empty bucket since reset goes to row n mod 2,
+and the reader waits until that row is empty. It reads one slot a cycle and takes the next bucket in the cycle of the
+last read of the current one, because a single idle cycle per bucket would cost 1/17 of the rate at 16 hits a bucket.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Stage
+     - Register
+     - Note
+   * - R0
+     - queue port 1 address, inside the macro
+     - the reader's request is sampled on the rising edge
+   * - R1
+     - queue read data, beside each queue's ``dout1`` pins
+     - half-cycle read, data leaves the macro after the falling edge
+   * - R2
+     - map port 1 address (crystal), inside both maps
+     - 4:1 queue select on the way
+   * - R3
+     - map read data, beside the maps' ``dout1`` pins
+     - half-cycle read
+   * - R4
+     - broadcast register, one copy per half row
+     - dead crystals are dropped here
+   * - R5
+     - cell state
+     - match, pick and update in one cycle
+
+A queue read therefore reaches its row update five edges after the macro samples the address. The macros' model
+gives read data after the falling edge of the clock, so both R1 and R3 have only half a cycle from the macro. The
+capture registers sit beside the data pins, on the same clock leaf as their macro.
+
+Rows and cells
+==============
+
+Every cell of the row sees the broadcast hit (row r, column c, region, time t, time over threshold). A cell matches when
+it is valid, row min - 1 <= r <= row max + 1, column min - 1 <= c <= column max + 1 and abs(t - seed time) <= WINDOW.
+The lowest matching cell takes the hit. With no match, the lowest free cell seeds a new cluster with seed time t, a box
+of the one crystal, count 1, energy equal to the time over threshold, offsets 0 and the hit's region. With no free
+cell the hit is dropped, and the row's overflow flag marks every cluster of that bucket.
+
+Taking a hit grows the box to include it, adds 1 to the count and the time over threshold to the energy, and with the
+offset o = t - seed time adds o to the sum, updates the offset min and max and sets bin(o) in the mask, where
+bin(o) = clamp(floor(o / 2^k) + 4, 0, 7) and k is SPLIT.bin_shift. The row's slot table records which cell took each
+slot, or that none did.
+
+Cells are never merged. A shower whose hits arrive in an unlucky order can therefore leave as two touching clusters
+(columns 5, 7 and 6 in that order give two), as the statement of work's first-match cells imply. The merged order is
+fixed, so the model predicts each such case, and the workload run reports how often it happens.
+
+Result banks, splitter, averager and collector
+==============================================
+
+In the cycle after a row's last hit lands, the row is copied into its own result bank (row i into bank i) if that
+bank is free, and cleared. A row never waits for the splitter or the averager, only for its bank.
+
+The splitter examines the bank's entries in order. An entry is flagged when offset max - offset min exceeds
+SPLIT.spread, or when its mask has an empty bin with occupied bins below and above. For a flagged entry it takes the
+lowest free entry f. With a gap the split point is the lowest empty bin g above the lowest occupied bin, and a hit goes
+to the new part when its bin is above g. Without a gap the split point is m = floor((offset min + offset max) / 2), and
+a hit goes to the new part when its offset is above m. The splitter then re-reads each slot of the cluster, in slot
+order, through queue port 1 and map port 0, and rebuilds both parts. Both keep the original seed time and offsets
+relative to it, take the region of their first hit in slot order, and carry the split flag. Without a free entry the
+cluster leaves whole with its overflow flag set. Entries made by a split are not examined again. After the last entry
+the bucket is released in the table.
+
+The averager sets each cluster's time to the round-half-up mean of its hit times,
+floor((2 x (count x seed time + sum) + count) / (2 x count)), with a 32-entry reciprocal table and a multiplier that
+are exact for every count from 1 to 32. The collector sends one bucket's clusters in rising time, the lower entry first
+on a tie, and buckets in bucket order. A cluster's overflow flag is the OR of the bucket's queue overflow, the row's
+overflow and its own split overflow.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 20 20
+
+   * - Macro
+     - Size (um)
+     - Instances
+     - Port 0 (read-write)
+     - Port 1 (read)
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.1 x 416.5
+     - ``u_queue0`` to ``u_queue3``
+     - distributor writes
+     - reader, splitter (first)
+   * - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - 455.3 x 446.5
+     - ``u_map_lo``, ``u_map_hi``
+     - splitter reads (first), APB reads and writes
+     - reader lookups
+
+Both ports of every macro are clocked by ``clk``. Port 1 of a queue is granted per cycle. The splitter goes first and
+the reader loses that cycle, which happens only when the reader's bucket lies in the same queue as the bucket being
+split (bucket b+4 after three empty buckets, for example).
+
+A queue read never meets a queue write. Writes go only to an open bucket (B, or B-1 for a moved hit), and reads only to
+a bucket that is closed or in use. An address belongs to one table entry, and that entry is opened again only after
+the splitter's last re-read has released it. This is why B-1 stays open until a word of B+1 or a marker for B arrives.
+
+The map can meet itself. An APB write on port 0 and a reader lookup on port 1 of the same entry in one cycle is left
+undefined by the macro, so the port 0 arbiter in ``clu_regs`` holds the APB write for every cycle in which port 1
+reads that address. Lookups sampled before the write keep the old entry. The outcome at the ports is in the
+Lomnica-CLU interface, section Where requests meet.
+
+No flop that drives a macro address, data or enable pin has an asynchronous reset, so a reset asserted just before an
+edge cannot move an address inside the macro's sampling window. The enables' qualifiers do have one, so no macro port
+is enabled during reset. The map is not reset, and software loads it before it sets CTRL.enable.
+
+The kit gives typical Liberty only for these macros. Every figure below that rests on their delays is an estimate,
+and the constraints add 10% to their cell delays at the slow corner.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - chip core clock, twice the 40 MHz system reference
+     - 12.5 ns
+     - 50 ns
+   * - ``pclk``
+     - chip APB clock, asynchronous to ``clk``
+     - 40 ns
+     - 50 ns
+
+Setup uncertainty is 0.4 ns on ``clk`` and 1.0 ns on ``pclk``, and hold uncertainty 50 ps on both. The 40 MHz reference
+never enters the block, because the bucket numbers come with the hits, so no port is on a divided clock.
+
+The only traffic between the clocks is the APB access. It crosses as one four-phase request and acknowledge, each
+through a two-flop ``clu_sync``, with the address, direction and data held on the ``pclk`` side and the response held
+on the ``clk`` side while the handshake is up. A ``core_ready`` flag crosses the same way. The held words need only
+settle within one ``clk`` period, so the constraints bound them with a datapath-only maximum delay of 12.5 ns in both
+directions rather than dropping them.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released
+through a two-flop ``clu_reset_sync``, which ``test_mode`` bypasses so that the tester drives the resets directly. A
+``clk`` reset clears the pipeline, bucket table, rows, banks, FIFOs, registers and counters and keeps the map. What
+each reset alone does at the ports is given in the Lomnica-CLU interface, section Resets.
+
+The two modes are ``func`` and ``shift`` (scan shift at 20 MHz on both clocks). Scan capture is timed as ``func``.
+
+Scan
+====
+
+Full scan uses nine chains. Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops, and each chain runs
+from its ``scan_in`` bit to its ``scan_out`` bit on the east edge. The chains are stitched by location after the first
+global placement. Flops without a reset are scanned like the others. During shift the flops that drive the macros'
+enables carry scan data, so the macros can be written at random and the map must be loaded again after a scan test.
+
+Clock gating is done only through ``clu_clock_gate``, which wraps ``sky130_fd_sc_hd__sdlclkp_1``. There is one gate
+per cell, one per result bank entry and one per large register group (each row's slot table, each bank's slot table,
+the collector's sort buffer). ``scan_en`` drives every gate's test enable, so all gated flops shift.
+
+Throughput
+==========
+
+The target is 0.98 hits per cycle, sustained, which the bench run workload measures as ``FIGURE hits_per_cycle`` from
+cycle 4,000 on, once the queue has filled. The reader sets the rate, and it loses a cycle only when its row is not
+empty, when the splitter takes its queue's port 1, or between buckets. The last never happens by design.
+
+A row is busy from its first read until it is copied, which is the bucket's n reads plus seven cycles (five stages, the
+copy and the clear). With a single row the reader would manage 16 / (16 + 7) = 0.70 at the mean of 16 hits a bucket.
+With two rows that also held their bucket through the splitter and averager, a bucket of 16 hits with a 6-hit split
+followed by one of 8 hits gives 24 hits in 32 cycles, 0.75.
+
+With the result banks, row i is empty seven cycles after its last read, and the reader returns to it after the other
+row's whole bucket, at least 8 cycles later in the workload (8 to 32 hits a bucket). The rows therefore never stop the
+reader. Bank i receives every second bucket, 32 cycles apart on average and at least 16. Its work per bucket is one
+cycle per entry in the splitter, the re-read of each flagged cluster (its hits plus the five-cycle latency) and one
+cycle per entry in the averager. With about four clusters a bucket and a split in one cluster of eight, that is about
+4 + 0.5 x 9 + 4 = 12.5 cycles, so a bank is almost always free when its row finishes. The splitter shares a
+queue with the reader only when the reader runs four buckets ahead of the bank. The remaining losses come from runs of
+small buckets with many clusters and splits, and must stay below 2%, which leaves 0.98 or more. This is an argument,
+not a measurement, and the workload run is what counts.
+
+Sizing
+======
+
+CELLS_PER_ROW sets the size. A bucket holds at most CELLS_PER_ROW clusters, splits included, and the ID register
+reports it. It is planned at 8 and legal from 6 to 12. After the first synthesis it is set once, to the value that
+brings the cell count nearest 34,000, and is not changed after that. The cell count at each value tried is recorded in
+the run records.
+
+Floorplan
+=========
+
+The outline will be frozen at RTL freeze from the measured scan-inserted area. RTL freeze has not been declared yet,
+so the sizes below are derived from the estimate and the flow recomputes them from each netlist.
+
+Outline
+-------
+
+Starting utilization is the standard-cell area, with taps and after the scan swap, over the core area less the six
+macros, and it is 46%. At about 10 um2 a cell (a sixth of them scan flops) the 34,000 cells take about 340,000 um2, so
+the core less macros is 340,000 / 0.46 = 739,000 um2. The macros take 4 x 284,540 + 2 x 203,270 = 1,544,700 um2, so
+the core is about 2,283,800 um2. At aspect 2.5 with the long axis east-west that is 2,390 x 956 um.
+
+The strip is barely taller than two macros (833 um for the queues, 893 um for the maps). Signals use met1 to met4, and
+met1 to met4 are blocked over every macro, so no bus can cross one. The hit and cluster pins are therefore placed over
+the logic bay alone, and every bus between a macro and the bay runs in a channel.
+
+Columns and channels
+--------------------
+
+From west to east the core holds the APB channel, the map column, a channel, queue column A, the logic bay, queue
+column B and an east channel.
+
+::
+
+    north:        hits, clk, rst_n over the bay
+    +------+----------+------+------------------+---------+------------------+------+
+    | APB  | u_map_hi |      | u_queue1  MX     |         | u_queue3  R180   |      |
+    | 60   | MX       |  60  |------------------|   bay   |------------------|  40  |
+    |      |----------|      |                  |  408    |                  |      |
+    |      | u_map_lo |      | u_queue0  R0     |         | u_queue2  MY     |      |
+    |      | R0       |      |                  |         |                  |      |
+    +------+----------+------+------------------+---------+------------------+------+
+    west: APB, pclk, presetn           south: clusters under the bay      east: test
+
+Widths in um: 60 + 455.3 + 60 + 683.1 + 408 + 683.1 + 40 = 2,390.
+
+Every macro has pins on all four faces, so each face gets a channel sized from its connected pins, 10 um plus 0.5 um a
+pin and never under 14 um (five rows, the least that still gets taps). The two macros of a column share a middle
+channel, which takes what the outer ones leave. The figures are before the macros are snapped to the routing
+grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 15 20
+
+   * - Face
+     - Connected pins
+     - Needs
+     - Gets
+   * - queue, outer (``din0``, ``addr0``, ``addr1``, ``wmask0``)
+     - 40
+     - 30 um
+     - 30 um
+   * - queue pair, middle (``dout1``, ``addr1``, ``clk1``)
+     - 70
+     - 45 um
+     - 62.7 um
+   * - map, outer (``din0``, ``dout0``, ``addr0``, ``wmask0``)
+     - 20
+     - 20 um
+     - 20 um
+   * - map pair, middle (``dout1``, ``addr1``)
+     - 22
+     - 21 um
+     - 22.9 um
+
+The map column is the tight one, with 1.9 um to spare. Column A's middle channel carries the 64 R1 outputs of its two
+queues into the bay on met3, 88 tracks at 0.68 um for about 70 nets. Cells are kept 2 um off every macro, and soft
+blockages keep the first 30 um of each middle channel free where the read buses leave the column.
+
+Column A has ``u_queue0`` in R0 to the south and ``u_queue1`` in MX to the north, so both show their read data to the
+middle channel and their read address (``addr1``, ``csb1``) to the bay. Column B is mirrored, ``u_queue2`` in MY and
+``u_queue3`` in R180, so its read port also faces the middle channel and the bay. The map column has ``u_map_lo`` in R0
+and ``u_map_hi`` in MX, with port 1 towards the middle channel and column A, and port 0 towards the APB channel.
+
+The bay and its density
+-----------------------
+
+The bay is what is left, about 408 um wide and full height, or 390,000 um2. In it the link inputs, merge tree and
+distributor sit north under the hit pins, the reader and rows in the middle, and the banks, splitter, averager and
+collector south over the cluster pins.
+
+If the bay held all the logic it would start at 87%, which does not route next to the macros' pin faces. The stages tied
+to a macro go into the channels instead: each queue's write register and R1 stage beside its faces, the map's R3 and
+port 0 capture beside the map pins, and the bridge, registers and arbiter in the APB channel. That is about 30,000 um2
+(estimate), which still leaves the bay near 79%. The bay starts at 60% or less only if about 106,000 um2, nearly a
+third of the logic, is placed outside it. We set the global placement density to 0.60 and leave the channel interiors
+open, so the placer spreads the overflow into the channel ends next to the bay. The floorplan check reports the density
+of each region. If the bay still starts above 60%, the figure goes into the run record and the outline is reviewed
+again before RTL freeze.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - Edge
+     - Ports
+     - Spread
+   * - north
+     - ``hit0`` to ``hit3`` (136 pins), ``clk`` and ``rst_n``
+     - over the bay, 10 um in from its ends; clocks at the bay centre
+   * - south
+     - ``cluster_valid``, ``cluster_data``, ``cluster_ready`` (66 pins)
+     - over the bay, 10 um in from its ends
+   * - west
+     - ``apb_*`` (82 pins), ``pclk``, ``presetn``
+     - whole edge
+   * - east
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (20 pins)
+     - whole edge
+
+Pins use met2 on the north and south edges and met3 on the west and east edges.
+
+Power grid and IR drop
+======================
+
+``VPWR`` and ``VGND`` run on met1 rails along the rows, on met4 straps 1.6 um wide at a 27.6 um pitch over the
+standard-cell areas, and on met5 straps 4 um wide across the whole block, ten per net at a 95.2 um pitch. The met5
+straps are the chip's own straps and the block's supply pins. They also feed each macro's met4 ``vccd1`` and ``vssd1``
+through via4. Rows in the channels reach a met5 strap through met4 above them.
+
+The specification's limit is 2% per rail at ss, 1.60 V, 100 C, which is 32 mV. For the analysis the straps are fed
+only at their west and east ends. The load at the slow corner is 38 mW in the macros (8 mW for each queue, 3 mW for each
+map) and about 30 mW in the logic (estimate), mostly in the bay, or 42.5 mA per rail, 4.25 mA per strap.
+
+A met5 strap across 2,390 um is 597 squares, 17.0 ohm at the kit's nominal 0.0285 ohm per square and 21.4 ohm at the
+maximum 0.0358. Fed at both ends, a strap drops I x R / 8 for a uniform load and I x R x a x (1 - a) for a load at
+fraction a of its length. The macros' 2.4 mA per strap is close to uniform. The logic's 1.9 mA sits at the bay centre,
+a = 0.61. This gives 5.1 + 7.6 = 12.7 mV at nominal and 6.3 + 9.5 = 15.8 mV at maximum resistance. Of the 32 mV, we
+give met5 16 mV and met4, the via stacks and met1 the other 16 mV. A met4 strap segment between two met5 straps
+carries about 0.13 mA in the bay and drops well under 1 mV, and so do the rails, so the lower levels keep most of their
+share as margin for uneven current. The sign-off ir check measures the real figure at the slow corner from the workload
+run's activity.
+
+The chip's own drop up to the strap ends adds to these figures. The Lomnica-CLU integration notes, section Power,
+say how the two levels share the limit.
+
+Timing budgets
+==============
+
+All setup figures are at ss, 1.60 V, 100 C with 5% OCV, and hold at ff, 1.95 V, -40 C as well. A full ``clk`` cycle
+leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's clock-to-output (about 0.65 ns), setup
+(0.25 ns) and OCV, which is about 25 levels of simple gates. The RTL is pipelined to that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - Half-cycle reads (R1, R3)
+     - The falling edge at 6.25 ns plus 0.6 ns macro delay (0.38 to 0.53 ns typical at the load, plus 10%) gives data at
+       6.85 ns. Capture at 12.5 ns less 0.4 ns uncertainty, 0.1 ns macro-to-capture skew and about 0.25 ns setup leaves
+       about 4.9 ns for wire and capture (estimate).
+   * - Macro addresses
+     - A full cycle from the request registers to the macro's sampling edge. The longest is the map port 1 address from
+       column B's R1 through the 4:1 select to the maps, about 1,900 um of buffered wire.
+   * - Row loop (R4 to R5)
+     - One cycle for box and window compares in every cell, the lowest-match and lowest-free picks and the update
+       adders. R4 has one copy per half row, so each copy drives four cells at CELLS_PER_ROW 8.
+   * - Queue read to row update
+     - Five edges, R0 to R5, at one hit a cycle.
+   * - Hit inputs
+     - 12.5 - 5.0 - 0.4 = 7.1 ns from pin to the skid register. ``hitN_ready`` comes from a flop and has 7.1 ns from
+       clock to pin.
+   * - Cluster port
+     - 12.5 - 5.6 - 0.4 = 6.5 ns from clock to pin, and from ``cluster_ready`` to its first register.
+   * - APB
+     - 40 - 18 - 1.0 = 21 ns from pin to register, 40 - 20 - 1.0 = 19 ns from clock to pin.
+   * - Hold
+     - 50 ps uncertainty at ff_n40C_1v95.
+   * - ``clk`` skew
+     - 0.7 ns over every ``clk`` sink along the strip, macro clock pins included, at every corner, and 0.1 ns between
+       each macro and its capture registers.
+   * - Placement
+     - WNS after placement at the slow corner no worse than -0.6 ns, closed by repair after the clock tree and
+       routing.
+
+The clock tree starts at the ``clk`` pin at the bay centre. The farthest sinks are the maps, about 1,400 um west, and
+the tree is balanced across the strip under its skew bound. Each macro and its capture registers hang on one leaf.
+
+The macros' Liberty sets a 0.04 ns transition limit on their address and mask pins, which no cell of the kit can drive.
+The constraints hold every net to 0.75 ns instead, with the reason written beside the setting.
+
+Kit update ECO
+==============
+
+The kit update bans the a2111 and o2111 families, mux4 at every drive, and every dlygate and dlymetal delay cell. It
+also adds 12% to the wire capacitance per unit length on met1 to met4. A script derives both from the installed kit into
+the build folder, a list of banned cells and RC rules with the raised capacitance, so nothing of the kit is copied.
+
+The ECO runs on the frozen routed database. The frozen design's RTL and scripts stay as they are, and any RTL or test
+change is a patch that make applies to a copy. The steps are:
+
+#. list the banned instances and replace each by allowed cells of the same function (a mux4 by mux2 cells, an a2111oi
+   or o2111ai by two levels of smaller gates), placed incrementally in the free space,
+#. extract with the new RC rules and repair setup, mainly on the long nets between the macro channels and the bay,
+   where the added capacitance lands,
+#. repair hold with ``clkdlybuf4s25`` and ``clkdlybuf4s50`` in place of the banned delay cells,
+#. route the changed nets incrementally and write the database.
+
+At ff_n40C_1v95 and a light load, ``clkdlybuf4s50_1`` gives about 0.30 ns and ``clkdlybuf4s25_1`` about 0.15 ns,
+against 0.36 ns for ``dlygate4sd3_1`` in the same 10 um2 footprint, so each delay cell is replaced one for one or by
+two. Plain buffers would need about seven ``buf_1`` for one ``dlygate4sd3_1``. The 46% starting utilization leaves the
+room. The ECO has its own sign-off variant with the same limits, the frozen figures and its own targets, and ends with
+no banned instance and every target met.

@@ -1,0 +1,178 @@
+// The collector ranks each bucket's clusters by time in one of two sort buffers
+// and sends them out in that order, one bucket after the other. A buffer is opened
+// for a bucket before its first cluster leaves the averager, and each arriving
+// cluster is inserted behind those whose time is less than or equal to its own.
+// Once the bucket's last cluster is in, the buffer drains through the output
+// register. The two buffers together act as the output FIFO, so one bucket can
+// fill while the one before it drains.
+
+module clu_collector
+  import clu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        sort_open,
+  output logic        sort_open_ready,
+  input  logic        sort_valid,
+  input  logic        sort_last,
+  input  logic [63:0] sort_data,
+
+  output logic        cluster_valid,
+  output logic [63:0] cluster_data,
+  input  logic        cluster_ready,
+  output logic        cluster_sent
+);
+
+  localparam int COUNT_WIDTH = $clog2(CELLS_PER_ROW + 1);
+  localparam int INDEX_WIDTH = $clog2(CELLS_PER_ROW);
+
+  logic [1:0]             buffer_open;
+  logic [1:0]             buffer_complete;
+  logic [COUNT_WIDTH-1:0] buffer_count [2];
+  logic [63:0]            buffer_head [2];
+  logic                   open_pointer;
+  logic                   fill_pointer;
+  logic                   drain_pointer;
+  logic [INDEX_WIDTH-1:0] drain_index;
+
+  assign sort_open_ready = !buffer_open[open_pointer] && !buffer_complete[open_pointer];
+
+  // drain
+  logic                   take;
+  logic                   drain_last;
+
+  assign take = buffer_complete[drain_pointer] && (!cluster_valid || cluster_ready);
+  assign drain_last = (COUNT_WIDTH'(drain_index) == buffer_count[drain_pointer] - COUNT_WIDTH'(1));
+
+  // sort buffers
+  logic [9:0] new_time;
+
+  assign new_time = sort_data[CLUSTER_TIME_LSB +: 10];
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic                     insert;
+    logic                     buffer_clk;
+    logic [63:0]              entry [CELLS_PER_ROW];
+    logic [63:0]              previous [CELLS_PER_ROW];
+    logic [CELLS_PER_ROW-1:0] later;
+    logic [CELLS_PER_ROW-1:0] shift;
+    logic [CELLS_PER_ROW-1:0] place;
+
+    assign insert = sort_valid && (fill_pointer == 1'(b));
+
+    clu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (insert),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    // Entries that rank behind the new cluster move up one place, and the new
+    // cluster goes into the first of them, or behind the last entry.
+    for (genvar p = 0; p < CELLS_PER_ROW; p++) begin : g_rank
+      assign later[p] = (COUNT_WIDTH'(p) < buffer_count[b])
+                     && (entry[p][CLUSTER_TIME_LSB +: 10] > new_time);
+
+      if (p == 0) begin : g_head
+        assign previous[p] = sort_data;
+        assign shift[p] = 1'b0;
+        assign place[p] = later[0] || (buffer_count[b] == '0);
+      end else begin : g_tail
+        assign previous[p] = entry[p-1];
+        assign shift[p] = later[p-1];
+        assign place[p] = !later[p-1] && (later[p] || (buffer_count[b] == COUNT_WIDTH'(p)));
+      end
+    end
+
+    always_ff @(posedge buffer_clk) begin
+      for (int p = 0; p < CELLS_PER_ROW; p++) begin
+        if (shift[p]) begin
+          entry[p] <= previous[p];
+        end else if (place[p]) begin
+          entry[p] <= sort_data;
+        end
+      end
+    end
+
+    assign buffer_head[b] = entry[drain_index];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_open[b] <= 1'b0;
+        buffer_complete[b] <= 1'b0;
+        buffer_count[b] <= '0;
+      end else begin
+        if (sort_open && (open_pointer == 1'(b))) begin
+          buffer_open[b] <= 1'b1;
+        end
+
+        if (insert) begin
+          buffer_count[b] <= buffer_count[b] + COUNT_WIDTH'(1);
+          if (sort_last) begin
+            buffer_open[b] <= 1'b0;
+            buffer_complete[b] <= 1'b1;
+          end
+        end
+
+        if (take && drain_last && (drain_pointer == 1'(b))) begin
+          buffer_complete[b] <= 1'b0;
+          buffer_count[b] <= '0;
+        end
+      end
+    end
+  end
+
+  // pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_pointer <= 1'b0;
+      fill_pointer <= 1'b0;
+      drain_pointer <= 1'b0;
+      drain_index <= '0;
+    end else begin
+      if (sort_open) begin
+        open_pointer <= !open_pointer;
+      end
+
+      if (sort_valid && sort_last) begin
+        fill_pointer <= !fill_pointer;
+      end
+
+      if (take) begin
+        if (drain_last) begin
+          drain_index <= '0;
+          drain_pointer <= !drain_pointer;
+        end else begin
+          drain_index <= drain_index + INDEX_WIDTH'(1);
+        end
+      end
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cluster_valid <= 1'b0;
+    end else if (take) begin
+      cluster_valid <= 1'b1;
+    end else if (cluster_ready) begin
+      cluster_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      cluster_data <= buffer_head[drain_pointer];
+    end
+  end
+
+  assign cluster_sent = cluster_valid && cluster_ready;
+
+  // A cluster only arrives for an opened buffer with room left.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !sort_valid || (buffer_open[fill_pointer] && (buffer_count[fill_pointer] < COUNT_WIDTH'(CELLS_PER_ROW))));
+  assert property (@(posedge clk) disable iff (!rst_n) !sort_open || sort_open_ready);
+
+endmodule

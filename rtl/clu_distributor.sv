@@ -1,0 +1,371 @@
+// Writes merged hits into the bucket queues and keeps the 64-entry bucket table.
+// Link bucket fields are extended to 8-bit numbers against the newest bucket B.
+// A word of B+1 opens that bucket and is stored in the same cycle, so only jumps
+// of two or more buckets and entries still in use cost cycles. Buckets close in
+// order behind a close pointer, one a cycle, and the reader takes them in order
+// behind an offer pointer.
+
+module clu_distributor
+  import clu_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [7:0]                 window,
+
+  input  logic                       word_valid,
+  input  logic [LINK_WORD_WIDTH-1:0] word,
+  output logic                       word_ready,
+
+  output logic [QUEUES-1:0]          queue_write_enable,
+  output logic [8:0]                 queue_write_address,
+  output logic [31:0]                queue_write_data,
+
+  output logic                       bucket_valid,
+  output logic [BUCKET_WIDTH-1:0]    bucket_number,
+  output logic [5:0]                 bucket_count,
+  output logic                       bucket_overflow,
+  input  logic                       bucket_take,
+
+  input  logic                       release_valid,
+  input  logic [5:0]                 release_index,
+  input  logic                       release_empty_valid,
+  input  logic [5:0]                 release_empty_index,
+
+  output logic                       stale_word,
+  output logic                       queue_drop,
+  output logic                       hit_stored,
+  output logic [6:0]                 buckets_used
+);
+
+  typedef enum logic [1:0] {
+    ENTRY_FREE   = 2'd0,
+    ENTRY_OPEN   = 2'd1,
+    ENTRY_CLOSED = 2'd2,
+    ENTRY_IN_USE = 2'd3
+  } entry_state_t;
+
+  localparam logic [5:0] FULL_COUNT = 6'd32;
+
+  // bucket numbers compare modulo 256
+  function automatic logic is_before(input logic [BUCKET_WIDTH-1:0] a, input logic [BUCKET_WIDTH-1:0] b);
+    logic [BUCKET_WIDTH-1:0] difference;
+    difference = a - b;
+    return difference[BUCKET_WIDTH-1];
+  endfunction
+
+  // bucket table
+  entry_state_t entry_state [TABLE_ENTRIES];
+  logic [5:0]   entry_count [TABLE_ENTRIES];
+  logic         entry_overflow [TABLE_ENTRIES];
+
+  // pointers, all internal bucket numbers
+  logic                    started;
+  logic [BUCKET_WIDTH-1:0] newest;
+  logic [BUCKET_WIDTH-1:0] close_end;
+  logic [BUCKET_WIDTH-1:0] close_pointer;
+  logic [BUCKET_WIDTH-1:0] offer_pointer;
+
+  // the newest two buckets
+  logic [5:0] count_current;
+  logic [5:0] count_previous;
+  logic [7:0] latest_current;
+  logic       latest_current_valid;
+  logic [7:0] latest_previous;
+  logic       latest_previous_valid;
+
+  logic [6:0] used;
+
+  // word fields
+  logic       word_marker;
+  logic [5:0] word_bucket;
+  logic [9:0] word_crystal;
+  logic [7:0] word_fine;
+  logic [7:0] word_tot;
+
+  assign word_marker = word[32];
+  assign word_bucket = word[31:26];
+  assign word_crystal = word[25:16];
+  assign word_fine = word[15:8];
+  assign word_tot = word[7:0];
+
+  // bucket extension
+  logic [5:0]              distance;
+  logic                    stale;
+  logic                    same;
+  logic                    next;
+  logic                    far;
+  logic [5:0]              open_index;
+  logic [BUCKET_WIDTH-1:0] open_bucket;
+  logic                    open_free;
+  logic                    open_now;
+  logic                    consume;
+  logic                    accepted;
+
+  assign distance = word_bucket - newest[5:0];
+  assign stale = started && distance[5];
+  assign same = started && (distance == 6'd0);
+  assign next = !started || (distance == 6'd1);
+  assign far = started && !distance[5] && (distance > 6'd1);
+
+  assign open_bucket = started ? newest + 8'd1 : {2'd0, word_bucket};
+  assign open_index = open_bucket[5:0];
+  assign open_free = (entry_state[open_index] == ENTRY_FREE);
+  assign open_now = word_valid && (next || far) && open_free;
+
+  assign word_ready = stale || same || (next && open_free);
+  assign consume = word_valid && word_ready;
+  assign accepted = consume && !stale;
+
+  // previous and current bucket as seen after this cycle's opening
+  logic [BUCKET_WIDTH-1:0] target;
+  logic [5:0]              previous_count;
+  logic [7:0]              previous_latest;
+  logic                    previous_latest_valid;
+  logic                    previous_open;
+  logic [5:0]              current_count;
+
+  assign target = next ? open_bucket : newest;
+  assign previous_count = next ? count_current : count_previous;
+  assign previous_latest = next ? latest_current : latest_previous;
+  assign previous_latest_valid = next ? (started && latest_current_valid) : latest_previous_valid;
+  assign current_count = next ? 6'd0 : count_current;
+
+  // A marker of B closes B-1, and a hit of B can still follow it from a link
+  // that was enabled late. Such a hit must stay in B, because B-1 may already
+  // be with the reader.
+  assign previous_open = next || (close_end != newest);
+
+  // late-hit rule
+  logic [9:0] late_distance;
+  logic       hit;
+  logic       move;
+  logic       store_current;
+  logic       store;
+  logic       drop;
+
+  assign late_distance = {2'd0, word_fine} + 10'd250 - {2'd0, previous_latest};
+  assign hit = accepted && !word_marker;
+  assign move = hit && previous_latest_valid && previous_open
+                && (late_distance <= {2'd0, window}) && (previous_count != FULL_COUNT);
+  assign store_current = hit && !move && (current_count != FULL_COUNT);
+  assign store = move || store_current;
+  assign drop = hit && !move && (current_count == FULL_COUNT);
+
+  logic [BUCKET_WIDTH-1:0] store_bucket;
+  logic [5:0]              store_index;
+  logic [4:0]              slot;
+  logic [8:0]              store_time;
+
+  assign store_bucket = move ? target - 8'd1 : target;
+  assign store_index = store_bucket[5:0];
+  assign slot = move ? previous_count[4:0] : current_count[4:0];
+  assign store_time = move ? {1'b0, word_fine} + 9'd250 : {1'b0, word_fine};
+
+  // closing bound
+  // Every bucket before close_end must be closed. A hit of T raises the bound
+  // to T-1 and a marker of T raises it to T.
+  logic [BUCKET_WIDTH-1:0] close_base;
+  logic [BUCKET_WIDTH-1:0] close_candidate;
+  logic [BUCKET_WIDTH-1:0] close_end_next;
+
+  assign close_base = started ? close_end : target;
+  assign close_candidate = word_marker ? target : target - 8'd1;
+  assign close_end_next = (accepted && !is_before(close_candidate, close_base)) ? close_candidate : close_base;
+
+  // closing, offering and release
+  logic closing;
+  logic taking;
+
+  assign closing = started && (close_pointer != close_end);
+  assign taking = bucket_take && bucket_valid;
+
+  assign bucket_valid = started && (offer_pointer != close_pointer);
+  assign bucket_number = offer_pointer;
+  assign bucket_count = entry_count[offer_pointer[5:0]];
+  assign bucket_overflow = entry_overflow[offer_pointer[5:0]];
+
+  // pointers and the newest two buckets
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      newest <= '0;
+      close_end <= '0;
+      close_pointer <= '0;
+      offer_pointer <= '0;
+      count_current <= '0;
+      count_previous <= '0;
+      latest_current_valid <= 1'b0;
+      latest_previous_valid <= 1'b0;
+    end else begin
+      if (open_now) begin
+        started <= 1'b1;
+        newest <= open_bucket;
+        count_previous <= count_current;
+        count_current <= '0;
+        latest_previous_valid <= started && latest_current_valid;
+        latest_current_valid <= 1'b0;
+      end
+
+      if (!started && open_now) begin
+        close_pointer <= open_bucket;
+        offer_pointer <= open_bucket;
+      end
+
+      if (accepted) begin
+        close_end <= close_end_next;
+      end
+
+      if (store_current) begin
+        count_current <= current_count + 6'd1;
+        latest_current_valid <= 1'b1;
+      end
+
+      if (move) begin
+        count_previous <= previous_count + 6'd1;
+      end
+
+      if (closing) begin
+        close_pointer <= close_pointer + 8'd1;
+      end
+
+      if (taking) begin
+        offer_pointer <= offer_pointer + 8'd1;
+      end
+    end
+  end
+
+  // latest own time
+  logic current_latest_valid;
+
+  assign current_latest_valid = latest_current_valid && !next;
+
+  always_ff @(posedge clk) begin
+    if (open_now) begin
+      latest_previous <= latest_current;
+    end
+
+    if (store_current) begin
+      if (!current_latest_valid || (word_fine > latest_current)) begin
+        latest_current <= word_fine;
+      end
+    end
+  end
+
+  // entry states
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < TABLE_ENTRIES; i++) begin
+        entry_state[i] <= ENTRY_FREE;
+      end
+    end else begin
+      for (int i = 0; i < TABLE_ENTRIES; i++) begin
+        if ((release_valid && release_index == 6'(i)) || (release_empty_valid && release_empty_index == 6'(i))) begin
+          entry_state[i] <= ENTRY_FREE;
+        end else if (open_now && open_index == 6'(i)) begin
+          entry_state[i] <= ENTRY_OPEN;
+        end else if (closing && close_pointer[5:0] == 6'(i)) begin
+          entry_state[i] <= ENTRY_CLOSED;
+        end else if (taking && offer_pointer[5:0] == 6'(i)) begin
+          entry_state[i] <= ENTRY_IN_USE;
+        end
+      end
+    end
+  end
+
+  // entry counts and overflow flags
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      if (store && store_index == 6'(i)) begin
+        entry_count[i] <= {1'b0, slot} + 6'd1;
+      end else if (open_now && open_index == 6'(i)) begin
+        entry_count[i] <= '0;
+      end
+
+      if (drop && target[5:0] == 6'(i)) begin
+        entry_overflow[i] <= 1'b1;
+      end else if (open_now && open_index == 6'(i)) begin
+        entry_overflow[i] <= 1'b0;
+      end
+    end
+  end
+
+  // occupancy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used <= '0;
+    end else begin
+      used <= used + {6'd0, open_now} - {6'd0, release_valid} - {6'd0, release_empty_valid};
+    end
+  end
+
+  assign buckets_used = used;
+
+  // queue write
+  // The address and data registers carry no reset because they drive the
+  // queue write registers. Only the enables are reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write_enable <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        queue_write_enable[q] <= store && (store_bucket[1:0] == 2'(q));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      queue_write_address <= {store_bucket[5:2], slot};
+      queue_write_data[31:5] <= {word_crystal, store_time, word_tot};
+    end
+  end
+
+  assign queue_write_data[4:0] = 5'd0;
+
+  // pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_word <= 1'b0;
+      queue_drop <= 1'b0;
+      hit_stored <= 1'b0;
+    end else begin
+      stale_word <= consume && stale;
+      queue_drop <= drop;
+      hit_stored <= store;
+    end
+  end
+
+  // table hazards
+  // Deferred checks gated by the reset, because the table holds unknown values
+  // until the first reset edge in a four-state simulation.
+  always_comb begin
+    if (rst_n) begin
+      if (store) begin
+        assert final ((entry_state[store_index] == ENTRY_OPEN) || (open_now && open_index == store_index));
+        assert final (!is_before(store_bucket, close_end_next));
+      end
+
+      if (bucket_valid) begin
+        assert final (entry_state[offer_pointer[5:0]] == ENTRY_CLOSED);
+      end
+
+      if (closing) begin
+        assert final (entry_state[close_pointer[5:0]] == ENTRY_OPEN);
+      end
+
+      if (release_valid) begin
+        assert final (entry_state[release_index] == ENTRY_IN_USE);
+      end
+
+      if (release_empty_valid) begin
+        assert final ((entry_state[release_empty_index] == ENTRY_IN_USE)
+                      || (taking && offer_pointer[5:0] == release_empty_index));
+      end
+
+      if (release_valid && release_empty_valid) begin
+        assert final (release_index != release_empty_index);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,155 @@
+// One front-end link: a skid buffer on the port, then the format and sequence
+// checks, then an output register towards the merge tree. A disabled link still
+// takes its words and tracks its bucket, but passes none on.
+
+module clu_link_input
+  import clu_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       enable,
+  input  logic                       link_enable,
+
+  input  logic                       hit_valid,
+  input  logic [31:0]                hit_data,
+  output logic                       hit_ready,
+
+  output logic                       word_valid,
+  output logic [LINK_WORD_WIDTH-1:0] word,
+  input  logic                       word_ready,
+
+  output logic                       format_error,
+  output logic                       sequence_error,
+  output logic                       silent
+);
+
+  // skid buffer
+  logic        main_valid;
+  logic [31:0] main_data;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        ready_q;
+
+  // sequence state
+  logic        started;
+  logic [5:0]  last_bucket;
+
+  // silence
+  logic [8:0]  quiet_cycles;
+
+  // decode of the word in the main register
+  logic [7:0]  fine;
+  logic [5:0]  bucket;
+  logic        is_marker;
+  logic        is_format_error;
+  logic        in_sequence;
+  logic        pass;
+  logic        drop;
+  logic        advance;
+  logic        main_free;
+  logic        incoming;
+  logic        skid_valid_next;
+
+  assign fine = main_data[HIT_FINE_LSB +: 8];
+  assign bucket = main_data[HIT_BUCKET_LSB +: 6];
+  assign is_marker = (fine == FINE_MARKER);
+  assign is_format_error = (fine > FINE_LAST_VALID) && !is_marker;
+  assign in_sequence = !started || (bucket == last_bucket) || (bucket == last_bucket + 6'd1);
+
+  assign pass = link_enable && !is_format_error && in_sequence;
+  assign drop = !pass;
+  assign advance = main_valid && (drop || !word_valid || word_ready);
+
+  // skid control
+  assign main_free = !main_valid || advance;
+  assign incoming = hit_valid && ready_q;
+  assign skid_valid_next = main_free ? 1'b0 : (skid_valid || incoming);
+
+  // hit_ready follows enable one cycle late, because it must come straight
+  // from a flop to meet the port budget.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      if (main_free) begin
+        main_valid <= skid_valid || incoming;
+      end
+      skid_valid <= skid_valid_next;
+      ready_q <= enable && !skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_free && skid_valid) begin
+      main_data <= skid_data;
+    end else if (main_free && incoming) begin
+      main_data <= hit_data;
+    end
+    if (!main_free && incoming) begin
+      skid_data <= hit_data;
+    end
+  end
+
+  assign hit_ready = ready_q;
+
+  // last bucket
+  // A disabled link follows its bucket too, so that it is in step when it is
+  // enabled again. Format errors never move it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      last_bucket <= 6'd0;
+    end else if (advance && !is_format_error && (in_sequence || !link_enable)) begin
+      started <= 1'b1;
+      last_bucket <= bucket;
+    end
+  end
+
+  // error pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      format_error <= 1'b0;
+      sequence_error <= 1'b0;
+    end else begin
+      format_error <= advance && link_enable && is_format_error;
+      sequence_error <= advance && link_enable && !is_format_error && !in_sequence;
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else if (advance && pass) begin
+      word_valid <= 1'b1;
+    end else if (word_ready) begin
+      word_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && pass) begin
+      word <= {is_marker,
+               bucket,
+               main_data[HIT_CRYSTAL_LSB +: 10],
+               fine,
+               main_data[HIT_TOT_LSB +: 8]};
+    end
+  end
+
+  // silence counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_cycles <= 9'd0;
+    end else if (hit_valid) begin
+      quiet_cycles <= 9'd0;
+    end else if (!quiet_cycles[8]) begin
+      quiet_cycles <= quiet_cycles + 9'd1;
+    end
+  end
+
+  assign silent = quiet_cycles[8];
+
+endmodule

@@ -1,0 +1,58 @@
+// One byte of the geometry map, a 1024 x 8 SRAM with both ports driven directly by
+// the requester. Each port has a capture register that loads on the rising edge after
+// the macro sampled a read, so read data appears two cycles after the request and
+// holds until the next read on that port.
+
+module clu_map_ram (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       port0_enable,
+  input  logic       port0_write,
+  input  logic [9:0] port0_address,
+  input  logic [7:0] port0_write_data,
+  output logic [7:0] port0_read_data,
+  input  logic       port1_enable,
+  input  logic [9:0] port1_address,
+  output logic [7:0] port1_read_data
+);
+
+  logic       port0_pending;
+  logic       port1_pending;
+  logic [7:0] macro_port0_data;
+  logic [7:0] macro_port1_data;
+
+  // read capture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port0_pending <= 1'b0;
+      port1_pending <= 1'b0;
+    end else begin
+      port0_pending <= port0_enable && !port0_write;
+      port1_pending <= port1_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port0_pending) begin
+      port0_read_data <= macro_port0_data;
+    end
+    if (port1_pending) begin
+      port1_read_data <= macro_port1_data;
+    end
+  end
+
+  sky130_sram_1kbyte_1rw1r_8x1024_8 u_sram (
+    .clk0   (clk),
+    .csb0   (!port0_enable),
+    .web0   (!port0_write),
+    .wmask0 (1'b1),
+    .addr0  (port0_address),
+    .din0   (port0_write_data),
+    .dout0  (macro_port0_data),
+    .clk1   (clk),
+    .csb1   (!port1_enable),
+    .addr1  (port1_address),
+    .dout1  (macro_port1_data)
+  );
+
+endmodule

@@ -1,0 +1,69 @@
+// Bucket queue on one 512 x 32 SRAM, written by the distributor and read on port 1.
+// Writes are registered beside the macro, so a read request finds a word from the
+// second cycle after its write_enable on. Read requests go straight to port 1. The macro
+// drives dout1 after the falling edge and the capture register takes it on the next
+// rising edge, so the word is on read_data two cycles after read_enable.
+
+module clu_queue_ram (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write_enable,
+  input  logic [8:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [8:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  logic        write_valid;
+  logic [8:0]  sram_write_address;
+  logic [31:0] sram_write_data;
+  logic        read_pending;
+  logic [31:0] macro_read_data;
+  logic [31:0] unused_port0_data;
+
+  // write register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= write_enable;
+    end
+  end
+
+  // Address and data have no reset, so a reset edge never moves them under a write.
+  always_ff @(posedge clk) begin
+    sram_write_address <= write_address;
+    sram_write_data <= write_data;
+  end
+
+  // read capture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_read_data;
+    end
+  end
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
+    .clk0   (clk),
+    .csb0   (!write_valid),
+    .web0   (1'b0),
+    .wmask0 (4'hF),
+    .addr0  (sram_write_address),
+    .din0   (sram_write_data),
+    .dout0  (unused_port0_data),
+    .clk1   (clk),
+    .csb1   (!read_enable),
+    .addr1  (read_address),
+    .dout1  (macro_read_data)
+  );
+
+endmodule

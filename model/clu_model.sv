@@ -4,8 +4,6 @@ package clu_model_pkg;
 
   import clu_pkg::*;
 
-  localparam int MARKER_FINE = 255;
-
   class clu_model_word_queue;
     bit [LINK_WORD_WIDTH-1:0] words[$];
   endclass
@@ -65,6 +63,8 @@ package clu_model_pkg;
     int hits;
     int splits;
     int cluster_total;
+
+    // late hits aimed at a bucket that has already closed, which in-step links never send
     int anomalies;
 
     // link inputs
@@ -103,7 +103,7 @@ package clu_model_pkg;
 
       fine = word[HIT_FINE_LSB +: 8];
       bucket = word[HIT_BUCKET_LSB +: 6];
-      marker = (fine == MARKER_FINE);
+      marker = (fine == FINE_MARKER);
       if (fine >= 250 && fine <= 254) begin
         if (link_enable[link])
           format_errors[link]++;
@@ -378,6 +378,7 @@ package clu_model_pkg;
       bit row_overflow;
       int examined;
       int order[$];
+      int times[CELLS_PER_ROW];
 
       if (bucket.hits.size() == 0)
         return;
@@ -488,22 +489,19 @@ package clu_model_pkg;
         splits++;
       end
 
-      // averager and collector
+      // averager and collector: ranked by time, the lower entry first on a tie
       for (int i = 0; i < CELLS_PER_ROW; i++) begin
+        int position = 0;
         if (!cells[i].valid)
           continue;
-        begin
-          int mean = mean_time(cells[i].count, cells[i].seed_time, cells[i].sum);
-          int position = 0;
-          while (position < order.size() &&
-                 mean_time(cells[order[position]].count, cells[order[position]].seed_time, cells[order[position]].sum) <= mean)
-            position++;
-          order.insert(position, i);
-        end
+        times[i] = mean_time(cells[i].count, cells[i].seed_time, cells[i].sum);
+        while (position < order.size() && times[order[position]] <= times[i])
+          position++;
+        order.insert(position, i);
       end
       foreach (order[k]) begin
         clu_model_cell entry = cells[order[k]];
-        clusters.push_back(cluster_word(bucket.number, mean_time(entry.count, entry.seed_time, entry.sum),
+        clusters.push_back(cluster_word(bucket.number, times[order[k]],
                                         entry.row_min, entry.row_max, entry.column_min, entry.column_max,
                                         entry.count, entry.energy, entry.region, entry.split,
                                         bucket.overflow | row_overflow | entry.overflow));
@@ -535,7 +533,8 @@ package clu_model_pkg;
     endfunction
 
     static function string describe(bit [63:0] word);
-      return $sformatf("bucket %0d time %0d rows %0d..%0d columns %0d..%0d count %0d energy %0d region %0d split %0d overflow %0d",
+      return $sformatf({"bucket %0d time %0d rows %0d..%0d columns %0d..%0d count %0d energy %0d",
+                        " region %0d split %0d overflow %0d"},
                        word[CLUSTER_BUCKET_LSB +: 6], word[CLUSTER_TIME_LSB +: 10],
                        word[CLUSTER_ROW_MIN_LSB +: 6], word[CLUSTER_ROW_MAX_LSB +: 6],
                        word[CLUSTER_COLUMN_MIN_LSB +: 6], word[CLUSTER_COLUMN_MAX_LSB +: 6],

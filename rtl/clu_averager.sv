@@ -3,9 +3,9 @@
 // cluster word. The rounded mean time is floor((T + floor(count/2)) / count), where
 // T = count * seed_time + sum is the sum of the hit times. The division is a
 // multiply by ceil(2^19 / count) from a table and a shift by 19, which is exact for
-// every count from 1 to 32 and every T below 2^14. A bucket starts only once the
-// collector has opened a sort buffer for it, and its bank is freed as soon as the
-// last entry has been read.
+// every count from 1 to 32 and every T below 2^14. The pipeline holds as a whole
+// while the collector refuses the word at its end, so a bank is read and freed
+// without waiting for a sort buffer.
 
 module clu_averager
   import clu_pkg::*;
@@ -25,9 +25,9 @@ module clu_averager
   output logic [1:0]                    bank_average_finish,
 
   // to the collector
-  output logic                          sort_open,
-  input  logic                          sort_open_ready,
   output logic                          sort_valid,
+  input  logic                          sort_ready,
+  output logic                          sort_first,
   output logic                          sort_last,
   output logic [63:0]                   sort_data
 );
@@ -66,36 +66,43 @@ module clu_averager
   logic           bank_select;
 
   // bank in service
-  logic [7:0]                  bucket;
+  logic [5:0]                  bucket;
   logic                        overflow;
   logic [CELLS_PER_ROW-1:0]    entry_valid;
   logic [CELL_STATE_WIDTH-1:0] entry_state;
   logic                        entry_split;
   logic                        entry_overflow;
 
-  assign bucket = bank_bucket[bank_select*8 +: 8];
+  assign bucket = bank_bucket[bank_select*8 +: 6];
   assign overflow = bank_overflow[bank_select];
   assign entry_valid = bank_entry_valid[bank_select*CELLS_PER_ROW +: CELLS_PER_ROW];
   assign entry_state = bank_read_state[bank_select*CELL_STATE_WIDTH +: CELL_STATE_WIDTH];
   assign entry_split = bank_read_split[bank_select];
   assign entry_overflow = bank_read_overflow[bank_select];
 
+  // pipeline hold
+  logic hold;
+
+  assign hold = sort_valid && !sort_ready;
+
   // entry order
+  // The first entry is read in the cycle the bank starts, straight from its
+  // valid bits.
   logic [CELLS_PER_ROW-1:0] remaining;
+  logic [CELLS_PER_ROW-1:0] unread;
   logic [CELLS_PER_ROW-1:0] left;
   logic                     start;
   logic                     skip;
   logic                     issue;
   logic                     last;
 
-  assign read_index = CELL_INDEX_WIDTH'(first_one(32'(remaining)));
-  assign left = remaining & ~(CELLS_PER_ROW'(1) << read_index);
-  assign start = (state == AVERAGE_IDLE) && bank_average_pending[bank_select] && (entry_valid != '0)
-              && sort_open_ready;
+  assign unread = (state == AVERAGE_IDLE) ? entry_valid : remaining;
+  assign read_index = CELL_INDEX_WIDTH'(first_one(32'(unread)));
+  assign left = unread & ~(CELLS_PER_ROW'(1) << read_index);
+  assign start = (state == AVERAGE_IDLE) && bank_average_pending[bank_select] && (entry_valid != '0) && !hold;
   assign skip = (state == AVERAGE_IDLE) && bank_average_pending[bank_select] && (entry_valid == '0);
-  assign issue = (state == AVERAGE_ISSUE);
+  assign issue = start || ((state == AVERAGE_ISSUE) && !hold);
   assign last = (left == '0);
-  assign sort_open = start;
 
   always_comb begin
     bank_average_finish = '0;
@@ -108,10 +115,7 @@ module clu_averager
       bank_select <= 1'b0;
       remaining <= '0;
     end else begin
-      if (start) begin
-        remaining <= entry_valid;
-        state <= AVERAGE_ISSUE;
-      end else if (issue) begin
+      if (issue) begin
         remaining <= left;
       end
 
@@ -121,12 +125,15 @@ module clu_averager
 
       if (issue && last) begin
         state <= AVERAGE_IDLE;
+      end else if (start) begin
+        state <= AVERAGE_ISSUE;
       end
     end
   end
 
   // stage 1: entry read
   logic              read_valid;
+  logic              read_first;
   logic              read_last;
   logic [8:0]        read_seed;
   logic [5:0]        read_count;
@@ -136,19 +143,26 @@ module clu_averager
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       read_valid <= issue;
     end
   end
 
+  // The valid bit, offset range and mask of an entry are not part of the cluster.
+  logic unused_state;
+
+  assign unused_state = ^{entry_state[STATE_VALID_BIT], entry_state[STATE_OFFSET_MIN_LSB +: 20],
+                          entry_state[STATE_MASK_LSB +: 8]};
+
   // fields are the cluster word without its time
   always_ff @(posedge clk) begin
     if (issue) begin
+      read_first <= start;
       read_last <= last;
       read_seed <= entry_state[STATE_SEED_TIME_LSB +: 9];
       read_count <= entry_state[STATE_COUNT_LSB +: 6];
       read_sum <= entry_state[STATE_SUM_LSB +: 15];
-      read_fields <= {bucket[5:0],
+      read_fields <= {bucket,
                       entry_state[STATE_ROW_MIN_LSB +: 6],
                       entry_state[STATE_ROW_MAX_LSB +: 6],
                       entry_state[STATE_COLUMN_MIN_LSB +: 6],
@@ -163,6 +177,7 @@ module clu_averager
 
   // stage 2: seed times count, and the offset sum plus half the count
   logic              split_valid;
+  logic              split_first;
   logic              split_last;
   logic [14:0]       seed_product;
   logic signed [15:0] sum_half;
@@ -172,13 +187,14 @@ module clu_averager
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       split_valid <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       split_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
+    if (read_valid && !hold) begin
+      split_first <= read_first;
       split_last <= read_last;
       seed_product <= 15'(read_count) * 15'(read_seed);
       sum_half <= 16'(read_sum) + $signed({11'd0, read_count[5:1]});
@@ -191,6 +207,7 @@ module clu_averager
   logic signed [16:0] total;
   logic [4:0]         table_index;
   logic               total_valid;
+  logic               total_first;
   logic               total_last;
   logic [13:0]        total_rounded;
   logic [19:0]        reciprocal;
@@ -202,13 +219,14 @@ module clu_averager
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       total_valid <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       total_valid <= split_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (split_valid) begin
+    if (split_valid && !hold) begin
+      total_first <= split_first;
       total_last <= split_last;
       total_rounded <= total[13:0];
       reciprocal <= RECIPROCAL[table_index*20 +: 20];
@@ -218,6 +236,7 @@ module clu_averager
 
   // stage 4: four partial products, five bits of the reciprocal each
   logic        partial_valid;
+  logic        partial_first;
   logic        partial_last;
   logic [18:0] partial [4];
   logic [53:0] partial_fields;
@@ -225,13 +244,14 @@ module clu_averager
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       partial_valid <= total_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (total_valid) begin
+    if (total_valid && !hold) begin
+      partial_first <= total_first;
       partial_last <= total_last;
       for (int i = 0; i < 4; i++) begin
         partial[i] <= 19'(total_rounded) * 19'(reciprocal[5*i +: 5]);
@@ -242,6 +262,7 @@ module clu_averager
 
   // stage 5: pairs of partial products
   logic        pair_valid;
+  logic        pair_first;
   logic        pair_last;
   logic [23:0] pair_low;
   logic [23:0] pair_high;
@@ -250,13 +271,14 @@ module clu_averager
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       pair_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
+    if (partial_valid && !hold) begin
+      pair_first <= partial_first;
       pair_last <= partial_last;
       pair_low <= 24'(partial[0]) + {partial[1], 5'd0};
       pair_high <= 24'(partial[2]) + {partial[3], 5'd0};
@@ -271,16 +293,21 @@ module clu_averager
   assign product = 34'(pair_low) + {pair_high, 10'd0};
   assign mean_time = product[RECIPROCAL_SHIFT +: 10];
 
+  logic unused_product;
+
+  assign unused_product = ^{product[33:29], product[RECIPROCAL_SHIFT-1:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sort_valid <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       sort_valid <= pair_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pair_valid) begin
+    if (pair_valid && !hold) begin
+      sort_first <= pair_first;
       sort_last <= pair_last;
       sort_data <= {pair_fields[53:48], mean_time, pair_fields[47:0]};
     end
@@ -290,6 +317,5 @@ module clu_averager
   // below 32 * 500, which the 14-bit multiplier input relies on.
   assert property (@(posedge clk) disable iff (!rst_n)
     !split_valid || ((split_count != 6'd0) && (total >= 17'sd0) && (total < 17'sd16384)));
-  assert property (@(posedge clk) disable iff (!rst_n) !sort_open || sort_open_ready);
 
 endmodule

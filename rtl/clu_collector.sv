@@ -1,10 +1,10 @@
 // The collector ranks each bucket's clusters by time in one of two sort buffers
-// and sends them out in that order, one bucket after the other. A buffer is opened
-// for a bucket before its first cluster leaves the averager, and each arriving
+// and sends them out in that order, one bucket after the other. Each arriving
 // cluster is inserted behind those whose time is less than or equal to its own.
 // Once the bucket's last cluster is in, the buffer drains through the output
 // register. The two buffers together act as the output FIFO, so one bucket can
-// fill while the one before it drains.
+// fill while the one before it drains. A bucket's first cluster waits at the
+// averager's output until its buffer has drained.
 
 module clu_collector
   import clu_pkg::*;
@@ -13,9 +13,9 @@ module clu_collector
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic        sort_open,
-  output logic        sort_open_ready,
   input  logic        sort_valid,
+  output logic        sort_ready,
+  input  logic        sort_first,
   input  logic        sort_last,
   input  logic [63:0] sort_data,
 
@@ -28,16 +28,14 @@ module clu_collector
   localparam int COUNT_WIDTH = $clog2(CELLS_PER_ROW + 1);
   localparam int INDEX_WIDTH = $clog2(CELLS_PER_ROW);
 
-  logic [1:0]             buffer_open;
   logic [1:0]             buffer_complete;
   logic [COUNT_WIDTH-1:0] buffer_count [2];
   logic [63:0]            buffer_head [2];
-  logic                   open_pointer;
   logic                   fill_pointer;
   logic                   drain_pointer;
   logic [INDEX_WIDTH-1:0] drain_index;
 
-  assign sort_open_ready = !buffer_open[open_pointer] && !buffer_complete[open_pointer];
+  assign sort_ready = !sort_first || !buffer_complete[fill_pointer];
 
   // drain
   logic                   take;
@@ -60,7 +58,7 @@ module clu_collector
     logic [CELLS_PER_ROW-1:0] shift;
     logic [CELLS_PER_ROW-1:0] place;
 
-    assign insert = sort_valid && (fill_pointer == 1'(b));
+    assign insert = sort_valid && sort_ready && (fill_pointer == 1'(b));
 
     clu_clock_gate u_gate (
       .clk         (clk),
@@ -96,22 +94,24 @@ module clu_collector
       end
     end
 
-    assign buffer_head[b] = entry[drain_index];
+    // An index past the last entry reads zero, so no read runs off the array.
+    always_comb begin
+      buffer_head[b] = '0;
+      for (int p = 0; p < CELLS_PER_ROW; p++) begin
+        if (drain_index == INDEX_WIDTH'(p)) begin
+          buffer_head[b] = entry[p];
+        end
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        buffer_open[b] <= 1'b0;
         buffer_complete[b] <= 1'b0;
         buffer_count[b] <= '0;
       end else begin
-        if (sort_open && (open_pointer == 1'(b))) begin
-          buffer_open[b] <= 1'b1;
-        end
-
         if (insert) begin
           buffer_count[b] <= buffer_count[b] + COUNT_WIDTH'(1);
           if (sort_last) begin
-            buffer_open[b] <= 1'b0;
             buffer_complete[b] <= 1'b1;
           end
         end
@@ -127,16 +127,11 @@ module clu_collector
   // pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_pointer <= 1'b0;
       fill_pointer <= 1'b0;
       drain_pointer <= 1'b0;
       drain_index <= '0;
     end else begin
-      if (sort_open) begin
-        open_pointer <= !open_pointer;
-      end
-
-      if (sort_valid && sort_last) begin
+      if (sort_valid && sort_ready && sort_last) begin
         fill_pointer <= !fill_pointer;
       end
 
@@ -170,9 +165,10 @@ module clu_collector
 
   assign cluster_sent = cluster_valid && cluster_ready;
 
-  // A cluster only arrives for an opened buffer with room left.
+  // A bucket's first cluster finds its buffer empty, and the others find room left.
   assert property (@(posedge clk) disable iff (!rst_n)
-    !sort_valid || (buffer_open[fill_pointer] && (buffer_count[fill_pointer] < COUNT_WIDTH'(CELLS_PER_ROW))));
-  assert property (@(posedge clk) disable iff (!rst_n) !sort_open || sort_open_ready);
+    !(sort_valid && sort_ready) || (sort_first ? (buffer_count[fill_pointer] == '0)
+                                              : ((buffer_count[fill_pointer] != '0)
+                                                 && (buffer_count[fill_pointer] < COUNT_WIDTH'(CELLS_PER_ROW)))));
 
 endmodule

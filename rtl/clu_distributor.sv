@@ -3,7 +3,9 @@
 // A word of B+1 opens that bucket and is stored in the same cycle, so only jumps
 // of two or more buckets and entries still in use cost cycles. Buckets close in
 // order behind a close pointer, one a cycle, and the reader takes them in order
-// behind an offer pointer.
+// behind an offer pointer. The table is written a cycle after the word that
+// changes it, and the offered count and overflow flag come from registers, so
+// neither the incoming word nor the reader's take reaches far into the table.
 
 module clu_distributor
   import clu_pkg::*;
@@ -89,6 +91,8 @@ module clu_distributor
   assign word_tot = word[7:0];
 
   // bucket extension
+  logic [BUCKET_WIDTH-1:0] newest_following;
+  logic [BUCKET_WIDTH-1:0] newest_preceding;
   logic [5:0]              distance;
   logic                    stale;
   logic                    same;
@@ -101,13 +105,15 @@ module clu_distributor
   logic                    consume;
   logic                    accepted;
 
+  assign newest_following = newest + 8'd1;
+  assign newest_preceding = newest - 8'd1;
   assign distance = word_bucket - newest[5:0];
   assign stale = started && distance[5];
   assign same = started && (distance == 6'd0);
   assign next = !started || (distance == 6'd1);
   assign far = started && !distance[5] && (distance > 6'd1);
 
-  assign open_bucket = started ? newest + 8'd1 : {2'd0, word_bucket};
+  assign open_bucket = started ? newest_following : {2'd0, word_bucket};
   assign open_index = open_bucket[5:0];
   assign open_free = (entry_state[open_index] == ENTRY_FREE);
   assign open_now = word_valid && (next || far) && open_free;
@@ -118,17 +124,15 @@ module clu_distributor
 
   // previous and current bucket as seen after this cycle's opening
   logic [BUCKET_WIDTH-1:0] target;
-  logic [5:0]              previous_count;
-  logic [7:0]              previous_latest;
+  logic [4:0]              previous_slot;
   logic                    previous_latest_valid;
   logic                    previous_open;
-  logic [5:0]              current_count;
+  logic [4:0]              current_slot;
 
   assign target = next ? open_bucket : newest;
-  assign previous_count = next ? count_current : count_previous;
-  assign previous_latest = next ? latest_current : latest_previous;
+  assign previous_slot = next ? count_current[4:0] : count_previous[4:0];
   assign previous_latest_valid = next ? (started && latest_current_valid) : latest_previous_valid;
-  assign current_count = next ? 6'd0 : count_current;
+  assign current_slot = next ? 5'd0 : count_current[4:0];
 
   // A marker of B closes B-1, and a hit of B can still follow it from a link
   // that was enabled late. Such a hit must stay in B, because B-1 may already
@@ -136,20 +140,47 @@ module clu_distributor
   assign previous_open = next || (close_end != newest);
 
   // late-hit rule
-  logic [9:0] late_distance;
+  // The window test is made against both candidates for the previous bucket at
+  // once, and the word's bucket only picks a result, which keeps the bucket
+  // compare out of the adder chain.
+  logic [9:0] late_from_current;
+  logic [9:0] late_from_previous;
+  logic       previous_near;
+  logic       previous_full;
+  logic       current_full;
   logic       hit;
   logic       move;
   logic       store_current;
   logic       store;
   logic       drop;
 
-  assign late_distance = {2'd0, word_fine} + 10'd250 - {2'd0, previous_latest};
+  assign late_from_current = {2'd0, word_fine} + 10'(BUCKET_TIME) - {2'd0, latest_current};
+  assign late_from_previous = {2'd0, word_fine} + 10'(BUCKET_TIME) - {2'd0, latest_previous};
+  assign previous_near = next ? (late_from_current <= {2'd0, window}) : (late_from_previous <= {2'd0, window});
+  assign previous_full = next ? (count_current == FULL_COUNT) : (count_previous == FULL_COUNT);
+  assign current_full = !next && (count_current == FULL_COUNT);
+
   assign hit = accepted && !word_marker;
-  assign move = hit && previous_latest_valid && previous_open
-                && (late_distance <= {2'd0, window}) && (previous_count != FULL_COUNT);
-  assign store_current = hit && !move && (current_count != FULL_COUNT);
+  assign move = hit && previous_latest_valid && previous_open && previous_near && !previous_full;
+  assign store_current = hit && !move && !current_full;
   assign store = move || store_current;
-  assign drop = hit && !move && (current_count == FULL_COUNT);
+  assign drop = hit && !move && current_full;
+
+  // count of the receiving bucket after the store, from counts made ahead
+  logic [5:0] count_current_plus;
+  logic [5:0] count_previous_plus;
+  logic [5:0] store_count;
+
+  assign count_current_plus = count_current + 6'd1;
+  assign count_previous_plus = count_previous + 6'd1;
+
+  always_comb begin
+    if (move) begin
+      store_count = next ? count_current_plus : count_previous_plus;
+    end else begin
+      store_count = next ? 6'd1 : count_current_plus;
+    end
+  end
 
   logic [BUCKET_WIDTH-1:0] store_bucket;
   logic [5:0]              store_index;
@@ -158,31 +189,68 @@ module clu_distributor
 
   assign store_bucket = move ? target - 8'd1 : target;
   assign store_index = store_bucket[5:0];
-  assign slot = move ? previous_count[4:0] : current_count[4:0];
-  assign store_time = move ? {1'b0, word_fine} + 9'd250 : {1'b0, word_fine};
+  assign slot = move ? previous_slot : current_slot;
+  assign store_time = move ? {1'b0, word_fine} + 9'(BUCKET_TIME) : {1'b0, word_fine};
 
   // closing bound
   // Every bucket before close_end must be closed. A hit of T raises the bound
-  // to T-1 and a marker of T raises it to T.
-  logic [BUCKET_WIDTH-1:0] close_base;
+  // to T-1 and a marker of T raises it to T. Once started, T is B or B+1, so the
+  // bound can only move to B-1, B or B+1, and each of these is compared with
+  // close_end before the word's bucket is known. The first word sets the bound
+  // to its own bucket.
+  logic                    raise_to_following;
+  logic                    raise_to_newest;
+  logic                    raise_to_preceding;
   logic [BUCKET_WIDTH-1:0] close_candidate;
+  logic                    close_raise;
   logic [BUCKET_WIDTH-1:0] close_end_next;
 
-  assign close_base = started ? close_end : target;
-  assign close_candidate = word_marker ? target : target - 8'd1;
-  assign close_end_next = (accepted && !is_before(close_candidate, close_base)) ? close_candidate : close_base;
+  assign raise_to_following = !is_before(newest_following, close_end);
+  assign raise_to_newest = !is_before(newest, close_end);
+  assign raise_to_preceding = !is_before(newest_preceding, close_end);
+
+  always_comb begin
+    if (!started) begin
+      close_candidate = {2'd0, word_bucket};
+      close_raise = 1'b1;
+    end else if (next) begin
+      close_candidate = word_marker ? newest_following : newest;
+      close_raise = word_marker ? raise_to_following : raise_to_newest;
+    end else begin
+      close_candidate = word_marker ? newest : newest_preceding;
+      close_raise = word_marker ? raise_to_newest : raise_to_preceding;
+    end
+  end
+
+  assign close_end_next = (accepted && close_raise) ? close_candidate : close_end;
 
   // closing, offering and release
-  logic closing;
-  logic taking;
+  logic                    closing;
+  logic                    taking;
+  logic [BUCKET_WIDTH-1:0] offer_following;
+  logic [5:0]              offer_count;
+  logic                    offer_overflow;
 
   assign closing = started && (close_pointer != close_end);
   assign taking = bucket_take && bucket_valid;
 
   assign bucket_valid = started && (offer_pointer != close_pointer);
   assign bucket_number = offer_pointer;
-  assign bucket_count = entry_count[offer_pointer[5:0]];
-  assign bucket_overflow = entry_overflow[offer_pointer[5:0]];
+  assign bucket_count = offer_count;
+  assign bucket_overflow = offer_overflow;
+
+  // The offered count and flag are read a cycle ahead, for the entry the offer
+  // pointer will hold next. A bucket is offered no sooner than three cycles after
+  // its last store, so the delayed table write has landed by then.
+  always_ff @(posedge clk) begin
+    if (taking) begin
+      offer_count <= entry_count[offer_following[5:0]];
+      offer_overflow <= entry_overflow[offer_following[5:0]];
+    end else begin
+      offer_count <= entry_count[offer_pointer[5:0]];
+      offer_overflow <= entry_overflow[offer_pointer[5:0]];
+    end
+  end
 
   // pointers and the newest two buckets
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,6 +260,7 @@ module clu_distributor
       close_end <= '0;
       close_pointer <= '0;
       offer_pointer <= '0;
+      offer_following <= 8'd1;
       count_current <= '0;
       count_previous <= '0;
       latest_current_valid <= 1'b0;
@@ -209,6 +278,7 @@ module clu_distributor
       if (!started && open_now) begin
         close_pointer <= open_bucket;
         offer_pointer <= open_bucket;
+        offer_following <= open_bucket + 8'd1;
       end
 
       if (accepted) begin
@@ -216,12 +286,12 @@ module clu_distributor
       end
 
       if (store_current) begin
-        count_current <= current_count + 6'd1;
+        count_current <= store_count;
         latest_current_valid <= 1'b1;
       end
 
       if (move) begin
-        count_previous <= previous_count + 6'd1;
+        count_previous <= store_count;
       end
 
       if (closing) begin
@@ -229,7 +299,8 @@ module clu_distributor
       end
 
       if (taking) begin
-        offer_pointer <= offer_pointer + 8'd1;
+        offer_pointer <= offer_following;
+        offer_following <= offer_following + 8'd1;
       end
     end
   end
@@ -251,6 +322,42 @@ module clu_distributor
     end
   end
 
+  // delayed table writes
+  // The take marks its entry in use a cycle late. The entry shows closed in the
+  // meantime, which no other writer or reader tells apart from in use, and an
+  // empty bucket's release in that cycle still wins.
+  logic                    taken;
+  logic [5:0]              taken_index;
+  logic                    table_store;
+  logic [5:0]              table_store_index;
+  logic [5:0]              table_store_count;
+  logic                    table_drop;
+  logic [5:0]              table_drop_index;
+  logic                    table_open;
+  logic [5:0]              table_open_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+      table_store <= 1'b0;
+      table_drop <= 1'b0;
+      table_open <= 1'b0;
+    end else begin
+      taken <= taking;
+      table_store <= store;
+      table_drop <= drop;
+      table_open <= open_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_index <= offer_pointer[5:0];
+    table_store_index <= store_index;
+    table_store_count <= store_count;
+    table_drop_index <= target[5:0];
+    table_open_index <= open_index;
+  end
+
   // entry states
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,7 +372,7 @@ module clu_distributor
           entry_state[i] <= ENTRY_OPEN;
         end else if (closing && close_pointer[5:0] == 6'(i)) begin
           entry_state[i] <= ENTRY_CLOSED;
-        end else if (taking && offer_pointer[5:0] == 6'(i)) begin
+        end else if (taken && taken_index == 6'(i)) begin
           entry_state[i] <= ENTRY_IN_USE;
         end
       end
@@ -275,15 +382,15 @@ module clu_distributor
   // entry counts and overflow flags
   always_ff @(posedge clk) begin
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      if (store && store_index == 6'(i)) begin
-        entry_count[i] <= {1'b0, slot} + 6'd1;
-      end else if (open_now && open_index == 6'(i)) begin
+      if (table_store && table_store_index == 6'(i)) begin
+        entry_count[i] <= table_store_count;
+      end else if (table_open && table_open_index == 6'(i)) begin
         entry_count[i] <= '0;
       end
 
-      if (drop && target[5:0] == 6'(i)) begin
+      if (table_drop && table_drop_index == 6'(i)) begin
         entry_overflow[i] <= 1'b1;
-      end else if (open_now && open_index == 6'(i)) begin
+      end else if (table_open && table_open_index == 6'(i)) begin
         entry_overflow[i] <= 1'b0;
       end
     end
@@ -347,6 +454,8 @@ module clu_distributor
 
       if (bucket_valid) begin
         assert final (entry_state[offer_pointer[5:0]] == ENTRY_CLOSED);
+        assert final (!(table_store && table_store_index == offer_pointer[5:0]));
+        assert final (!(table_drop && table_drop_index == offer_pointer[5:0]));
       end
 
       if (closing) begin
@@ -354,12 +463,12 @@ module clu_distributor
       end
 
       if (release_valid) begin
-        assert final (entry_state[release_index] == ENTRY_IN_USE);
+        assert final ((entry_state[release_index] == ENTRY_IN_USE) || (taken && taken_index == release_index));
       end
 
       if (release_empty_valid) begin
         assert final ((entry_state[release_empty_index] == ENTRY_IN_USE)
-                      || (taking && offer_pointer[5:0] == release_empty_index));
+                      || (taken && taken_index == release_empty_index));
       end
 
       if (release_valid && release_empty_valid) begin

@@ -36,6 +36,9 @@ package clu_pkg;
   localparam int MAP_DEAD_BIT = 0;
 
   // cluster word
+  // The averager assembles the word as one concatenation in this order, so most
+  // of these names serve the reference model and the documents.
+  /* verilator lint_off UNUSEDPARAM */
   localparam int CLUSTER_BUCKET_LSB = 58;
   localparam int CLUSTER_TIME_LSB = 48;
   localparam int CLUSTER_ROW_MIN_LSB = 42;
@@ -47,6 +50,7 @@ package clu_pkg;
   localparam int CLUSTER_REGION_LSB = 2;
   localparam int CLUSTER_SPLIT_BIT = 1;
   localparam int CLUSTER_OVERFLOW_BIT = 0;
+  /* verilator lint_on UNUSEDPARAM */
 
   // broadcast hit from the reader to a row:
   // {row[5:0], column[5:0], region[2:0], time[8:0], tot[7:0]}

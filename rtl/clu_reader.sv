@@ -1,8 +1,10 @@
 // The reader takes closed buckets in bucket order and streams each one, one slot a
 // cycle, from its queue through the geometry map to a clustering row. Empty buckets
-// are released at once; the others go to the two rows in turn, and a bucket starts
-// only when its row is empty and holds no hit still in flight. The splitter has
-// priority on each queue's read port, so a read that meets it waits a cycle.
+// are released at once; the others go to the two rows in turn. A bucket starts
+// when its row is empty and holds no hit still in flight, or earlier, while the
+// row still works on its last bucket, if the row's bank is free to take that one.
+// The splitter has priority on each queue's read port, so a read that meets it
+// waits a cycle.
 
 module clu_reader
   import clu_pkg::*;
@@ -37,13 +39,18 @@ module clu_reader
   output logic [HIT_INFO_WIDTH-1:0] hit_info,
   output logic [7:0]                hit_bucket,
   output logic                      hit_queue_overflow,
-  input  logic [1:0]                row_empty
+  input  logic [1:0]                row_empty,
+  input  logic [1:0]                bank_free,
+  input  logic [1:0]                row_copy
 );
 
   // current bucket
   logic       reading;
   logic       next_row;
   logic [1:0] row_claimed;
+  logic [1:0] row_rested;
+  logic [1:0] row_alone;
+  logic [1:0] row_ready;
   logic [7:0] read_bucket;
   logic [5:0] read_count;
   logic [4:0] read_slot;
@@ -59,11 +66,18 @@ module clu_reader
   assign read_last = ({1'b0, read_slot} + 6'd1) == read_count;
   assign issue = reading && !splitter_read_enable[read_queue];
 
+  // A row that holds a single bucket and whose bank is free copies that bucket
+  // out in the cycle after its last hit lands, and nothing else can load the bank
+  // in the meantime. A new bucket's first read three cycles after the old
+  // bucket's last one therefore reaches the row just after the copy, and the row
+  // counts as ready for it once it has rested a cycle from its last read.
+  assign row_ready = (row_empty & ~row_claimed) | (row_alone & bank_free & ~row_copy & row_rested);
+
   // A new bucket can start in the cycle that the last slot of the current one is
   // read, so back-to-back buckets have no bubble.
   assign skip = bucket_valid && (bucket_count == 6'd0);
   assign start = bucket_valid && (bucket_count != 6'd0) && (!reading || (issue && read_last)) &&
-                 row_empty[next_row] && !row_claimed[next_row];
+                 row_ready[next_row];
   assign bucket_take = skip || start;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -240,20 +254,43 @@ module clu_reader
   assign hit_queue_overflow = d_overflow;
 
   // A row stays claimed from the take until its last hit is offered, because the
-  // row itself reports empty until the first hit reaches it four cycles later.
+  // row itself reports empty until the first hit reaches it four cycles later,
+  // and it holds a bucket from the take until the copy. With an early start a row
+  // can have two buckets on their way, so claims and holds are counted.
+  logic [1:0] claim_count [2];
+  logic [1:0] held_count [2];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_claimed <= 2'b00;
+      claim_count[0] <= 2'd0;
+      claim_count[1] <= 2'd0;
+      held_count[0] <= 2'd0;
+      held_count[1] <= 2'd0;
+      row_rested <= 2'b11;
     end else begin
       for (int i = 0; i < 2; i++) begin
-        if (start && (next_row == i[0])) begin
-          row_claimed[i] <= 1'b1;
-        end else if (d_valid && d_last && (d_row == i[0])) begin
-          row_claimed[i] <= 1'b0;
+        if (start && (next_row == i[0]) && !(d_valid && d_last && (d_row == i[0]))) begin
+          claim_count[i] <= claim_count[i] + 2'd1;
+        end else if (!(start && (next_row == i[0])) && d_valid && d_last && (d_row == i[0])) begin
+          claim_count[i] <= claim_count[i] - 2'd1;
         end
+
+        if (start && (next_row == i[0]) && !row_copy[i]) begin
+          held_count[i] <= held_count[i] + 2'd1;
+        end else if (!(start && (next_row == i[0])) && row_copy[i]) begin
+          held_count[i] <= held_count[i] - 2'd1;
+        end
+
+        row_rested[i] <= !(issue && (read_row == i[0]));
       end
     end
   end
+
+  assign row_alone[0] = (held_count[0] == 2'd1);
+  assign row_alone[1] = (held_count[1] == 2'd1);
+
+  assign row_claimed[0] = (claim_count[0] != 2'd0);
+  assign row_claimed[1] = (claim_count[1] != 2'd0);
 
   // checks
   assert property (@(posedge clk) disable iff (!rst_n) !(bucket_take && !bucket_valid));

@@ -183,20 +183,60 @@ module clu_regs
     end
   end
 
+  // event pulses
+  // Every pulse is registered once on its way in, because the sources sit across
+  // the die and cluster_sent comes straight from the cluster_ready port.
+  logic [3:0] format_error_seen;
+  logic [3:0] sequence_error_seen;
+  logic       stale_word_seen;
+  logic       queue_drop_seen;
+  logic       hit_stored_seen;
+  logic [1:0] dead_drop_seen;
+  logic [1:0] cell_drop_seen;
+  logic       split_done_seen;
+  logic       split_drop_seen;
+  logic       cluster_sent_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      format_error_seen <= '0;
+      sequence_error_seen <= '0;
+      stale_word_seen <= 1'b0;
+      queue_drop_seen <= 1'b0;
+      hit_stored_seen <= 1'b0;
+      dead_drop_seen <= '0;
+      cell_drop_seen <= '0;
+      split_done_seen <= 1'b0;
+      split_drop_seen <= 1'b0;
+      cluster_sent_seen <= 1'b0;
+    end else begin
+      format_error_seen <= format_error;
+      sequence_error_seen <= sequence_error;
+      stale_word_seen <= stale_word;
+      queue_drop_seen <= queue_drop;
+      hit_stored_seen <= hit_stored;
+      dead_drop_seen <= dead_drop;
+      cell_drop_seen <= cell_drop;
+      split_done_seen <= split_done;
+      split_drop_seen <= split_drop;
+      cluster_sent_seen <= cluster_sent;
+    end
+  end
+
   // event counters
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      increment[n] = {1'b0, format_error[n]};
-      increment[4 + n] = {1'b0, sequence_error[n]};
+      increment[n] = {1'b0, format_error_seen[n]};
+      increment[4 + n] = {1'b0, sequence_error_seen[n]};
     end
-    increment[8] = {1'b0, stale_word};
-    increment[9] = {1'b0, queue_drop};
-    increment[10] = {1'b0, dead_drop[0]} + {1'b0, dead_drop[1]};
-    increment[11] = {1'b0, cell_drop[0]} + {1'b0, cell_drop[1]};
-    increment[12] = {1'b0, split_drop};
-    increment[13] = {1'b0, hit_stored};
-    increment[14] = {1'b0, cluster_sent};
-    increment[15] = {1'b0, split_done};
+    increment[8] = {1'b0, stale_word_seen};
+    increment[9] = {1'b0, queue_drop_seen};
+    increment[10] = {1'b0, dead_drop_seen[0]} + {1'b0, dead_drop_seen[1]};
+    increment[11] = {1'b0, cell_drop_seen[0]} + {1'b0, cell_drop_seen[1]};
+    increment[12] = {1'b0, split_drop_seen};
+    increment[13] = {1'b0, hit_stored_seen};
+    increment[14] = {1'b0, cluster_sent_seen};
+    increment[15] = {1'b0, split_done_seen};
   end
 
   always_comb begin

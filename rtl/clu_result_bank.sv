@@ -171,7 +171,7 @@ module clu_result_bank
 
   // slot table
   logic                        table_clk;
-  logic [SLOT_ENTRY_WIDTH-1:0] slot_entry [32];
+  logic [SLOT_ENTRY_WIDTH-1:0] slot_entry [SLOTS_PER_BUCKET];
 
   clu_clock_gate u_table_gate (
     .clk         (clk),
@@ -180,7 +180,7 @@ module clu_result_bank
     .gated_clk   (table_clk)
   );
 
-  for (genvar s = 0; s < 32; s++) begin : g_slot
+  for (genvar s = 0; s < SLOTS_PER_BUCKET; s++) begin : g_slot
     always_ff @(posedge table_clk) begin
       if (load) begin
         slot_entry[s] <= load_slots[s*SLOT_ENTRY_WIDTH +: SLOT_ENTRY_WIDTH];

@@ -247,7 +247,7 @@ module clu_row
   logic                        hit_live;
   logic                        hit_taken;
   logic                        table_clk;
-  logic [SLOT_ENTRY_WIDTH-1:0] slot_entry [32];
+  logic [SLOT_ENTRY_WIDTH-1:0] slot_entry [SLOTS_PER_BUCKET];
 
   assign hit_live = hit_present && !hit_present_dead;
   assign hit_taken = hit_live && (any_match || any_free);
@@ -263,7 +263,7 @@ module clu_row
     slot_entry[hit_present_slot] <= {hit_taken, hit_taken ? take_index : CELL_INDEX_WIDTH'(0)};
   end
 
-  for (genvar s = 0; s < 32; s++) begin : g_slot
+  for (genvar s = 0; s < SLOTS_PER_BUCKET; s++) begin : g_slot
     assign copy_slots[s*SLOT_ENTRY_WIDTH +: SLOT_ENTRY_WIDTH] = slot_entry[s];
   end
 
@@ -311,7 +311,9 @@ module clu_row
     end
   end
 
-  assign empty = !active;
+  // The row counts as empty in the cycle it is copied out, so the reader can
+  // take the next bucket for it at once.
+  assign empty = !active || clear;
   assign copy_valid = copy_pending;
   assign copy_overflow = queue_overflow || row_overflow;
 

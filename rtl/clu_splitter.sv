@@ -2,9 +2,12 @@
 // entries in index order. The slots of a flagged entry are re-read one a cycle
 // through queue port 1 and map port 0, which the splitter gets whenever it asks,
 // and each hit goes either to the part that stays in the entry or to the part
-// that moves to the lowest free entry. Both parts are written back once the
-// pipeline has drained, and when no flagged entry is left the bucket is released
-// and the bank passes to the averager.
+// that moves to the lowest free entry. Two splits can be in flight: the scan
+// moves on to the next flagged entry, or the next bank, while the hits of the
+// last split still drain through the read pipeline, and each split's parts are
+// written back as soon as its last hit is in. A bucket is released once its scan
+// is over, since its queue words have all been read by then, and its bank passes
+// to the averager once its splits are written back as well.
 
 module clu_splitter
   import clu_pkg::*;
@@ -47,13 +50,13 @@ module clu_splitter
   output logic                                   split_drop
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     SPLIT_IDLE,
     SPLIT_SCAN,
-    SPLIT_READ,
-    SPLIT_DRAIN,
-    SPLIT_WRITE_MOVE
+    SPLIT_READ
   } split_state_t;
+
+  localparam int SPLITS = 2;
 
   // lowest set bit of a vector, 0 when empty
   function automatic logic [4:0] first_one(input logic [31:0] vector);
@@ -70,39 +73,81 @@ module clu_splitter
   split_state_t state;
   logic         bank_select;
 
-  // bank in service
-  logic [7:0]                        bucket;
+  // bank under scan
+  logic [5:0]                        bucket;
   logic [5:0]                        slot_count;
   logic [CELLS_PER_ROW-1:0]          entry_valid;
   logic [CELLS_PER_ROW-1:0]          entry_flagged;
   logic [32*SLOT_ENTRY_WIDTH-1:0]    slots;
   logic [CELL_STATE_WIDTH-1:0]       entry_state;
-  logic [1:0]                        queue;
 
-  assign bucket = bank_bucket[bank_select*8 +: 8];
+  assign bucket = bank_bucket[bank_select*8 +: 6];
   assign slot_count = bank_slot_count[bank_select*6 +: 6];
   assign entry_valid = bank_entry_valid[bank_select*CELLS_PER_ROW +: CELLS_PER_ROW];
   assign entry_flagged = bank_entry_flagged[bank_select*CELLS_PER_ROW +: CELLS_PER_ROW];
   assign slots = bank_slots[bank_select*32*SLOT_ENTRY_WIDTH +: 32*SLOT_ENTRY_WIDTH];
   assign entry_state = bank_read_state[bank_select*CELL_STATE_WIDTH +: CELL_STATE_WIDTH];
 
+  // splits in flight
+  logic [SPLITS-1:0]           split_busy;
+  logic [SPLITS-1:0]           split_bank;
+  logic [CELL_INDEX_WIDTH-1:0] stay_index [SPLITS];
+  logic [CELL_INDEX_WIDTH-1:0] move_index [SPLITS];
+  logic [8:0]                  seed_time [SPLITS];
+  logic signed [11:0]          move_time [SPLITS];
+  logic                        allocate;
+  logic [1:0]                  in_flight;
+  logic [CELLS_PER_ROW-1:0]    reserved;
+
+  // An entry that a split in flight will fill counts as taken, so the next split
+  // of the bank picks another one. A split no longer holds its bank back in the
+  // cycle its moving part is written.
+  logic       write_move;
+  logic [0:0] move_split;
+
+  always_comb begin
+    in_flight = '0;
+    reserved = '0;
+    for (int d = 0; d < SPLITS; d++) begin
+      if (split_busy[d]) begin
+        if (!(write_move && (move_split == 1'(d)))) begin
+          in_flight[split_bank[d]] = 1'b1;
+        end
+        if (split_bank[d] == bank_select) begin
+          reserved[move_index[d]] = 1'b1;
+        end
+      end
+    end
+  end
+
   // entry under examination
   logic [CELLS_PER_ROW-1:0]    examine;
   logic [CELL_INDEX_WIDTH-1:0] entry;
   logic [CELL_INDEX_WIDTH-1:0] free_entry;
   logic                        bank_full;
+  logic                        pass_through;
   logic                        scan_drop;
   logic                        scan_split;
-  logic                        scan_finish;
+  logic                        scan_done;
 
+  logic [CELLS_PER_ROW-1:0] entry_taken;
+
+  assign entry_taken = entry_valid | reserved;
   assign entry = CELL_INDEX_WIDTH'(first_one(32'(examine)));
-  assign free_entry = CELL_INDEX_WIDTH'(first_one(32'(~entry_valid)));
-  assign bank_full = &entry_valid;
+  assign free_entry = CELL_INDEX_WIDTH'(first_one(32'(~entry_taken)));
+  assign bank_full = &entry_taken;
   assign read_index = entry;
 
+  // A bank without a flagged entry is done in the cycle it is first seen. A bank
+  // whose finish still waits for its splits is not scanned again.
+  logic [1:0] finish_waiting;
+  logic       bank_ready;
+
+  assign bank_ready = bank_split_pending[bank_select] && !finish_waiting[bank_select];
+  assign pass_through = (state == SPLIT_IDLE) && bank_ready && (entry_flagged == '0);
   assign scan_drop = (state == SPLIT_SCAN) && (examine != '0) && bank_full;
-  assign scan_split = (state == SPLIT_SCAN) && (examine != '0) && !bank_full;
-  assign scan_finish = (state == SPLIT_SCAN) && (examine == '0);
+  assign scan_split = (state == SPLIT_SCAN) && (examine != '0) && !bank_full && !split_busy[allocate];
+  assign scan_done = ((state == SPLIT_SCAN) && (examine == '0)) || pass_through;
 
   // slots taken by the entry
   logic [31:0] slot_match;
@@ -112,19 +157,32 @@ module clu_splitter
                         && (6'(s) < slot_count);
   end
 
-  // entry under split
-  logic [CELL_INDEX_WIDTH-1:0] stay_index;
-  logic [CELL_INDEX_WIDTH-1:0] move_index;
-  logic [8:0]                  seed_time;
+  // Of the entry's state only the seed time, offset range and mask are used.
+  logic unused_state;
+
+  assign unused_state = ^{entry_state[STATE_VALID_BIT], entry_state[STATE_ROW_MIN_LSB +: 58],
+                          entry_state[STATE_REGION_LSB +: 3]};
+
+  // entry under split, held for a cycle while its split time is worked out
+  logic                        fresh;
+  logic                        fresh_split;
+  logic [8:0]                  fresh_seed_time;
   logic signed [9:0]           offset_min;
   logic signed [9:0]           offset_max;
   logic [7:0]                  mask;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= scan_split;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (scan_split) begin
-      stay_index <= entry;
-      move_index <= free_entry;
-      seed_time <= entry_state[STATE_SEED_TIME_LSB +: 9];
+      fresh_split <= allocate;
+      fresh_seed_time <= entry_state[STATE_SEED_TIME_LSB +: 9];
       offset_min <= entry_state[STATE_OFFSET_MIN_LSB +: 10];
       offset_max <= entry_state[STATE_OFFSET_MAX_LSB +: 10];
       mask <= entry_state[STATE_MASK_LSB +: 8];
@@ -139,7 +197,7 @@ module clu_splitter
   logic signed [11:0]  gap_offset;
   logic signed [11:0]  middle_double;
   logic signed [11:0]  middle_time;
-  logic signed [11:0]  move_time;
+  logic signed [11:0]  fresh_move_time;
 
   for (genvar b = 0; b < 8; b++) begin : g_bin
     localparam logic [7:0] BELOW = 8'((1 << b) - 1);
@@ -156,182 +214,226 @@ module clu_splitter
   // o >= (g - 3) * 2^k, so both rules become one compare against a time
   // that is ready before the first re-read hit comes back.
   assign gap_offset = ($signed({9'd0, gap_bin}) - 12'sd3) <<< bin_shift;
-  assign middle_double = $signed({2'd0, seed_time, 1'b0}) + 12'(offset_min) + 12'(offset_max) + 12'sd2;
+  assign middle_double = $signed({2'd0, fresh_seed_time, 1'b0}) + 12'(offset_min) + 12'(offset_max) + 12'sd2;
   assign middle_time = middle_double >>> 1;
+  assign fresh_move_time = (hole != '0) ? $signed({3'd0, fresh_seed_time}) + gap_offset : middle_time;
+
+  // split records
+  logic       write_stay;
+  logic [0:0] stay_split;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      split_busy <= '0;
+      allocate <= 1'b0;
+    end else begin
+      if (scan_split) begin
+        split_busy[allocate] <= 1'b1;
+        allocate <= !allocate;
+      end
+      if (write_move) begin
+        split_busy[move_split] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (hole != '0) begin
-      move_time <= $signed({3'd0, seed_time}) + gap_offset;
-    end else begin
-      move_time <= middle_time;
+    if (scan_split) begin
+      split_bank[allocate] <= bank_select;
+      stay_index[allocate] <= entry;
+      move_index[allocate] <= free_entry;
+      seed_time[allocate] <= entry_state[STATE_SEED_TIME_LSB +: 9];
+    end
+    if (fresh) begin
+      move_time[fresh_split] <= fresh_move_time;
     end
   end
 
   // slot requests
+  // The slot to read next is kept in a register, so a request goes to the queue
+  // straight from registers in the cycle it is made.
   logic [31:0] slot_pending;
   logic [4:0]  slot;
   logic [31:0] slot_left;
   logic        request;
+  logic [0:0]  request_split;
 
-  assign slot = first_one(slot_pending);
   assign slot_left = slot_pending & ~(32'd1 << slot);
-  assign request = (state == SPLIT_READ) && (slot_pending != '0);
+  assign request = (state == SPLIT_READ);
 
   always_ff @(posedge clk) begin
     if (scan_split) begin
       slot_pending <= slot_match;
+      slot <= first_one(slot_match);
+      request_split <= allocate;
     end else if (request) begin
       slot_pending <= slot_left;
+      slot <= first_one(slot_left);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      splitter_read_enable <= '0;
-    end else begin
-      splitter_read_enable <= request ? (QUEUES'(1) << queue) : '0;
-    end
-  end
+  assign splitter_read_enable = request ? (QUEUES'(1) << bucket[1:0]) : '0;
+  assign splitter_read_address = {bucket[5:2], slot};
 
-  always_ff @(posedge clk) begin
-    if (request) begin
-      splitter_read_address <= {bucket[5:2], slot};
-    end
-  end
-
-  // pipeline tags: queue read (2 cycles), map request, map read (2 cycles)
+  // pipeline: queue read (2 cycles), map read (2 cycles), gather
   logic        pipe1_valid;
   logic        pipe2_valid;
+  logic        pipe3_valid;
   logic        pipe4_valid;
-  logic        pipe5_valid;
   logic        gather_valid;
   logic [4:0]  pipe1_slot;
+  logic [1:0]  pipe1_queue;
+  logic [0:0]  pipe1_split;
+  logic        pipe1_last;
   logic [4:0]  pipe2_slot;
-  logic [4:0]  map_slot;
-  logic [4:0]  pipe4_slot;
-  logic [4:0]  pipe5_slot;
+  logic [1:0]  pipe2_queue;
+  logic [0:0]  pipe2_split;
+  logic        pipe2_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe1_valid <= 1'b0;
       pipe2_valid <= 1'b0;
-      split_map_enable <= 1'b0;
+      pipe3_valid <= 1'b0;
       pipe4_valid <= 1'b0;
-      pipe5_valid <= 1'b0;
       gather_valid <= 1'b0;
     end else begin
-      pipe1_valid <= |splitter_read_enable;
+      pipe1_valid <= request;
       pipe2_valid <= pipe1_valid;
-      split_map_enable <= pipe2_valid;
-      pipe4_valid <= split_map_enable;
-      pipe5_valid <= pipe4_valid;
-      gather_valid <= pipe5_valid;
+      pipe3_valid <= pipe2_valid;
+      pipe4_valid <= pipe3_valid;
+      gather_valid <= pipe4_valid;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (request) begin
+      pipe1_slot <= slot;
+      pipe1_queue <= bucket[1:0];
+      pipe1_split <= request_split;
+      pipe1_last <= (slot_left == '0);
+    end
+    pipe2_slot <= pipe1_slot;
+    pipe2_queue <= pipe1_queue;
+    pipe2_split <= pipe1_split;
+    pipe2_last <= pipe1_last;
+  end
+
   // re-read hit, sorted into its part
-  logic [31:0]       queue_word;
-  logic [8:0]        hit_time;
-  logic signed [9:0] hit_offset;
-  logic              hit_move;
+  // The map is asked for the crystal straight from the queue's read register, as
+  // the reader does on the other map port.
+  logic [31:QUEUE_TOT_LSB] queue_word;
+  logic [8:0]              hit_time;
+  logic signed [9:0]       hit_offset;
+  logic                    hit_move;
 
-  assign queue_word = queue_read_data[queue*32 +: 32];
+  assign queue_word = queue_read_data[pipe2_queue*32 + QUEUE_TOT_LSB +: 32 - QUEUE_TOT_LSB];
   assign hit_time = queue_word[QUEUE_TIME_LSB +: 9];
-  assign hit_offset = $signed({1'b0, hit_time}) - $signed({1'b0, seed_time});
-  assign hit_move = $signed({3'd0, hit_time}) >= move_time;
+  assign hit_offset = $signed({1'b0, hit_time}) - $signed({1'b0, seed_time[pipe2_split]});
+  assign hit_move = $signed({3'd0, hit_time}) >= move_time[pipe2_split];
 
-  logic signed [9:0] map_offset;
-  logic [7:0]        map_tot;
-  logic              map_move;
+  assign split_map_enable = pipe2_valid;
+  assign split_map_address = queue_word[QUEUE_CRYSTAL_LSB +: 10];
+
+  logic [4:0]        pipe3_slot;
+  logic [0:0]        pipe3_split;
+  logic              pipe3_last;
+  logic signed [9:0] pipe3_offset;
+  logic [7:0]        pipe3_tot;
+  logic              pipe3_move;
+  logic [4:0]        pipe4_slot;
+  logic [0:0]        pipe4_split;
+  logic              pipe4_last;
   logic signed [9:0] pipe4_offset;
   logic [7:0]        pipe4_tot;
   logic              pipe4_move;
-  logic signed [9:0] pipe5_offset;
-  logic [7:0]        pipe5_tot;
-  logic              pipe5_move;
 
   always_ff @(posedge clk) begin
-    pipe1_slot <= splitter_read_address[4:0];
-    pipe2_slot <= pipe1_slot;
+    pipe3_slot <= pipe2_slot;
+    pipe3_split <= pipe2_split;
+    pipe3_last <= pipe2_last;
+    pipe3_offset <= hit_offset;
+    pipe3_tot <= queue_word[QUEUE_TOT_LSB +: 8];
+    pipe3_move <= hit_move;
 
-    split_map_address <= queue_word[QUEUE_CRYSTAL_LSB +: 10];
-    map_slot <= pipe2_slot;
-    map_offset <= hit_offset;
-    map_tot <= queue_word[QUEUE_TOT_LSB +: 8];
-    map_move <= hit_move;
-
-    pipe4_slot <= map_slot;
-    pipe4_offset <= map_offset;
-    pipe4_tot <= map_tot;
-    pipe4_move <= map_move;
-
-    pipe5_slot <= pipe4_slot;
-    pipe5_offset <= pipe4_offset;
-    pipe5_tot <= pipe4_tot;
-    pipe5_move <= pipe4_move;
+    pipe4_slot <= pipe3_slot;
+    pipe4_split <= pipe3_split;
+    pipe4_last <= pipe3_last;
+    pipe4_offset <= pipe3_offset;
+    pipe4_tot <= pipe3_tot;
+    pipe4_move <= pipe3_move;
   end
 
   // Map data is registered once more before it is added in, because the map
   // capture register sits beside the map, across the floorplan from here. The
   // dead bit is not looked at, since the reader has already let these hits in.
   logic [4:0]        gather_slot;
+  logic [0:0]        gather_split;
+  logic              gather_last;
   logic signed [9:0] gather_offset;
   logic [7:0]        gather_tot;
   logic              gather_move;
   logic [5:0]        gather_row;
   logic [5:0]        gather_column;
   logic [2:0]        gather_region;
+  logic              unused_map_dead;
+
+  assign unused_map_dead = map_port0_read_data[MAP_DEAD_BIT];
 
   always_ff @(posedge clk) begin
-    gather_slot <= pipe5_slot;
-    gather_offset <= pipe5_offset;
-    gather_tot <= pipe5_tot;
-    gather_move <= pipe5_move;
+    gather_slot <= pipe4_slot;
+    gather_split <= pipe4_split;
+    gather_last <= pipe4_last;
+    gather_offset <= pipe4_offset;
+    gather_tot <= pipe4_tot;
+    gather_move <= pipe4_move;
     gather_row <= map_port0_read_data[MAP_ROW_LSB +: 6];
     gather_column <= map_port0_read_data[MAP_COLUMN_LSB +: 6];
     gather_region <= map_port0_read_data[MAP_REGION_LSB +: 3];
   end
 
-  // the two parts: 0 stays in the entry, 1 moves to the free entry
-  logic [5:0]         part_count [2];
-  logic [12:0]        part_energy [2];
-  logic signed [14:0] part_sum [2];
-  logic [5:0]         part_row_min [2];
-  logic [5:0]         part_row_max [2];
-  logic [5:0]         part_column_min [2];
-  logic [5:0]         part_column_max [2];
-  logic [2:0]         part_region [2];
+  // the parts of each split: 0 stays in the entry, 1 moves to the free entry
+  logic [5:0]         part_count [SPLITS][2];
+  logic [12:0]        part_energy [SPLITS][2];
+  logic signed [14:0] part_sum [SPLITS][2];
+  logic [5:0]         part_row_min [SPLITS][2];
+  logic [5:0]         part_row_max [SPLITS][2];
+  logic [5:0]         part_column_min [SPLITS][2];
+  logic [5:0]         part_column_max [SPLITS][2];
+  logic [2:0]         part_region [SPLITS][2];
 
-  for (genvar p = 0; p < 2; p++) begin : g_part
-    logic here;
-    logic first;
+  for (genvar d = 0; d < SPLITS; d++) begin : g_split
+    for (genvar p = 0; p < 2; p++) begin : g_part
+      logic here;
+      logic first;
 
-    assign here = gather_valid && (gather_move == 1'(p));
-    assign first = (part_count[p] == 6'd0);
+      assign here = gather_valid && (gather_split == 1'(d)) && (gather_move == 1'(p));
+      assign first = (part_count[d][p] == 6'd0);
 
-    always_ff @(posedge clk) begin
-      if (scan_split) begin
-        part_count[p] <= 6'd0;
-        part_energy[p] <= 13'd0;
-        part_sum[p] <= 15'sd0;
-      end else if (here) begin
-        part_count[p] <= part_count[p] + 6'd1;
-        part_energy[p] <= part_energy[p] + 13'(gather_tot);
-        part_sum[p] <= part_sum[p] + 15'(gather_offset);
-        if (first || (gather_row < part_row_min[p])) begin
-          part_row_min[p] <= gather_row;
-        end
-        if (first || (gather_row > part_row_max[p])) begin
-          part_row_max[p] <= gather_row;
-        end
-        if (first || (gather_column < part_column_min[p])) begin
-          part_column_min[p] <= gather_column;
-        end
-        if (first || (gather_column > part_column_max[p])) begin
-          part_column_max[p] <= gather_column;
-        end
-        if (first) begin
-          part_region[p] <= gather_region;
+      always_ff @(posedge clk) begin
+        if (scan_split && (allocate == 1'(d))) begin
+          part_count[d][p] <= 6'd0;
+          part_energy[d][p] <= 13'd0;
+          part_sum[d][p] <= 15'sd0;
+        end else if (here) begin
+          part_count[d][p] <= part_count[d][p] + 6'd1;
+          part_energy[d][p] <= part_energy[d][p] + 13'(gather_tot);
+          part_sum[d][p] <= part_sum[d][p] + 15'(gather_offset);
+          if (first || (gather_row < part_row_min[d][p])) begin
+            part_row_min[d][p] <= gather_row;
+          end
+          if (first || (gather_row > part_row_max[d][p])) begin
+            part_row_max[d][p] <= gather_row;
+          end
+          if (first || (gather_column < part_column_min[d][p])) begin
+            part_column_min[d][p] <= gather_column;
+          end
+          if (first || (gather_column > part_column_max[d][p])) begin
+            part_column_max[d][p] <= gather_column;
+          end
+          if (first) begin
+            part_region[d][p] <= gather_region;
+          end
         end
       end
     end
@@ -340,45 +442,58 @@ module clu_splitter
   // moved slots name the new entry
   always_comb begin
     bank_slot_write_valid = '0;
-    bank_slot_write_valid[bank_select] = gather_valid && gather_move;
+    bank_slot_write_valid[split_bank[gather_split]] = gather_valid && gather_move;
   end
 
   assign slot_write_index = gather_slot;
-  assign slot_write_entry = {1'b1, move_index};
+  assign slot_write_entry = {1'b1, move_index[gather_split]};
 
-  // write back, the staying part first
-  logic pipeline_busy;
-  logic write_stay;
-  logic write_move;
-  logic write_part;
+  // write back, the staying part in the cycle after the last hit and the moving
+  // part in the cycle after that
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_stay <= 1'b0;
+      write_move <= 1'b0;
+    end else begin
+      write_stay <= gather_valid && gather_last;
+      write_move <= write_stay;
+    end
+  end
 
-  assign pipeline_busy = (|splitter_read_enable) || pipe1_valid || pipe2_valid || split_map_enable
-                      || pipe4_valid || pipe5_valid || gather_valid;
-  assign write_stay = (state == SPLIT_DRAIN) && !pipeline_busy;
-  assign write_move = (state == SPLIT_WRITE_MOVE);
-  assign write_part = write_move;
+  always_ff @(posedge clk) begin
+    if (gather_valid && gather_last) begin
+      stay_split <= gather_split;
+    end
+    move_split <= stay_split;
+  end
 
   // The offset range and mask of the parts are written as zero, because nothing
   // reads them once the entry has been examined.
+  logic [0:0] write_split;
+  logic       write_part;
+
+  assign write_split = write_move ? move_split : stay_split;
+  assign write_part = write_move;
+
   always_comb begin
     write_state = '0;
-    write_state[STATE_VALID_BIT] = (part_count[write_part] != 6'd0);
-    write_state[STATE_SEED_TIME_LSB +: 9] = seed_time;
-    write_state[STATE_ROW_MIN_LSB +: 6] = part_row_min[write_part];
-    write_state[STATE_ROW_MAX_LSB +: 6] = part_row_max[write_part];
-    write_state[STATE_COLUMN_MIN_LSB +: 6] = part_column_min[write_part];
-    write_state[STATE_COLUMN_MAX_LSB +: 6] = part_column_max[write_part];
-    write_state[STATE_COUNT_LSB +: 6] = part_count[write_part];
-    write_state[STATE_ENERGY_LSB +: 13] = part_energy[write_part];
-    write_state[STATE_SUM_LSB +: 15] = part_sum[write_part];
-    write_state[STATE_REGION_LSB +: 3] = part_region[write_part];
+    write_state[STATE_VALID_BIT] = (part_count[write_split][write_part] != 6'd0);
+    write_state[STATE_SEED_TIME_LSB +: 9] = seed_time[write_split];
+    write_state[STATE_ROW_MIN_LSB +: 6] = part_row_min[write_split][write_part];
+    write_state[STATE_ROW_MAX_LSB +: 6] = part_row_max[write_split][write_part];
+    write_state[STATE_COLUMN_MIN_LSB +: 6] = part_column_min[write_split][write_part];
+    write_state[STATE_COLUMN_MAX_LSB +: 6] = part_column_max[write_split][write_part];
+    write_state[STATE_COUNT_LSB +: 6] = part_count[write_split][write_part];
+    write_state[STATE_ENERGY_LSB +: 13] = part_energy[write_split][write_part];
+    write_state[STATE_SUM_LSB +: 15] = part_sum[write_split][write_part];
+    write_state[STATE_REGION_LSB +: 3] = part_region[write_split][write_part];
   end
 
-  assign write_index = write_move ? move_index : stay_index;
+  assign write_index = write_move ? move_index[write_split] : stay_index[write_split];
 
   always_comb begin
     bank_write_valid = '0;
-    bank_write_valid[bank_select] = write_stay || write_move;
+    bank_write_valid[split_bank[write_split]] = write_stay || write_move;
   end
 
   // split without a free entry
@@ -390,32 +505,64 @@ module clu_splitter
   assign drop_index = entry;
 
   // bank hand-off
+  // Banks finish in bucket order, each once its scan is done and no split of it
+  // is left in flight.
+  logic       finish_pointer;
+  logic [1:0] finish_ready;
+  logic       finish;
+
   always_comb begin
-    bank_split_finish = '0;
-    bank_split_finish[bank_select] = scan_finish;
+    for (int b = 0; b < 2; b++) begin
+      finish_ready[b] = (finish_waiting[b] || (scan_done && (bank_select == 1'(b)))) && !in_flight[b];
+    end
   end
 
-  // sequence
+  assign finish = finish_ready[finish_pointer];
+
+  always_comb begin
+    bank_split_finish = '0;
+    bank_split_finish[finish_pointer] = finish;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finish_waiting <= '0;
+      finish_pointer <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (finish && (finish_pointer == 1'(b))) begin
+          finish_waiting[b] <= 1'b0;
+        end else if (scan_done && (bank_select == 1'(b))) begin
+          finish_waiting[b] <= 1'b1;
+        end
+      end
+      if (finish) begin
+        finish_pointer <= !finish_pointer;
+      end
+    end
+  end
+
+  // scan sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SPLIT_IDLE;
       bank_select <= 1'b0;
       examine <= '0;
-      queue <= '0;
     end else begin
       case (state)
         SPLIT_IDLE: begin
-          if (bank_split_pending[bank_select]) begin
+          if (pass_through) begin
+            bank_select <= !bank_select;
+          end else if (bank_ready) begin
             examine <= entry_flagged;
-            queue <= bucket[1:0];
             state <= SPLIT_SCAN;
           end
         end
         SPLIT_SCAN: begin
-          if (scan_finish) begin
+          if (scan_done) begin
             bank_select <= !bank_select;
             state <= SPLIT_IDLE;
-          end else begin
+          end else if (scan_drop || scan_split) begin
             examine <= examine & ~(CELLS_PER_ROW'(1) << entry);
             if (scan_split) begin
               state <= SPLIT_READ;
@@ -424,16 +571,8 @@ module clu_splitter
         end
         SPLIT_READ: begin
           if (slot_left == '0) begin
-            state <= SPLIT_DRAIN;
+            state <= SPLIT_SCAN;
           end
-        end
-        SPLIT_DRAIN: begin
-          if (write_stay) begin
-            state <= SPLIT_WRITE_MOVE;
-          end
-        end
-        SPLIT_WRITE_MOVE: begin
-          state <= SPLIT_SCAN;
         end
         default: begin
           state <= SPLIT_IDLE;
@@ -449,20 +588,25 @@ module clu_splitter
       split_done <= 1'b0;
       split_drop <= 1'b0;
     end else begin
-      release_valid <= scan_finish;
+      release_valid <= scan_done;
       split_done <= write_stay;
       split_drop <= scan_drop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scan_finish) begin
-      release_index <= bucket[5:0];
+    if (scan_done) begin
+      release_index <= bucket;
     end
   end
 
-  // Banks are loaded in bucket order, so the other bank never waits ahead of ours.
+  // Banks are loaded in bucket order, and a split is only ever written back to
+  // a bank that is still in its split phase.
   assert property (@(posedge clk) disable iff (!rst_n)
-    (state != SPLIT_IDLE) || bank_split_pending[bank_select] || !bank_split_pending[!bank_select]);
+    (state != SPLIT_IDLE) || bank_split_pending[bank_select] || !bank_split_pending[!bank_select]
+    || finish_waiting[!bank_select]);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(write_stay || write_move) || bank_split_pending[split_bank[write_split]]);
+  assert property (@(posedge clk) disable iff (!rst_n) !scan_split || (slot_match != '0));
 
 endmodule

@@ -160,9 +160,9 @@ module lomnica_clu
   logic [CELL_INDEX_WIDTH-1:0]       average_read_index;
 
   // averager to collector
-  logic        sort_open;
-  logic        sort_open_ready;
   logic        sort_valid;
+  logic        sort_ready;
+  logic        sort_first;
   logic        sort_last;
   logic [63:0] sort_data;
 
@@ -378,7 +378,9 @@ module lomnica_clu
     .hit_info              (hit_info),
     .hit_bucket            (hit_bucket),
     .hit_queue_overflow    (hit_queue_overflow),
-    .row_empty             (row_empty)
+    .row_empty             (row_empty),
+    .bank_free             (copy_ready),
+    .row_copy              (copy_valid & copy_ready)
   );
 
   // geometry map, low and high byte
@@ -585,9 +587,9 @@ module lomnica_clu
     .bank_read_overflow   (bank_average_overflow),
     .read_index           (average_read_index),
     .bank_average_finish  (bank_average_finish),
-    .sort_open            (sort_open),
-    .sort_open_ready      (sort_open_ready),
     .sort_valid           (sort_valid),
+    .sort_ready           (sort_ready),
+    .sort_first           (sort_first),
     .sort_last            (sort_last),
     .sort_data            (sort_data)
   );
@@ -597,9 +599,9 @@ module lomnica_clu
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .sort_open       (sort_open),
-    .sort_open_ready (sort_open_ready),
     .sort_valid      (sort_valid),
+    .sort_ready      (sort_ready),
+    .sort_first      (sort_first),
     .sort_last       (sort_last),
     .sort_data       (sort_data),
     .cluster_valid   (cluster_valid),

@@ -94,6 +94,41 @@ run_floorplan_check = STAGE=$(1) CHECK_CHAINS=$(2) $(LAYPNR) -threads $(PNR_THRE
     scripts/check_floorplan.tcl > $(REPORT_DIR)/check_$(1).log 2>&1; status=$$?; \
     grep -E "^(FAIL|pass|check_floorplan)" $(REPORT_DIR)/check_$(1).log; exit $$status
 
+# bad inputs for the stage checks
+# Each case breaks one input of global placement (the SDC, the macros or the supplies) in a copy; the stage
+# must stop with a FAIL line of exactly that kind before it places anything.
+FLOW_CASES := $(wildcard tests/cases/flow_*.tcl)
+
+define run_flow_cases
+for case in $(FLOW_CASES); do \
+	    name=$$(basename $$case .tcl); \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    case_dir=$(abspath $(CASE_DIR))/$$name; \
+	    rm -rf $$case_dir; mkdir -p $$case_dir/reports; \
+	    CASE_DIR=$$case_dir FLOW_DIR=$(abspath flow) \
+	        $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init $$case > $$case_dir/make.log 2>&1 \
+	        || { echo "$$name: could not build the case"; tail -5 $$case_dir/make.log; exit 1; }; \
+	    sdc=$(SDC_FILE); if [ -f $$case_dir/func.sdc ]; then sdc=$$case_dir/func.sdc; fi; \
+	    if RUN_DIR=$$case_dir REPORT_DIR=$$case_dir/reports SDC_FILE=$$sdc \
+	        $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init flow/global_place.tcl > $$case_dir/stage.log 2>&1; then \
+	        echo "$$name: global placement ran on a bad input"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$expect" $$case_dir/stage.log \
+	        || { echo "$$name: no FAIL $$expect"; tail -5 $$case_dir/stage.log; exit 1; }; \
+	    echo "$$name: $$(grep -m1 "^FAIL $$expect" $$case_dir/stage.log)"; \
+	done
+endef
+
+check_flow_cases: $(RUN_DIR)/3_1_scan_swap.odb
+	@$(run_flow_cases)
+
+# CI's flow check: synthesis through global placement, the floorplan check before and after it, and the
+# stage checks' bad inputs
+ci_flow_checks: $(RUN_DIR)/3_2_global_place.odb
+	@$(call run_floorplan_check,3_1_scan_swap,0)
+	@$(call run_floorplan_check,3_2_global_place,0)
+	@$(run_flow_cases)
+
 floorplan_check: $(RUN_DIR)/3_1_scan_swap.odb $(RUN_DIR)/3_4_detail_place.odb
 	@$(call run_floorplan_check,3_1_scan_swap,0)
 	@$(call run_floorplan_check,3_4_detail_place,1)
@@ -186,11 +221,21 @@ cell_count_report: $(RUN_DIR)/1_synth.v
 	    || { tail -20 $(REPORT_DIR)/cell_count.log; exit 1; }
 	@cat $(REPORT_DIR)/cell_count.rpt
 
+# laypnr's global_route moves met3 and met4 off their tracks, at the least pitch, once a congested route
+# stops improving (GRT-9013), and then reports the overflow against that larger capacity. The trial keeps
+# to the tracks, so that runs compare against the same capacity.
+export TRIAL_ROUTE_ARGS := -keep_to_tracks
+
 congestion_report: $(RUN_DIR)/3_4_detail_place.odb
 	@$(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/congestion.tcl > $(REPORT_DIR)/congestion.log 2>&1 \
 	    || { tail -20 $(REPORT_DIR)/congestion.log; exit 1; }
 	@grep -A9 "Final congestion report" $(REPORT_DIR)/congestion.log
 	@grep "GRT-9011" $(REPORT_DIR)/congestion.log || true
+
+region_report: $(RUN_DIR)/3_4_detail_place.odb
+	@STAGE=3_4_detail_place $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/region_report.tcl \
+	    > $(REPORT_DIR)/region_report.log 2>&1 || { tail -20 $(REPORT_DIR)/region_report.log; exit 1; }
+	@cat $(REPORT_DIR)/region_modules.rpt
 
 place_timing_report: $(RUN_DIR)/3_4_detail_place.odb
 	@$(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/place_timing.tcl > $(REPORT_DIR)/place_timing.log 2>&1 \

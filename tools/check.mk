@@ -1,0 +1,141 @@
+# Project checks that run the tools: scan shift and four-state runs in poppy, stage netlists from laypnr,
+# equivalence of the placed design in eqcheck
+
+STAGE ?= 3_4_detail_place
+CHECK_DIR := $(RUN_DIR)/checks
+EQ_THREADS ?= 4
+
+CELL_MODEL_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
+SRAM_MODELS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+
+.PHONY: scan-sim scan-sim-fault four-state equivalence-place equivalence-fault
+
+# stage netlists
+# netlist/ keeps every port for simulation; functional/ has the scan outputs taken off for equivalence.
+$(CHECK_DIR)/netlist/%.v: $(RUN_DIR)/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST=$@ $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/write_netlist.tcl \
+	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(CHECK_DIR)/functional/%.v: $(RUN_DIR)/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	REMOVE_PORTS='scan_out*' NETLIST_DB=$< NETLIST=$@ \
+	    $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/write_netlist.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+
+# scan shift
+# $(call scan_shift,NETLIST,CHAIN_FILE,LOG) runs the shift testbench with the kit's cell and SRAM models.
+# It passes only on exit 0 with the SCAN PASS line.
+scan_shift = $(POPPY) sim --threads $(SIM_THREADS) $(CELL_DEFINES) -nospecify $(CELL_MODELS) $(SRAM_MODELS) \
+    $(1) tests/scan_shift_tb.sv --top scan_shift_tb +chains=$(2) > $(3) 2>&1 && grep -q '^SCAN PASS' $(3)
+
+SCAN_DIR := $(CHECK_DIR)/scan_$(STAGE)
+
+scan-sim: $(CHECK_DIR)/netlist/$(STAGE).v scripts/scan_chains.py tests/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_chains.py $< --lengths $(SCAN_DIR)/chains.txt > $(SCAN_DIR)/chains.log; status=$$?; \
+	    cat $(SCAN_DIR)/chains.log; exit $$status
+	@start=$$(date +%s); \
+	    if $(call scan_shift,$<,$(SCAN_DIR)/chains.txt,$(SCAN_DIR)/shift.log); then status=0; else status=1; fi; \
+	    grep -E '^(chain [0-9]+:|SCAN|ERROR|FATAL)' $(SCAN_DIR)/shift.log | head -40; \
+	    echo "scan shift of $(STAGE): $$(( $$(date +%s) - start )) s"; exit $$status
+
+# bad inputs for the scan shift
+# Each must fail: a netlist copy with the middle link of chain 4 tied low, and the good netlist with
+# chain 8 given one flop too many, which the walking 1 shows.
+SCAN_FAULT_DIR := $(CHECK_DIR)/scan_fault_$(STAGE)
+
+scan-sim-fault: $(CHECK_DIR)/netlist/$(STAGE).v scripts/scan_chains.py tests/scan_shift_tb.sv
+	@mkdir -p $(SCAN_FAULT_DIR)
+	@python3 scripts/scan_chains.py $< --lengths $(SCAN_FAULT_DIR)/chains.txt > $(SCAN_FAULT_DIR)/chains.log \
+	    || { cat $(SCAN_FAULT_DIR)/chains.log; exit 1; }
+	@python3 scripts/scan_chains.py $< --cut 4 --copy $(SCAN_FAULT_DIR)/cut_link.v
+	@if $(call scan_shift,$(SCAN_FAULT_DIR)/cut_link.v,$(SCAN_FAULT_DIR)/chains.txt,$(SCAN_FAULT_DIR)/cut_link.log); then \
+	    echo "cut link: the scan shift passed a broken chain"; exit 1; fi
+	@grep -q 'SCAN FAIL chain 4 ' $(SCAN_FAULT_DIR)/cut_link.log \
+	    || { echo "cut link: no SCAN FAIL on chain 4"; tail -5 $(SCAN_FAULT_DIR)/cut_link.log; exit 1; }
+	@echo "cut link: $$(grep -m1 'SCAN FAIL chain 4 ' $(SCAN_FAULT_DIR)/cut_link.log)"
+	@awk '$$1 == 8 { $$2 += 1 } { print }' $(SCAN_FAULT_DIR)/chains.txt > $(SCAN_FAULT_DIR)/long_chain.txt
+	@if $(call scan_shift,$<,$(SCAN_FAULT_DIR)/long_chain.txt,$(SCAN_FAULT_DIR)/long_chain.log); then \
+	    echo "long chain: the scan shift passed a wrong length"; exit 1; fi
+	@grep -q 'SCAN FAIL chain 8 ' $(SCAN_FAULT_DIR)/long_chain.log \
+	    || { echo "long chain: no SCAN FAIL on chain 8"; tail -5 $(SCAN_FAULT_DIR)/long_chain.log; exit 1; }
+	@echo "long chain: $$(grep -m1 'SCAN FAIL chain 8 ' $(SCAN_FAULT_DIR)/long_chain.log)"
+
+# four-state run of the RTL
+# The clock gate cell comes from the kit's models. The testbench ends a failed run with $finish, so its
+# BENCH lines are read as well as the exit status.
+FOUR_STATE_DIR := $(CHECK_DIR)/four_state
+
+four-state: $(RTL_FILES) model/clu_model.sv tb/lomnica_clu_tb.sv
+	@mkdir -p $(FOUR_STATE_DIR)
+	@$(POPPY) sim --threads $(SIM_THREADS) $(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) \
+	    model/clu_model.sv tb/lomnica_clu_tb.sv --top lomnica_clu_tb --seed 1 +test=apb \
+	    > $(FOUR_STATE_DIR)/apb.log 2>&1; status=$$?; \
+	    grep -E '^BENCH' $(FOUR_STATE_DIR)/apb.log; \
+	    if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $(FOUR_STATE_DIR)/apb.log \
+	        || [ "$$(grep '^BENCH' $(FOUR_STATE_DIR)/apb.log | tail -1)" != "BENCH PASS" ]; then exit 1; fi
+
+# equivalence of a placed stage with the RTL
+# scan_en is held at 0 and the scan outputs are taken off both sides. The synthesis stages serve as hints.
+# eqcheck refuses inputs in its working folder and paths through links, so each job runs in the real
+# folder with its inputs one folder below.
+EQ_PLACE_DIR := $(CHECK_DIR)/equivalence_$(STAGE)
+EQ_FAULT_DIR := $(CHECK_DIR)/equivalence_fault_$(STAGE)
+
+$(CHECK_DIR)/reference/ref.v: $(RTL_FILES) $(SRAM_LIBS)
+	@mkdir -p $(@D)
+	$(GATESYN) ref --top $(DESIGN) --lib $(LIB_SLOW) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+
+# $(call equivalence_job,FOLDER,NETLIST) gathers the inputs and writes the job file. Where the reference
+# findings name an x (such as a read past the end of an array), the netlist may give any value there, so
+# the job takes the reference's x as don't care.
+define equivalence_job
+	@rm -rf $(1)/inputs
+	@mkdir -p $(1)/inputs
+	@cp $(CHECK_DIR)/reference/ref.v $(CHECK_DIR)/reference/ref.v.boxes $(1)/inputs/
+	@cp $(2) $(1)/inputs/net.v
+	@cp -r $(RUN_DIR)/synth_stages $(1)/inputs/stages
+	@golden_x=free; if grep -q '^x ' $(CHECK_DIR)/reference/findings.txt; then golden_x=dont_care; fi; \
+	    printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['inputs/ref.v', 'inputs/ref.v.boxes']" \
+	    "  - ['inputs/net.v', 'inputs/ref.v.boxes']" \
+	    "verilog_design1_top: '$(DESIGN)'" \
+	    "verilog_design2_top: '$(DESIGN)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIB_SLOW) $(SRAM_LIBS),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: $$golden_x" \
+	    "coarse_cells: true" \
+	    "clock: ['clk', 'pclk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['inputs/stages']" \
+	    "threads: $(EQ_THREADS)" \
+	    "budget_wall_s: 1800" > $(1)/job.yaml
+endef
+
+equivalence-place: $(CHECK_DIR)/reference/ref.v $(CHECK_DIR)/functional/$(STAGE).v
+	$(call equivalence_job,$(EQ_PLACE_DIR),$(CHECK_DIR)/functional/$(STAGE).v)
+	@cd $$(realpath $(EQ_PLACE_DIR)) || exit 1; start=$$(date +%s); \
+	    $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    tail -2 eqcheck.log; echo "equivalence of $(STAGE): exit $$status, $$(( $$(date +%s) - start )) s"; \
+	    exit $$status
+
+# bad input for the equivalence check
+# One NAND2 of the placed netlist becomes a NOR2; the checker must answer not equivalent (exit 1).
+equivalence-fault: $(CHECK_DIR)/reference/ref.v $(CHECK_DIR)/functional/$(STAGE).v
+	@mkdir -p $(EQ_FAULT_DIR)
+	@sed '0,/^ sky130_fd_sc_hd__nand2_1 /s// sky130_fd_sc_hd__nor2_1 /' $(CHECK_DIR)/functional/$(STAGE).v \
+	    > $(EQ_FAULT_DIR)/changed_gate.v
+	@diff $(CHECK_DIR)/functional/$(STAGE).v $(EQ_FAULT_DIR)/changed_gate.v | grep '^>' \
+	    || { echo "no NAND2 to change"; exit 1; }
+	$(call equivalence_job,$(EQ_FAULT_DIR),$(EQ_FAULT_DIR)/changed_gate.v)
+	@cd $$(realpath $(EQ_FAULT_DIR)) || exit 1; start=$$(date +%s); \
+	    $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    tail -2 eqcheck.log; echo "changed gate: exit $$status, $$(( $$(date +%s) - start )) s"; \
+	    test $$status -eq 1

@@ -1,0 +1,50 @@
+# Lomnica-CLU build: synthesis, floorplan, power grid and placement
+
+DESIGN := lomnica_clu
+BUILD ?= build
+
+RTL_FILES := rtl/clu_pkg.sv $(sort $(filter-out rtl/clu_pkg.sv,$(wildcard rtl/*.sv)))
+
+# floorplan
+# The outline follows the scan-inserted netlist at this utilization and aspect, until CORE_WIDTH and
+# CORE_HEIGHT freeze it.
+CORE_UTILIZATION ?= 46
+CORE_ASPECT ?= 2.5
+CORE_WIDTH ?=
+CORE_HEIGHT ?=
+
+# placement
+PLACE_DENSITY ?= 0.73
+
+include tools/flow.mk
+
+.PHONY: synth floorplan pdn place check-floorplan check-cases check-flow-cases ci-flow utilization cell-count timing congestion regions equivalence bench picture layout-script clean
+
+synth: $(RUN_DIR)/1_synth.v
+floorplan: $(RUN_DIR)/2_2_tapcell.odb
+pdn: $(RUN_DIR)/2_3_pdn.odb
+place: $(RUN_DIR)/3_4_detail_place.odb
+
+check-floorplan: floorplan_check
+check-cases: check_floorplan_cases
+check-flow-cases: check_flow_cases
+ci-flow: ci_flow_checks
+utilization: utilization_report
+cell-count: cell_count_report
+congestion: congestion_report
+	@python3 scripts/congestion_map.py $(REPORT_DIR)/congestion.rpt $(REPORT_DIR)/congestion_outline.txt \
+	    $(RUN_DIR)/congestion.png
+regions: region_report
+	@python3 scripts/placement_map.py $(REPORT_DIR)/placement_cells.txt $(RUN_DIR)/placement.png
+timing: place_timing_report
+equivalence: equivalence_synth
+bench: bench_run
+picture: $(RUN_DIR)/3_4_detail_place.png
+
+clean:
+	rm -rf $(RUN_DIR) $(BUILD)/kit
+
+layout-script: layout_script
+include tools/route.mk
+include tools/check.mk
+include tools/eco.mk

@@ -1,0 +1,96 @@
+# Clock trees for clk and pclk, the SRAMs hung on the register tree, and timing repair
+
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corners 3_4_detail_place 0
+estimate_parasitics -placement
+
+# SRAM clock pins
+# The tree builder would put the macros on a tree of their own, clocked well ahead of the registers. Their
+# clock pins are taken off clk here and hung on the register tree once it stands.
+set macros {}
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
+    foreach pin {clk0 clk1} {
+        [$inst findITerm $pin] disconnect
+    }
+}
+
+# the tree
+# The skew bound leaves room for routing within the 0.7 ns of the clk budget.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -max_skew 0.25
+
+# leaves for the macros
+# A leaf of the tree qualifies if a chain of buffers alone leads back to the clk port, with no clock gate
+# on the way. Each macro clock pin joins the nearest such leaf. The tree is balanced over the registers, so the pin then sees the
+# latency of its capture registers (clock_skew.tcl checks the 0.1 ns).
+proc clock_port {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                return [$bterm getName]
+            }
+            return ""
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+}
+
+set leaves {}
+foreach net [[block] getNets] {
+    if {![string match clknet_leaf_* [$net getName]] || [clock_port $net] ne "clk"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend leaves $net [[$iterm getInst] getLocation]
+        }
+    }
+}
+
+foreach macro $macros {
+    foreach pin {clk0 clk1} {
+        set iterm [$macro findITerm $pin]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach {net location} $leaves {
+            set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $net
+                set best $distance
+            }
+        }
+        $iterm connect $nearest
+        puts [format "%s/%s on %s, driver %.1f um away" [$macro getName] $pin [$nearest getName] [microns $best]]
+    }
+}
+
+# timing after the tree
+# Port budgets count from the mean clock arrival, so the SDC is read again with the tree in place.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_corners 4_cts_before_repair
+
+repair_timing -setup -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners 4_cts
+
+save_stage 4_cts 1

@@ -1,0 +1,51 @@
+# Electrical repair and detailed placement
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage 3_3_scan_stitch
+
+estimate_parasitics -placement
+repair_design
+
+# conb_1 beside some cells breaks the npc.2 rule, so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+
+# setup repair
+# The settings and counters of the register file cross the map column and queue column A, about 1,300 um,
+# and a long wire of that kind misses by up to 0.9 ns with the buffers of electrical repair alone. A setup
+# repair with ideal clocks sizes and buffers them now, 0.1 ns beyond the goal for the tree still to come,
+# and leaves the logic as synthesis wrote it so that the netlist stays easy to prove equal.
+# The scan_en tree that the stitch built by location is held as it is; the repair would merge its leaves
+# into nets of more than 20 loads.
+estimate_parasitics -placement
+set scan_enable_nets [get_nets {scan_en scan_enable_*}]
+set_dont_touch $scan_enable_nets
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+unset_dont_touch $scan_enable_nets
+detailed_placement
+check_placement -verbose
+
+# timing at placement
+estimate_parasitics -placement
+set report [file join $report_dir 3_4_detail_place]
+report_worst_slack -max -digits 3 > $report.slack.rpt
+report_tns -digits 3 >> $report.slack.rpt
+report_worst_slack -min -digits 3 >> $report.slack.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $report.paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+report_design_area > $report.area.rpt
+
+# The placement regions have done their work. Buffers of the clock tree and of later repair join no group,
+# and the legalizer would push any that land in a region far out of it, so the regions go with the
+# placement that later stages start from.
+foreach group [[block] getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [[block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+save_stage 3_4_detail_place 1

@@ -1,0 +1,89 @@
+Kit update ECO
+==============
+
+Lomnica-CLU is frozen at its routed database (``build/lomnica_clu/6_final.odb``), and the late kit
+update is taken on that database by ``eco/eco.tcl``, without a new synthesis or placement. The frozen
+design's RTL and layout scripts stay as they are, so ``make`` still rebuilds the frozen database, and the
+ECO runs on top of it into ``build/lomnica_clu_eco/``.
+
+What the update changes
+-----------------------
+
+``scripts/kit_update.py`` derives the update from the installed kit into ``build/kit_update/``:
+
+=====================================  ============================================================
+File                                   Contents
+=====================================  ============================================================
+``banned_cells.txt``                   the 22 banned cells: the a2111 and o2111 families, mux4 at
+                                       every drive, every dlygate and dlymetal cell
+``rules.openrcx.sky130A.*.rcx``        the kit's min, nom and max extraction rules with 12% more
+                                       capacitance per unit length on met1 to met4
+``layer_rc.tcl``                       the flow's per-layer wire estimates, scaled alike
+=====================================  ============================================================
+
+The added capacitance lands on the long buses that cross the macros, so setup on those nets gets worse.
+The frozen design's hold padding is made of the banned delay cells, so it has to be rebuilt from allowed ones.
+
+What the ECO does
+-----------------
+
+Every banned instance is replaced by allowed cells of the same function, checked against the Liberty
+functions:
+
+===========  ==========================  ===================================================
+Banned       Replacement                 Note
+===========  ==========================  ===================================================
+dlygate4sd1  clkdlybuf4s25_1             master swapped in place (pins A and X match)
+dlygate4sd2  clkdlybuf4s25_1             as above
+dlygate4sd3  clkdlybuf4s50_1             301 ps for 360 ps at ff_n40C_1v95
+dlymetal6s*  clkdlybuf4s25_1             as above
+a2111o       a211o_1 + or2               or2 takes the inner result and D1
+a2111oi      a211o_1 + nor2              as above, nor2
+o2111a       o211a_1 + and2              and2 takes the inner result and D1
+o2111ai      o211a_1 + nand2             as above, nand2
+mux4         three mux2                  two on S0 (A0/A1 and A2/A3), the third on S1
+===========  ==========================  ===================================================
+
+The output gate of each split keeps the banned instance's name, place and orientation, and its drive
+where the kit has one. It is narrower than the gate it replaces, so it stays where it is, and only the
+inner gates (named ``eco_NAME_a``, ``eco_NAME_b``) are placed anew. The delay buffers are up to one site
+wider than dlygate4sd1 and dlygate4sd2, so some of them move by a few sites. That is the one exception
+to the frozen placement in ``signoff/eco.toml``.
+
+The order in ``eco.tcl`` is:
+
+1. Read the frozen database with the updated layer estimates, bar the banned cells, extract with the
+   updated rules and report timing (``reports/eco_1_start.*``).
+2. Remove the fill, open an incremental global route, and replace the banned instances.
+3. Legalize the new and grown cells with every other cell locked, take the wires off each net whose
+   pins changed or moved, and route those nets globally (``reports/eco_2_replaced.*``).
+4. Repair slew and capacitance, then setup on failing paths alone, without moving or removing cells of
+   the frozen layout. Hold is then padded with clkdlybuf4s25 and clkdlybuf4s50 alone (every other buffer
+   is barred for that step), with the frozen design's 0.1 ns hold margin.
+5. Legalize and route globally again (``reports/eco_3_global_route.*``), then route in detail, check
+   antennas (one round of diodes and routing if any are left), fill and connect the supplies.
+6. Write ``6_final.odb``, ``.def``, ``.v`` and ``.lef``, extract ``6_final_{slow,typical,fast}.spef`` with
+   the updated rules, and report timing at both corners (``reports/6_final.*``).
+
+``reports/eco_changes.rpt`` lists every cell that the ECO added, resized or moved. A start cell that
+moved and is not a hold cell must be named under ``except`` in ``signoff/eco.toml`` with its reason, or
+the frozen placement check fails on it.
+
+Running it
+----------
+
+.. code-block:: sh
+
+   make eco
+   python3 scripts/count_banned.py build/lomnica_clu/6_final.def build/kit_update/banned_cells.txt
+
+``make eco`` derives the kit update, runs the ECO, writes the GDS and ends with
+``scripts/count_banned.py`` on the ECO's DEF, which exits 1 if any banned instance is left. The second
+command counts the frozen design's banned instances by cell, and fails, as it must. Sign-off of
+the ECO is the ``eco`` variant of ``signoff/lomnica_clu.toml``, with the same limits, its own extraction
+rules, a ``[frozen]`` table against the frozen DEF and the frozen synthesis netlist as the reference for
+equivalence, since the ECO changes no function.
+
+``ROUTE_TIME_LIMIT`` (seconds) bounds each detailed route, and ``ALLOW_CONGESTION=1`` lets a trial on a
+layout that is known to overflow go through, as in the main flow. The router and its versions are
+described in ``tools/README.rst``.

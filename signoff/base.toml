@@ -1,0 +1,5 @@
+# Frozen design: files of the main flow
+[files]
+synth = "build/lomnica_clu/1_synth.v"
+def = "build/lomnica_clu/6_final.def"
+gds = "build/lomnica_clu/6_final.gds"

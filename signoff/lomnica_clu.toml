@@ -1,0 +1,104 @@
+# Sign-off of lomnica_clu: the frozen design (base) and its kit update (eco)
+include = ["signoff/lomnica_clu.limits.toml", "signoff/$variant.toml"]
+name = "lomnica_clu-$variant"
+design = "design.json"
+
+[vars]
+variant = "base"
+
+# functional and scan shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# kit macros
+# The layout reads run-time copies of the SRAM LEFs that give each input pin an antenna gate area, which
+# the kit's LEFs lack. The copies are made by the build.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+# SRAM address and mask pins
+[[timing.macro_pin]]
+name = ["u_queue*.u_sram/addr0*", "u_queue*.u_sram/addr1*", "u_queue*.u_sram/wmask0*",
+        "u_map_*.u_sram/addr0*", "u_map_*.u_sram/addr1*", "u_map_*.u_sram/wmask0*"]
+reason = "the SRAM views ask for a 0.04 ns transition on these pins, which no cell of the kit can drive; the SDC holds them to 0.75 ns like every other net"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for their scan twins after the floorplan and stitched into nine chains after placement"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request"]
+to = ["u_regs.u_request_sync.first_stage"]
+reason = "APB request, from pclk into the clk side's two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+to = ["u_bridge.u_acknowledge_sync.first_stage"]
+reason = "APB acknowledge, from clk into the bridge's two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ready"]
+to = ["u_bridge.u_core_ready_sync.first_stage"]
+reason = "core-ready flag, from clk into the bridge's two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.request_write", "u_bridge.request_address", "u_bridge.request_wdata"]
+reason = "held by the bridge while request is high and taken only after the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_rdata", "u_regs.response_error"]
+reason = "held by the register file while acknowledge is high and taken only after the acknowledge synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "clk reset, asserted asynchronously and released through u_clk_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "pclk reset, asserted asynchronously and released through u_pclk_reset"
+
+# APB bits that no register holds
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]",
+         "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]",
+         "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "registers are word aligned, so the byte offset is not decoded, and no register or map entry has write data above bit 18"
+
+# supply feed points
+# The chip's met5 straps feed the block at their west and east ends. The points follow the outline, and
+# make power-sources STAGE=6_final prints them again from the layout.
+[power]
+sources.VPWR = [["met5", 2.00, 972.23], ["met5", 2506.06, 972.23], ["met5", 2.00, 873.63], ["met5", 2506.06, 873.63],
+                ["met5", 2.00, 775.03], ["met5", 2506.06, 775.03], ["met5", 2.00, 676.43], ["met5", 2506.06, 676.43],
+                ["met5", 2.00, 577.83], ["met5", 2506.06, 577.83], ["met5", 2.00, 479.23], ["met5", 2506.06, 479.23],
+                ["met5", 2.00, 380.63], ["met5", 2506.06, 380.63], ["met5", 2.00, 282.03], ["met5", 2506.06, 282.03],
+                ["met5", 2.00, 183.43], ["met5", 2506.06, 183.43], ["met5", 2.00, 84.83], ["met5", 2506.06, 84.83]]
+sources.VGND = [["met5", 2.00, 922.93], ["met5", 2506.06, 922.93], ["met5", 2.00, 824.33], ["met5", 2506.06, 824.33],
+                ["met5", 2.00, 725.73], ["met5", 2506.06, 725.73], ["met5", 2.00, 627.13], ["met5", 2506.06, 627.13],
+                ["met5", 2.00, 528.53], ["met5", 2506.06, 528.53], ["met5", 2.00, 429.93], ["met5", 2506.06, 429.93],
+                ["met5", 2.00, 331.33], ["met5", 2506.06, 331.33], ["met5", 2.00, 232.73], ["met5", 2506.06, 232.73],
+                ["met5", 2.00, 134.13], ["met5", 2506.06, 134.13], ["met5", 2.00, 35.53], ["met5", 2506.06, 35.53]]

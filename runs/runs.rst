@@ -1,0 +1,208 @@
+Runs
+====
+
+Every run that decided something about the layout, in order. Each has a record of its own beside this table
+(``NNN_name.rst``, with the trial route's congestion map as ``NNN_congestion.png``: overflow from yellow to red,
+white above eight tracks), and run 000 is the sizing of CELLS_PER_ROW. Timing is at ss_100C_1v60 after detailed placement,
+with ideal clocks and estimated wires, against the 12.5 ns clock with 0.4 ns uncertainty and 5% OCV, scan flops and
+clock gates in. Hold is the worst hold slack at the same point. Overflow is the trial global route's total over
+met1 to met4, with the adjustments 0.45, 0.35, 0.1 and 0.1. Up to run 012 the router was free to move met3 and
+met4 off their tracks once the route stopped improving, and the figure is the one it reported then; from run 013
+on the trial keeps to the tracks (run 013's record compares the two). Utilization is the cells with taps over the core less
+the macros after detailed placement (46% at the floorplan in every run), followed by the bay's density. No run went
+past the trial global route, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 14 7 7 6 8 6 12 27
+
+   * - Run
+     - Netlist (cells)
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (tracks)
+     - DRC
+     - Utilization, bay
+     - Note
+   * - 000
+     - 33,452
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - CELLS_PER_ROW = 10 chosen
+   * - 001
+     - 33,452
+     - trial global route
+     - -0.384
+     - -3.30
+     - 0.367
+     - 35,819
+     - not run
+     - 51.7%, 57.7%
+     - unchanged flow: the bay's logic spread over every channel
+   * - 002
+     - 33,452
+     - trial global route
+     - -2.163
+     - -150.0
+     - 0.335
+     - 40,329
+     - not run
+     - 51.7%, 69.3%
+     - regions, graded blockages, density 0.70; rows dragged into the APB region
+   * - 003
+     - 33,395
+     - trial global route
+     - -5.575
+     - -49.9
+     - 0.446
+     - 16,980
+     - not run
+     - 51.2%, 69.2%
+     - scan chains by zone; strict membership strands register-file gates
+   * - 004
+     - 34,205
+     - trial global route
+     - -0.722
+     - -9.11
+     - 0.533
+     - 8,917
+     - not run
+     - 51.1%, 68.7%
+     - membership by majority
+   * - 005
+     - 33,789
+     - trial global route
+     - -2.689
+     - -72.5
+     - 0.395
+     - 25,498
+     - not run
+     - 51.6%, 71.1%
+     - channels sized for the write bus; owner search drags rows again
+   * - 006
+     - 33,789
+     - trial global route
+     - -0.558
+     - -0.76
+     - 0.571
+     - 5,498
+     - not run
+     - 50.3%, 69.5%
+     - a cell's owner is the register it feeds
+   * - 007
+     - 33,789
+     - trial global route
+     - +0.311
+     - 0
+     - 0.424
+     - 1,640
+     - not run
+     - 50.1%, 70.0%
+     - spill to queue column B only, density 0.73
+   * - 008
+     - 33,789
+     - trial global route
+     - +0.152
+     - 0
+     - 0.371
+     - 1,506
+     - not run
+     - 50.3%, 70.4%
+     - APB channel at 38% (57 um)
+   * - 009
+     - 33,789
+     - trial global route
+     - +0.166
+     - 0
+     - 0.412
+     - 1,055
+     - not run
+     - 50.5%, 70.9%
+     - pins placed again after global placement
+   * - 010
+     - 34,129
+     - trial global route
+     - -0.876
+     - -1.67
+     - 0.391
+     - 459
+     - not run
+     - 50.0%, 70.4%
+     - new RTL; a status count drifts into the map column
+   * - 011
+     - 34,468
+     - trial global route
+     - +0.151
+     - 0
+     - 0.352
+     - 935
+     - not run
+     - 49.9%, 70.8%
+     - map column closed during global placement
+   * - 012
+     - 34,252
+     - trial global route
+     - -0.273
+     - -0.27
+     - 0.374
+     - 254
+     - not run
+     - 50.0%, 71.4%
+     - no spill in the outer channels
+   * - 013
+     - 34,624
+     - trial global route
+     - -0.865
+     - -5.99
+     - 0.373
+     - 1,017
+     - not run
+     - 50.0%, 71.4%
+     - strips fixed, stragglers moved back, trial on the tracks
+   * - 014
+     - 34,624
+     - trial global route
+     - +0.874
+     - 0
+     - 0.391
+     - 1,002
+     - not run
+     - 51.1%, 72.7%
+     - setup repair at placement
+   * - 015
+     - 34,624
+     - trial global route
+     - +0.942
+     - 0
+     - 0.352
+     - 1,290
+     - not run
+     - 50.2%, 71.9%
+     - APB region into the map column's mouth, rejected
+   * - 016
+     - 34,624
+     - trial global route
+     - +0.874
+     - 0
+     - 0.391
+     - 1,002
+     - not run
+     - 51.1%, 72.7%
+     - run 014's flow again, the one now in the repository
+   * - 017
+     - 34,397
+     - trial global route
+     - +0.928
+     - 0
+     - 0.501
+     - 780
+     - not run
+     - 51.2%, 72.8%
+     - latest RTL; scan_en held out of the repair, regions removed at hand-off

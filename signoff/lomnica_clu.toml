@@ -26,6 +26,84 @@ lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
+# ports that the specification's budgets leave out
+# Scan data ports carry the chains' budgets in both modes (5 ns on clk, 18 and 20 ns on pclk), and the
+# clock, reset and test ports need only their driver and load.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "pclk"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "presetn"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# functional ports in scan shift keep their functional budgets
+[[timing.port]]
+name = "hit*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "cluster*"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
 # SRAM address and mask pins
 [[timing.macro_pin]]
 name = ["u_queue*.u_sram/addr0*", "u_queue*.u_sram/addr1*", "u_queue*.u_sram/wmask0*",

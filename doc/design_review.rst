@@ -103,7 +103,7 @@ that the Lomnica-CLU specification now carries and the test or run that covers i
      - A ``clk`` reset asserted just before an edge could change a macro address inside its sampling window and write a
        map entry at a wrong address, though the map is kept across a reset.
      - minor
-     - No flop that drives a macro pin has an asynchronous reset.
+     - No flop that drives a macro address or data pin has an asynchronous reset.
      - RTL structure check, bench run reset_clk (reset in mid map write)
    * - 14
      - ECO hold repair with plain buffers. A ``dlygate4sd3_1`` (361 ps at ff) needs about seven ``buf_1`` in a frozen
@@ -111,3 +111,19 @@ that the Lomnica-CLU specification now carries and the test or run that covers i
      - minor
      - The ECO repairs hold with ``clkdlybuf4s25`` and ``clkdlybuf4s50``.
      - ECO run record
+   * - 15
+     - The first plan's bay at 60%, the density set for row 9. The logic that belongs in the bay takes about
+       460,000 um2 after scan and the bay holds about 630,000 um2, so 60% would place about 82,000 um2 of it in the
+       channels, which carry every bus between the macros and the bay. Run 001 let the placer do so: rows and banks
+       spread as far as the APB channel, and the trial global route overflowed by 35,819 tracks with 13.0% of the
+       die over capacity.
+     - serious
+     - The bay starts at about 73%. Regions keep each wrapper beside its macro and the bridge and register file in
+       the APB channel, graded blockages send the spill into queue column B's middle channel, the map column is
+       closed during global placement, and the placement density is 0.73. Run 017: bay 72.8%, trial overflow 780
+       tracks on the real tracks (0.5% of the die over capacity), WNS after placement +0.93 ns at ss. Awaiting
+       independent review.
+     - runs 001 and 017, floorplan check (bay at 75% or less)
+
+Row 15 is a change to the plan made during layout, and unlike rows 1 to 14 it has not yet been reviewed
+independently.

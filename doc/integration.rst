@@ -2,10 +2,14 @@
 Lomnica-CLU integration notes
 ===============================
 
-Lomnica-CLU is placed on each of the 24 sector chips as a strip of about 2,390 x 956 um between the link receiver to
-the north and the output framer to the south, with the APB bus coming in from the west. These notes list what the chip
-must provide and what it gets. The ports and registers are in the Lomnica-CLU interface, and the floorplan and budgets
-in the Lomnica-CLU specification. The outline is fixed only at RTL freeze, which has not been declared yet.
+Lomnica-CLU is placed on each of the 24 sector chips as a strip between the link receiver to the north and the output
+framer to the south, with the APB bus coming in from the west. These notes list what the chip must provide and what it
+gets. The ports and registers are in the Lomnica-CLU interface, and the floorplan and budgets in the Lomnica-CLU
+specification.
+
+The outline is fixed only at RTL freeze, which has not been declared yet. Until then the layout flow derives it from
+each netlist, and for the current one (run 017) the die is 2,583.5 x 1,047.2 um. The first plan's 2,390 x 956 um no
+longer holds.
 
 Clocks
 ======
@@ -29,8 +33,8 @@ Clocks
 
 The block needs no phase relation between ``clk`` and the 40 MHz reference, because the bucket numbers come with the
 hits, and no divided clock enters it. The link receiver and the output framer must run on the same ``clk`` as the
-block. ``clk`` enters at the north edge at the centre of the logic bay. The block's own tree adds its insertion delay, which
-the Liberty view gives, and the chip's tree should balance it so that the block's registers are clocked with the
+block. ``clk`` enters at the north edge at the centre of the logic bay. The block's own tree adds its insertion delay,
+which the Liberty view gives, and the chip's tree should balance it so that the block's registers are clocked with the
 receiver's and framer's. The port budgets below are taken against the mean clock
 arrival at the block's registers.
 
@@ -85,14 +89,16 @@ silent link stops all four.
 Power
 =====
 
-The block's supply pins are its met5 straps, ``VPWR`` and ``VGND``, 4 um wide, ten per net at a 95.2 um pitch, running
-east-west across the whole block. They are the chip's own met5 straps, so the chip grid must continue them at the same
-pitch and offset on both the west and east edges, where the block's analysis feeds them. The exact positions are in the
-block's LEF. The block has no ring and uses nothing above met5.
+The block's supply pins are its met5 straps, ``VPWR`` and ``VGND``, 4 um wide and ten per net, running east-west
+across the whole block. Their pitch is a tenth of the core height rounded down to 3.4 um, 102.0 um for the run 017
+outline, so it moves with the outline until RTL freeze. They are the chip's own met5 straps, so the chip grid must
+continue them at the same pitch and offset on both the west and east edges, where the block's analysis feeds them. The
+exact positions are in the block's LEF. The block has no ring and uses nothing above met5.
 
 The static IR drops of the levels add. The block's figure, up to 2% per rail (32 mV at 1.60 V), is measured from the
 ends of its met5 straps to every cell and macro at ss, 1.60 V, 100 C, with 8 mW in each queue macro, 3 mW in each map
-and the logic's power from the workload. Our estimate is about 16 mV on met5 within the block and a few more below it.
+and the logic's power from the workload. Our estimate is about 14 mV on met5 within the block at the kit's nominal
+sheet resistance and 17 mV at its maximum, and a few more below it.
 The chip must budget its own drop from its supply to the strap ends on top of that, so the sum at the cells is the
 chip's limit. The block's power at that corner is about 68 mW (estimate), 38 mW of it in the macros.
 
@@ -122,8 +128,11 @@ Scan
 ====
 
 The block has nine scan chains. Chains 0 to 7 are on ``clk`` and chain 8 on ``pclk``, all shifted at 20 MHz with
-``scan_en`` and ``test_mode`` high. The lengths of the chains are in the hand-off netlist. The map must be loaded again
-after a scan test.
+``scan_en`` and ``test_mode`` high. In run 017 chains 0 to 7 hold 1,235 or 1,236 flops and chain 8 holds 76, and the
+final lengths are in the hand-off netlist.
+
+The SRAMs' chip selects come from flops that shift scan data, so scan shift writes the queues and the geometry map at
+random. The map must be loaded again after any scan test, as in the start-up order above.
 
 Hand-off views
 ==============

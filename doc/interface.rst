@@ -166,7 +166,7 @@ Hit links
 A word is taken in a cycle with ``hitN_valid`` and ``hitN_ready`` both high. ``hitN_ready`` comes from a flop and does
 not depend on ``hitN_valid`` in the same cycle. The block does not need an offered word to be held while ready is low.
 ``hitN_ready`` is low while the ``clk`` domain is in reset and while CTRL.enable is 0, and otherwise falls only under
-back-pressure.
+back-pressure. It follows CTRL.enable one ``clk`` cycle late.
 
 Each link must send its words in bucket order and at least one word in every bucket, a marker when it has no hit. A
 marker after hits of its own bucket is allowed. The enabled links must start within 31 buckets of each other.
@@ -296,7 +296,7 @@ returns 0 and ends with ``apb_slverr`` = 1. Writes to STATUS and ID are ignored 
    * - 0x0FC
      - ID
      - RO
-     - 0x4C43_0100 + CELLS_PER_ROW (0x4C43_0108 at 8)
+     - 0x4C43_0100 + CELLS_PER_ROW (0x4C43_010A at 10)
      - same
    * - 0x1000 + 4n
      - MAP n
@@ -306,12 +306,13 @@ returns 0 and ends with ``apb_slverr`` = 1. Writes to STATUS and ID are ignored 
 
 A hit is matched to a cluster when its map position lies within one row and one column of the cluster's box and its
 time within WINDOW of the cluster's seed time. A hit moves back into the previous bucket when its time plus 250 lies
-within WINDOW of that bucket's latest own hit. SPLIT.spread and SPLIT.bin_shift set when a cluster is split (an
-offset spread above SPLIT.spread, or a gap in the offsets binned by 2 to the power bin_shift). A crystal whose map entry
-has the dead bit set is dropped.
+within WINDOW of that bucket's latest own hit, and that bucket is still open and holds fewer than 32 hits.
+SPLIT.spread and SPLIT.bin_shift set when a cluster is split (an offset spread above SPLIT.spread, or a gap in the
+offsets binned by 2 to the power bin_shift). A crystal whose map entry has the dead bit set is dropped.
 
-The map is kept through every reset and its content is unknown after power-up. It must be loaded before CTRL.enable is
-set. A map write takes ``apb_wdata[15:0]``, and a map read returns the entry in ``apb_rdata[15:0]`` with 0 above.
+The map is kept through every reset. Its content is unknown after power-up and after any scan shift, which writes it
+at random. It must be loaded before CTRL.enable is set. A map write takes ``apb_wdata[15:0]``, and a map read returns
+the entry in ``apb_rdata[15:0]`` with 0 above.
 
 Counters
 ========
@@ -344,9 +345,13 @@ Counters
      - clusters split into two
 
 Every counter is 16 bits, starts at 0 after a ``clk`` reset and saturates at 0xFFFF. A write of any value clears it.
-When a clear and an increment fall in the same cycle, the clear wins and that increment is lost. A read returns the
-value before any update of the cycle in which it is performed. DEAD_DROPS and CELL_DROPS can go up by 2 in one cycle,
-one for each row, and saturate at 0xFFFF all the same.
+
+Every event reaches its counter through one register, so a counter moves one ``clk`` cycle after the cycle in which
+its event is reported (for CLUSTERS, the cycle in which the word is taken at the port). A read returns the value
+before the update of the cycle in which it is performed, so it includes the events up to two cycles before that
+cycle. When a clear and an increment fall in the same cycle, the clear wins and the increment is lost, so an event
+reported in the cycle before the clear is not counted. DEAD_DROPS and CELL_DROPS can go up by 2 in one cycle, one for
+each row, and saturate at 0xFFFF all the same.
 
 APB and the bridge
 ==================
@@ -372,7 +377,8 @@ Resets
 ======
 
 Each reset is asserted asynchronously and released two edges of its own clock after its pin rises, or at once when
-``test_mode`` is 1. No port accepts a transfer while the logic behind it is in reset.
+``test_mode`` is 1. Below, cycle 1 after a release is the cycle that follows the first edge at which the logic is out
+of reset. No port accepts a transfer while the logic behind it is in reset.
 
 ``rst_n`` alone
 ---------------
@@ -384,10 +390,26 @@ waiting for the core then ends with ``apb_slverr`` = 1. If the ``clk`` side had 
 effect, so software must treat such a write as unknown. An access that starts while ``rst_n`` is low and ends before it
 rises ends with ``apb_slverr`` = 1 and has no effect.
 
-After the release the links stay stopped, because CTRL.enable is 0. In the first ``clk`` cycle after the release
-``hitN_ready`` and ``cluster_valid`` are low, and they stay so until software sets CTRL.enable. The next accepted word
-on each link restarts its sequence check, and the first merged word sets the newest bucket. The bucket in progress at
-the reset is therefore seen only in part.
+After the release the register file waits for its request synchroniser:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``clk`` cycle
+     - Register file
+   * - 1
+     - ``core_ready`` is high. A request is not looked at.
+   * - 2
+     - The request synchroniser shows its first valid level. A request that is already high is answered with
+       ``apb_slverr`` = 1 and not performed, because the bridge raised it before it could know that the core had
+       been reset.
+   * - 3 and later
+     - Requests are performed.
+
+``hitN_ready`` and ``cluster_valid`` are low in cycle 1 and stay low until software sets CTRL.enable and clusters
+arrive. The next accepted word on each link restarts its sequence check, and the first merged word sets the newest
+bucket. The bucket in progress at the reset is therefore seen only in part.
 
 An APB access that is still open when ``rst_n`` rises, or whose setup phase starts less than 4 ``pclk`` cycles after
 the rise, either ends with ``apb_slverr`` = 1 and no effect or is performed normally, and which one is free. Every
@@ -401,9 +423,11 @@ running, so hits, clusters, registers and counters are unaffected. The bridge dr
 either takes effect with the address and data given by the master or does not, which one is free. The held address
 and data have no reset, so the ``clk`` side never sees a changed word behind a request that it has already seen.
 
-After the release the bridge waits until it sees the acknowledge low, then serves accesses normally. An access whose
-setup phase falls in the first ``pclk`` cycle after the release is performed normally within the wait-state bound. An
-access phase that the master kept up through the reset is taken up and performed after the release.
+After the release the bridge decides nothing in ``pclk`` cycles 1 and 2, because its synchronisers start again from 0.
+It can capture a setup phase in that time, but ``apb_ready`` and ``apb_slverr`` stay 0. From cycle 3 on it raises its
+request once it sees the acknowledge low, and serves accesses normally. An access whose setup phase falls in cycle 1
+is therefore performed normally within the wait-state bound. An access phase that the master kept up through the reset
+is taken up and performed after the release.
 
 Where requests meet
 ===================
@@ -427,10 +451,10 @@ Where requests meet
        Which one they get is free.
    * - APB map read and reader lookup of one entry
      - Both are reads and both return the entry.
-   * - Counter increment and APB read in one cycle
-     - The read returns the value before the increment.
-   * - Counter increment and APB write in one cycle
-     - The counter is cleared and the increment is lost.
+   * - Counter event and APB read
+     - The read includes the events reported up to two ``clk`` cycles before the cycle in which it is performed.
+   * - Counter event and APB write
+     - The counter is cleared, and an event reported in the cycle before the write is lost.
    * - PEAK write and a change of buckets_used
      - PEAK takes buckets_used of the cycle in which the write is performed.
    * - Write of WINDOW or SPLIT while hits flow
@@ -443,7 +467,8 @@ Where requests meet
    * - Change of CTRL.link_enable while hits flow
      - The merge follows the new set from the next cycle. A disabled input still takes part while it holds a word.
        A link enabled while behind the others has its words dropped as stale until it catches up, and a link ahead of
-       them waits for them.
+       them waits for them. A hit of bucket B that a newly enabled link delivers after the marker of B has passed the
+       merge is stored in B, never moved into B-1, because that marker has closed B-1.
    * - Distributor write and reader read on one queue
      - They never meet, because writes go only to open buckets and reads only to closed ones.
 

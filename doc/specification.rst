@@ -6,8 +6,8 @@ Lomnica-CLU is the hit clustering and pileup-splitting core of one sector of a 1
 concentrator. It takes hits from four front-end links, groups them by 25 ns bucket, builds clusters of neighbouring
 crystals that are close in time, splits clusters that hold two pulses, and sends one 64-bit word per cluster to the
 output framer. It runs at 80 MHz in sky130hd and sustains one hit per cycle. The block is one flat level,
-``lomnica_clu``, of about 34,000 cells and six SRAM macros, and sits on the chip as a strip between the link receiver
-and the output framer.
+``lomnica_clu``, of 34,397 cells (9,960 of them registers) and six SRAM macros at CELLS_PER_ROW = 10, and sits on the
+chip as a strip between the link receiver and the output framer.
 
 The ports, the word formats seen at them and the registers are given in the Lomnica-CLU interface. This
 document says how the block works and how it is laid out.
@@ -147,6 +147,10 @@ A moved hit never changes latest(B-1), so the result does not depend on the orde
 hit goes into B, or is dropped and sets B's overflow flag when B already holds 32. A worked case is in the Lomnica-CLU
 interface, section Examples.
 
+A hit of B can arrive after the marker of B only from a link that was enabled late, since the merge puts every hit of
+an enabled link ahead of its bucket's marker. Such a hit is stored in B and never moved into B-1, because the marker
+has already closed B-1 and the reader may be reading it.
+
 Closing buckets
 ---------------
 
@@ -158,9 +162,14 @@ Reader and the R0 to R5 pipeline
 ================================
 
 The reader follows its own pointer through the closed buckets, in internal bucket numbers, so a backlog of any depth
-leaves in order. An empty closed bucket is released at once. The n-th non-empty bucket since reset goes to row n mod 2,
-and the reader waits until that row is empty. It reads one slot a cycle and takes the next bucket in the cycle of the
+leaves in order. An empty closed bucket is released as soon as the reader's pointer reaches it. The n-th non-empty
+bucket since reset goes to row n mod 2. The reader reads one slot a cycle and takes the next bucket in the cycle of the
 last read of the current one, because a single idle cycle per bucket would cost 1/17 of the rate at 16 hits a bucket.
+
+A bucket can start on its row when the row is empty, or while the row still holds its previous bucket alone, provided
+the row's bank is free and a cycle has passed since the row's last read. The row then copies its old bucket into the
+bank in the cycle after the last hit lands, which is always before the new bucket's first hit reaches it. So a row
+holds up the reader only while its bank is still busy with the bucket before.
 
 .. list-table::
    :header-rows: 1
@@ -208,29 +217,44 @@ slot, or that none did.
 
 Cells are never merged. A shower whose hits arrive in an unlucky order can therefore leave as two touching clusters
 (columns 5, 7 and 6 in that order give two), as the statement of work's first-match cells imply. The merged order is
-fixed, so the model predicts each such case, and the workload run reports how often it happens.
+fixed, so the model predicts each such case, and the workload run reports how often it happens (243 touching pairs
+among 8,710 clusters).
 
 Result banks, splitter, averager and collector
 ==============================================
 
 In the cycle after a row's last hit lands, the row is copied into its own result bank (row i into bank i) if that
-bank is free, and cleared. A row never waits for the splitter or the averager, only for its bank.
+bank is free, and cleared. A row never waits for the splitter or the averager, only for its bank. A bank then passes
+through the splitter and the averager in turn and is free again once the averager has read its last entry.
 
-The splitter examines the bank's entries in order. An entry is flagged when offset max - offset min exceeds
-SPLIT.spread, or when its mask has an empty bin with occupied bins below and above. For a flagged entry it takes the
-lowest free entry f. With a gap the split point is the lowest empty bin g above the lowest occupied bin, and a hit goes
-to the new part when its bin is above g. Without a gap the split point is m = floor((offset min + offset max) / 2), and
-a hit goes to the new part when its offset is above m. The splitter then re-reads each slot of the cluster, in slot
-order, through queue port 1 and map port 0, and rebuilds both parts. Both keep the original seed time and offsets
-relative to it, take the region of their first hit in slot order, and carry the split flag. Without a free entry the
-cluster leaves whole with its overflow flag set. Entries made by a split are not examined again. After the last entry
-the bucket is released in the table.
+The splitter takes the banks in bucket order and examines a bank's entries in index order. An entry is flagged when
+offset max - offset min exceeds SPLIT.spread, or when its mask has an empty bin with occupied bins below and above. A
+bank with no flagged entry passes the splitter in the cycle it is first seen.
+
+For a flagged entry the splitter takes the lowest free entry f, one that is neither valid nor reserved by a split still
+in flight. With a gap the split point is the lowest empty bin g above the lowest occupied bin, and a hit goes to the
+new part when its bin is above g. Without a gap the split point is m = floor((offset min + offset max) / 2), and a hit
+goes to the new part when its offset is above m. The splitter re-reads the cluster's slots in slot order, one a cycle,
+through queue port 1 and map port 0, and rebuilds both parts. Both keep the original seed time and offsets relative to
+it, take the region of their first hit in slot order, and carry the split flag. Without a free entry the cluster
+leaves whole with its overflow flag set. Entries made by a split are not examined again.
+
+Two splits can be in flight. Once a split's reads are issued, the scan moves on to the next flagged entry or the next
+bank while the hits drain through the read pipeline, and each split's two parts are written back as soon as its last
+hit is in. The bucket is released in the table at the end of its bank's scan, because every queue word of it has been
+read by then. The bank goes on to the averager when its splits are written back as well, and banks leave the splitter
+in bucket order.
 
 The averager sets each cluster's time to the round-half-up mean of its hit times,
 floor((2 x (count x seed time + sum) + count) / (2 x count)), with a 32-entry reciprocal table and a multiplier that
-are exact for every count from 1 to 32. The collector sends one bucket's clusters in rising time, the lower entry first
-on a tie, and buckets in bucket order. A cluster's overflow flag is the OR of the bucket's queue overflow, the row's
-overflow and its own split overflow.
+are exact for every count from 1 to 32. It reads one valid entry a cycle into a six-stage pipeline, which stalls as a
+whole while the collector refuses the word at its end.
+
+The collector has two insertion-sort buffers of CELLS_PER_ROW entries, which together are the block's output FIFO. One
+bucket's clusters are inserted into one buffer while the other buffer drains through the output register, and a
+bucket's first cluster waits at the averager's output until its buffer has drained. A bucket leaves in rising time,
+the lower entry first on a tie, and buckets leave in bucket order. A cluster's overflow flag is the OR of the bucket's
+queue overflow, the row's overflow and its own split overflow.
 
 Memories
 ========
@@ -261,16 +285,17 @@ split (bucket b+4 after three empty buckets, for example).
 
 A queue read never meets a queue write. Writes go only to an open bucket (B, or B-1 for a moved hit), and reads only to
 a bucket that is closed or in use. An address belongs to one table entry, and that entry is opened again only after
-the splitter's last re-read has released it. This is why B-1 stays open until a word of B+1 or a marker for B arrives.
+the splitter has released it at the end of its scan, when every re-read of the bucket has been issued. This is why
+B-1 stays open until a word of B+1 or a marker for B arrives.
 
 The map can meet itself. An APB write on port 0 and a reader lookup on port 1 of the same entry in one cycle is left
 undefined by the macro, so the port 0 arbiter in ``clu_regs`` holds the APB write for every cycle in which port 1
 reads that address. Lookups sampled before the write keep the old entry. The outcome at the ports is in the
 Lomnica-CLU interface, section Where requests meet.
 
-No flop that drives a macro address, data or enable pin has an asynchronous reset, so a reset asserted just before an
-edge cannot move an address inside the macro's sampling window. The enables' qualifiers do have one, so no macro port
-is enabled during reset. The map is not reset, and software loads it before it sets CTRL.enable.
+No flop that drives a macro address or data pin has an asynchronous reset, so a reset asserted just before an edge
+cannot move an address inside the macro's sampling window. The flops behind the chip selects are reset, so no macro
+port is enabled during reset. The map is not reset, and software loads it before it sets CTRL.enable.
 
 The kit gives typical Liberty only for these macros. Every figure below that rests on their delays is an estimate,
 and the constraints add 10% to their cell delays at the slow corner.
@@ -309,67 +334,121 @@ through a two-flop ``clu_reset_sync``, which ``test_mode`` bypasses so that the 
 ``clk`` reset clears the pipeline, bucket table, rows, banks, FIFOs, registers and counters and keeps the map. What
 each reset alone does at the ports is given in the Lomnica-CLU interface, section Resets.
 
+Both sides of the crossing wait for their synchronisers after a reset. The register file ignores the request in the
+first ``clk`` cycle after its release, answers a request that is already high in the second cycle with an error
+without performing it (the bridge raised it before it could know that the core was back), and takes requests from
+the third cycle on. The bridge decides nothing in the first two ``pclk`` cycles after its own release.
+
 The two modes are ``func`` and ``shift`` (scan shift at 20 MHz on both clocks). Scan capture is timed as ``func``.
 
 Scan
 ====
 
-Full scan uses nine chains. Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops, and each chain runs
-from its ``scan_in`` bit to its ``scan_out`` bit on the east edge. The chains are stitched by location after the first
-global placement. Flops without a reset are scanned like the others. During shift the flops that drive the macros'
-enables carry scan data, so the macros can be written at random and the map must be loaded again after a scan test.
+Full scan uses nine chains. Chains 0 to 7 hold the ``clk`` flops, 1,235 or 1,236 each, and chain 8 the 76 ``pclk``
+flops (run 017). Each chain runs from its ``scan_in`` bit to its ``scan_out`` bit on the east edge. The chains are
+stitched after global placement by zone. The core is cut at the macro columns, and a chain takes its flops zone by
+zone from west to east and snakes through 20 um bands inside each zone, so it crosses each macro column once. Flops
+without a reset are scanned like the others.
+
+The macros' chip selects come from flops that shift scan data, so the queues and the map are written at random during
+scan shift. The queues need nothing, because a bucket is always written before it is read, but the map must be loaded
+again after any scan test.
 
 Clock gating is done only through ``clu_clock_gate``, which wraps ``sky130_fd_sc_hd__sdlclkp_1``. There is one gate
-per cell, one per result bank entry and one per large register group (each row's slot table, each bank's slot table,
-the collector's sort buffer). ``scan_en`` drives every gate's test enable, so all gated flops shift.
+per cell and one per result bank entry, and one for each larger register group: each row's and each bank's slot table,
+each of the collector's two sort buffers and the reader's side pipeline. ``scan_en`` drives every gate's test enable,
+so all gated flops shift.
 
 Throughput
 ==========
 
 The target is 0.98 hits per cycle, sustained, which the bench run workload measures as ``FIGURE hits_per_cycle`` from
-cycle 4,000 on, once the queue has filled. The reader sets the rate, and it loses a cycle only when its row is not
-empty, when the splitter takes its queue's port 1, or between buckets. The last never happens by design.
+cycle 4,000 on, once the queue has filled. The run sends 1,400 buckets of 8 to 32 hits, 16 on average, on all four
+links with the output always ready. It measured 0.9999 (17,950 hits in 17,952 cycles), with 8,710 clusters and 619
+splits.
 
-A row is busy from its first read until it is copied, which is the bucket's n reads plus seven cycles (five stages, the
-copy and the clear). With a single row the reader would manage 16 / (16 + 7) = 0.70 at the mean of 16 hits a bucket.
-With two rows that also held their bucket through the splitter and averager, a bucket of 16 hits with a 6-hit split
-followed by one of 8 hits gives 24 hits in 32 cycles, 0.75.
+The reader sets the rate. It reads one slot a cycle and starts the next bucket in the cycle of the current one's last
+read, so it loses a cycle only when the splitter takes its queue's port 1 or when the next bucket's row is not ready.
+The argument below says why neither happens often. Its cycle counts are estimates, and the workload run is what counts.
 
-With the result banks, row i is empty seven cycles after its last read, and the reader returns to it after the other
-row's whole bucket, at least 8 cycles later in the workload (8 to 32 hits a bucket). The rows therefore never stop the
-reader. Bank i receives every second bucket, 32 cycles apart on average and at least 16. Its work per bucket is one
-cycle per entry in the splitter, the re-read of each flagged cluster (its hits plus the five-cycle latency) and one
-cycle per entry in the averager. With about four clusters a bucket and a split in one cluster of eight, that is about
-4 + 0.5 x 9 + 4 = 12.5 cycles, so a bank is almost always free when its row finishes. The splitter shares a
-queue with the reader only when the reader runs four buckets ahead of the bank. The remaining losses come from runs of
-small buckets with many clusters and splits, and must stay below 2%, which leaves 0.98 or more. This is an argument,
-not a measurement, and the workload run is what counts.
+Rows and banks
+--------------
+
+The rows take the buckets in turn, and a row can take its next bucket while it still holds the last one, as long as
+its bank is free. A row therefore stops the reader only when its bank is still working on the bucket before.
+
+Bank i receives every second bucket, about 32 cycles apart at 16 hits a bucket and at least 16 cycles apart in the
+workload. Its work is the splitter's pass and the averager's read. A bank without a flagged entry passes the splitter
+at once. A flagged entry costs a cycle of scan and one re-read a hit, and since the scan goes on while a split's hits
+drain through the read pipeline, two splits overlap. The averager then reads one entry a cycle and frees the bank with
+its last read. The workload has about six clusters and 0.44 splits a bucket, so a bank with one split of eight hits is
+free after about 1 + 8 + 6 cycles plus a few cycles of pipeline, well inside its 32.
+
+The output side
+---------------
+
+The averager stalls only when the collector refuses a word. One sort buffer fills while the other drains at one
+cluster a cycle, so with the output ready a bucket of six clusters drains in six cycles, far less than the 16 cycles
+that the next bucket's hits take. Back-pressure from ``cluster_ready`` reaches the reader only through the banks.
+
+The splitter shares a queue's port 1 with the reader only when the bucket being split and the one being read lie in
+the same queue. That, and runs of small buckets with many clusters and splits, are the remaining losses.
+
+Occupancy at the real rate
+--------------------------
+
+At the real rate a bucket arrives every two cycles. The bench run real_rate sends 600 buckets at that pace, of which
+30% hold 1 to 8 hits and the rest none, and samples STATUS.buckets_used throughout. The buckets in use are B and B-1,
+which are open, and every bucket that has not been released yet. An empty bucket is released as soon as the reader
+reaches it, but a non-empty one stays in use through the reader, the five-stage pipeline, the copy into its bank and
+the splitter's pass over that bank. The run requires PEAK to stay at 16 buckets or less, and the highest sample of the
+second half of the run to be no more than 4 above the highest of the first half, which shows that occupancy does not
+grow. It measured PEAK 16, with 16 in the first half and 7 in the second, so the bound holds with no margin.
 
 Sizing
 ======
 
 CELLS_PER_ROW sets the size. A bucket holds at most CELLS_PER_ROW clusters, splits included, and the ID register
-reports it. It is planned at 8 and legal from 6 to 12. After the first synthesis it is set once, to the value that
-brings the cell count nearest 34,000, and is not changed after that. The cell count at each value tried is recorded in
-the run records.
+reports it. It is legal from 6 to 12 and was set once, after the first synthesis, to the value that brought the cell
+count nearest the planned 34,000 (run 000).
+
+.. list-table::
+   :header-rows: 1
+
+   * - CELLS_PER_ROW
+     - Cells at the first synthesis
+   * - 8
+     - 29,266
+   * - 9
+     - 31,496
+   * - 10
+     - 33,452
+   * - 11
+     - 35,812
+
+Each step adds about 2,200 cells: a cell in each row, an entry in each result bank and a slot in each of the
+collector's two sort buffers. CELLS_PER_ROW is 10. The RTL fixes made since then took the netlist to 34,397 cells and
+9,960 registers (run 017).
 
 Floorplan
 =========
 
-The outline will be frozen at RTL freeze from the measured scan-inserted area. RTL freeze has not been declared yet,
-so the sizes below are derived from the estimate and the flow recomputes them from each netlist.
-
 Outline
 -------
 
-Starting utilization is the standard-cell area, with taps and after the scan swap, over the core area less the six
-macros, and it is 46%. At about 10 um2 a cell (a sixth of them scan flops) the 34,000 cells take about 340,000 um2, so
-the core less macros is 340,000 / 0.46 = 739,000 um2. The macros take 4 x 284,540 + 2 x 203,270 = 1,544,700 um2, so
-the core is about 2,283,800 um2. At aspect 2.5 with the long axis east-west that is 2,390 x 956 um.
+The outline follows from the netlist at every run, because RTL freeze has not been declared. The floorplan takes the
+standard-cell area with taps, every flop counted as its scan flop, and sizes the core less the six macros so that this
+area starts at 46%, at an aspect of 2.5 with the long axis east-west. At RTL freeze the measured outline is frozen
+through CORE_WIDTH and CORE_HEIGHT.
 
-The strip is barely taller than two macros (833 um for the queues, 893 um for the maps). Signals use met1 to met4, and
-met1 to met4 are blocked over every macro, so no bus can cross one. The hit and cluster pins are therefore placed over
-the logic bay alone, and every bus between a macro and the bay runs in a channel.
+For the netlist of run 017 the cells with scan take 479,356 um2, about 14 um2 a cell, and the macros 1,544,700 um2.
+This gives a core of 2,561.7 x 1,025.4 um and a die of 2,583.5 x 1,047.2 um, with four rows of margin on every side for
+the pins. The first plan's 2,390 x 956 um assumed about 10 um2 a cell.
+
+The strip is not much taller than two macros (833 um for the queues and 893 um for the maps, in a core 1,025 um
+high). Signals use met1 to met4, and met1 to met4 are blocked over every macro, so no bus can cross one. The hit and
+cluster pins are therefore placed over the logic bay alone, and every bus between a macro and the bay runs in a
+channel.
 
 Columns and channels
 --------------------
@@ -382,69 +461,99 @@ column B and an east channel.
     north:        hits, clk, rst_n over the bay
     +------+----------+------+------------------+---------+------------------+------+
     | APB  | u_map_hi |      | u_queue1  MX     |         | u_queue3  R180   |      |
-    | 60   | MX       |  60  |------------------|   bay   |------------------|  40  |
-    |      |----------|      |                  |  408    |                  |      |
+    | 57.0 | MX       | 37.0 |------------------|   bay   |------------------| 32.5 |
+    |      |----------|      |                  |  613.7  |                  |      |
     |      | u_map_lo |      | u_queue0  R0     |         | u_queue2  MY     |      |
     |      | R0       |      |                  |         |                  |      |
     +------+----------+------+------------------+---------+------------------+------+
     west: APB, pclk, presetn           south: clusters under the bay      east: test
 
-Widths in um: 60 + 455.3 + 60 + 683.1 + 408 + 683.1 + 40 = 2,390.
+Widths in um for run 017: 57.0 + 455.3 + 37.0 + 683.1 + 613.7 + 683.1 + 32.5 = 2,561.7.
 
-Every macro has pins on all four faces, so each face gets a channel sized from its connected pins, 10 um plus 0.5 um a
-pin and never under 14 um (five rows, the least that still gets taps). The two macros of a column share a middle
-channel, which takes what the outer ones leave. The figures are before the macros are snapped to the routing
-grid.
+A macro face gets a channel of 10 um plus 0.5 um for each connected pin, and never under 14 um (five rows, the least
+that still gets taps). A face with no connected pin stays flush with the core edge. The two macros of a column share a
+middle channel, which takes what the outer ones leave, and each macro's top edge sits 0.8 um above a multiple of
+6.9 um (a global routing tile), where stacked SRAMs of this kit are known to route. The floorplan script derives every
+width from the netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 15 20
+   :widths: 30 50 20
 
-   * - Face
-     - Connected pins
-     - Needs
-     - Gets
-   * - queue, outer (``din0``, ``addr0``, ``addr1``, ``wmask0``)
-     - 40
-     - 30 um
-     - 30 um
-   * - queue pair, middle (``dout1``, ``addr1``, ``clk1``)
-     - 70
-     - 45 um
-     - 62.7 um
-   * - map, outer (``din0``, ``dout0``, ``addr0``, ``wmask0``)
-     - 20
-     - 20 um
-     - 20 um
-   * - map pair, middle (``dout1``, ``addr1``)
-     - 22
-     - 21 um
-     - 22.9 um
-
-The map column is the tight one, with 1.9 um to spare. Column A's middle channel carries the 64 R1 outputs of its two
-queues into the bay on met3, 88 tracks at 0.68 um for about 70 nets. Cells are kept 2 um off every macro, and soft
-blockages keep the first 30 um of each middle channel free where the read buses leave the column.
+   * - Channel
+     - Rule
+     - Run 017
+   * - APB
+     - bridge, register file and ``pclk`` reset synchroniser at 38% over the core height, never less than the maps'
+       west faces need
+     - 57.0 um
+   * - map column to queue column A
+     - the two faces that meet there, plus the 42-bit queue write bus that turns along it at 2.4 vertical tracks
+       a micron (met2 and met4 after the routing adjustments)
+     - 37.0 um
+   * - east of queue column B
+     - queue column B's east face, plus the write bus
+     - 32.5 um
+   * - map column, south, middle and north
+     - face rule for the outer faces, the middle takes the rest
+     - 26.5, 84.8 and 21.2 um
+   * - queue columns, south, middle and north
+     - as for the map column
+     - 35.7, 121.7 and 35.0 um
 
 Column A has ``u_queue0`` in R0 to the south and ``u_queue1`` in MX to the north, so both show their read data to the
 middle channel and their read address (``addr1``, ``csb1``) to the bay. Column B is mirrored, ``u_queue2`` in MY and
 ``u_queue3`` in R180, so its read port also faces the middle channel and the bay. The map column has ``u_map_lo`` in R0
 and ``u_map_hi`` in MX, with port 1 towards the middle channel and column A, and port 0 towards the APB channel.
 
+Rows are cut 2 um around every macro, and soft blockages keep the first 30 um of each middle channel free of logic
+where the read buses leave the column. Buffers of the repair may still go there.
+
 The bay and its density
 -----------------------
 
-The bay is what is left, about 408 um wide and full height, or 390,000 um2. In it the link inputs, merge tree and
-distributor sit north under the hit pins, the reader and rows in the middle, and the banks, splitter, averager and
-collector south over the cluster pins.
+The bay is what is left between the queue columns, 613.7 um wide and about 630,000 um2. The link inputs, merge tree
+and distributor sit north under the hit pins, the rows and their banks with the splitter interleaved through the
+middle, and the averager and collector south over the cluster pins (``doc/layout_placed.png``).
 
-If the bay held all the logic it would start at 87%, which does not route next to the macros' pin faces. The stages tied
-to a macro go into the channels instead: each queue's write register and R1 stage beside its faces, the map's R3 and
-port 0 capture beside the map pins, and the bridge, registers and arbiter in the APB channel. That is about 30,000 um2
-(estimate), which still leaves the bay near 79%. The bay starts at 60% or less only if about 106,000 um2, nearly a
-third of the logic, is placed outside it. We set the global placement density to 0.60 and leave the channel interiors
-open, so the placer spreads the overflow into the channel ends next to the bay. The floorplan check reports the density
-of each region. If the bay still starts above 60%, the figure goes into the run record and the outline is reviewed
-again before RTL freeze.
+The first plan aimed to start the bay at 60% or less, with the overflow spread into the channel ends next to it. As
+built, the bay starts at about 73% (72.8% after detailed placement in run 017), and the floorplan check holds it at
+75% or less. The logic that belongs in the bay takes about 460,000 um2 after scan. At 60% the bay holds about
+378,000 um2, so about 82,000 um2, nearly a fifth of that logic, would have to be placed outside it, and the only room
+is in the channels, which already carry every bus between the macros and the bay. Run 001 let the placer spread the
+logic that way: rows and banks went into every channel as far as the APB channel, and the trial global route
+overflowed by 35,819 tracks with 13.0% of the die over capacity.
+
+The denser bay routes. In run 017 the trial global route overflows by 780 tracks, counted on the real tracks, with
+0.5% of the die over capacity, and the worst setup slack after placement is +0.93 ns at ss with ideal clocks (an
+estimate, because the macros' timing comes from their typical-only model). Most of that overflow (481 tracks) sits in
+the APB channel beside the mouth of the map column's middle channel, where the register file's wires gather, and the
+tightest spot there is at 118% of what detailed routing can fill. This change to the first plan is row 15 of the
+Lomnica-CLU design review.
+
+Placement
+---------
+
+Global placement runs at a target density of 0.73 and is held to the floorplan in three ways.
+
+* Each wrapper's registers go into a placement region, a strip 12 um deep along the macro faces whose pins they drive
+  or capture (the write register beside ``din0`` and ``addr0``, R1 or R3 beside ``dout1``), reaching 10 um past the
+  outermost pin. The APB channel is the region of the bridge, the register file and the ``pclk`` reset synchroniser. A
+  cell without a module name belongs with the register that it feeds, and joins a region only if everything it drives
+  belongs there too, so the distributor's write bus into all four queues stays free.
+* Graded blockages steer the spill out of the bay. Queue column B's middle channel takes it, open for 400 um from the
+  bay and capped at 50% for the next 200 um. Queue column A's middle channel is the one way from the map column and
+  the APB side into the bay, so it takes 50% at its mouth, the first 150 um from the bay, and 15% beyond. The outer
+  channels of both queue columns and the east channel are capped at 15%, which leaves room for the buffers of the nets
+  that cross. The map column's channels and the channel beside it are closed outright.
+* Cells of the bay's modules that still end west of queue column A are moved to the centre of their drivers, and the
+  pins are placed again by the placed cells before an incremental pass.
+
+The blockages are removed once global placement is done, because the detailed placer reads a partial blockage as a
+hard one and repair needs the channels for its buffers. Detailed placement ends with a setup repair (sizing and
+buffering only, with the ``scan_en`` tree held out), and the regions are removed before the placement is saved, so
+that the buffers of the clock tree and later repair are not pushed out of them. In run 017 the APB channel ends at
+44.1%, queue column B's middle channel at 44.0%, and every other channel between 5% and 14%.
 
 Pins
 ----
@@ -469,28 +578,30 @@ Pins
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (20 pins)
      - whole edge
 
-Pins use met2 on the north and south edges and met3 on the west and east edges.
+Pins use met2 on the north and south edges and met3 on the west and east edges. They are placed once at the floorplan
+and again after global placement, by the cells that they connect.
 
 Power grid and IR drop
 ======================
 
 ``VPWR`` and ``VGND`` run on met1 rails along the rows, on met4 straps 1.6 um wide at a 27.6 um pitch over the
-standard-cell areas, and on met5 straps 4 um wide across the whole block, ten per net at a 95.2 um pitch. The met5
-straps are the chip's own straps and the block's supply pins. They also feed each macro's met4 ``vccd1`` and ``vssd1``
-through via4. Rows in the channels reach a met5 strap through met4 above them.
+standard-cell areas, and on met5 straps 4 um wide across the whole block, ten per net. The met5 pitch is a tenth of
+the core height rounded down to 3.4 um, 102.0 um at the run 017 outline. The met5 straps are the chip's own straps and
+the block's supply pins. They also feed each macro's met4 ``vccd1`` and ``vssd1`` through via4. Rows in the channels
+reach a met5 strap through met4 above them.
 
 The specification's limit is 2% per rail at ss, 1.60 V, 100 C, which is 32 mV. For the analysis the straps are fed
 only at their west and east ends. The load at the slow corner is 38 mW in the macros (8 mW for each queue, 3 mW for each
 map) and about 30 mW in the logic (estimate), mostly in the bay, or 42.5 mA per rail, 4.25 mA per strap.
 
-A met5 strap across 2,390 um is 597 squares, 17.0 ohm at the kit's nominal 0.0285 ohm per square and 21.4 ohm at the
-maximum 0.0358. Fed at both ends, a strap drops I x R / 8 for a uniform load and I x R x a x (1 - a) for a load at
-fraction a of its length. The macros' 2.4 mA per strap is close to uniform. The logic's 1.9 mA sits at the bay centre,
-a = 0.61. This gives 5.1 + 7.6 = 12.7 mV at nominal and 6.3 + 9.5 = 15.8 mV at maximum resistance. Of the 32 mV, we
-give met5 16 mV and met4, the via stacks and met1 the other 16 mV. A met4 strap segment between two met5 straps
-carries about 0.13 mA in the bay and drops well under 1 mV, and so do the rails, so the lower levels keep most of their
-share as margin for uneven current. The sign-off ir check measures the real figure at the slow corner from the workload
-run's activity.
+A met5 strap across the 2,583.5 um die is 646 squares, 18.4 ohm at the kit's nominal 0.0285 ohm per square and
+23.1 ohm at the maximum 0.0358. Fed at both ends, a strap drops I x R / 8 for a uniform load and I x R x a x (1 - a)
+for a load at fraction a of its length. The macros' 2.4 mA per strap is close to uniform. The logic's 1.9 mA sits at
+the bay centre, a = 0.60. This gives 5.5 + 8.4 = 13.9 mV at nominal and 6.9 + 10.5 = 17.4 mV at maximum resistance
+(estimate), against 12.7 and 15.8 mV for the first plan's shorter strip. Of the 32 mV, we give met5 18 mV and met4,
+the via stacks and met1 the other 14 mV. A met4 strap segment between two met5 straps carries a fraction of a
+milliamp and drops well under 1 mV, and so do the rails, so the lower levels keep most of their share as margin for
+uneven current. The sign-off ir check measures the real figure at the slow corner from the workload run's activity.
 
 The chip's own drop up to the strap ends adds to these figures. The Lomnica-CLU integration notes, section Power,
 say how the two levels share the limit.
@@ -517,7 +628,7 @@ leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's 
        column B's R1 through the 4:1 select to the maps, about 1,900 um of buffered wire.
    * - Row loop (R4 to R5)
      - One cycle for box and window compares in every cell, the lowest-match and lowest-free picks and the update
-       adders. R4 has one copy per half row, so each copy drives four cells at CELLS_PER_ROW 8.
+       adders. R4 has one copy per half row, so each copy drives five cells at CELLS_PER_ROW = 10.
    * - Queue read to row update
      - Five edges, R0 to R5, at one hit a cycle.
    * - Hit inputs
@@ -536,7 +647,7 @@ leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's 
      - WNS after placement at the slow corner no worse than -0.6 ns, closed by repair after the clock tree and
        routing.
 
-The clock tree starts at the ``clk`` pin at the bay centre. The farthest sinks are the maps, about 1,400 um west, and
+The clock tree starts at the ``clk`` pin at the bay centre. The farthest sinks are the maps, about 1,500 um west, and
 the tree is balanced across the strip under its skew bound. Each macro and its capture registers hang on one leaf.
 
 The macros' Liberty sets a 0.04 ns transition limit on their address and mask pins, which no cell of the kit can drive.

@@ -241,3 +241,8 @@ place_timing_report: $(RUN_DIR)/3_4_detail_place.odb
 	@$(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/place_timing.tcl > $(REPORT_DIR)/place_timing.log 2>&1 \
 	    || { tail -20 $(REPORT_DIR)/place_timing.log; exit 1; }
 	@head -4 $(REPORT_DIR)/place_timing.rpt
+
+# DEF of any saved stage (laypnr's .odb is not readable by the open tools)
+$(RUN_DIR)/%.def: $(RUN_DIR)/%.odb scripts/write_def.tcl
+	STAGE_DB=$< STAGE_DEF=$@ $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/write_def.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }

@@ -48,3 +48,29 @@ layout-script: layout_script
 include tools/route.mk
 include tools/check.mk
 include tools/eco.mk
+
+# continuous integration
+# The functional checks of the sign-off, the flow through global placement with its own checks, the
+# equivalence of that netlist with the RTL, the early sign-off on it, the scan shift on the stitched
+# netlist, and a bad input for each check of the project's own.
+CI_DIR := $(BUILD)/ci
+CI_STAGE := 3_3_scan_stitch
+.PHONY: ci count-banned-fault
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(MAKE) ci-flow check-cases
+	$(MAKE) $(RUN_DIR)/$(CI_STAGE).def
+	$(MAKE) equivalence-place STAGE=$(CI_STAGE)
+	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/$(CI_STAGE).def --out $(CI_DIR)/early
+	$(MAKE) scan-sim scan-sim-fault STAGE=$(CI_STAGE)
+	$(MAKE) count-banned-fault
+	@echo "ci: every step passed"
+
+# bad input for the banned-cell count: a DEF with a mux4 and a delay cell must fail
+count-banned-fault: $(BUILD)/kit_update/banned_cells.txt
+	@python3 scripts/count_banned.py tests/cases/banned_cells.def $< > $(BUILD)/count_banned_fault.log; \
+	    status=$$?; tail -1 $(BUILD)/count_banned_fault.log; \
+	    if [ $$status -eq 1 ] && grep -q '^banned instances  *2 ' $(BUILD)/count_banned_fault.log; then \
+	        echo "count-banned-fault: caught"; \
+	    else echo "count-banned-fault: not caught (exit $$status)"; exit 1; fi

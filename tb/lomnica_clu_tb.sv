@@ -27,8 +27,8 @@ module lomnica_clu_tb;
   localparam bit [12:0] ID = 13'h0FC;
   localparam bit [12:0] MAP_BASE = 13'h1000;
 
-  localparam int REAL_RATE_PEAK_LIMIT = 16;
-  localparam int REAL_RATE_GROWTH_LIMIT = 4;
+  localparam int REAL_RATE_PEAK_LIMIT = 32;
+  localparam int REAL_RATE_GROWTH_LIMIT = 1;
 
   // ports
   logic clk = 0;
@@ -603,11 +603,14 @@ module lomnica_clu_tb;
   endtask
 
   task automatic run_real_rate();
-    int buckets = 600;
+    int buckets = 1800;
     int peak_seen = 0;
-    int peak_first_half = 0;
-    int peak_second_half = 0;
+    int sum_middle = 0;
+    int samples_middle = 0;
+    int sum_last = 0;
+    int samples_last = 0;
     int words_at_start;
+    int remaining;
     bit [31:0] data;
 
     watchdog_limit = 20000;
@@ -632,23 +635,30 @@ module lomnica_clu_tb;
     reset_both();
     start_core();
     start_links();
+    // The first third warms the queue up. Growth is judged on the mean occupancy of the last third
+    // against the middle one, since a slow climb hides under a peak.
     words_at_start = link_words[0].size();
     while (link_words[0].size() > 0) begin
       apb_read_register(STATUS, data);
-      if (link_words[0].size() > words_at_start / 2) begin
-        if (data[14:8] > peak_first_half)
-          peak_first_half = data[14:8];
+      remaining = link_words[0].size();
+      if (remaining <= words_at_start / 3) begin
+        sum_last += data[14:8];
+        samples_last++;
       end
-      else if (data[14:8] > peak_second_half)
-        peak_second_half = data[14:8];
+      else if (remaining <= 2 * words_at_start / 3) begin
+        sum_middle += data[14:8];
+        samples_middle++;
+      end
       if (data[14:8] > peak_seen)
         peak_seen = data[14:8];
     end
-    $display("real_rate: highest STATUS sample %0d in the first half, %0d in the second", peak_first_half,
-             peak_second_half);
-    if (peak_second_half > peak_first_half + REAL_RATE_GROWTH_LIMIT)
-      fail($sformatf("occupancy grows: %0d in the second half against %0d in the first", peak_second_half,
-                     peak_first_half));
+    if (samples_middle == 0 || samples_last == 0)
+      fail("real_rate: no occupancy samples in the middle or last third");
+    $display("real_rate: mean occupancy %.2f in the middle third, %.2f in the last",
+             real'(sum_middle) / samples_middle, real'(sum_last) / samples_last);
+    if (sum_last * samples_middle > (sum_middle + REAL_RATE_GROWTH_LIMIT * samples_middle) * samples_last)
+      fail($sformatf("occupancy grows: mean %.2f in the last third against %.2f in the middle",
+                     real'(sum_last) / samples_last, real'(sum_middle) / samples_middle));
     wait_clusters_done(100);
     apb_read_register(PEAK, data);
     $display("real_rate: PEAK %0d, highest STATUS sample %0d, %0d cycles for %0d buckets", data[6:0], peak_seen,
@@ -831,6 +841,11 @@ module lomnica_clu_tb;
     map_image[shower[2]] = map_entry(10, 6, 6, 0);
     new_model();
 
+    // Link 3 starts two buckets ahead of the others. Its marker of 7 meets link 2's first hit of 8 and is
+    // dropped, so the distributor goes from bucket 6 straight to 8 and must open 7 on the way.
+    send_hit(3, crystal_at(11, 12), 6, 100, 25);
+    send_marker(3, 7);
+
     // marker and hit of bucket 9 on different links, the hit is late for bucket 8
     send_hit(2, crystal_at(10, 10), 8, 247, 20);
     catch_up(4'b1011, 8);
@@ -993,7 +1008,32 @@ module lomnica_clu_tb;
     if (!data[3])
       fail("STATUS.link_silent 3 cleared after link 3 was disabled");
     check_counters();
-    pass();
+
+    // Links 2 and 3 disabled, so the root has only its first input. Both still send markers, which are
+    // discarded but keep them in step for later.
+    apb_write_register(CTRL, 32'h0000_0031);
+    model.disable_link(2);
+    for (int b = 42; b < 52; b++) begin
+      random_bucket(b, busy_hit_count() / 2, 4, 4'b0011);
+      send_marker(2, b);
+      send_marker(3, b);
+    end
+    send_markers(4'hF, 52, 53);
+    model.advance();
+    wait_links_empty();
+    wait_clusters_done(100);
+
+    // the other way round, links 0 and 1 disabled and silent
+    apb_write_register(CTRL, 32'h0000_00C1);
+    model.disable_link(0);
+    model.disable_link(1);
+    model.enable_link(2);
+    model.enable_link(3);
+    for (int b = 54; b < 64; b++)
+      random_bucket(b, busy_hit_count() / 2, 4, 4'b1100);
+    send_markers(4'b1100, 64, 65);
+    model.advance();
+    finish_run();
   endtask
 
   task automatic run_backlog();
@@ -1127,6 +1167,8 @@ module lomnica_clu_tb;
     bit error;
     bit write_error = 0;
     bit write_done = 0;
+    bit pulse_error = 0;
+    bit pulse_done = 0;
     int spare_crystal;
     int first_words;
     int waited;
@@ -1212,6 +1254,27 @@ module lomnica_clu_tb;
       for (int k = 0; k < 9; k += 4)
         apb_expect(MAP_BASE + 13'(4 * patch_crystal(block, k / 3, k % 3)),
                    map_image[patch_crystal(block, k / 3, k % 3)], "MAP after clk reset");
+
+    // A clk reset pulse half a nanosecond after the bridge raises its request for a WINDOW write. The core
+    // is ready again before the next pclk edge, so the bridge never sees core_ready fall and only the
+    // register file's first look at the request can refuse it.
+    fork
+      begin
+        bit [31:0] unused;
+        apb_access(1, WINDOW, 77, unused, pulse_error);
+        pulse_done = 1;
+      end
+    join_none
+    repeat (3) @(posedge pclk);
+    #0.5;
+    rst_n = 0;
+    #0.5;
+    rst_n = 1;
+    wait (pulse_done);
+    if (!pulse_error)
+      fail("WINDOW write waiting for the core across a clk reset ended without slverr");
+    apb_expect(WINDOW, 30, "WINDOW after a write cut by a clk reset");
+
     apb_write_register(CTRL, 32'h0000_00F1);
     finish_run();
   endtask

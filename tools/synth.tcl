@@ -9,7 +9,7 @@ set_thread_count $::env(SYNTH_THREADS)
 # libraries
 # The slow corner comes first, since it sets the units. The SRAM views are the run-time copies without the
 # 0.04 ns pin limit and come last.
-read_liberty -dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*} $::env(LIB_SLOW)
+read_liberty -dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0} $::env(LIB_SLOW)
 foreach lib $::env(SRAM_LIBS) {
     read_liberty $lib
 }

@@ -17,6 +17,7 @@ proc read_corner_libraries {} {
             read_liberty -corner $corner $lib
         }
     }
+    avoid_cells
 }
 
 # One corner alone, as sign-off times it, for reports and views of a corner (slow, typical or fast).
@@ -31,6 +32,7 @@ proc read_single_corner {corner} {
     foreach lib $::env(SRAM_LIBS) {
         read_liberty $lib
     }
+    avoid_cells
 }
 
 proc load_corners {stage {tree_built 1}} {

@@ -9,6 +9,11 @@ check_macros
 check_supplies
 check_constraints
 
+# port buffers
+# Every switching port meets a buffer and not logic. The clock ports are left to the tree, the inputs
+# held by case analysis to their own nets, and scan_in to the scan stitch, which buffers it there.
+buffer_ports -inputs -outputs
+
 # placement groups
 # The floorplan's regions are filled here, after the scan swap has made the flops anew. The APB region
 # takes the cells of the bridge, the register file and the pclk reset synchroniser, and each wrapper's

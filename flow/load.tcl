@@ -15,6 +15,14 @@ proc read_libraries {} {
     foreach lib $::env(SRAM_LIBS) {
         read_liberty $lib
     }
+    avoid_cells
+}
+
+# cells kept out of repair
+# and2_0 draws its npc shape so close to both cell edges that a neighbour breaks the npc.2 spacing
+# (nine markers in the first routed layout), and the probe and low-power cells are not for logic.
+proc avoid_cells {} {
+    set_dont_use {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 }
 
 # Signals stay on met1 to met4, since met5 carries the chip's straps.

@@ -188,7 +188,14 @@ for {set chain 0} {$chain <= 8} {incr chain} {
         error "scan chain $chain ends on a synchroniser's first stage"
     }
 
-    set previous [port_net "scan_in\[$chain\]"]
+    # Like every other input, scan_in meets a buffer and not the first flop.
+    set in_buffer [odb::dbInst_create [block] $buffer_master "scan_in_buffer_$chain"]
+    [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create [block] "scan_in_$chain"]
+    [$in_buffer findITerm X] connect $previous
+    lassign [centre [lindex $order 0]] x y
+    $in_buffer setLocation $x $y
+    $in_buffer setPlacementStatus PLACED
     foreach inst $order {
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst Q]

@@ -170,13 +170,5 @@ reason = "registers are word aligned, so the byte offset is not decoded, and no 
 # The chip's met5 straps feed the block at their west and east ends. The points follow the outline, and
 # make power-sources STAGE=6_final prints them again from the layout.
 [power]
-sources.VPWR = [["met5", 2.00, 972.23], ["met5", 2506.06, 972.23], ["met5", 2.00, 873.63], ["met5", 2506.06, 873.63],
-                ["met5", 2.00, 775.03], ["met5", 2506.06, 775.03], ["met5", 2.00, 676.43], ["met5", 2506.06, 676.43],
-                ["met5", 2.00, 577.83], ["met5", 2506.06, 577.83], ["met5", 2.00, 479.23], ["met5", 2506.06, 479.23],
-                ["met5", 2.00, 380.63], ["met5", 2506.06, 380.63], ["met5", 2.00, 282.03], ["met5", 2506.06, 282.03],
-                ["met5", 2.00, 183.43], ["met5", 2506.06, 183.43], ["met5", 2.00, 84.83], ["met5", 2506.06, 84.83]]
-sources.VGND = [["met5", 2.00, 922.93], ["met5", 2506.06, 922.93], ["met5", 2.00, 824.33], ["met5", 2506.06, 824.33],
-                ["met5", 2.00, 725.73], ["met5", 2506.06, 725.73], ["met5", 2.00, 627.13], ["met5", 2506.06, 627.13],
-                ["met5", 2.00, 528.53], ["met5", 2506.06, 528.53], ["met5", 2.00, 429.93], ["met5", 2506.06, 429.93],
-                ["met5", 2.00, 331.33], ["met5", 2506.06, 331.33], ["met5", 2.00, 232.73], ["met5", 2506.06, 232.73],
-                ["met5", 2.00, 134.13], ["met5", 2506.06, 134.13], ["met5", 2.00, 35.53], ["met5", 2506.06, 35.53]]
+sources.VPWR = [["met5", 2.00, 1005.38], ["met5", 2581.50, 1005.38], ["met5", 2.00, 903.38], ["met5", 2581.50, 903.38], ["met5", 2.00, 801.38], ["met5", 2581.50, 801.38], ["met5", 2.00, 699.38], ["met5", 2581.50, 699.38], ["met5", 2.00, 597.38], ["met5", 2581.50, 597.38], ["met5", 2.00, 495.38], ["met5", 2581.50, 495.38], ["met5", 2.00, 393.38], ["met5", 2581.50, 393.38], ["met5", 2.00, 291.38], ["met5", 2581.50, 291.38], ["met5", 2.00, 189.38], ["met5", 2581.50, 189.38], ["met5", 2.00, 87.38], ["met5", 2581.50, 87.38]]
+sources.VGND = [["met5", 2.00, 954.38], ["met5", 2581.50, 954.38], ["met5", 2.00, 852.38], ["met5", 2581.50, 852.38], ["met5", 2.00, 750.38], ["met5", 2581.50, 750.38], ["met5", 2.00, 648.38], ["met5", 2581.50, 648.38], ["met5", 2.00, 546.38], ["met5", 2581.50, 546.38], ["met5", 2.00, 444.38], ["met5", 2581.50, 444.38], ["met5", 2.00, 342.38], ["met5", 2581.50, 342.38], ["met5", 2.00, 240.38], ["met5", 2581.50, 240.38], ["met5", 2.00, 138.38], ["met5", 2581.50, 138.38], ["met5", 2.00, 36.38], ["met5", 2581.50, 36.38]]

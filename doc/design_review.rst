@@ -4,8 +4,8 @@ Lomnica-CLU design review
 
 The first plan was checked against the statement of work before any design work, by working concrete cases through
 it and recomputing its budgets. Each fault that could be shown with a failing case is listed below, with the change
-that the Lomnica-CLU specification now carries and the test or run that covers it. Bench runs are the testbench's
-``+test=`` names.
+that the Lomnica-CLU specification now carries, or the reason for leaving the design as it is, and the test or run
+that covers it. Bench runs are the testbench's ``+test=`` names.
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +121,97 @@ that the Lomnica-CLU specification now carries and the test or run that covers i
      - The bay starts at about 73%. Regions keep each wrapper beside its macro and the bridge and register file in
        the APB channel, graded blockages send the spill into queue column B's middle channel, the map column is
        closed during global placement, and the placement density is 0.73. Run 017: bay 72.8%, trial overflow 780
-       tracks on the real tracks (0.5% of the die over capacity), WNS after placement +0.93 ns at ss. Awaiting
-       independent review.
+       tracks on the real tracks (0.5% of the die over capacity), WNS after placement +0.93 ns at ss. The review of
+       the change found the faults in rows 16 to 27 and no fault in the area and density arithmetic itself.
      - runs 001 and 017, floorplan check (bay at 75% or less)
+   * - 16
+     - At the real pace of two cycles a bucket, a bucket that is empty on every link still costs a word at the root
+       and a distributor cycle, so the block takes at most (1 + p)/2 hits a cycle, p the share of non-empty buckets.
+       Poisson buckets of 2 hits are 13.5% empty, so at most 2 of every 2.135 root words are hits (0.937). Eight hits
+       on one link and then three empty buckets take 12 cycles (0.67).
+     - serious
+     - None. The statement of work's sustained rate is measured on the workload of 8 to 32 hits a bucket, where
+       markers are rare. At the real pace the links buffer what the root cannot take. The specification
+       (Throughput) and the integration notes (Links) state the limit.
+     - bench runs workload (0.9999) and real_rate (below the limit, links keep pace)
+   * - 17
+     - A bank must be free before its row's next bucket starts, so s(n+2) >= s(n-2) + h + 6 + c for buckets of h hits
+       and c clusters. Buckets of 2 hits with two single-hit clusters run at 0.80 hits a cycle.
+     - serious
+     - None. The specification gives the condition 3h >= 6 + c for no stall and says that small buckets at the real
+       pace run below one hit a cycle.
+     - bench run real_rate (mean occupancy flat, links keep pace)
+   * - 18
+     - The splitter's re-reads take queue port 1 from the reader whenever both work in one queue, which is common at the
+       real pace. With flagged clusters of k hits at the workload's 0.0345 splits a hit, the rate is at most
+       1 / (1 + 0.0345 k).
+     - serious
+     - None. The specification states the loss together with the split load of row 19.
+     - bench run workload (619 splits)
+   * - 19
+     - The rate holds only while a bucket's scan cycles and re-read hits do not exceed its hits. Buckets of 16 hits
+       with four flagged clusters of 4 hits need 20 cycles, so at most 0.8.
+     - minor
+     - None. The specification states the condition.
+     - bench run workload
+   * - 20
+     - The occupancy check was weak. A single run of 600 buckets sat exactly at its bound of 16, and its growth check
+       compared the highest samples of the two halves (16, then 7), so it could not bind.
+     - minor
+     - The real_rate run sends 1,800 buckets, requires the mean occupancy of its last third to stay within one bucket
+       of the middle third, and bounds PEAK at 32, half the bucket table. Measured: mean 5.9 and 6.4, PEAK 21.
+     - bench run real_rate
+   * - 21
+     - Run 017's trial route left 481 tracks of overflow in the APB channel beside the mouth of the map column's
+       middle channel, at 118% of what detailed routing can fill in its tightest spot.
+     - serious
+     - None needed. The first full routed layout (run 018) was detail-routed with no violation left by the router
+       and passes the sign-off's routing and antenna checks.
+     - run 018, sign-off routing
+   * - 22
+     - Several wrapper regions lie in channels that graded blockages close, and the specification said that queue
+       column A shows its whole read address to the bay.
+     - minor
+     - None in the flow. The floorplan cuts every wrapper strip out of the channels before it adds the blockages,
+       which only cap the density of other cells during global placement. The text now says so, and that 5 of the 9
+       ``addr1`` bits and ``csb1`` face the bay, ``addr1[1:0]`` the middle channel and ``addr1[8:7]`` the outer face.
+     - floorplan check, region report of run 017
+   * - 23
+     - The IR budget gave the whole 32 mV to the block and none to the chip grid. The sign-off uses met5's resistance
+       at nominal temperature, about 1.24 times lower than at 100 C.
+     - serious
+     - The block's own static drop from its met5 strap ends at ss is held to 16 mV (1%), leaving 16 mV for the chip
+       grid. Measured 11.0 mV (0.69%). The hot figure is estimated at 1.24 times the met5 part, at most 13.6 mV.
+     - sign-off power and ir on the routed layout (figure against 16 mV)
+   * - 24
+     - A reset of one domain alone could complete an APB access with wrong data or issue a write, if the held words
+       were reset (a reset response returned for a performed read, or an access on address 0 with data 0 after a
+       ``pclk`` reset).
+     - serious
+     - None in the RTL. The bridge's held address, direction and write data and the register file's held response
+       have no reset, so the response is that of an access that was performed, and a request seen after a ``pclk``
+       reset is the master's access. The specification states this and the reason.
+     - bench runs reset_clk and reset_pclk
+   * - 25
+     - The register file's release rule and the reset of its request synchroniser were not stated, and the interface
+       gave a request raised before ``rst_n`` fell two outcomes, refused in cycle 2 and free.
+     - minor
+     - The interface gives the rule from the RTL, applies the cycle-2 refusal to such a request and leaves the outcome
+       free only for a request raised after the release. An access started in the two ``pclk`` cycles before the
+       bridge sees ``core_ready`` low ends with ``apb_slverr``.
+     - bench run reset_clk (a request still high at the synchroniser's first valid level is refused)
+   * - 26
+     - A map write between the reader's lookup and the splitter's re-read changes the split parts, while the
+       specification said that stalls never change what clusters are.
+     - minor
+     - None in the RTL. The parts take the entry at the re-read, documented as free, and the sentence is removed.
+     - no run, since map_traffic rewrites entries in traffic only with their own values
+   * - 27
+     - The specification said that each scan chain crosses each macro column once, but ``scan_in`` and ``scan_out`` are
+       both on the east edge.
+     - minor
+     - None in the stitch. The text now says that a chain crosses each column east of its first flop twice.
+     - floorplan check (scan chains)
 
-Row 15 is a change to the plan made during layout, and unlike rows 1 to 14 it has not yet been reviewed
-independently.
+Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
+plan, which was given the statement of work and the specification.

@@ -80,6 +80,13 @@ Each link must deliver its hits in bucket order, at least one word in every buck
 every enabled link must start within 31 buckets of the others. A link that lags is harmless but loses its words as
 stale until it catches up, and a link that runs ahead holds itself back until the others reach its bucket.
 
+The block takes one word a cycle at the root of its merge, and a bucket that is empty on every link costs one of those
+cycles too. At the real pace of a bucket every two cycles, hits plus such empty buckets must therefore stay below one a
+cycle on average, and the links must buffer whatever comes faster. Small buckets with several clusters or splits run
+slower still (Lomnica-CLU specification, section Throughput). The receiver must allow ``hitN_ready`` to stay low for
+stretches and hold its words meanwhile. The 0.98 hits per cycle of the statement of work is met on buckets of 8 to 32
+hits.
+
 Enable a link only when it is in step, that is when it sends the same bucket as the enabled links or the next one.
 A disabled link's words are still taken and discarded, and the link keeps tracking its bucket, so it can be enabled
 again once the others are in its bucket or the next. STATUS.link_silent shows a link that has sent nothing for 256
@@ -95,12 +102,13 @@ outline, so it moves with the outline until RTL freeze. They are the chip's own 
 continue them at the same pitch and offset on both the west and east edges, where the block's analysis feeds them. The
 exact positions are in the block's LEF. The block has no ring and uses nothing above met5.
 
-The static IR drops of the levels add. The block's figure, up to 2% per rail (32 mV at 1.60 V), is measured from the
-ends of its met5 straps to every cell and macro at ss, 1.60 V, 100 C, with 8 mW in each queue macro, 3 mW in each map
-and the logic's power from the workload. Our estimate is about 14 mV on met5 within the block at the kit's nominal
-sheet resistance and 17 mV at its maximum, and a few more below it.
-The chip must budget its own drop from its supply to the strap ends on top of that, so the sum at the cells is the
-chip's limit. The block's power at that corner is about 68 mW (estimate), 38 mW of it in the macros.
+The static IR drops of the levels add, and the limit of 2% per rail (32 mV at 1.60 V, ss, 100 C) holds for their sum
+at the cells. The block takes half. Its own drop, from the ends of its met5 straps to every cell and macro, is held to
+16 mV (1%), and the chip grid must keep its drop from the supply to the strap ends within the other 16 mV. The
+sign-off measures the block's drop at ss on the routed layout and finds 11.0 mV (0.69%). Its load is the logic's power
+from the workload and the macros' Liberty power plus 8 mW for each queue and 3 mW for each map, 92.3 mW in all
+(61.8 mW in the macros). It uses the kit's resistances at nominal temperature. At 100 C met5's resistance is about
+1.24 times higher, so the hot figure is about 1.24 times the met5 part, at most 13.6 mV.
 
 Pins
 ====

@@ -190,10 +190,15 @@ from the cycle after a cycle in which ``hitN_valid`` is high. It runs whatever t
 reset. A link that offers words which are not taken is not silent.
 
 The clusters depend only on the lists of words accepted on the enabled links, the settings and the map, never on when
-the words arrived. Within a bucket the hits count as link 0's, then link 1's, 2's and 3's, each in its own order.
+the words arrived, as long as the settings and the map are not written while hits flow (see Where requests meet).
+Within a bucket the hits count as link 0's, then link 1's, 2's and 3's, each in its own order.
 
-With every link offering a word in every cycle and the output always ready, the block takes at least 0.98 hits per
-cycle in total, measured after its queue has filled.
+With every link offering a word in every cycle, buckets of 8 to 32 hits and the output always ready, the block takes
+at least 0.98 hits per cycle in total, measured after its queue has filled. Small buckets take less. The block takes
+one word a cycle, and a bucket that is empty on every link costs a cycle as well, so hits and such buckets together
+can never exceed one a cycle. At two cycles a bucket this allows at most (1 + p)/2 hits a cycle, where p is the share
+of buckets with a hit. Buckets of a few hits with several clusters or splits take less again, as the Lomnica-CLU
+specification, section Throughput, explains. In each case ``hitN_ready`` falls and the links hold the rest.
 
 Cluster output
 ==============
@@ -385,12 +390,15 @@ of reset. No port accepts a transfer while the logic behind it is in reset.
 
 While the ``clk`` domain is in reset, ``hit0_ready`` to ``hit3_ready`` and ``cluster_valid`` are low, and every hit
 and cluster in flight is lost. The registers and counters return to their reset values and the map keeps its content.
-The core's ``core_ready`` flag falls, and the bridge learns of it through its synchroniser. An APB access that is
-waiting for the core then ends with ``apb_slverr`` = 1. If the ``clk`` side had already performed it, a write has taken
-effect, so software must treat such a write as unknown. An access that starts while ``rst_n`` is low and ends before it
+The core's ``core_ready`` flag falls, and the bridge sees it low at the second ``pclk`` edge after the fall, through
+its synchroniser. The bridge then ends every open access with ``apb_slverr`` = 1. This includes an access whose setup
+phase started in the two ``pclk`` cycles before, while the low level was still in the synchroniser. If the ``clk`` side
+had already performed the access, a write has taken effect, so software must treat such a write as unknown. An access
+that the bridge completes before it sees ``core_ready`` low ends normally, with the response of the access that was
+performed, because the held response has no reset. An access that starts while ``rst_n`` is low and ends before it
 rises ends with ``apb_slverr`` = 1 and has no effect.
 
-After the release the register file waits for its request synchroniser:
+After the release the register file waits for its request synchroniser, which the ``clk`` reset clears:
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +407,7 @@ After the release the register file waits for its request synchroniser:
    * - ``clk`` cycle
      - Register file
    * - 1
-     - ``core_ready`` is high. A request is not looked at.
+     - ``core_ready`` is high. The request synchroniser still shows 0, and the request is not looked at.
    * - 2
      - The request synchroniser shows its first valid level. A request that is already high is answered with
        ``apb_slverr`` = 1 and not performed, because the bridge raised it before it could know that the core had
@@ -411,17 +419,23 @@ After the release the register file waits for its request synchroniser:
 arrive. The next accepted word on each link restarts its sequence check, and the first merged word sets the newest
 bucket. The bucket in progress at the reset is therefore seen only in part.
 
-An APB access that is still open when ``rst_n`` rises, or whose setup phase starts less than 4 ``pclk`` cycles after
-the rise, either ends with ``apb_slverr`` = 1 and no effect or is performed normally, and which one is free. Every
-access whose setup phase starts 4 or more ``pclk`` cycles after the rise is performed normally.
+The cycle 2 rule holds for every request that the bridge raised before the release, and so for a request that was
+already high when ``rst_n`` fell. Such a request is answered with ``apb_slverr`` = 1 and not performed. The outcome is
+free only for an access that is open when ``rst_n`` rises, or whose setup phase starts less than 4 ``pclk`` cycles after
+the rise, and whose request the bridge raises after the release. The register file performs it from cycle 3 on, but
+after a short reset the bridge can still see ``core_ready`` low while the access is open, and then ends it with
+``apb_slverr`` = 1. Such an access either ends normally or with ``apb_slverr`` = 1, which one is free, and a write that
+ends with ``apb_slverr`` may have taken effect. Every access whose setup phase starts 4 or more ``pclk`` cycles after
+the rise is performed normally.
 
 ``presetn`` alone
 -----------------
 
 While the ``pclk`` domain is in reset, ``apb_ready`` and ``apb_slverr`` are 0, no access completes, and the core keeps
 running, so hits, clusters, registers and counters are unaffected. The bridge drops its request. A write in flight
-either takes effect with the address and data given by the master or does not, which one is free. The held address
-and data have no reset, so the ``clk`` side never sees a changed word behind a request that it has already seen.
+either takes effect with the address and data given by the master or does not, which one is free. The held address,
+direction and data have no reset, so the ``clk`` side never sees a changed word behind a request that it has already
+seen, and a request that it sees after the reset carries the access that the master issued.
 
 After the release the bridge decides nothing in ``pclk`` cycles 1 and 2, because its synchronisers start again from 0.
 It can capture a setup phase in that time, but ``apb_ready`` and ``apb_slverr`` stay 0. From cycle 3 on it raises its

@@ -120,8 +120,10 @@ word. With one input taking part, words pass through. With two, the node decides
 Because a node never decides on one word alone, timing never enters the decision. Within a bucket the merged order is
 link 0's hits, then link 1's, link 2's and link 3's, each in its own order, and a marker never overtakes a hit of its
 own bucket. Every later step (the late-hit rule, slot order, first-match in the cells) is a function of the merged
-order, so the clusters depend only on the four links' word lists. Valid gaps, back-pressure and stalls change when
-clusters leave, never what they are. The reference model relies on this.
+order, so with the settings and the map left alone the clusters depend only on the four links' word lists. The
+reference model relies on this. A map write while hits flow is the exception: a split's parts take the map entry at
+the splitter's re-read, so when the write lands can change them (Lomnica-CLU interface, section Where requests
+meet).
 
 Distributor
 ===========
@@ -280,8 +282,8 @@ Memories
      - reader lookups
 
 Both ports of every macro are clocked by ``clk``. Port 1 of a queue is granted per cycle. The splitter goes first and
-the reader loses that cycle, which happens only when the reader's bucket lies in the same queue as the bucket being
-split (bucket b+4 after three empty buckets, for example).
+the reader loses that cycle whenever the reader's bucket lies in the same queue as the bucket being split. At the
+real pace, with only a few buckets in flight, this is common. Its cost is given under Throughput.
 
 A queue read never meets a queue write. Writes go only to an open bucket (B, or B-1 for a moved hit), and reads only to
 a bucket that is closed or in use. An address belongs to one table entry, and that entry is opened again only after
@@ -329,15 +331,28 @@ on the ``clk`` side while the handshake is up. A ``core_ready`` flag crosses the
 settle within one ``clk`` period, so the constraints bound them with a datapath-only maximum delay of 12.5 ns in both
 directions rather than dropping them.
 
+The held words have no reset. These are the bridge's ``request_address``, ``request_write`` and ``request_wdata``,
+loaded only when the bridge starts an access, and the register file's ``response_rdata`` and ``response_error``,
+loaded only when it performs one. A reset of one side therefore never changes a word that the other side may still
+be reading. An access that the bridge completes across a ``clk`` reset returns the real response of an access that
+was performed, and a request that the register file sees after a ``pclk`` reset carries the access that the master
+issued. With a reset on these words, a read completed across a ``clk`` reset would return 0 without an error, and a
+request still in the synchroniser when ``presetn`` fell would be performed on address 0 with data 0 (CTRL) instead of
+the master's address and data.
+
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released
 through a two-flop ``clu_reset_sync``, which ``test_mode`` bypasses so that the tester drives the resets directly. A
 ``clk`` reset clears the pipeline, bucket table, rows, banks, FIFOs, registers and counters and keeps the map. What
 each reset alone does at the ports is given in the Lomnica-CLU interface, section Resets.
 
-Both sides of the crossing wait for their synchronisers after a reset. The register file ignores the request in the
-first ``clk`` cycle after its release, answers a request that is already high in the second cycle with an error
-without performing it (the bridge raised it before it could know that the core was back), and takes requests from
-the third cycle on. The bridge decides nothing in the first two ``pclk`` cycles after its own release.
+Both sides of the crossing wait for their synchronisers after a reset, and every synchroniser is reset with the
+domain that it feeds. The register file's request synchroniser is cleared by the ``clk`` reset, so it shows 0 in the
+first cycle after the release and its first sampled level in the second. ``core_ready`` is set in the first cycle.
+The register file ignores the request in that cycle, answers a request that is already high in the second cycle with
+an error without performing it (the bridge raised it before it could know that the core was back), and takes
+requests from the third cycle on. The bridge's acknowledge and ``core_ready`` synchronisers are cleared by the
+``pclk`` reset, and the bridge decides nothing in the first two ``pclk`` cycles after its own release. Once it sees
+``core_ready`` low, it ends every open access with an error.
 
 The two modes are ``func`` and ``shift`` (scan shift at 20 MHz on both clocks). Scan capture is timed as ``func``.
 
@@ -345,10 +360,11 @@ Scan
 ====
 
 Full scan uses nine chains. Chains 0 to 7 hold the ``clk`` flops, 1,235 or 1,236 each, and chain 8 the 76 ``pclk``
-flops (run 017). Each chain runs from its ``scan_in`` bit to its ``scan_out`` bit on the east edge. The chains are
-stitched after global placement by zone. The core is cut at the macro columns, and a chain takes its flops zone by
-zone from west to east and snakes through 20 um bands inside each zone, so it crosses each macro column once. Flops
-without a reset are scanned like the others.
+flops (run 017). The chains are stitched after global placement by zone. The core is cut at the macro columns, and a
+chain takes its flops zone by zone from west to east and snakes through 20 um bands inside each zone. Both ends of
+every chain are on the east edge, so a chain runs west from its ``scan_in`` bit to its first flop and back east from
+its last flop to its ``scan_out`` bit. It crosses each macro column east of its first flop twice. Flops without a
+reset are scanned like the others.
 
 The macros' chip selects come from flops that shift scan data, so the queues and the map are written at random during
 scan shift. The queues need nothing, because a bucket is always written before it is read, but the map must be loaded
@@ -367,9 +383,10 @@ cycle 4,000 on, once the queue has filled. The run sends 1,400 buckets of 8 to 3
 links with the output always ready. It measured 0.9999 (17,950 hits in 17,952 cycles), with 8,710 clusters and 619
 splits.
 
-The reader sets the rate. It reads one slot a cycle and starts the next bucket in the cycle of the current one's last
-read, so it loses a cycle only when the splitter takes its queue's port 1 or when the next bucket's row is not ready.
-The argument below says why neither happens often. Its cycle counts are estimates, and the workload run is what counts.
+With buckets of that size the reader sets the rate. It reads one slot a cycle and starts the next bucket in the cycle
+of the current one's last read, so it loses a cycle only when the splitter takes its queue's port 1 or when the next
+bucket's row is not ready. The argument below says why neither happens often. Its cycle counts are estimates, and the
+workload run is what counts. Small buckets at the real pace are another matter, covered after it.
 
 Rows and banks
 --------------
@@ -391,19 +408,79 @@ The averager stalls only when the collector refuses a word. One sort buffer fill
 cluster a cycle, so with the output ready a bucket of six clusters drains in six cycles, far less than the 16 cycles
 that the next bucket's hits take. Back-pressure from ``cluster_ready`` reaches the reader only through the banks.
 
-The splitter shares a queue's port 1 with the reader only when the bucket being split and the one being read lie in
-the same queue. That, and runs of small buckets with many clusters and splits, are the remaining losses.
+Small buckets at the real pace
+------------------------------
+
+At the real pace a bucket arrives every two cycles and holds a few hits or none. The fixed costs per bucket then
+weigh against few hits, and the block takes one hit a cycle only while the four conditions below hold. When one fails,
+the block takes fewer hits a cycle, ``hitN_ready`` falls and the links hold the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Limit
+     - Condition for one hit a cycle
+     - Example that fails it
+   * - Root and distributor
+     - hits plus buckets empty on every link at most one a cycle, so at the real pace at most (1 + p)/2 hits a cycle
+       for a share p of non-empty buckets
+     - Poisson buckets of 2 hits, 13.5% empty: at most 2 of every 2.135 words are hits (0.937). Eight hits on one
+       link and then three empty buckets: 12 cycles for 8 hits (0.67)
+   * - Result banks
+     - 3h >= 6 + c, for buckets of h hits and c clusters
+     - h = 2 with two single-hit clusters: 0.80
+   * - Split load
+     - flagged entries plus their hits at most h in each bucket
+     - h = 16 with four flagged clusters of 4 hits: 20 cycles, 0.8
+   * - Queue port 1
+     - no re-read in the queue that the reader is reading
+     - clusters of k hits split at the workload's 0.0345 splits a hit, every re-read in the reader's queue:
+       1 / (1 + 0.0345 k), 0.78 at k = 8
+
+The root and the distributor spend a cycle on every word. A bucket that is empty on every link costs one too, as its
+marker or as the cycle in which the distributor opens it. The marker of a bucket with hits costs nothing when a hit of
+the next bucket follows, since the merge drops it, but a cycle when an empty bucket follows. That is why the second
+example takes 12 cycles.
+
+A row can start bucket n+2 only when its bank has finished bucket n-2, which takes h reads, six cycles of pipeline and
+copy, and c averager reads without a split. The start cycles s therefore obey s(n+2) >= s(n-2) + h + 6 + c, while
+the reader needs 4h cycles for buckets n-2 to n+1. The reader waits whenever 4h < h + 6 + c.
+
+A flagged entry costs its bank a cycle of scan and a re-read for each of its hits, so the splitter keeps pace only
+while these add up to no more than the bucket's hits. Each re-read that falls in the queue the reader is working in
+also costs the reader a cycle (section Memories). The workload's buckets hide both losses. At the real pace they show,
+but the rate that the links offer there is far below one hit a cycle (about 0.38 in the real_rate run).
 
 Occupancy at the real rate
 --------------------------
 
-At the real rate a bucket arrives every two cycles. The bench run real_rate sends 600 buckets at that pace, of which
-30% hold 1 to 8 hits and the rest none, and samples STATUS.buckets_used throughout. The buckets in use are B and B-1,
-which are open, and every bucket that has not been released yet. An empty bucket is released as soon as the reader
-reaches it, but a non-empty one stays in use through the reader, the five-stage pipeline, the copy into its bank and
-the splitter's pass over that bank. The run requires PEAK to stay at 16 buckets or less, and the highest sample of the
-second half of the run to be no more than 4 above the highest of the first half, which shows that occupancy does not
-grow. It measured PEAK 16, with 16 in the first half and 7 in the second, so the bound holds with no margin.
+The bench run real_rate sends 1,800 buckets at the real pace, of which 30% hold 1 to 8 hits, few hits being the most
+likely, and the rest none. It reads STATUS.buckets_used over APB throughout. The buckets in use are B and B-1, which
+are open, and every bucket that has not been released yet. An empty bucket is released as soon as the reader reaches
+it, but a non-empty one stays in use through the reader, the five-stage pipeline, the copy into its bank and the
+splitter's pass over that bank.
+
+The first third of the run fills the queue. The mean occupancy of the last third must stay within one bucket of the
+middle third's, because a slow climb hides under a peak. PEAK must stay at 32 or less, half the bucket table, which
+keeps the links clear of back-pressure from the table. The links must also finish within 40 cycles of the pace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Limit
+     - Measured
+   * - Mean occupancy, middle third
+     -
+     - 5.9
+   * - Mean occupancy, last third
+     - middle third + 1
+     - 6.4
+   * - PEAK
+     - 32
+     - 21
 
 Sizing
 ======
@@ -502,9 +579,11 @@ width from the netlist.
      - 35.7, 121.7 and 35.0 um
 
 Column A has ``u_queue0`` in R0 to the south and ``u_queue1`` in MX to the north, so both show their read data to the
-middle channel and their read address (``addr1``, ``csb1``) to the bay. Column B is mirrored, ``u_queue2`` in MY and
-``u_queue3`` in R180, so its read port also faces the middle channel and the bay. The map column has ``u_map_lo`` in R0
-and ``u_map_hi`` in MX, with port 1 towards the middle channel and column A, and port 0 towards the APB channel.
+middle channel and ``csb1`` and most of their read address to the bay. Of the nine ``addr1`` bits, ``addr1[6:2]`` face
+the bay, ``addr1[1:0]`` the middle channel and ``addr1[8:7]`` the outer face. Column B is mirrored, ``u_queue2`` in MY
+and ``u_queue3`` in R180, so its read port faces the middle channel and the bay in the same way. The map column has
+``u_map_lo`` in R0 and ``u_map_hi`` in MX, with port 1 towards the middle channel and column A, and port 0 towards the
+APB channel.
 
 Rows are cut 2 um around every macro, and soft blockages keep the first 30 um of each middle channel free of logic
 where the read buses leave the column. Buffers of the repair may still go there.
@@ -528,8 +607,9 @@ The denser bay routes. In run 017 the trial global route overflows by 780 tracks
 0.5% of the die over capacity, and the worst setup slack after placement is +0.93 ns at ss with ideal clocks (an
 estimate, because the macros' timing comes from their typical-only model). Most of that overflow (481 tracks) sits in
 the APB channel beside the mouth of the map column's middle channel, where the register file's wires gather, and the
-tightest spot there is at 118% of what detailed routing can fill. This change to the first plan is row 15 of the
-Lomnica-CLU design review.
+tightest spot there is at 118% of what detailed routing can fill. The first full routed layout (run 018) routes this
+spot with no violation left by the router, and it passes the sign-off's routing and antenna checks. This change to
+the first plan is row 15 of the Lomnica-CLU design review.
 
 Placement
 ---------
@@ -545,7 +625,9 @@ Global placement runs at a target density of 0.73 and is held to the floorplan i
   bay and capped at 50% for the next 200 um. Queue column A's middle channel is the one way from the map column and
   the APB side into the bay, so it takes 50% at its mouth, the first 150 um from the bay, and 15% beyond. The outer
   channels of both queue columns and the east channel are capped at 15%, which leaves room for the buffers of the nets
-  that cross. The map column's channels and the channel beside it are closed outright.
+  that cross. The map column's channels and the channel beside it are closed outright. The wrapper strips are cut out
+  of every channel before the blockages are added, so no blockage covers a region, and a blockage only caps the
+  density of the cells that are free to move into it.
 * Cells of the bay's modules that still end west of queue column A are moved to the centre of their drivers, and the
   pins are placed again by the placed cells before an incremental pass.
 
@@ -590,21 +672,26 @@ the core height rounded down to 3.4 um, 102.0 um at the run 017 outline. The met
 the block's supply pins. They also feed each macro's met4 ``vccd1`` and ``vssd1`` through via4. Rows in the channels
 reach a met5 strap through met4 above them.
 
-The specification's limit is 2% per rail at ss, 1.60 V, 100 C, which is 32 mV. For the analysis the straps are fed
-only at their west and east ends. The load at the slow corner is 38 mW in the macros (8 mW for each queue, 3 mW for each
-map) and about 30 mW in the logic (estimate), mostly in the bay, or 42.5 mA per rail, 4.25 mA per strap.
+The specification's limit is 2% per rail at ss, 1.60 V, 100 C, which is 32 mV at the cells, and it covers the chip
+grid as well as the block. We split it evenly. The block's own static drop, from the ends of its met5 straps to every
+cell and macro, is held to 16 mV (1%), and the chip grid gets the other 16 mV up to the strap ends. The sign-off ir
+check feeds the straps only at those ends, west and east, so its figure is the block's share. Its own pass limit is the
+whole 2%, and the 16 mV is judged from the figure.
 
-A met5 strap across the 2,583.5 um die is 646 squares, 18.4 ohm at the kit's nominal 0.0285 ohm per square and
-23.1 ohm at the maximum 0.0358. Fed at both ends, a strap drops I x R / 8 for a uniform load and I x R x a x (1 - a)
-for a load at fraction a of its length. The macros' 2.4 mA per strap is close to uniform. The logic's 1.9 mA sits at
-the bay centre, a = 0.60. This gives 5.5 + 8.4 = 13.9 mV at nominal and 6.9 + 10.5 = 17.4 mV at maximum resistance
-(estimate), against 12.7 and 15.8 mV for the first plan's shorter strip. Of the 32 mV, we give met5 18 mV and met4,
-the via stacks and met1 the other 14 mV. A met4 strap segment between two met5 straps carries a fraction of a
-milliamp and drops well under 1 mV, and so do the rails, so the lower levels keep most of their share as margin for
-uneven current. The sign-off ir check measures the real figure at the slow corner from the workload run's activity.
+A met5 strap across the 2,583.5 um die is 646 squares, 18.4 ohm at the kit's nominal 0.0285 ohm per square. Fed at
+both ends, a strap drops I x R / 8 for a uniform load and I x R x a x (1 - a) for a load at fraction a of its length.
+For the first estimate we took 38 mW in the macros (8 mW for each queue, 3 mW for each map) and about 30 mW in the
+logic, or 4.25 mA per strap. The macros' 2.4 mA per strap is close to
+uniform, and the logic's 1.9 mA was put at one point at the bay centre, a = 0.60. This gave 5.5 + 8.4 = 13.9 mV on
+met5 at nominal resistance. The estimate is pessimistic, because it adds two peaks at different places and puts the
+logic at a point. A met4 strap segment between two met5 straps carries a fraction of a milliamp and drops well under
+1 mV, and so do the rails.
 
-The chip's own drop up to the strap ends adds to these figures. The Lomnica-CLU integration notes, section Power,
-say how the two levels share the limit.
+The sign-off measures the real figure on the routed layout at the slow corner, from the workload run's activity. It
+finds 11.0 mV (0.69%) at 92.3 mW. Its sheet resistances are the kit's at nominal temperature, and met5's rises by a
+factor of about 1.24 at 100 C, so the hot figure is estimated at 1.24 times the met5 part. Even with the whole 11.0 mV
+scaled so, it is 13.6 mV (0.85%), within the 16 mV. What the chip grid must meet is in the Lomnica-CLU integration
+notes, section Power.
 
 Timing budgets
 ==============
@@ -675,3 +762,16 @@ against 0.36 ns for ``dlygate4sd3_1`` in the same 10 um2 footprint, so each dela
 two. Plain buffers would need about seven ``buf_1`` for one ``dlygate4sd3_1``. The 46% starting utilization leaves the
 room. The ECO has its own sign-off variant with the same limits, the frozen figures and its own targets, and ends with
 no banned instance and every target met.
+
+Verification
+============
+
+The testbench checks every run against the reference model. The sign-off's mutant check changes one piece of logic
+at a time and counts the mutant as caught when a run of the testbench fails. It catches 30 of 30 mutants drawn over
+all modules and 17 of 20 drawn in control logic. The three survivors change no port behaviour:
+
+* ``table_open`` in ``clu_distributor`` stuck at 1, drawn twice (the whole signal, and its use in the count update).
+  The table then clears, every cycle, the count and overflow flag of the entry after the newest bucket. That entry is
+  free, or, with the table full, it holds the oldest live bucket, whose count and flag the reader has already taken.
+* ``pipe1_last`` in ``clu_splitter`` loaded in every cycle rather than only with a request. ``gather_last`` is read
+  only together with the valid bit of a request, and in that cycle both versions load the same value.

@@ -9,8 +9,10 @@ clock gates in. Hold is the worst hold slack at the same point. Overflow is the 
 met1 to met4, with the adjustments 0.45, 0.35, 0.1 and 0.1. Up to run 012 the router was free to move met3 and
 met4 off their tracks once the route stopped improving, and the figure is the one it reported then; from run 013
 on the trial keeps to the tracks (run 013's record compares the two). Utilization is the cells with taps over the core less
-the macros after detailed placement (46% at the floorplan in every run), followed by the bay's density. No run went
-past the trial global route, so there is no DRC count yet.
+the macros after detailed placement (46% at the floorplan in every run), followed by the bay's density. Up to run 017 no run went
+past the trial global route, so those have no DRC count. Runs 018 and 019 are timed on the extracted final layout
+(run 018 by the sign-off, run 019 by the flow), and their overflow and DRC counts are the detailed router's and
+the sign-off deck's.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +208,23 @@ past the trial global route, so there is no DRC count yet.
      - not run
      - 51.2%, 72.8%
      - latest RTL; scan_en held out of the repair, regions removed at hand-off
+   * - 018
+     - 34,294
+     - whole sign-off
+     - +1.197
+     - 0
+     - 0.091
+     - 0
+     - 0
+     - 51.0%, 72.6%
+     - first routed layouts; SIGNOFF PASS on the second (port buffers, no and2_0, IR feed points)
+   * - 019
+     - 34,294
+     - finish
+     - +0.566
+     - 0
+     - 0.447
+     - -
+     - 0
+     -
+     - a clock leaf for each SRAM read port; timing of the extracted final layout

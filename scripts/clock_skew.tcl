@@ -1,4 +1,4 @@
-# Skew of clk over every sink, and from each SRAM to its capture registers, at one corner
+# Skew of clk over every sink, and from each SRAM read port to its capture registers, at one corner
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
@@ -52,15 +52,18 @@ proc judge {skew limit} {
 # every sink
 # The sinks are the register and macro clock pins; clock gates are part of the tree.
 set sinks [all_registers -clock_pins -clock clk]
+set clock_pins $sinks
 lassign [spread $sinks] early late skew
 line [format "clock skew at %s, stage %s" $corner [file rootname [file tail $stage]]]
 line ""
-line [format "%-20s %6s %10s %10s %9s %9s  %s" group sinks early_ns late_ns skew_ns limit_ns verdict]
-line [format "%-20s %6d %10.3f %10.3f %9.3f %9.3f  %s" clk [llength $sinks] $early $late $skew $clock_limit \
+line [format "%-24s %6s %10s %10s %9s %9s  %s" group sinks early_ns late_ns skew_ns limit_ns verdict]
+line [format "%-24s %6d %10.3f %10.3f %9.3f %9.3f  %s" clk [llength $sinks] $early $late $skew $clock_limit \
     [judge $skew $clock_limit]]
 
-# each macro against its capture registers
-# The capture registers are the flops of the macro's wrapper (u_queue0 for u_queue0.u_sram).
+# each macro port against its capture registers
+# The capture registers of a port are the flops that its dout pins reach. Walking back from their data and
+# enable pins then finds the port's clock pin and the flop that enables the capture. The scan pins (SCD, SCE)
+# are left out of that walk, because the chain enters from unrelated registers.
 set macros {}
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -68,12 +71,47 @@ foreach inst [[block] getInsts] {
     }
 }
 foreach macro [lsort $macros] {
-    set wrapper [string range $macro 0 [string last . $macro]]
-    set macro_pins [get_pins $macro/clk*]
-    set registers [get_pins $wrapper*/CLK]
-    lassign [spread [concat $macro_pins $registers]] early late skew
-    line [format "%-20s %6d %10.3f %10.3f %9.3f %9.3f  %s" $macro [expr {[llength $macro_pins] + [llength $registers]}] \
-        $early $late $skew $macro_limit [judge $skew $macro_limit]]
+    set groups 0
+    foreach port {0 1} {
+        set outputs [get_pins -quiet $macro/dout$port*]
+        if {![llength $outputs]} continue
+        set captures [get_fanout -from $outputs -endpoints_only -flat -only_cells]
+        if {![llength $captures]} continue
+        set data {}
+        foreach pin [get_pins -of_objects $captures -filter "direction == input"] {
+            if {![get_property $pin is_register_clock] && [get_property $pin lib_pin_name] ni {SCD SCE}} {
+                lappend data $pin
+            }
+        }
+        set name ""
+        set group {}
+        foreach pin [get_fanin -to $data -startpoints_only -flat] {
+            if {$pin ni $clock_pins} continue
+            lappend group $pin
+            if {[get_full_name [get_property $pin instance]] eq $macro} {
+                set name [get_full_name $pin]
+            }
+        }
+        foreach pin [get_pins -of_objects $captures] {
+            if {[get_property $pin is_register_clock]} {
+                lappend group $pin
+            }
+        }
+        incr groups
+        # A port whose clock pin is not on clk has no skew to judge, and fails.
+        if {$name eq ""} {
+            line [format "%-24s %6d %10s %10s %9s %9.3f  %s" $macro/dout$port [llength $group] - - - \
+                $macro_limit [judge 1e9 $macro_limit]]
+            continue
+        }
+        lassign [spread $group] early late skew
+        line [format "%-24s %6d %10.3f %10.3f %9.3f %9.3f  %s" $name [llength $group] \
+            $early $late $skew $macro_limit [judge $skew $macro_limit]]
+    }
+    # A macro whose read data reaches no register cannot be checked, and so fails.
+    if {!$groups} {
+        line [format "%-24s %6d %10s %10s %9s %9.3f  %s" $macro 0 - - - $macro_limit [judge 1e9 $macro_limit]]
+    }
 }
 close $report
 

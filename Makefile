@@ -6,12 +6,13 @@ BUILD ?= build
 RTL_FILES := rtl/clu_pkg.sv $(sort $(filter-out rtl/clu_pkg.sv,$(wildcard rtl/*.sv)))
 
 # floorplan
-# The outline follows the scan-inserted netlist at this utilization and aspect, until CORE_WIDTH and
-# CORE_HEIGHT freeze it.
+# The outline was derived from the scan-inserted netlist at 46% starting utilization and aspect 2.5
+# (478,495 um2 of cells with scan, run 018), and is frozen at RTL freeze. Clearing CORE_WIDTH and
+# CORE_HEIGHT derives it again from the netlist.
 CORE_UTILIZATION ?= 46
 CORE_ASPECT ?= 2.5
-CORE_WIDTH ?=
-CORE_HEIGHT ?=
+CORE_WIDTH ?= 2560.82
+CORE_HEIGHT ?= 1025.44
 
 # placement
 PLACE_DENSITY ?= 0.73

@@ -616,7 +616,7 @@ module lomnica_clu_tb;
     watchdog_limit = 20000;
     plan_patch_map(-1);
     new_model();
-    // seven buckets in ten are empty, the others hold 1 to 8 hits, 2.3 on average
+    // seven buckets in ten are empty, the others hold 1 to 8 hits, 2.5 on average
     for (int b = 0; b < buckets; b++) begin
       int count = 0;
       if (random_below(10) >= 7) begin

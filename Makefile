@@ -75,3 +75,18 @@ count-banned-fault: $(BUILD)/kit_update/banned_cells.txt
 	    if [ $$status -eq 1 ] && grep -q '^banned instances  *2 ' $(BUILD)/count_banned_fault.log; then \
 	        echo "count-banned-fault: caught"; \
 	    else echo "count-banned-fault: not caught (exit $$status)"; exit 1; fi
+
+# sign-off
+# Rebuilds the frozen design to GDS and its kit-update ECO, runs the sign-off command on both variants,
+# then the project's own checks that the command does not make.
+.PHONY: signoff own-checks
+signoff: $(RUN_DIR)/6_final.gds eco handoff
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/base
+	signoff run signoff/$(DESIGN).toml -D variant=eco --out $(BUILD)/signoff/eco
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) clock-skew SKEW_STAGE=6_final
+	$(MAKE) scan-sim STAGE=6_final
+	$(MAKE) four-state
+	$(MAKE) check-floorplan

@@ -7,6 +7,12 @@ load_stage 3_3_scan_stitch
 estimate_parasitics -placement
 repair_design
 
+# tie cells
+# Synthesis left one tie cell for the constant bits of all four queues' write registers, a net across the
+# die that extraction read at 0.93 ns of slew. Each load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+
 # conb_1 beside some cells breaks the npc.2 rule, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

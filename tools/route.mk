@@ -31,7 +31,16 @@ $(eval $(call route_stage,4_cts,cts,3_4_detail_place.odb,))
 $(eval $(call route_stage,5_1_global_route,global_route,4_cts.odb,$(ALLOW_CONGESTION),$(SRAM_ANTENNA_LEFS)))
 $(eval $(call route_stage,5_2_detail_route,detail_route,5_1_global_route.odb,$(ROUTE_TIME_LIMIT)))
 
-$(eval $(call route_stage,6_final,finish,5_2_detail_route.odb,$(ALLOW_CONGESTION)))
+# antenna faults that only the open checker sees: openroad checks the routed DEF, laypnr adds the diodes
+$(REPORT_DIR)/5_2_antennas_open.rpt: $(RUN_DIR)/5_2_detail_route.def scripts/antenna_check.tcl $(SRAM_ANTENNA_LEFS)
+	@mkdir -p $(@D)
+	ANTENNA_DEF=$< ANTENNA_REPORT=$@ $(OPENROAD) -no_init -exit scripts/antenna_check.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+	@tail -1 $@.log
+$(eval $(call route_stage,5_3_antenna_repair,antenna_repair,5_2_detail_route.odb,,$(REPORT_DIR)/5_2_antennas_open.rpt))
+$(RUN_DIR)/5_3_antenna_repair.odb: export ANTENNA_REPORT := $(abspath $(REPORT_DIR)/5_2_antennas_open.rpt)
+
+$(eval $(call route_stage,6_final,finish,5_3_antenna_repair.odb,$(ALLOW_CONGESTION)))
 FINAL_VIEWS := 6_final.def 6_final.v 6_final.lef $(foreach corner,slow typical fast,6_final_$(corner).spef)
 $(addprefix $(RUN_DIR)/,$(FINAL_VIEWS)): $(RUN_DIR)/6_final.odb ;
 

@@ -7,9 +7,8 @@ framer to the south, with the APB bus coming in from the west. These notes list 
 gets. The ports and registers are in the Lomnica-CLU interface, and the floorplan and budgets in the Lomnica-CLU
 specification.
 
-The outline is fixed only at RTL freeze, which has not been declared yet. Until then the layout flow derives it from
-each netlist, and for the current one (run 017) the die is 2,583.5 x 1,047.2 um. The first plan's 2,390 x 956 um no
-longer holds.
+The outline is frozen since RTL freeze: the die is 2,582.58 x 1,047.20 um and the core 2,560.82 x 1,025.44 um, four
+rows in from every edge. The first plan's 2,390 x 956 um no longer holds.
 
 Clocks
 ======
@@ -97,8 +96,8 @@ Power
 =====
 
 The block's supply pins are its met5 straps, ``VPWR`` and ``VGND``, 4 um wide and ten per net, running east-west
-across the whole block. Their pitch is a tenth of the core height rounded down to 3.4 um, 102.0 um for the run 017
-outline, so it moves with the outline until RTL freeze. They are the chip's own met5 straps, so the chip grid must
+across the whole block. Their pitch is a tenth of the core height rounded down to 3.4 um, 102.0 um on the frozen
+outline. They are the chip's own met5 straps, so the chip grid must
 continue them at the same pitch and offset on both the west and east edges, where the block's analysis feeds them. The
 exact positions are in the block's LEF. The block has no ring and uses nothing above met5.
 

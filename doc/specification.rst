@@ -513,14 +513,20 @@ Floorplan
 Outline
 -------
 
-The outline follows from the netlist at every run, because RTL freeze has not been declared. The floorplan takes the
-standard-cell area with taps, every flop counted as its scan flop, and sizes the core less the six macros so that this
-area starts at 46%, at an aspect of 2.5 with the long axis east-west. At RTL freeze the measured outline is frozen
-through CORE_WIDTH and CORE_HEIGHT.
+RTL freeze was declared after the first whole sign-off passed (run 018), and the outline was frozen then through
+CORE_WIDTH and CORE_HEIGHT. It comes from the scan-inserted netlist of that run as follows.
 
-For the netlist of run 017 the cells with scan take 479,356 um2, about 14 um2 a cell, and the macros 1,544,700 um2.
-This gives a core of 2,561.7 x 1,025.4 um and a die of 2,583.5 x 1,047.2 um, with four rows of margin on every side for
-the pins. The first plan's 2,390 x 956 um assumed about 10 um2 a cell.
+* The standard cells, every flop counted as its scan flop, take 478,495 um2.
+* A tap cell (0.46 um wide) every 28 um of row, one for each 14 um of tap distance on either side, takes 1.6% of
+  the row area, so the cells start at 46% when the core less the macros is 478,495 / (0.46 - 0.016) = 1,078,700 um2.
+* With the six macros (1,544,700 um2) the core is 2,623,400 um2, and at an aspect of 2.5 it is
+  sqrt(2,623,400 / 2.5) = 1,024.4 um high and 2,561 um wide.
+* Rounded to whole rows (377 of 2.72 um) and sites (5,567 of 0.46 um), the core is 2,560.82 x 1,025.44 um, and the
+  die adds four rows of margin on every side for the pins: 2,582.58 x 1,047.20 um.
+
+Starting utilization on the frozen outline is 46.0%. The first plan's 2,390 x 956 um assumed about 10 um2 a cell,
+where the netlist needs about 14 um2 a cell with scan. Later RTL changes need a reason from a report, a review or a
+failing test, and leave the outline as it is.
 
 The strip is not much taller than two macros (833 um for the queues and 893 um for the maps, in a core 1,025 um
 high). Signals use met1 to met4, and met1 to met4 are blocked over every macro, so no bus can cross one. The hit and

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners 5_2_detail_route
+load_corners 5_3_antenna_repair
 
 # fill
 # Plain fill cells only: decap cells put in after routing can break spacing to the wires.

@@ -107,7 +107,7 @@ define equivalence_job
 	    "  - ['inputs/net.v', 'inputs/ref.v.boxes']" \
 	    "verilog_design1_top: '$(DESIGN)'" \
 	    "verilog_design2_top: '$(DESIGN)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIB_SLOW) $(SRAM_LIBS),'$(lib)'))]" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIB_SLOW) $(SRAM_LIBS),'$(realpath $(lib))'))]" \
 	    "mode: replace" \
 	    "golden_x: $$golden_x" \
 	    "coarse_cells: true" \

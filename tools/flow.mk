@@ -178,7 +178,7 @@ equivalence_synth: $(EQ_DIR)/inputs/ref.v $(RUN_DIR)/1_synth.v
 	    "  - ['inputs/net.v', 'inputs/ref.v.boxes']" \
 	    "verilog_design1_top: '$(DESIGN)'" \
 	    "verilog_design2_top: '$(DESIGN)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIB_SLOW) $(SRAM_LIBS),'$(lib)'))]" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIB_SLOW) $(SRAM_LIBS),'$(realpath $(lib))'))]" \
 	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \

@@ -61,7 +61,7 @@ CI_STAGE := 3_3_scan_stitch
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
 	$(MAKE) ci-flow check-cases
-	$(MAKE) $(RUN_DIR)/$(CI_STAGE).def
+	$(MAKE) $(RUN_DIR)/$(CI_STAGE).def $(SRAM_ANTENNA_LEFS)
 	$(MAKE) equivalence-place STAGE=$(CI_STAGE)
 	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/$(CI_STAGE).def --out $(CI_DIR)/early
 	$(MAKE) scan-sim scan-sim-fault STAGE=$(CI_STAGE)

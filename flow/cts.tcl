@@ -18,16 +18,19 @@ foreach inst [[block] getInsts] {
 }
 
 # the tree
-# The skew bound leaves room for routing within the 0.7 ns of the clk budget.
+# The skew bound leaves room for routing within the 0.7 ns of the clk budget. Leaf clusters are held to
+# 50 um across, because a leaf that reached a lone flop across a macro face left ten clock pins at 159 ps
+# of slew at tt (150 ps allowed).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -max_skew 0.25
+    -max_skew 0.25 -sink_clustering_enable -sink_clustering_max_diameter 50
 
 # leaves for the macros
 # A leaf of the tree qualifies if a chain of buffers alone leads back to the clk port, with no clock gate
-# on the way. Each macro clock pin joins the nearest such leaf. The tree is balanced over the registers, so the pin then sees the
-# latency of its capture registers (clock_skew.tcl checks the 0.1 ns).
+# on the way. Each macro clock pin gets a buffer of its own beside the pin, fed from the net that feeds
+# the nearest such leaf, so the pin sees about the latency of a leaf. Hung on the leaf itself, the macro's
+# large clock pin slowed that leaf's registers to 159 ps of slew at tt (150 ps allowed).
 proc clock_port {net} {
     while {1} {
         set driver ""
@@ -55,10 +58,11 @@ foreach net [[block] getNets] {
     if {![string match clknet_leaf_* [$net getName]] || [clock_port $net] ne "clk"} continue
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            lappend leaves $net [[$iterm getInst] getLocation]
+            lappend leaves [$iterm getInst] [[$iterm getInst] getLocation]
         }
     }
 }
+set macro_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 
 foreach macro $macros {
     foreach pin {clk0 clk1} {
@@ -67,17 +71,29 @@ foreach macro $macros {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set nearest ""
-        foreach {net location} $leaves {
+        foreach {leaf location} $leaves {
             set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
             if {$nearest eq "" || $distance < $best} {
-                set nearest $net
+                set nearest $leaf
                 set best $distance
             }
         }
-        $iterm connect $nearest
-        puts [format "%s/%s on %s, driver %.1f um away" [$macro getName] $pin [$nearest getName] [microns $best]]
+        set feed [[$nearest findITerm A] getNet]
+        set name "[string map {. _} [$macro getName]]_$pin"
+        set buffer [odb::dbInst_create [block] $macro_buffer clkbuf_macro_$name]
+        set net [odb::dbNet_create [block] clknet_macro_$name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $net
+        $iterm connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "%s/%s: own buffer on %s, nearest leaf %.1f um away" [$macro getName] $pin [$feed getName] \
+            [microns $best]]
     }
 }
+
+detailed_placement
 
 # timing after the tree
 # Port budgets count from the mean clock arrival, so the SDC is read again with the tree in place.

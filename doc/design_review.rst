@@ -97,8 +97,11 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
      - The half-cycle read budget ignored the skew between a macro's clock pin and its capture registers. The 0.7 ns
        allowed over the strip would leave 4.2 ns.
      - minor
-     - Each macro and its capture registers on one clock leaf, with 0.1 ns of skew or less.
-     - skew script (macro clock pin to capture registers)
+     - Each macro and its capture registers on one clock leaf, with 0.1 ns of skew or less. Not met at ss as built:
+       one leaf a read port met it (run 019) but broke the sign-off's clock slew limit (run 020), so each macro clock
+       pin has a buffer of its own beside the nearest leaf instead, which leaves up to 0.175 ns at ss (0.085 ns or
+       less at tt and ff). The half-cycle reads meet setup and hold in the sign-off at every corner.
+     - skew script (macro clock pin to capture registers), run 021; listed as pending
    * - 13
      - A ``clk`` reset asserted just before an edge could change a macro address inside its sampling window and write a
        map entry at a wrong address, though the map is kept across a reset.

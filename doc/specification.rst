@@ -741,7 +741,12 @@ leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's 
        routing.
 
 The clock tree starts at the ``clk`` pin at the bay centre. The farthest sinks are the maps, about 1,500 um west, and
-the tree is balanced across the strip under its skew bound. Each macro and its capture registers hang on one leaf.
+the tree is balanced across the strip under its skew bound. As built, each macro clock pin has a clock buffer of
+its own beside the macro, fed from the net that feeds the nearest leaf, so that the macro's large clock pin loads no
+leaf of registers. The capture registers stay on the tree's leaves, and the 0.1 ns between a macro and its capture
+registers is met at tt and ff but not at ss (up to 0.175 ns in run 021). A leaf of its own for each read port met
+the budget (run 019) but left clock pins over the sign-off's slew limit of 150 ps at tt (run 020). The half-cycle
+reads meet setup and hold in the sign-off at every corner with the real clock arrivals.
 
 The macros' Liberty sets a 0.04 ns transition limit on their address and mask pins, which no cell of the kit can drive.
 The constraints hold every net to 0.75 ns instead, with the reason written beside the setting.

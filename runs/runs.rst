@@ -228,3 +228,23 @@ the sign-off deck's.
      - 0
      -
      - a clock leaf for each SRAM read port; timing of the extracted final layout
+   * - 020
+     - 34,294
+     - whole sign-off
+     - +0.609
+     - 0
+     - 0.103
+     - 0
+     - 0
+     -
+     - read-port leaves failed clock slew at tt (227 ps); clusters broke clk skew; tree taken back
+   * - 021
+     - 34,294
+     - whole sign-off, ECO
+     - +0.884
+     - 0
+     - 0.086
+     - 0
+     - 0
+     - 51.0%, 72.6%
+     - SIGNOFF PASS (base); own buffer for each SRAM clock pin; ECO open on one slew pin and one moved cell

@@ -2,16 +2,16 @@ name,figure,value
 lomnica_clu-base,bench_cycles,22147
 lomnica_clu-base,bench_hits_per_cycle,0.9999
 lomnica_clu-base,bench_peak_buckets,21
-lomnica_clu-base,cell_area_um2,557066
+lomnica_clu-base,cell_area_um2,563463
 lomnica_clu-base,core_area_um2,2.6255e+06
 lomnica_clu-base,die_area_um2,2.70448e+06
 lomnica_clu-base,excepted_endpoints,1564
 lomnica_clu-base,exceptions,18
-lomnica_clu-base,hold_slack_ns,0.091324
+lomnica_clu-base,hold_slack_ns,0.085998
 lomnica_clu-base,max_delays_ns,12.5
 lomnica_clu-base,period_ns,12.5
-lomnica_clu-base,power_mw,92.4506
-lomnica_clu-base,setup_slack_ns,1.19671
+lomnica_clu-base,power_mw,93.5522
+lomnica_clu-base,setup_slack_ns,0.883734
 lomnica_clu-base,synth_cells,34294
 lomnica_clu-base,timed_endpoints,50665
-lomnica_clu-base,wire_length_um,2.31741e+06
+lomnica_clu-base,wire_length_um,2.32672e+06

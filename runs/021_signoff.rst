@@ -58,12 +58,15 @@ incrementally: 129 cells added, 207 resized or swapped, 86 moved, 800 nets touch
 count script reads 0 of 140,546 components). The flow's report of the ECO's final database, on the update's rules,
 gives setup +0.612 ns at ss and hold +0.113 ns at ff.
 
-The ECO's sign-off (``-D variant=eco``) failed two items, both listed as pending::
+The ECO's sign-off (``-D variant=eco --record``) passed 28 checks, among them slack on the update's RC rules
+(setup +0.828 ns at ss, hold +0.084 ns at ff), DRC and LVS, and failed two items, which are now listed as
+pending::
 
     FAIL  electrical   17 of 19 items passed
             fail slew/func/ss_100C_1v60: 1 pins over; worst rebuffer7097/A 0.7898 ns (at most 0.75)
     FAIL  frozen       5 of 6 items passed
             fail placement: 1 changes: load_slew13735 (was 652.28 1009.12 MX, is 652.28 1014.56 MX)
+    SIGNOFF FAIL lomnica_clu-eco (not signed off): 28 passed; failed: frozen, electrical
 
 The ECO repairs slews on global-route estimates, and the extracted wires on the update's rules come out slower on
 one net. The moved cell is a slew buffer of the frozen design that the ECO's repair upsized where no free site was

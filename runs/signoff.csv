@@ -15,3 +15,19 @@ lomnica_clu-base,setup_slack_ns,0.883734
 lomnica_clu-base,synth_cells,34294
 lomnica_clu-base,timed_endpoints,50665
 lomnica_clu-base,wire_length_um,2.32672e+06
+lomnica_clu-eco,bench_cycles,22147
+lomnica_clu-eco,bench_hits_per_cycle,0.9999
+lomnica_clu-eco,bench_peak_buckets,21
+lomnica_clu-eco,cell_area_um2,564728
+lomnica_clu-eco,core_area_um2,2.6255e+06
+lomnica_clu-eco,die_area_um2,2.70448e+06
+lomnica_clu-eco,excepted_endpoints,1564
+lomnica_clu-eco,exceptions,18
+lomnica_clu-eco,hold_slack_ns,0.084092
+lomnica_clu-eco,max_delays_ns,12.5
+lomnica_clu-eco,period_ns,12.5
+lomnica_clu-eco,power_mw,94.4199
+lomnica_clu-eco,setup_slack_ns,0.82848
+lomnica_clu-eco,synth_cells,34294
+lomnica_clu-eco,timed_endpoints,50665
+lomnica_clu-eco,wire_length_um,2.32964e+06

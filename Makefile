@@ -51,7 +51,7 @@ include tools/check.mk
 include tools/eco.mk
 
 # continuous integration
-# The functional checks of the sign-off, the flow through global placement with its own checks, the
+# The sign-off runs without SDC_TEST_FREE, which frees scan_en for the layout flow alone. The functional checks of the sign-off, the flow through global placement with its own checks, the
 # equivalence of that netlist with the RTL, the early sign-off on it, the scan shift on the stitched
 # netlist, and a bad input for each check of the project's own.
 CI_DIR := $(BUILD)/ci
@@ -59,11 +59,11 @@ CI_STAGE := 3_3_scan_stitch
 .PHONY: ci count-banned-fault
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
 	$(MAKE) ci-flow check-cases
 	$(MAKE) $(RUN_DIR)/$(CI_STAGE).def $(SRAM_ANTENNA_LEFS)
 	$(MAKE) equivalence-place STAGE=$(CI_STAGE)
-	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/$(CI_STAGE).def --out $(CI_DIR)/early
+	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/$(CI_STAGE).def --out $(CI_DIR)/early
 	$(MAKE) scan-sim scan-sim-fault STAGE=$(CI_STAGE)
 	$(MAKE) count-banned-fault
 	@echo "ci: every step passed"
@@ -81,8 +81,8 @@ count-banned-fault: $(BUILD)/kit_update/banned_cells.txt
 # then the project's own checks that the command does not make.
 .PHONY: signoff own-checks
 signoff: $(RUN_DIR)/6_final.gds eco handoff
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/base
-	signoff run signoff/$(DESIGN).toml -D variant=eco --out $(BUILD)/signoff/eco
+	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/base
+	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml -D variant=eco --out $(BUILD)/signoff/eco
 	$(MAKE) own-checks
 
 own-checks:

@@ -78,9 +78,10 @@ set_output_delay {*}$apb_clock -max 20.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # resets
-# rst_n and presetn are asynchronous and reach only their reset synchronisers' clear pins here. Each is
-# referred to its own clock so that no input is left without a delay, and the bound then keeps the
-# assertion within one core cycle of the pin. Hold has no meaning for an asynchronous edge.
+# rst_n and presetn are asynchronous. rst_n reaches only the first stage of its synchroniser and presetn only
+# its synchroniser's clear pins here. Each is referred to its own clock so that no input is left without a
+# delay, and the bound keeps the wire within one core cycle of the pin. Hold has no meaning for an
+# asynchronous edge.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

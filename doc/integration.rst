@@ -55,9 +55,11 @@ Every port is timed with a ``sky130_fd_sc_hd__buf_2`` driver and a 20 fF load.
 Resets and start-up
 ===================
 
-``rst_n`` and ``presetn`` can be asserted at any time and in any order. Each is released inside the block through its
-own synchroniser, so the chip only needs to release each while its clock runs. ``test_mode`` must be 0 in functional
-use, and ``scan_en`` 0.
+``rst_n`` and ``presetn`` can be asserted at any time and in any order. ``presetn`` acts at once and is released
+inside the block through its own synchroniser. ``rst_n`` is sampled by ``clk`` for both edges, so that a reset can
+never reach the SRAMs between clock edges. It takes effect two ``clk`` edges after it falls and must be held low for
+at least three ``clk`` cycles while ``clk`` runs, including at power-up. ``test_mode`` must be 0 in functional use,
+and ``scan_en`` 0.
 
 After power-up, or after a scan test, software brings the block up in this order:
 

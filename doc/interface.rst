@@ -29,7 +29,7 @@ Ports
    * - ``rst_n``
      - in
      - 1
-     - asserted at any time, released on ``clk``
+     - sampled on ``clk``, low for 3 cycles or more
      - north
      - ``clk`` domain reset, active low
    * - ``pclk``
@@ -381,9 +381,12 @@ value.
 Resets
 ======
 
-Each reset is asserted asynchronously and released two edges of its own clock after its pin rises, or at once when
-``test_mode`` is 1. Below, cycle 1 after a release is the cycle that follows the first edge at which the logic is out
-of reset. No port accepts a transfer while the logic behind it is in reset.
+``presetn`` is asserted asynchronously. ``rst_n`` is sampled by ``clk``: the ``clk`` domain enters reset just after
+the second rising edge that finds ``rst_n`` low, so ``rst_n`` must stay low for at least three ``clk`` cycles with
+``clk`` running, and the ports keep working normally until then. Each reset is released two edges of its own clock
+after its pin rises. When ``test_mode`` is 1 both resets act at once, without the synchronisers. Below, cycle 1 after
+a release is the cycle that follows the first edge at which the logic is out of reset. No port accepts a transfer
+while the logic behind it is in reset.
 
 ``rst_n`` alone
 ---------------

@@ -295,9 +295,14 @@ undefined by the macro, so the port 0 arbiter in ``clu_regs`` holds the APB writ
 reads that address. Lookups sampled before the write keep the old entry. The outcome at the ports is in the
 Lomnica-CLU interface, section Where requests meet.
 
-No flop that drives a macro address or data pin has an asynchronous reset, so a reset asserted just before an edge
-cannot move an address inside the macro's sampling window. The flops behind the chip selects are reset, so no macro
-port is enabled during reset. The map is not reset, and software loads it before it sets CTRL.enable.
+Every macro pin changes only just after a rising ``clk`` edge. Several pins are driven through logic from reset
+flops (the map port 0 arbiter, the splitter's and reader's valid flags), so an asynchronous assertion of the ``clk``
+reset just before an edge could switch an address multiplexer or a chip select inside the sampling window, and a
+kept map entry could be written wrongly. The ``clk`` reset is therefore asserted through its synchroniser as well as
+released, and every path from it to a macro pin is timed like any other. The flops that drive address or data pins
+carry no reset, and the flops behind the chip selects are reset, so no port is enabled during reset. In simulation a
+check beside each macro stops the run when one of its inputs changes away from a rising edge. The map is not reset,
+and software loads it before it sets CTRL.enable.
 
 The kit gives typical Liberty only for these macros. Every figure below that rests on their delays is an estimate,
 and the constraints add 10% to their cell delays at the slow corner.
@@ -340,10 +345,14 @@ issued. With a reset on these words, a read completed across a ``clk`` reset wou
 request still in the synchroniser when ``presetn`` fell would be performed on address 0 with data 0 (CTRL) instead of
 the master's address and data.
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released
-through a two-flop ``clu_reset_sync``, which ``test_mode`` bypasses so that the tester drives the resets directly. A
-``clk`` reset clears the pipeline, bucket table, rows, banks, FIFOs, registers and counters and keeps the map. What
-each reset alone does at the ports is given in the Lomnica-CLU interface, section Resets.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain, each through a two-flop ``clu_reset_sync``
+that ``test_mode`` bypasses so that the tester drives the resets directly. ``presetn`` is asserted asynchronously and
+released through its synchroniser. ``rst_n`` is sampled by its synchroniser for both edges (section Memories gives
+the reason), so the ``clk`` domain enters reset just after the second rising edge that finds ``rst_n`` low and
+leaves it after the second edge that finds it high. ``rst_n`` must therefore stay low for at least three ``clk``
+cycles with ``clk`` running. A ``clk`` reset clears the pipeline, bucket table, rows, banks, FIFOs, registers and
+counters and keeps the map. What each reset alone does at the ports is given in the Lomnica-CLU interface, section
+Resets.
 
 Both sides of the crossing wait for their synchronisers after a reset, and every synchroniser is reset with the
 domain that it feeds. The register file's request synchroniser is cleared by the ``clk`` reset, so it shows 0 in the

@@ -315,7 +315,7 @@ module clu_averager
 
   // The time total is a sum of hit times, so it is never negative and stays
   // below 32 * 500, which the 14-bit multiplier input relies on.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !split_valid || ((split_count != 6'd0) && (total >= 17'sd0) && (total < 17'sd16384)));
 
 endmodule

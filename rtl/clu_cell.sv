@@ -186,7 +186,7 @@ module clu_cell
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(take && clear));
-  assert property (@(posedge clk) disable iff (!rst_n) !(take && valid && !match));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && clear));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && valid && !match));
 
 endmodule

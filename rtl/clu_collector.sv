@@ -166,7 +166,7 @@ module clu_collector
   assign cluster_sent = cluster_valid && cluster_ready;
 
   // A bucket's first cluster finds its buffer empty, and the others find room left.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(sort_valid && sort_ready) || (sort_first ? (buffer_count[fill_pointer] == '0)
                                               : ((buffer_count[fill_pointer] != '0)
                                                  && (buffer_count[fill_pointer] < COUNT_WIDTH'(CELLS_PER_ROW)))));

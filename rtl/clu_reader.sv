@@ -293,8 +293,8 @@ module clu_reader
   assign row_claimed[1] = (claim_count[1] != 2'd0);
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(bucket_take && !bucket_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(hit_valid[0] && !row_claimed[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(hit_valid[1] && !row_claimed[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bucket_take && !bucket_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hit_valid[0] && !row_claimed[0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hit_valid[1] && !row_claimed[1]));
 
 endmodule

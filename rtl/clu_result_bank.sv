@@ -211,8 +211,8 @@ module clu_result_bank
   end
 
   // The splitter and averager never touch a bank outside their own phase.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(split_write_valid || split_drop_valid || slot_write_valid || split_finish) || split_pending);
-  assert property (@(posedge clk) disable iff (!rst_n) !average_finish || average_pending);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !average_finish || average_pending);
 
 endmodule

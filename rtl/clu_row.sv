@@ -329,9 +329,9 @@ module clu_row
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(hit_valid && copy_pending));
-  assert property (@(posedge clk) disable iff (!rst_n) !(hit_valid && hit_first && active));
-  assert property (@(posedge clk) disable iff (!rst_n) !(hit_valid && !hit_first && !active));
-  assert property (@(posedge clk) disable iff (!rst_n) (take & (take - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hit_valid && copy_pending));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hit_valid && hit_first && active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hit_valid && !hit_first && !active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (take & (take - 1'b1)) == '0);
 
 endmodule

@@ -602,11 +602,11 @@ module clu_splitter
 
   // Banks are loaded in bucket order, and a split is only ever written back to
   // a bank that is still in its split phase.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (state != SPLIT_IDLE) || bank_split_pending[bank_select] || !bank_split_pending[!bank_select]
     || finish_waiting[!bank_select]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_stay || write_move) || bank_split_pending[split_bank[write_split]]);
-  assert property (@(posedge clk) disable iff (!rst_n) !scan_split || (slot_match != '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !scan_split || (slot_match != '0));
 
 endmodule

@@ -183,7 +183,10 @@ module lomnica_clu
   assign unused_scan_in = ^scan_in;
 
   // reset synchronisers
-  clu_reset_sync u_clk_reset (
+  // The clk reset is asserted through the synchroniser too, so that no macro pin moves between clock edges.
+  clu_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_clk_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),

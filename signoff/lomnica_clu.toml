@@ -147,10 +147,10 @@ from = ["u_regs.response_rdata", "u_regs.response_error"]
 reason = "held by the register file while acknowledge is high and taken only after the acknowledge synchroniser"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "clk reset, asserted asynchronously and released through u_clk_reset"
+reason = "clk reset, sampled for both edges by the two-flop synchroniser u_clk_reset, so that no macro pin moves between clk edges"
 
 [[crossing]]
 scheme = "reset"

@@ -190,9 +190,15 @@ module lomnica_clu_tb;
       fail($sformatf("control output unknown: apb_ready %b apb_slverr %b", apb_ready, apb_slverr));
 
   // no transfer while the clk domain is in reset
-  always @(posedge clk)
-    if (known_check && !rst_n && (hit_ready != 0 || cluster_valid))
+  // The core samples rst_n through its two-flop synchroniser, so it is in reset from the second rising edge
+  // that finds rst_n low.
+  logic [1:0] reset_samples = 2'b11;
+
+  always @(posedge clk) begin
+    if (known_check && !rst_n && reset_samples == 2'b00 && (hit_ready != 0 || cluster_valid))
       fail($sformatf("port open during clk reset: hit_ready %b cluster_valid %b", hit_ready, cluster_valid));
+    reset_samples <= {reset_samples[0], rst_n};
+  end
 
   always @(posedge pclk)
     if (known_check && !presetn && apb_ready)
@@ -1209,7 +1215,12 @@ module lomnica_clu_tb;
     #27.1;
     rst_n = 0;
 
-    // new traffic waits on the links through the reset, in buckets that the old traffic never used
+    // New traffic waits on the links through the reset, in buckets that the old traffic never used. It is
+    // offered only once the core is in reset, from the second clk edge that finds rst_n low, because words
+    // taken before that are lost with the rest of the old traffic. The queues change between edges, away
+    // from the link driver.
+    repeat (2) @(posedge clk);
+    @(negedge clk);
     for (int n = 0; n < LINKS; n++) begin
       link_words[n] = {};
       link_release[n] = {};
@@ -1255,9 +1266,9 @@ module lomnica_clu_tb;
         apb_expect(MAP_BASE + 13'(4 * patch_crystal(block, k / 3, k % 3)),
                    map_image[patch_crystal(block, k / 3, k % 3)], "MAP after clk reset");
 
-    // A clk reset pulse half a nanosecond after the bridge raises its request for a WINDOW write. The core
-    // is ready again before the next pclk edge, so the bridge never sees core_ready fall and only the
-    // register file's first look at the request can refuse it.
+    // The shortest clk reset that the interface allows (three clk cycles), half a nanosecond after the bridge
+    // raises its request for a WINDOW write. The core can be ready again before the bridge samples
+    // core_ready low, and then only the register file's first look at the request can refuse it.
     fork
       begin
         bit [31:0] unused;
@@ -1268,12 +1279,57 @@ module lomnica_clu_tb;
     repeat (3) @(posedge pclk);
     #0.5;
     rst_n = 0;
-    #0.5;
+    #37.5;
     rst_n = 1;
     wait (pulse_done);
     if (!pulse_error)
       fail("WINDOW write waiting for the core across a clk reset ended without slverr");
     apb_expect(WINDOW, 30, "WINDOW after a write cut by a clk reset");
+
+    // A clk reset asserted 0.2 ns ahead of a clk edge while a map write is in flight, at each of the first
+    // twelve clk edges after the request. The entry must read either its old or its new value afterwards,
+    // and no macro pin may move away from a clk edge (checked beside each macro).
+    begin
+      bit [15:0] previous_entry;
+      apb_read_register(MAP_BASE + 13'(4 * spare_crystal), data);
+      previous_entry = data[15:0];
+      for (int k = 0; k < 12; k++) begin
+        bit [15:0] sweep_entry;
+        bit sweep_error;
+        bit sweep_done;
+        bit read_error;
+
+        sweep_entry = map_entry(20 + k, 30 + k, k % 8, 0);
+        sweep_done = 0;
+        fork
+          begin
+            bit [31:0] unused;
+            apb_access(1, MAP_BASE + 13'(4 * spare_crystal), sweep_entry, unused, sweep_error);
+            sweep_done = 1;
+          end
+        join_none
+        repeat (2) @(posedge pclk);
+        repeat (k) @(posedge clk);
+        #(period_ns - 0.2);
+        rst_n = 0;
+        repeat (3) @(posedge clk);
+        wait (sweep_done);
+        #1.3;
+        rst_n = 1;
+        do begin
+          repeat (2) @(posedge pclk);
+          apb_access(0, MAP_BASE + 13'(4 * spare_crystal), 0, data, read_error);
+        end while (read_error);
+        if (data[15:0] != previous_entry && data[15:0] != sweep_entry)
+          fail($sformatf("map entry after a clk reset at edge %0d of a write reads %h, not %h or %h", k,
+                         data[15:0], previous_entry, sweep_entry));
+        previous_entry = data[15:0];
+      end
+      $display("reset_clk: map write cut by a clk reset at 12 edges, entry intact each time");
+      for (int block = 0; block < 16; block += 3)
+        apb_expect(MAP_BASE + 13'(4 * patch_crystal(block, 1, 1)), map_image[patch_crystal(block, 1, 1)],
+                   "MAP after the reset sweep");
+    end
 
     apb_write_register(CTRL, 32'h0000_00F1);
     finish_run();
@@ -1293,6 +1349,74 @@ module lomnica_clu_tb;
 
     reset_both();
     start_core();
+
+    // A pclk reset asserted 0.2 ns ahead of each of the first twelve clk edges after a write's request, for a
+    // map entry and for WINDOW. The held address, data and direction have no reset, so the core either
+    // performs the write as issued or not at all. A reset of the held words would show as a write of 0 to
+    // CTRL or to map entry 0, or as a third value.
+    begin
+      int spare_crystal;
+      bit [31:0] data;
+      bit [31:0] previous_entry;
+      bit [31:0] previous_window;
+
+      spare_crystal = crystal_at(15, 15);
+      apb_read_register(MAP_BASE + 13'(4 * spare_crystal), previous_entry);
+      previous_window = 30;
+      if (!map_image.exists(0)) begin
+        map_image[0] = 16'h5A5A;
+        apb_write_register(MAP_BASE, 32'h5A5A);
+      end
+      for (int k = 0; k < 24; k++) begin
+        bit [12:0] address;
+        bit [31:0] value;
+        bit sweep_done;
+
+        address = k % 2 == 0 ? MAP_BASE + 13'(4 * spare_crystal) : WINDOW;
+        value = k % 2 == 0 ? 32'(map_entry(10 + k, 40 - k, k % 8, 0)) : 32'(50 + k);
+        sweep_done = 0;
+        fork
+          begin
+            bit [31:0] unused;
+            bit unused_error;
+            apb_access(1, address, value, unused, unused_error);
+            sweep_done = 1;
+          end
+        join_none
+        repeat (2) @(posedge pclk);
+        repeat (k / 2) @(posedge clk);
+        #(period_ns - 0.2);
+        presetn = 0;
+        apb_abort = 1;
+        apb_sel <= 0;
+        apb_enable <= 0;
+        wait (sweep_done);
+        repeat (2) @(posedge pclk);
+        #5.0;
+        presetn = 1;
+        apb_abort = 0;
+
+        apb_read_register(address, data);
+        if (k % 2 == 0) begin
+          if (data != previous_entry && data != value)
+            fail($sformatf("map entry after a pclk reset at clk edge %0d of a write reads %h, not %h or %h",
+                           k / 2, data, previous_entry, value));
+          previous_entry = data;
+        end else begin
+          if (data != previous_window && data != value)
+            fail($sformatf("WINDOW after a pclk reset at clk edge %0d of a write reads %h, not %h or %h",
+                           k / 2, data, previous_window, value));
+          previous_window = data;
+        end
+        apb_expect(CTRL, {24'd0, link_enable_setting, 3'd0, 1'b1}, "CTRL after a pclk reset in a write");
+        apb_read_register(MAP_BASE, data);
+        if (data[15:0] !== map_image[0])
+          fail($sformatf("map entry 0 reads %h after a pclk reset in a write", data));
+      end
+      apb_write_register(WINDOW, window_setting);
+      $display("reset_pclk: 24 writes cut by a pclk reset, each performed as issued or not at all");
+    end
+
     start_links();
     while (words_taken[0] < 30)
       @(posedge clk);

@@ -49,7 +49,11 @@
       "+test=map_traffic",
       "+test=overflow",
       "+test=reset_clk",
-      "+test=reset_pclk"
+      "+test=reset_pclk",
+      "+test=short_buckets",
+      "+test=link_gap",
+      "+test=marker_order",
+      "+test=sparse_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,7 +23,7 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        link, 16/17 = 0.94 hits per cycle.
      - serious
      - Keys 2b for a hit and 2b+1 for a marker, the lower key first and input 0 on a tie. A marker for b facing a hit of
-       b+1 is dropped as the hit leaves.
+       b+1 is dropped as the hit leaves (row 33 keeps this for a marker on input 1 only).
      - bench run late_hits, with an assertion that no write lands in a closed bucket
    * - 2
      - Moved hits raised the previous bucket's latest time, so the result depended on order. With B-1's latest at 235,
@@ -215,6 +215,62 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
      - minor
      - None in the stitch. The text now says that a chain crosses each column east of its first flop twice.
      - floorplan check (scan chains)
+   * - 28
+     - Link 2's only word of bucket 11 is a format error, so its first word of bucket 12 is out of sequence, and so is
+       every word after it until the six-bit field reads 10 again, 64 buckets later. The merge holds the other links
+       meanwhile, the link then rejoins 64 buckets out of step, and the error counter stops.
+     - serious
+     - A word 2 to 31 buckets ahead is dropped, counted and kept as a gap, and the next word in step with it rejoins
+       the link. Two successive words in step with each other but behind the link make it lost (STATUS.link_lost):
+       the merge stops waiting for it, its words are counted, and a ``clk`` reset restarts all links. The interface
+       gives what cannot be told modulo 64 and when software must restart the links.
+     - bench run link_gap, which fails on the old link input (watchdog, links stuck)
+   * - 29
+     - An APB map write is granted on port 0 and ``rst_n`` falls 0.2 ns before the edge that loads the macro's
+       inputs. The arbiter clears at once, the address multiplexer and chip select switch inside the sampling window,
+       and a kept map entry is written wrongly. Zero-delay simulation and timing analysis both miss it.
+     - serious
+     - The ``clk`` reset is asserted through its synchroniser as well as released, so every macro pin changes only
+       after a rising edge and every path from the reset is timed. ``rst_n`` must be low for three ``clk`` cycles.
+     - bench runs reset_clk (a reset 0.2 ns ahead of each of twelve edges of a map write) with a check beside each
+       macro that stops the run when a pin changes away from a rising edge; it fails on the old synchroniser
+   * - 30
+     - With both banks free, the output stalled and closed buckets of one hit each, the reader starts a bucket a cycle,
+       so buckets 2 to 6 are issued before both banks are full, and bucket 4 lands in row 0 among bucket 2's clusters.
+     - none
+     - None in the RTL. The reader counts the buckets that each row holds and starts one on a row that is not empty
+       only while the row holds a single bucket and its bank is free, so bucket 4 waits.
+     - bench run short_buckets (one-hit buckets with the output held), which fails, with the rows' check that a
+       first hit never lands on an active row, when the single-bucket condition is taken out
+   * - 31
+     - A ``pclk`` reset falls just before the ``clk`` edge at which the core takes the held address and data of a map
+       write. If the held words were reset, bits clearing at slightly different times would make the core write a
+       wrong entry or register.
+     - none
+     - None in the RTL. The held words have no reset (row 24), and the bridge raises a new request only after its
+       synchronisers have seen the acknowledge low. A simulation check now stops the run if a held word changes away
+       from its own clock's edge.
+     - bench run reset_pclk (a ``pclk`` reset ahead of each of twelve ``clk`` edges of a map and a WINDOW write); the
+       check fails on a bridge with reset held words
+   * - 32
+     - Each link sends one hit in every even bucket and a marker in every odd one, one hit a cycle in all. The root
+       spends a fifth cycle on every combined marker, and the distributor one on every skipped bucket, so the block
+       takes 0.80 hits a cycle and the links fall behind without limit.
+     - serious
+     - A marker is overwritten by a later word of its own stream, in the link input and at the tail of each merge
+       FIFO, and the distributor opens two buckets a cycle. Only runs of three or more empty buckets still cost
+       cycles.
+     - bench run sparse_rate (0.9991 hits a cycle, 0.7992 on the old design)
+   * - 33
+     - Link 0 sends a marker for 5 and then hit a of 6, link 1 a hit of 5 and then hit b of 6. By row 1's drop rule b
+       leaves while the marker is dropped, so the order is b, a, against the rule that link 0's hits of a bucket come
+       first. Once markers can be overwritten the order also depends on timing.
+     - serious
+     - A marker on input 0 facing a hit of the next bucket on input 1 is dropped alone, and the hit waits for input
+       0's next word, at both levels. The merged hit order is by bucket and link whatever the timing, and the model
+       follows it. Row 1's rule stands for a marker on input 1.
+     - bench run marker_order, with random gaps on the links, which fails on the old merge node
 
 Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
-plan, which was given the statement of work and the specification.
+plan, which was given the statement of work and the specification. Rows 28 to 33 come from a second review of the
+plan, which worked cases by reading it and the statement of work.

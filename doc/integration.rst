@@ -81,18 +81,21 @@ Each link must deliver its hits in bucket order, at least one word in every buck
 every enabled link must start within 31 buckets of the others. A link that lags is harmless but loses its words as
 stale until it catches up, and a link that runs ahead holds itself back until the others reach its bucket.
 
-The block takes one word a cycle at the root of its merge, and a bucket that is empty on every link costs one of those
-cycles too. At the real pace of a bucket every two cycles, hits plus such empty buckets must therefore stay below one a
-cycle on average, and the links must buffer whatever comes faster. Small buckets with several clusters or splits run
-slower still (Lomnica-CLU specification, section Throughput). The receiver must allow ``hitN_ready`` to stay low for
-stretches and hold its words meanwhile. The 0.98 hits per cycle of the statement of work is met on buckets of 8 to 32
-hits.
+The block takes one hit a cycle. Markers cost nothing while the links are backed up, and the distributor opens two
+buckets a cycle, so at the real pace of a bucket every two cycles only runs of three or more buckets empty on every
+link cost cycles (hits plus half of each such run must stay below one a cycle on average). Small buckets with several
+clusters or splits run slower (Lomnica-CLU specification, section Throughput). The receiver must allow ``hitN_ready``
+to stay low for stretches and hold its words meanwhile. The bench measures 0.9999 hits per cycle on buckets of 8 to
+32 hits, and 0.9991 at the real pace with every other bucket empty.
 
 Enable a link only when it is in step, that is when it sends the same bucket as the enabled links or the next one.
 A disabled link's words are still taken and discarded, and the link keeps tracking its bucket, so it can be enabled
-again once the others are in its bucket or the next. STATUS.link_silent shows a link that has sent nothing for 256
-cycles. Software should then clear that link's enable bit, because the merge waits for every enabled link and one
-silent link stops all four.
+again once the others are in its bucket or the next. A link that loses a few buckets (a corrupted or missing word)
+rejoins by itself after one dropped word. A link that falls behind the others, or stays silent for more than 31
+buckets, cannot be placed again modulo 64: STATUS.link_lost shows the first case, and the merge then stops waiting for
+that link. After either, restart all links together with a ``clk`` reset before the link is enabled again.
+STATUS.link_silent shows a link that has sent nothing for 256 cycles. Software should then clear that link's enable
+bit, because the merge waits for every enabled link and one silent link stops all four.
 
 Power
 =====

@@ -171,19 +171,51 @@ back-pressure. It follows CTRL.enable one ``clk`` cycle late.
 Each link must send its words in bucket order and at least one word in every bucket, a marker when it has no hit. A
 marker after hits of its own bucket is allowed. The enabled links must start within 31 buckets of each other.
 
-On a link whose CTRL.link_enable bit is set, every taken word is checked in this order:
+Each link keeps its last bucket and, after a dropped word, a gap bucket, which is either ahead or behind. Below, d is
+a word's bucket minus the link's last bucket, modulo 64. On a link whose CTRL.link_enable bit is set, every taken word
+is checked in this order:
 
-#. A format error is dropped and counted in FORMAT_ERRORS n. The link's last bucket does not change.
-#. The first word after a ``clk`` reset is accepted. A later word is accepted only when its bucket equals the link's
-   last bucket or the next one (modulo 64). Any other word is dropped and counted in SEQUENCE_ERRORS n.
-#. An accepted word, hit or marker, sets the link's last bucket and goes on to the merge.
+#. A format error is dropped and counted in FORMAT_ERRORS n. Nothing else changes.
+#. On a lost link every other word is dropped and counted in SEQUENCE_ERRORS n.
+#. The first word after a ``clk`` reset is accepted, and so is a later word with d = 0 or 1.
+#. A word whose bucket equals the gap bucket or the next one (modulo 64) is accepted if the gap is ahead. If the gap
+   is behind, the link becomes lost, and the word is dropped and counted in SEQUENCE_ERRORS n.
+#. Any other word is dropped and counted in SEQUENCE_ERRORS n. With d from 2 to 31 its bucket becomes the gap bucket,
+   ahead, and with d from 32 to 62 it becomes the gap bucket, behind. With d = 63 the link keeps no gap.
+#. An accepted word, hit or marker, sets the link's last bucket, clears the gap and goes on to the merge.
 
-A link whose CTRL.link_enable bit is clear still takes its words (while CTRL.enable is 1) and discards them without
-counting anything. A word that is not a format error still sets the link's last bucket, so the link stays in step and
-can be enabled again. The merge then no longer waits for that link.
+A lost bucket therefore costs one word and one count. Say link 2 last accepted a word of bucket 10 and its only word of
+bucket 11 is a format error. Its first word of bucket 12 has d = 2, so it is dropped, counted and kept as a gap ahead,
+and its next word, of bucket 12 or 13, is accepted. A single corrupted bucket field in the middle of a bucket costs
+only that word, because the next word is in step with the last bucket again. The exception is a field raised by
+exactly one: that word is accepted in the next bucket, and the rest of its own bucket is then one behind and dropped.
+Such words keep no gap, so that two of them cannot make the link lost.
 
-A merged word whose bucket lies 32 or more buckets behind the newest bucket seen (modulo 64) is stale. It is dropped
-and counted in STALE_WORDS. This catches a stray old word and the words of a link that lags the others.
+Two successive words in step with each other (format errors aside), the first of them 2 to 32 buckets behind the
+link's last bucket, cannot be told from a loss of 32 to 62 buckets, so the link becomes lost at the second of them.
+STATUS.link_lost[n] shows it, the merge no longer waits for that link (as for a disabled one), and only a ``clk`` reset
+clears it, which restarts all links together. The bucket field shows a jump only modulo 64. A link whose next word
+comes n buckets after its last one becomes lost for n mod 64 from 32 to 62, rejoins after one word for 2 to 31, and is
+taken as in step for 0, 1 and 63 (for 63 once the rest of that bucket has been dropped).
+
+A link whose CTRL.link_enable bit is clear still takes its words (while CTRL.enable is 1) and checks them by the same
+rules, so its last bucket, gap and lost state follow the link. It discards every word and counts nothing, and the
+merge no longer waits for it. It can be enabled again while it is in step with the others, that is, while it has kept
+sending words for every bucket.
+
+The block does not time a silence. While an enabled link is silent the merge waits for it, so no other link's words
+get ahead of it inside the block, and its words are checked as above when it comes back. A front end may also pause
+every link at once, and their bucket fields then stay in step. But a link that was silent for more than 31 buckets
+(62 ``clk`` cycles) after it had started, while the others kept time, comes back with a bucket that cannot be placed
+modulo 64. After such a silence, and before it enables a lost link again, software must restart all links together
+with a ``clk`` reset. The chip's link receiver must report such a silence, since STATUS.link_silent shows only one of
+256 cycles or more.
+A link that is still silent can be disabled first, so that the others go on, and enabled again after the reset.
+
+A merged word whose bucket lies 32 or more buckets behind the newest bucket seen (modulo 64) is stale. It is dropped,
+and a stale hit is counted in STALE_WORDS. This catches a stray old word and the words of a link that lags the others.
+A stale marker is not counted, because the merge may already have dropped it behind a later word, depending on
+timing.
 
 STATUS.link_silent[n] is set once ``hitN_valid`` has been low for 256 consecutive ``clk`` cycles, and is clear again
 from the cycle after a cycle in which ``hitN_valid`` is high. It runs whatever the enables, and is 0 during a ``clk``
@@ -194,10 +226,11 @@ the words arrived, as long as the settings and the map are not written while hit
 Within a bucket the hits count as link 0's, then link 1's, 2's and 3's, each in its own order.
 
 With every link offering a word in every cycle, buckets of 8 to 32 hits and the output always ready, the block takes
-at least 0.98 hits per cycle in total, measured after its queue has filled. Small buckets take less. The block takes
-one word a cycle, and a bucket that is empty on every link costs a cycle as well, so hits and such buckets together
-can never exceed one a cycle. At two cycles a bucket this allows at most (1 + p)/2 hits a cycle, where p is the share
-of buckets with a hit. Buckets of a few hits with several clusters or splits take less again, as the Lomnica-CLU
+at least 0.98 hits per cycle in total, measured after its queue has filled. At the real pace of two cycles a bucket it
+also takes one hit a cycle when no two buckets in a row are empty on every link, for example with one hit on each link
+in every even bucket and markers in the odd ones. A marker costs the block nothing while later words wait behind it,
+and a bucket that is empty on every link costs nothing between two buckets with hits, but each further two empty
+buckets in a row cost a cycle. Buckets of a few hits with several clusters or splits take less, as the Lomnica-CLU
 specification, section Throughput, explains. In each case ``hitN_ready`` falls and the links hold the rest.
 
 Cluster output
@@ -241,7 +274,7 @@ returns 0 and ends with ``apb_slverr`` = 1. Writes to STATUS and ID are ignored 
    * - 0x00C
      - STATUS
      - RO
-     - [3:0] link_silent, [14:8] buckets_used (0 to 64)
+     - [3:0] link_silent, [7:4] link_lost, [14:8] buckets_used (0 to 64)
      - 0
    * - 0x010
      - PEAK
@@ -331,9 +364,9 @@ Counters
    * - FORMAT_ERRORS n
      - words with fine time 250 to 254 on enabled link n
    * - SEQUENCE_ERRORS n
-     - words out of sequence on enabled link n
+     - words dropped by the sequence checks on enabled link n
    * - STALE_WORDS
-     - merged words 32 or more buckets behind the newest
+     - merged hits 32 or more buckets behind the newest
    * - QUEUE_DROPS
      - hits dropped because their bucket already held 32
    * - DEAD_DROPS

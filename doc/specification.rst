@@ -102,6 +102,22 @@ The queue time has nine bits because a hit moved back into the previous bucket i
 reach 499. Every width is sized for the worst bucket of 32 hits (for example 32 x 255 = 8,160 fits the 13-bit energy,
 and 32 x 499 fits the 15-bit signed sum).
 
+Link inputs
+===========
+
+Each link input takes a word into a skid register and checks it there against two six-bit buckets, its last accepted
+bucket and a gap bucket, the bucket of the last word that it dropped as a jump, with a flag for ahead or behind. A
+word in step with a gap ahead rejoins the link, and one in step with a gap behind marks the link lost. The rules are
+the numbered checks of the Lomnica-CLU interface, section Hit links. The word's bucket is compared with both buckets
+and with their increments, which are taken from the flops, so the checks add only a few gate levels in front of the
+skid control, and ``hitN_ready`` still comes straight from a flop.
+
+A lost link must leave the merge tree as a disabled one does, but must go on counting its words while its
+CTRL.link_enable bit is set. So each link input gets the bit as written, and the tree gets the enables from the
+register file with the lost links cleared. The lost flags reach the register file through one register, like the
+counter events, so the tree stops waiting for a lost link two cycles after the word that lost it, which changes only
+the timing.
+
 Merge tree
 ==========
 
@@ -114,14 +130,31 @@ before b when (a - b) mod 128 is 64 or more). A node input takes part if its lin
 word. With one input taking part, words pass through. With two, the node decides only when both hold a word:
 
 * two markers with equal keys leave as one marker,
-* a marker for bucket b facing a hit of bucket b+1 is dropped in the cycle that the hit leaves,
+* a marker for bucket b on input 1 facing a hit of bucket b+1 on input 0 is dropped in the cycle that the hit leaves,
+* a marker for bucket b on input 0 facing a hit of bucket b+1 on input 1 is dropped alone, and the hit waits,
 * otherwise the lower key leaves, and input 0 leaves on equal keys.
 
-Because a node never decides on one word alone, timing never enters the decision. Within a bucket the merged order is
-link 0's hits, then link 1's, link 2's and link 3's, each in its own order, and a marker never overtakes a hit of its
-own bucket. Every later step (the late-hit rule, slot order, first-match in the cells) is a function of the merged
-order, so with the settings and the map left alone the clusters depend only on the four links' word lists. The
-reference model relies on this. A map write while hits flow is the exception: a split's parts take the map entry at
+The hit waits in the third case because input 0's next word can be a hit of b+1 as well, which must leave first. Say
+link 0 sends a marker for bucket 5 and then hit a of bucket 6, and link 1 sends a hit of bucket 5 and then hit b of
+bucket 6. The node passes link 1's hit of 5 first. Link 0's marker then faces b and is dropped alone, a meets b, and
+the order is a, b. The root follows the same rules, with links 0 and 1 on its input 0.
+
+A marker only says that its stream has finished a bucket, and any later word of the same stream says as much, so
+markers are also dropped on the way once a later word has caught up with them. A link input overwrites a marker that
+the node has not taken yet with the link's next word. A word that enters one of the three FIFOs overwrites a marker at
+the FIFO's tail when its key is not below the marker's. The tree follows the newest bucket B of the distributor from
+the words that it hands over, and a FIFO never overwrites a marker that is stale against B. The link inputs have no
+such guard, so the distributor counts only stale hits in STALE_WORDS and drops stale markers without a count. While
+the tree is backed up, markers cost the root and the distributor no cycle.
+
+Which markers are dropped depends on timing, but the place of a hit does not. A hit on input 1 leaves only when input 0
+shows a later key, after every hit of input 0 in the same or an earlier bucket. A hit on input 0 leaves when input 1
+shows an equal or later key, or a marker of the bucket before, after every hit of input 1 in an earlier bucket. Within
+a bucket the merged order is therefore link 0's hits, then link 1's, link 2's and link 3's, each in its own order, and
+a marker never overtakes a hit of its own bucket. Every later step (the late-hit rule, slot order, first-match in the
+cells) is a function of the merged hits, so with the settings and the map left alone the clusters depend only on the
+four links' word lists. The reference model relies on this and keeps every marker, which changes nothing but the
+cycle in which a bucket closes. A map write while hits flow is the exception: a split's parts take the map entry at
 the splitter's re-read, so when the write lands can change them (Lomnica-CLU interface, section Where requests
 meet).
 
@@ -129,13 +162,16 @@ Distributor
 ===========
 
 The distributor extends each link bucket field to an internal bucket number, which works because merged words arrive
-in order. The first word after a ``clk`` reset sets the newest bucket B and opens it. After that, a word with
-d = (bucket - B) mod 64 of 32 or more is stale and dropped. Otherwise its target is B + d, and a newer target opens the
-buckets up to it, one a cycle, and becomes B.
+in order. The first word after a ``clk`` reset sets the newest bucket B to the bucket before its own, and a cycle
+later opens its own bucket as a word of B+1. After that, a word with d = (bucket - B) mod 64 of 32 or more is stale
+and dropped. Otherwise its target is B + d, and a newer target opens the buckets up to it and becomes B. Buckets open
+two a cycle, B+1 and B+2 together, so a word of B+1 or B+2 is stored in the cycle that it arrives, and a jump of d
+buckets waits ceil(d / 2) - 1 cycles. A bucket opens only when its table entry is free.
 
 Bucket b lives in queue b mod 4 at address 32 x ((b div 4) mod 16) + slot, that is ``{b[5:2], slot[4:0]}``. A table
 of 64 entries, indexed by b[5:0], holds each bucket's count (0 to 32), state (free, open, closed, in use) and overflow
-flag, and for the two newest buckets the latest time of the hits stored under their own number.
+flag, and for the two newest buckets the latest time of the hits stored under their own number. An entry's count and
+flag are cleared in the cycle after the reader takes its bucket, so an entry always opens empty.
 
 Late hits
 ---------
@@ -157,8 +193,9 @@ Closing buckets
 ---------------
 
 Bucket k closes when a word of bucket k+2 or later arrives, or a marker for k+1. A marker for k+1 means every link has
-finished k+1, so no hit can move back into k any more. Closed buckets are offered to the reader in bucket order. A word
-whose table entry is still in use waits, so the root and then the links see ready low.
+finished k+1, so no hit can move back into k any more. A marker that the tree drops closes nothing, and k closes with
+the word that took its place instead. Closed buckets are offered to the reader in bucket order. A word whose table
+entry is still in use waits, so the root and then the links see ready low.
 
 Reader and the R0 to R5 pipeline
 ================================
@@ -432,10 +469,8 @@ the block takes fewer hits a cycle, ``hitN_ready`` falls and the links hold the 
      - Condition for one hit a cycle
      - Example that fails it
    * - Root and distributor
-     - hits plus buckets empty on every link at most one a cycle, so at the real pace at most (1 + p)/2 hits a cycle
-       for a share p of non-empty buckets
-     - Poisson buckets of 2 hits, 13.5% empty: at most 2 of every 2.135 words are hits (0.937). Eight hits on one
-       link and then three empty buckets: 12 cycles for 8 hits (0.67)
+     - hits, plus floor(L / 2) for each run of L buckets empty on every link, at most one a cycle
+     - buckets of 6 hits, each followed by two empty buckets: 7 cycles for 6 hits (0.86)
    * - Result banks
      - 3h >= 6 + c, for buckets of h hits and c clusters
      - h = 2 with two single-hit clusters: 0.80
@@ -447,10 +482,17 @@ the block takes fewer hits a cycle, ``hitN_ready`` falls and the links hold the 
      - clusters of k hits split at the workload's 0.0345 splits a hit, every re-read in the reader's queue:
        1 / (1 + 0.0345 k), 0.78 at k = 8
 
-The root and the distributor spend a cycle on every word. A bucket that is empty on every link costs one too, as its
-marker or as the cycle in which the distributor opens it. The marker of a bucket with hits costs nothing when a hit of
-the next bucket follows, since the merge drops it, but a cycle when an empty bucket follows. That is why the second
-example takes 12 cycles.
+The root and the distributor spend a cycle on every hit. A marker costs them a cycle only when no later word is
+queued behind it in the tree, and then the tree has that cycle to spare. The distributor opens two buckets a cycle,
+so an empty bucket between two buckets with hits costs nothing, and a run of L empty buckets costs floor(L / 2)
+cycles of opening. At the real pace such a run brings 2L cycles, so the limit binds only where the buckets with hits
+carry more than one hit a cycle, as in the example.
+
+The bench run sparse_rate checks this limit with every other bucket empty. Each link sends one hit in every even
+bucket and a marker in every odd one, four hits in four cycles, for 2,400 buckets at the real pace, and the links
+queue what is not taken. The run reports ``FIGURE sparse_hits_per_cycle``, the hits taken per cycle over the last two
+thirds of the run, and fails when the links end more than 40 cycles behind the pace or a cluster differs from the
+model. It measures 0.9991 (3,200 hits in 3,203 cycles), and the links end 2 cycles behind the pace.
 
 A row can start bucket n+2 only when its bank has finished bucket n-2, which takes h reads, six cycles of pipeline and
 copy, and c averager reads without a split. The start cycles s therefore obey s(n+2) >= s(n-2) + h + 6 + c, while

@@ -68,8 +68,15 @@ package clu_model_pkg;
     int anomalies;
 
     // link inputs
+    // A lost link leaves the merge as a disabled one does, so its bit in link_enable is cleared and
+    // lost_enable keeps the CTRL bit, which still decides whether its words are counted.
+    bit link_lost[LINKS];
+    local bit lost_enable[LINKS];
     local bit link_started[LINKS];
     local int link_last[LINKS];
+    local bit gap_valid[LINKS];
+    local bit gap_ahead[LINKS];
+    local int gap_bucket[LINKS];
     local clu_model_word_queue link_queue[LINKS];
 
     // merge tree
@@ -95,32 +102,53 @@ package clu_model_pkg;
       map[crystal] = entry;
     endfunction
 
-    // Link input check. A link whose enable is clear takes the word and only follows its bucket.
+    // Link input checks. A link whose enable is clear takes the word and follows its bucket by the same
+    // rules, but passes nothing on and counts nothing.
     function void push(int link, bit [31:0] word);
       int fine;
       int bucket;
       bit marker;
+      bit enabled;
+      int step;
+      bit follows_gap;
 
       fine = word[HIT_FINE_LSB +: 8];
       bucket = word[HIT_BUCKET_LSB +: 6];
       marker = (fine == FINE_MARKER);
+      enabled = link_lost[link] ? lost_enable[link] : link_enable[link];
       if (fine >= 250 && fine <= 254) begin
-        if (link_enable[link])
+        if (enabled)
           format_errors[link]++;
         return;
       end
-      if (!link_enable[link]) begin
-        link_started[link] = 1;
-        link_last[link] = bucket;
+      if (link_lost[link]) begin
+        if (enabled)
+          sequence_errors[link]++;
         return;
       end
-      if (link_started[link] && bucket != link_last[link] && bucket != ((link_last[link] + 1) & 63)) begin
-        sequence_errors[link]++;
+
+      step = (bucket - link_last[link]) & 63;
+      follows_gap = gap_valid[link] && ((bucket - gap_bucket[link]) & 63) <= 1;
+      if (link_started[link] && step > 1 && !(follows_gap && gap_ahead[link])) begin
+        if (follows_gap) begin
+          link_lost[link] = 1;
+          lost_enable[link] = link_enable[link];
+          link_enable[link] = 0;
+        end else begin
+          gap_valid[link] = step != 63;
+          gap_ahead[link] = step < 32;
+          gap_bucket[link] = bucket;
+        end
+        if (enabled)
+          sequence_errors[link]++;
         return;
       end
+
       link_started[link] = 1;
       link_last[link] = bucket;
-      link_queue[link].words.push_back({marker, word[21:16], word[31:22], word[15:8], word[7:0]});
+      gap_valid[link] = 0;
+      if (enabled)
+        link_queue[link].words.push_back({marker, word[21:16], word[31:22], word[15:8], word[7:0]});
     endfunction
 
     function void push_list(int link, bit [31:0] words[$]);
@@ -130,11 +158,17 @@ package clu_model_pkg;
 
     // Enable changes take effect between pushes. Words already in the merge tree still take part.
     function void disable_link(int link);
-      link_enable[link] = 0;
+      if (link_lost[link])
+        lost_enable[link] = 0;
+      else
+        link_enable[link] = 0;
     endfunction
 
     function void enable_link(int link);
-      link_enable[link] = 1;
+      if (link_lost[link])
+        lost_enable[link] = 1;
+      else
+        link_enable[link] = 1;
     endfunction
 
     // Run the merge tree and the distributor as far as the words pushed so far allow.
@@ -150,7 +184,10 @@ package clu_model_pkg;
       return {word[31:26], word[32]};
     endfunction
 
-    // A node waits while an input that takes part holds no word, as the hardware does.
+    // A node waits while an input that takes part holds no word, as the hardware does. A marker on input 0
+    // facing a hit of the next bucket on input 1 is dropped alone, so that input 0's hits of that bucket
+    // still go first. The tree also drops markers that have a later word of their own stream behind them,
+    // which changes no hit's place and is not modelled.
     local function void merge(clu_model_word_queue in0, clu_model_word_queue in1, bit enable0, bit enable1,
                               clu_model_word_queue out);
       forever begin
@@ -188,7 +225,6 @@ package clu_model_pkg;
           out.words.push_back(in0.words.pop_front());
           void'(in1.words.pop_front());
         end else if (word0[32] && !word1[32] && word1[31:26] == 6'(word0[31:26] + 1)) begin
-          out.words.push_back(in1.words.pop_front());
           void'(in0.words.pop_front());
         end else if (word1[32] && !word0[32] && word0[31:26] == 6'(word1[31:26] + 1)) begin
           out.words.push_back(in0.words.pop_front());
@@ -256,7 +292,8 @@ package clu_model_pkg;
 
       distance = (bucket6 - newest) & 63;
       if (distance >= 32) begin
-        stale_words++;
+        if (!marker)
+          stale_words++;
         return;
       end
       target = newest + distance;

@@ -1,11 +1,12 @@
 // Writes merged hits into the bucket queues and keeps the 64-entry bucket table.
 // Link bucket fields are extended to 8-bit numbers against the newest bucket B.
-// A word of B+1 opens that bucket and is stored in the same cycle, so only jumps
-// of two or more buckets and entries still in use cost cycles. Buckets close in
-// order behind a close pointer, one a cycle, and the reader takes them in order
-// behind an offer pointer. The table is written a cycle after the word that
-// changes it, and the offered count and overflow flag come from registers, so
-// neither the incoming word nor the reader's take reaches far into the table.
+// Up to two buckets open in a cycle, so a word of B+1 or B+2 is stored in the
+// cycle it arrives, and only longer jumps and entries still in use cost cycles.
+// Buckets close in order behind a close pointer, one a cycle, and the reader
+// takes them in order behind an offer pointer. The table is written a cycle
+// after the word that changes it, and the offered count and overflow flag come
+// from registers, so neither the incoming word nor the reader's take reaches far
+// into the table.
 
 module clu_distributor
   import clu_pkg::*;
@@ -92,33 +93,50 @@ module clu_distributor
 
   // bucket extension
   logic [BUCKET_WIDTH-1:0] newest_following;
+  logic [BUCKET_WIDTH-1:0] newest_second;
   logic [BUCKET_WIDTH-1:0] newest_preceding;
   logic [5:0]              distance;
   logic                    stale;
   logic                    same;
   logic                    next;
+  logic                    next_second;
   logic                    far;
-  logic [5:0]              open_index;
-  logic [BUCKET_WIDTH-1:0] open_bucket;
+  logic                    opened;
+  logic                    prime;
+  logic [5:0]              following_index;
+  logic [5:0]              second_index;
   logic                    open_free;
   logic                    open_now;
+  logic                    second_free;
+  logic                    open_second;
   logic                    consume;
   logic                    accepted;
 
   assign newest_following = newest + 8'd1;
+  assign newest_second = newest + 8'd2;
   assign newest_preceding = newest - 8'd1;
   assign distance = word_bucket - newest[5:0];
-  assign stale = started && distance[5];
-  assign same = started && (distance == 6'd0);
-  assign next = !started || (distance == 6'd1);
-  assign far = started && !distance[5] && (distance > 6'd1);
+  assign stale = distance[5];
+  assign same = (distance == 6'd0);
+  assign next = (distance == 6'd1);
+  assign next_second = (distance == 6'd2);
+  assign far = !distance[5] && (distance > 6'd1);
+  assign opened = next || next_second;
 
-  assign open_bucket = started ? newest_following : {2'd0, word_bucket};
-  assign open_index = open_bucket[5:0];
-  assign open_free = (entry_state[open_index] == ENTRY_FREE);
-  assign open_now = word_valid && (next || far) && open_free;
+  // The first word after a reset only sets B to the bucket before its own and
+  // waits a cycle, so that it then opens its bucket like any word of B+1.
+  assign prime = word_valid && !started;
 
-  assign word_ready = stale || same || (next && open_free);
+  // A jump of two or more opens B+1 and B+2 together when both entries are
+  // free, and B+1 alone when only it is. The table is looked up at indices kept
+  // in registers beside B, so that neither the word nor an adder comes before
+  // the lookup.
+  assign open_free = (entry_state[following_index] == ENTRY_FREE);
+  assign second_free = (entry_state[second_index] == ENTRY_FREE);
+  assign open_now = word_valid && started && (next || far) && open_free;
+  assign open_second = open_now && far && second_free;
+
+  assign word_ready = started && (stale || same || (next && open_free) || (next_second && open_free && second_free));
   assign consume = word_valid && word_ready;
   assign accepted = consume && !stale;
 
@@ -129,15 +147,27 @@ module clu_distributor
   logic                    previous_open;
   logic [4:0]              current_slot;
 
-  assign target = next ? open_bucket : newest;
+  // After a jump of two, the previous bucket is the empty one between.
+  always_comb begin
+    if (next_second) begin
+      target = newest_second;
+      previous_latest_valid = 1'b0;
+    end else if (next) begin
+      target = newest_following;
+      previous_latest_valid = latest_current_valid;
+    end else begin
+      target = newest;
+      previous_latest_valid = latest_previous_valid;
+    end
+  end
+
   assign previous_slot = next ? count_current[4:0] : count_previous[4:0];
-  assign previous_latest_valid = next ? (started && latest_current_valid) : latest_previous_valid;
-  assign current_slot = next ? 5'd0 : count_current[4:0];
+  assign current_slot = opened ? 5'd0 : count_current[4:0];
 
   // A marker of B closes B-1, and a hit of B can still follow it from a link
   // that was enabled late. Such a hit must stay in B, because B-1 may already
   // be with the reader.
-  assign previous_open = next || (close_end != newest);
+  assign previous_open = opened || (close_end != newest);
 
   // late-hit rule
   // The window test is made against both candidates for the previous bucket at
@@ -158,7 +188,7 @@ module clu_distributor
   assign late_from_previous = {2'd0, word_fine} + 10'(BUCKET_TIME) - {2'd0, latest_previous};
   assign previous_near = next ? (late_from_current <= {2'd0, window}) : (late_from_previous <= {2'd0, window});
   assign previous_full = next ? (count_current == FULL_COUNT) : (count_previous == FULL_COUNT);
-  assign current_full = !next && (count_current == FULL_COUNT);
+  assign current_full = !opened && (count_current == FULL_COUNT);
 
   assign hit = accepted && !word_marker;
   assign move = hit && previous_latest_valid && previous_open && previous_near && !previous_full;
@@ -178,7 +208,7 @@ module clu_distributor
     if (move) begin
       store_count = next ? count_current_plus : count_previous_plus;
     end else begin
-      store_count = next ? 6'd1 : count_current_plus;
+      store_count = opened ? 6'd1 : count_current_plus;
     end
   end
 
@@ -194,10 +224,11 @@ module clu_distributor
 
   // closing bound
   // Every bucket before close_end must be closed. A hit of T raises the bound
-  // to T-1 and a marker of T raises it to T. Once started, T is B or B+1, so the
-  // bound can only move to B-1, B or B+1, and each of these is compared with
+  // to T-1 and a marker of T raises it to T. T is B, B+1 or B+2, so the bound
+  // can only move to one of B-1 to B+2, and each of these is compared with
   // close_end before the word's bucket is known. The first word sets the bound
   // to its own bucket.
+  logic                    raise_to_second;
   logic                    raise_to_following;
   logic                    raise_to_newest;
   logic                    raise_to_preceding;
@@ -205,14 +236,15 @@ module clu_distributor
   logic                    close_raise;
   logic [BUCKET_WIDTH-1:0] close_end_next;
 
+  assign raise_to_second = !is_before(newest_second, close_end);
   assign raise_to_following = !is_before(newest_following, close_end);
   assign raise_to_newest = !is_before(newest, close_end);
   assign raise_to_preceding = !is_before(newest_preceding, close_end);
 
   always_comb begin
-    if (!started) begin
-      close_candidate = {2'd0, word_bucket};
-      close_raise = 1'b1;
+    if (next_second) begin
+      close_candidate = word_marker ? newest_second : newest_following;
+      close_raise = word_marker ? raise_to_second : raise_to_following;
     end else if (next) begin
       close_candidate = word_marker ? newest_following : newest;
       close_raise = word_marker ? raise_to_following : raise_to_newest;
@@ -257,6 +289,8 @@ module clu_distributor
     if (!rst_n) begin
       started <= 1'b0;
       newest <= '0;
+      following_index <= 6'd1;
+      second_index <= 6'd2;
       close_end <= '0;
       close_pointer <= '0;
       offer_pointer <= '0;
@@ -266,19 +300,33 @@ module clu_distributor
       latest_current_valid <= 1'b0;
       latest_previous_valid <= 1'b0;
     end else begin
-      if (open_now) begin
+      if (prime) begin
         started <= 1'b1;
-        newest <= open_bucket;
-        count_previous <= count_current;
-        count_current <= '0;
-        latest_previous_valid <= started && latest_current_valid;
-        latest_current_valid <= 1'b0;
+        newest <= {2'd0, word_bucket} - 8'd1;
+        following_index <= word_bucket;
+        second_index <= word_bucket + 6'd1;
+        close_end <= {2'd0, word_bucket};
+        close_pointer <= {2'd0, word_bucket};
+        offer_pointer <= {2'd0, word_bucket};
+        offer_following <= {2'd0, word_bucket} + 8'd1;
       end
 
-      if (!started && open_now) begin
-        close_pointer <= open_bucket;
-        offer_pointer <= open_bucket;
-        offer_following <= open_bucket + 8'd1;
+      if (open_second) begin
+        newest <= newest_second;
+        following_index <= second_index + 6'd1;
+        second_index <= second_index + 6'd2;
+        count_previous <= '0;
+        count_current <= '0;
+        latest_previous_valid <= 1'b0;
+        latest_current_valid <= 1'b0;
+      end else if (open_now) begin
+        newest <= newest_following;
+        following_index <= second_index;
+        second_index <= second_index + 6'd1;
+        count_previous <= count_current;
+        count_current <= '0;
+        latest_previous_valid <= latest_current_valid;
+        latest_current_valid <= 1'b0;
       end
 
       if (accepted) begin
@@ -308,7 +356,7 @@ module clu_distributor
   // latest own time
   logic current_latest_valid;
 
-  assign current_latest_valid = latest_current_valid && !next;
+  assign current_latest_valid = latest_current_valid && !opened;
 
   always_ff @(posedge clk) begin
     if (open_now) begin
@@ -333,20 +381,16 @@ module clu_distributor
   logic [5:0]              table_store_count;
   logic                    table_drop;
   logic [5:0]              table_drop_index;
-  logic                    table_open;
-  logic [5:0]              table_open_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taken <= 1'b0;
       table_store <= 1'b0;
       table_drop <= 1'b0;
-      table_open <= 1'b0;
     end else begin
       taken <= taking;
       table_store <= store;
       table_drop <= drop;
-      table_open <= open_now;
     end
   end
 
@@ -355,7 +399,6 @@ module clu_distributor
     table_store_index <= store_index;
     table_store_count <= store_count;
     table_drop_index <= target[5:0];
-    table_open_index <= open_index;
   end
 
   // entry states
@@ -368,7 +411,7 @@ module clu_distributor
       for (int i = 0; i < TABLE_ENTRIES; i++) begin
         if ((release_valid && release_index == 6'(i)) || (release_empty_valid && release_empty_index == 6'(i))) begin
           entry_state[i] <= ENTRY_FREE;
-        end else if (open_now && open_index == 6'(i)) begin
+        end else if ((open_now && following_index == 6'(i)) || (open_second && following_index == 6'(i + 63))) begin
           entry_state[i] <= ENTRY_OPEN;
         end else if (closing && close_pointer[5:0] == 6'(i)) begin
           entry_state[i] <= ENTRY_CLOSED;
@@ -380,18 +423,28 @@ module clu_distributor
   end
 
   // entry counts and overflow flags
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      if (table_store && table_store_index == 6'(i)) begin
-        entry_count[i] <= table_store_count;
-      end else if (table_open && table_open_index == 6'(i)) begin
+  // An entry is cleared a cycle after the reader takes it, when the offer has
+  // read it, so every entry opens with a count of 0 and no overflow. This
+  // leaves the opening of two entries in one cycle out of the table writes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < TABLE_ENTRIES; i++) begin
         entry_count[i] <= '0;
-      end
-
-      if (table_drop && table_drop_index == 6'(i)) begin
-        entry_overflow[i] <= 1'b1;
-      end else if (table_open && table_open_index == 6'(i)) begin
         entry_overflow[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < TABLE_ENTRIES; i++) begin
+        if (table_store && table_store_index == 6'(i)) begin
+          entry_count[i] <= table_store_count;
+        end else if (taken && taken_index == 6'(i)) begin
+          entry_count[i] <= '0;
+        end
+
+        if (table_drop && table_drop_index == 6'(i)) begin
+          entry_overflow[i] <= 1'b1;
+        end else if (taken && taken_index == 6'(i)) begin
+          entry_overflow[i] <= 1'b0;
+        end
       end
     end
   end
@@ -401,7 +454,7 @@ module clu_distributor
     if (!rst_n) begin
       used <= '0;
     end else begin
-      used <= used + {6'd0, open_now} - {6'd0, release_valid} - {6'd0, release_empty_valid};
+      used <= used + {6'd0, open_now} + {6'd0, open_second} - {6'd0, release_valid} - {6'd0, release_empty_valid};
     end
   end
 
@@ -436,7 +489,9 @@ module clu_distributor
       queue_drop <= 1'b0;
       hit_stored <= 1'b0;
     end else begin
-      stale_word <= consume && stale;
+      // Stale markers are dropped uncounted, since a link or FIFO may already have let a later word
+      // overwrite one, depending on timing.
+      stale_word <= consume && stale && !word_marker;
       queue_drop <= drop;
       hit_stored <= store;
     end
@@ -447,8 +502,14 @@ module clu_distributor
   // until the first reset edge in a four-state simulation.
   always_comb begin
     if (rst_n) begin
+      if (started) begin
+        assert final (following_index == newest[5:0] + 6'd1);
+        assert final (second_index == newest[5:0] + 6'd2);
+      end
+
       if (store) begin
-        assert final ((entry_state[store_index] == ENTRY_OPEN) || (open_now && open_index == store_index));
+        assert final ((entry_state[store_index] == ENTRY_OPEN) || (open_now && following_index == store_index)
+                      || (open_second && second_index == store_index));
         assert final (!is_before(store_bucket, close_end_next));
       end
 

@@ -1,6 +1,9 @@
 // One front-end link: a skid buffer on the port, then the format and sequence
-// checks, then an output register towards the merge tree. A disabled link still
-// takes its words and tracks its bucket, but passes none on.
+// checks, then an output register towards the merge tree. A word that jumps ahead
+// is dropped and held as a gap, and the next word rejoins the link if it is in step
+// with it. A jump backwards that the next word confirms marks the link lost until
+// reset. A disabled link still takes its words and follows its bucket, but passes
+// none on.
 
 module clu_link_input
   import clu_pkg::*;
@@ -20,7 +23,8 @@ module clu_link_input
 
   output logic                       format_error,
   output logic                       sequence_error,
-  output logic                       silent
+  output logic                       silent,
+  output logic                       lost
 );
 
   // skid buffer
@@ -33,6 +37,9 @@ module clu_link_input
   // sequence state
   logic        started;
   logic [5:0]  last_bucket;
+  logic        gap_valid;
+  logic        gap_ahead;
+  logic [5:0]  gap_bucket;
 
   // silence
   logic [8:0]  quiet_cycles;
@@ -42,7 +49,11 @@ module clu_link_input
   logic [5:0]  bucket;
   logic        is_marker;
   logic        is_format_error;
+  logic [5:0]  step;
   logic        in_sequence;
+  logic        follows_gap;
+  logic        accept;
+  logic        lose;
   logic        pass;
   logic        drop;
   logic        advance;
@@ -54,11 +65,22 @@ module clu_link_input
   assign bucket = main_data[HIT_BUCKET_LSB +: 6];
   assign is_marker = (fine == FINE_MARKER);
   assign is_format_error = (fine > FINE_LAST_VALID) && !is_marker;
-  assign in_sequence = !started || (bucket == last_bucket) || (bucket == last_bucket + 6'd1);
 
-  assign pass = link_enable && !is_format_error && in_sequence;
+  // sequence checks, all modulo 64
+  // The compares that decide acceptance take the increments from the state
+  // flops, which keeps main_data off a subtractor on its way to advance.
+  assign in_sequence = !started || (bucket == last_bucket) || (bucket == last_bucket + 6'd1);
+  assign follows_gap = gap_valid && ((bucket == gap_bucket) || (bucket == gap_bucket + 6'd1));
+  assign step = bucket - last_bucket;
+  assign accept = !lost && (in_sequence || (follows_gap && gap_ahead));
+  assign lose = !lost && !in_sequence && follows_gap && !gap_ahead;
+
+  assign pass = link_enable && !is_format_error && accept;
   assign drop = !pass;
-  assign advance = main_valid && (drop || !word_valid || word_ready);
+  // A marker that the merge has not taken yet is overwritten by the next word,
+  // which says the same and more, so a marker costs the merge no cycle when
+  // the link is backed up.
+  assign advance = main_valid && (drop || !word_valid || word_ready || word[32]);
 
   // skid control
   assign main_free = !main_valid || advance;
@@ -94,16 +116,33 @@ module clu_link_input
 
   assign hit_ready = ready_q;
 
-  // last bucket
-  // A disabled link follows its bucket too, so that it is in step when it is
-  // enabled again. Format errors never move it.
+  // last bucket, gap and lost
+  // A disabled link follows its bucket by the same rules, so that it is in step
+  // when it is enabled again. Format errors never touch this state. A word one
+  // bucket behind holds no gap. Such words follow a hit whose bucket field was
+  // raised by one, and two of them must not lose the link.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
       last_bucket <= 6'd0;
-    end else if (advance && !is_format_error && (in_sequence || !link_enable)) begin
-      started <= 1'b1;
-      last_bucket <= bucket;
+      gap_valid <= 1'b0;
+      lost <= 1'b0;
+    end else if (advance && !is_format_error && !lost) begin
+      if (accept) begin
+        started <= 1'b1;
+        last_bucket <= bucket;
+        gap_valid <= 1'b0;
+      end else begin
+        gap_valid <= (step != 6'd63);
+        lost <= lose;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && !is_format_error && !accept) begin
+      gap_bucket <= bucket;
+      gap_ahead <= !step[5];
     end
   end
 
@@ -114,7 +153,7 @@ module clu_link_input
       sequence_error <= 1'b0;
     end else begin
       format_error <= advance && link_enable && is_format_error;
-      sequence_error <= advance && link_enable && !is_format_error && !in_sequence;
+      sequence_error <= advance && link_enable && !is_format_error && !accept;
     end
   end
 

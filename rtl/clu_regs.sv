@@ -21,7 +21,10 @@ module clu_regs
   output logic        core_ready,
 
   // settings
+  // link_setting is CTRL.link_enable as written, link_enable the links that the
+  // merge waits for, which leaves out the lost ones.
   output logic        enable,
+  output logic [3:0]  link_setting,
   output logic [3:0]  link_enable,
   output logic [7:0]  window,
   output logic [9:0]  split_spread,
@@ -31,6 +34,7 @@ module clu_regs
   input  logic [3:0]  format_error,
   input  logic [3:0]  sequence_error,
   input  logic [3:0]  link_silent,
+  input  logic [3:0]  link_lost,
   input  logic        stale_word,
   input  logic        queue_drop,
   input  logic        hit_stored,
@@ -77,6 +81,7 @@ module clu_regs
   logic [1:0]    increment [COUNTERS];
   logic [COUNTERS-1:0] counter_clear;
   logic [6:0]    peak;
+  logic [3:0]    link_lost_seen;
 
   logic          register_hit;
   logic [31:0]   register_data;
@@ -136,10 +141,10 @@ module clu_regs
       register_data = {16'h0, counter[word[3:0] - 4'd8]};
     end else begin
       case (word)
-        10'd0: register_data = {24'h0, link_enable, 3'b000, enable};
+        10'd0: register_data = {24'h0, link_setting, 3'b000, enable};
         10'd1: register_data = {24'h0, window};
         10'd2: register_data = {13'h0, bin_shift, 6'h0, split_spread};
-        10'd3: register_data = {17'h0, buckets_used, 4'h0, link_silent};
+        10'd3: register_data = {17'h0, buckets_used, link_lost_seen, link_silent};
         10'd4: register_data = {25'h0, peak};
         10'd63: register_data = ID_VALUE;
         default: register_hit = 1'b0;
@@ -151,7 +156,7 @@ module clu_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
-      link_enable <= 4'hF;
+      link_setting <= 4'hF;
       window <= 8'd30;
       split_spread <= 10'd40;
       bin_shift <= 3'd2;
@@ -159,7 +164,7 @@ module clu_regs
       case (word)
         10'd0: begin
           enable <= request_wdata[0];
-          link_enable <= request_wdata[7:4];
+          link_setting <= request_wdata[7:4];
         end
         10'd1: window <= request_wdata[7:0];
         10'd2: begin
@@ -209,6 +214,7 @@ module clu_regs
       split_done_seen <= 1'b0;
       split_drop_seen <= 1'b0;
       cluster_sent_seen <= 1'b0;
+      link_lost_seen <= '0;
     end else begin
       format_error_seen <= format_error;
       sequence_error_seen <= sequence_error;
@@ -220,8 +226,11 @@ module clu_regs
       split_done_seen <= split_done;
       split_drop_seen <= split_drop;
       cluster_sent_seen <= cluster_sent;
+      link_lost_seen <= link_lost;
     end
   end
+
+  assign link_enable = link_setting & ~link_lost_seen;
 
   // event counters
   always_comb begin

@@ -50,6 +50,7 @@ module lomnica_clu
 
   // settings and events
   logic                      enable;
+  logic [LINKS-1:0]          link_setting;
   logic [LINKS-1:0]          link_enable;
   logic [7:0]                window;
   logic [9:0]                split_spread;
@@ -57,6 +58,7 @@ module lomnica_clu
   logic [LINKS-1:0]          format_error;
   logic [LINKS-1:0]          sequence_error;
   logic [LINKS-1:0]          link_silent;
+  logic [LINKS-1:0]          link_lost;
   logic                      stale_word;
   logic                      queue_drop;
   logic                      hit_stored;
@@ -209,7 +211,7 @@ module lomnica_clu
     .clk            (clk),
     .rst_n          (core_rst_n),
     .enable         (enable),
-    .link_enable    (link_enable[0]),
+    .link_enable    (link_setting[0]),
     .hit_valid      (hit_valid[0]),
     .hit_data       (hit_data[0 +: 32]),
     .hit_ready      (hit_ready[0]),
@@ -218,14 +220,15 @@ module lomnica_clu
     .word_ready     (link_word_ready[0]),
     .format_error   (format_error[0]),
     .sequence_error (sequence_error[0]),
-    .silent         (link_silent[0])
+    .silent         (link_silent[0]),
+    .lost           (link_lost[0])
   );
 
   clu_link_input u_link1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .enable         (enable),
-    .link_enable    (link_enable[1]),
+    .link_enable    (link_setting[1]),
     .hit_valid      (hit_valid[1]),
     .hit_data       (hit_data[32 +: 32]),
     .hit_ready      (hit_ready[1]),
@@ -234,14 +237,15 @@ module lomnica_clu
     .word_ready     (link_word_ready[1]),
     .format_error   (format_error[1]),
     .sequence_error (sequence_error[1]),
-    .silent         (link_silent[1])
+    .silent         (link_silent[1]),
+    .lost           (link_lost[1])
   );
 
   clu_link_input u_link2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .enable         (enable),
-    .link_enable    (link_enable[2]),
+    .link_enable    (link_setting[2]),
     .hit_valid      (hit_valid[2]),
     .hit_data       (hit_data[64 +: 32]),
     .hit_ready      (hit_ready[2]),
@@ -250,14 +254,15 @@ module lomnica_clu
     .word_ready     (link_word_ready[2]),
     .format_error   (format_error[2]),
     .sequence_error (sequence_error[2]),
-    .silent         (link_silent[2])
+    .silent         (link_silent[2]),
+    .lost           (link_lost[2])
   );
 
   clu_link_input u_link3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .enable         (enable),
-    .link_enable    (link_enable[3]),
+    .link_enable    (link_setting[3]),
     .hit_valid      (hit_valid[3]),
     .hit_data       (hit_data[96 +: 32]),
     .hit_ready      (hit_ready[3]),
@@ -266,7 +271,8 @@ module lomnica_clu
     .word_ready     (link_word_ready[3]),
     .format_error   (format_error[3]),
     .sequence_error (sequence_error[3]),
-    .silent         (link_silent[3])
+    .silent         (link_silent[3]),
+    .lost           (link_lost[3])
   );
 
   // merge tree
@@ -647,6 +653,7 @@ module lomnica_clu
     .response_error       (response_error),
     .core_ready           (core_ready),
     .enable               (enable),
+    .link_setting         (link_setting),
     .link_enable          (link_enable),
     .window               (window),
     .split_spread         (split_spread),
@@ -654,6 +661,7 @@ module lomnica_clu
     .format_error         (format_error),
     .sequence_error       (sequence_error),
     .link_silent          (link_silent),
+    .link_lost            (link_lost),
     .stale_word           (stale_word),
     .queue_drop           (queue_drop),
     .hit_stored           (hit_stored),

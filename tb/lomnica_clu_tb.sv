@@ -931,7 +931,8 @@ module lomnica_clu_tb;
     reset_both();
     start_core();
 
-    // phase 1: format errors, a stray old word, a restart on link 3, link 2 disabled and out of step
+    // phase 1: format errors, a stray old word, three old words on link 3 out of step with each other (two in
+    // step would leave it lost), link 2 disabled and out of step
     for (int b = 10; b <= 20; b++) begin
       random_bucket(b, 4 + random_below(6), 3, 4'b1011);
       if (b == 12) begin
@@ -942,7 +943,7 @@ module lomnica_clu_tb;
         send_hit(1, patch_crystal(2, 1, 1), b - 3, 100, 5);
       if (b == 16)
         for (int r = 0; r < 3; r++)
-          send_hit(3, patch_crystal(3, 1, 1), r, 90, 5);
+          send_hit(3, patch_crystal(3, 1, 1), 2 * r, 90, 5);
       if (b == 17)
         send_word(3, hit_word(patch_crystal(1, 0, 0), b, 252, 3));
       send_marker(2, 45 + b);
@@ -957,8 +958,8 @@ module lomnica_clu_tb;
     // leave the tree first and reach the distributor stale
     apb_write_register(CTRL, 32'h0000_00F1);
     model.enable_link(2);
-    send_word(2, hit_word(0, 2, 255, 0));
-    send_word(2, hit_word(0, 3, 255, 0));
+    send_word(2, hit_word(patch_crystal(4, 1, 1), 2, 100, 5));
+    send_word(2, hit_word(patch_crystal(4, 1, 1), 3, 100, 5));
     for (int b = 22; b <= 23; b++)
       random_bucket(b, 4 + random_below(4), 3, 4'b1011);
     model.advance();
@@ -1451,6 +1452,314 @@ module lomnica_clu_tb;
     finish_run();
   endtask
 
+  // Buckets of one or two hits, taken by the reader one a cycle while the output is held off, so that rows and
+  // banks fill at once. A bucket that started on a row which still holds two buckets would mix its hits with
+  // theirs (the rows check that a first hit never lands on an active row).
+  task automatic run_short_buckets();
+    watchdog_limit = 40000;
+    plan_patch_map(-1);
+    new_model();
+    for (int b = 0; b < 120; b++)
+      random_bucket(b, b % 8 == 7 ? 2 : 1, 2, 4'hF);
+    send_markers(4'hF, 120, 121);
+    model.advance();
+
+    reset_both();
+    start_core();
+    cluster_ready_percent = 0;
+    start_links();
+    repeat (600) @(posedge clk);
+    if (clusters_seen != 0)
+      fail("cluster taken while cluster_ready was low");
+    $display("short_buckets: output held for 600 cycles, %0d words still waiting on link 0", link_words[0].size());
+    cluster_ready_percent = 100;
+    repeat (200) @(posedge clk);
+    cluster_ready_percent = 20;
+    finish_run();
+  endtask
+
+  // Lost buckets on the links: a format error, a gap of several buckets, corrupted bucket fields, a link that
+  // comes back after a silence, and a backward jump that leaves a link lost until a clk reset. Each part ends
+  // with a marker on every link, so that no link holds words that wait in the merge for another.
+  task automatic run_link_gap();
+    bit [31:0] data;
+    int expected_sequence[LINKS] = '{2, 2, 1, 2};
+
+    watchdog_limit = 40000;
+    plan_patch_map(-1);
+    new_model();
+    reset_both();
+    start_core();
+    start_links();
+
+    // Link 2's only word of bucket 11 is a format error, so its first word of bucket 12 is dropped and the
+    // next one rejoins. Link 1 sends nothing for buckets 20 to 24.
+    for (int b = 0; b < 26; b++) begin
+      if (b == 11) begin
+        random_bucket(b, 2 + random_below(6), 3, 4'b1011);
+        send_word(2, hit_word(patch_crystal(5, 1, 1), b, 252, 9));
+      end else begin
+        random_bucket(b, 2 + random_below(6), 3, (b >= 20 && b <= 24) ? 4'b1101 : 4'hF);
+      end
+    end
+
+    // One corrupted bucket field in the middle of a bucket: 4 ahead on link 0 (twice, with a good word between,
+    // which must clear the first gap), 16 behind on link 1, and one ahead on link 3. That last word is taken,
+    // and the rest of its bucket is then one behind.
+    random_bucket(26, 3, 2, 4'b1110);
+    send_hit(0, patch_crystal(12, 0, 0), 26, 100, 11);
+    send_word(0, hit_word(patch_crystal(12, 0, 1), 30, 102, 12));
+    send_hit(0, patch_crystal(12, 1, 0), 26, 103, 13);
+    send_word(0, hit_word(patch_crystal(12, 1, 1), 30, 104, 14));
+    send_hit(0, patch_crystal(12, 0, 1), 26, 105, 15);
+    random_bucket(27, 3, 2, 4'b1101);
+    send_hit(1, patch_crystal(13, 0, 0), 27, 60, 21);
+    send_word(1, hit_word(patch_crystal(13, 0, 1), 11, 61, 22));
+    send_hit(1, patch_crystal(13, 1, 1), 27, 62, 23);
+    random_bucket(28, 3, 2, 4'b0111);
+    send_hit(3, patch_crystal(14, 0, 0), 28, 150, 31);
+    send_word(3, hit_word(patch_crystal(14, 0, 1), 29, 151, 32));
+    send_hit(3, patch_crystal(14, 1, 0), 28, 152, 33);
+    send_hit(3, patch_crystal(14, 1, 1), 28, 153, 34);
+    for (int b = 29; b < 32; b++)
+      random_bucket(b, 2 + random_below(6), 3, 4'hF);
+    send_markers(4'hF, 32, 32);
+    model.advance();
+    if (model.format_errors[2] != 1 || model.sequence_errors != expected_sequence)
+      fail($sformatf("stimulus gives sequence errors %p, expected %p", model.sequence_errors, expected_sequence));
+    wait_links_empty();
+    wait_clusters_done(50);
+    check_counters();
+
+    // Link 2 goes quiet for 200 cycles after bucket 34 while the others wait for it in the merge, and comes
+    // back at bucket 39. Its first word is dropped and the next one rejoins.
+    for (int b = 33; b < 43; b++)
+      random_bucket(b, 2 + random_below(6), 3, b < 35 ? 4'hF : 4'b1011);
+    pace = int'(cycle - traffic_origin) + 200;
+    for (int b = 39; b < 43; b++)
+      random_bucket(b, 1 + random_below(3), 2, 4'b0100);
+    pace = 0;
+    send_markers(4'hF, 43, 43);
+    model.advance();
+    wait_links_empty();
+    wait_clusters_done(50);
+    check_counters();
+
+    // Link 3 goes quiet after bucket 45 and comes back 40 buckets on, which reads as 24 behind. Two words in
+    // step there make it lost, the merge stops waiting for it, and every later word on it is counted.
+    for (int b = 44; b < 54; b++)
+      random_bucket(b, 2 + random_below(6), 3, b < 46 ? 4'hF : 4'b0111);
+    pace = int'(cycle - traffic_origin) + 200;
+    for (int b = 85; b < 89; b++)
+      random_bucket(b, 1 + random_below(3), 2, 4'b1000);
+    pace = 0;
+    send_markers(4'b0111, 54, 54);
+    model.advance();
+    if (model.link_lost[0] || model.link_lost[1] || model.link_lost[2] || !model.link_lost[3])
+      fail($sformatf("stimulus gives lost links %p, expected link 3 alone", model.link_lost));
+    wait_links_empty();
+    wait_clusters_done(50);
+    apb_read_register(STATUS, data);
+    if (data[7:4] != 4'b1000)
+      fail($sformatf("STATUS.link_lost %b after the backward jump, expected 1000", data[7:4]));
+    check_counters();
+
+    // a lost link counts nothing while disabled, and stays lost when enabled again
+    apb_write_register(CTRL, 32'h0000_0071);
+    model.disable_link(3);
+    for (int b = 55; b < 59; b++) begin
+      random_bucket(b, 2 + random_below(6), 3, 4'b0111);
+      send_marker(3, b);
+    end
+    send_markers(4'b0111, 59, 59);
+    model.advance();
+    wait_links_empty();
+    apb_write_register(CTRL, 32'h0000_00F1);
+    model.enable_link(3);
+    for (int b = 60; b < 64; b++) begin
+      random_bucket(b, 2 + random_below(6), 3, 4'b0111);
+      send_marker(3, b);
+    end
+    send_markers(4'b0111, 64, 65);
+    model.advance();
+    wait_links_empty();
+    wait_clusters_done(100);
+    apb_read_register(STATUS, data);
+    if (data[7:4] != 4'b1000)
+      fail($sformatf("STATUS.link_lost %b after link 3 was enabled again, expected 1000", data[7:4]));
+    check_counters();
+    $display("link_gap: sequence errors %0d %0d %0d %0d, %0d clusters before the clk reset",
+             model.sequence_errors[0], model.sequence_errors[1], model.sequence_errors[2],
+             model.sequence_errors[3], clusters_seen);
+
+    // a clk reset restarts every link
+    reset_both();
+    apb_read_register(STATUS, data);
+    if (data[7:4] != 0)
+      fail($sformatf("STATUS.link_lost %b after a clk reset", data[7:4]));
+    new_model();
+    apb_write_register(CTRL, 32'h0000_00F1);
+    for (int b = 5; b < 15; b++)
+      random_bucket(b, 2 + random_below(6), 3, 4'hF);
+    send_markers(4'hF, 15, 16);
+    model.advance();
+    finish_run();
+  endtask
+
+  // Markers beside hits of the next bucket, on either input of a level-one node and of the root, and with
+  // links disabled, under link stalls and output back-pressure. Every hit of a bucket is a cluster of its own
+  // at the same time, so a bucket's clusters leave in the order of its hits in the queue. Besides the model,
+  // that order is checked against the rule: link 0's hits, then link 1's, 2's and 3's, each in its own order.
+  task automatic run_marker_order();
+    // hits per link in the directed buckets, 0 for a marker
+    int directed[11][LINKS] = '{'{1, 1, 1, 1}, '{0, 1, 0, 0}, '{1, 1, 0, 0}, '{1, 0, 0, 0}, '{1, 1, 0, 0},
+                                '{0, 0, 1, 1}, '{1, 1, 1, 1}, '{1, 1, 0, 0}, '{2, 2, 2, 2}, '{0, 2, 0, 2},
+                                '{1, 1, 1, 1}};
+    bit [3:0] phase_links[4] = '{4'b1111, 4'b1101, 4'b1011, 4'b1100};
+    int expected[$];
+    int expected_bucket[$];
+    int expected_link[$];
+    int seen[$];
+    int bucket = 4;
+
+    watchdog_limit = 60000;
+    plan_patch_map(-1);
+    new_model();
+    reset_both();
+    start_core();
+    link_gap_percent = 40;
+    cluster_ready_percent = 60;
+    start_links();
+
+    fork
+      forever begin
+        @(posedge clk);
+        if (rst_n && cluster_valid && cluster_ready)
+          seen.push_back(crystal_at(cluster_data[CLUSTER_ROW_MIN_LSB +: 6], cluster_data[CLUSTER_COLUMN_MIN_LSB +: 6]));
+      end
+    join_none
+
+    foreach (phase_links[p]) begin
+      bit [3:0] links = phase_links[p];
+
+      if (p > 0) begin
+        apb_write_register(CTRL, {24'd0, links, 3'd0, 1'b1});
+        for (int n = 0; n < LINKS; n++)
+          if (links[n])
+            model.enable_link(n);
+          else
+            model.disable_link(n);
+      end
+
+      for (int k = 0; k < 70; k++) begin
+        int plan[LINKS];
+        bit [15:0] blocks_used = '0;
+        int fine = 40 + random_below(160);
+
+        for (int n = 0; n < LINKS; n++) begin
+          if (p == 0 && k < 11)
+            plan[n] = directed[k][n];
+          else
+            plan[n] = random_below(10) < 4 ? 0 : 1 + random_below(2);
+          if (!links[n])
+            plan[n] = 0;
+        end
+
+        for (int n = 0; n < LINKS; n++) begin
+          if (plan[n] == 0)
+            send_marker(n, bucket);
+          for (int h = 0; h < plan[n]; h++) begin
+            int block;
+            int crystal;
+            do
+              block = random_below(16);
+            while (blocks_used[block]);
+            blocks_used[block] = 1;
+            crystal = patch_crystal(block, random_below(3), random_below(3));
+            send_hit(n, crystal, bucket, fine, 1 + random_below(255));
+            expected.push_back(crystal);
+            expected_bucket.push_back(bucket);
+            expected_link.push_back(n);
+          end
+        end
+        bucket++;
+      end
+
+      send_markers(4'hF, bucket, bucket + 1);
+      bucket += 2;
+      model.advance();
+      wait_links_empty();
+      wait_clusters_done(100);
+    end
+
+    wait_clusters_done(300);
+    if (seen.size() != expected.size())
+      fail($sformatf("%0d clusters seen for %0d hits", seen.size(), expected.size()));
+    foreach (expected[i])
+      if (seen[i] != expected[i]) begin
+        int link = -1;
+        foreach (expected[j])
+          if (expected_bucket[j] == expected_bucket[i] && expected[j] == seen[i])
+            link = expected_link[j];
+        fail($sformatf("merged order: in bucket %0d a hit of link %0d leaves where link %0d's hit should",
+                       expected_bucket[i], link, expected_link[i]));
+      end
+    check_counters();
+    $display("marker_order: %0d hits in %0d buckets left in link order, %0d clusters checked", expected.size(),
+             bucket - 4, clusters_seen);
+    pass();
+  endtask
+
+  // The real pace, with every link sending one hit in each even bucket and a marker in each odd one: four hits
+  // in four cycles. The links queue what is not taken, so a block that takes less than one hit a cycle falls
+  // further behind with every bucket.
+  task automatic run_sparse_rate();
+    int buckets = 2400;
+    longint window_cycles;
+    longint measured;
+    longint finished;
+
+    watchdog_limit = 40000;
+    plan_patch_map(-1);
+    new_model();
+    for (int b = 0; b < buckets; b++) begin
+      pace = 2 * b;
+      if (b % 2 == 1) begin
+        for (int n = 0; n < LINKS; n++)
+          send_marker(n, b);
+      end else begin
+        int block = random_below(16);
+        int row_offset = random_below(2);
+        int column_offset = random_below(2);
+        int base_time = 30 + random_below(175);
+        for (int n = 0; n < LINKS; n++)
+          send_hit(n, patch_crystal(block, row_offset + n / 2, column_offset + n % 2), b,
+                   base_time + random_below(5), 1 + random_below(255));
+      end
+    end
+    pace = 2 * buckets;
+    send_markers(4'hF, buckets, buckets + 1);
+    model.advance();
+
+    reset_both();
+    start_core();
+    start_links();
+    measure_from = traffic_origin + 2 * buckets / 3;
+    wait_links_empty();
+    wait_clusters_done(300);
+
+    window_cycles = measure_end - measure_from + 1;
+    measured = hits_measured[0] + hits_measured[1] + hits_measured[2] + hits_measured[3];
+    finished = last_take_cycle - traffic_origin;
+    $display("sparse_rate: %0d hits in %0d cycles from cycle %0d, last word taken at cycle %0d for %0d buckets",
+             measured, window_cycles, 2 * buckets / 3, finished, buckets);
+    $display("FIGURE sparse_hits_per_cycle %.4f", real'(measured) / real'(window_cycles));
+    if (finished > 2 * buckets + 40)
+      fail($sformatf("links ended %0d cycles behind the pace", finished - 2 * buckets));
+    check_counters();
+    pass();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1472,6 +1781,10 @@ module lomnica_clu_tb;
       "overflow": run_overflow();
       "reset_clk": run_reset_clk();
       "reset_pclk": run_reset_pclk();
+      "short_buckets": run_short_buckets();
+      "link_gap": run_link_gap();
+      "marker_order": run_marker_order();
+      "sparse_rate": run_sparse_rate();
       default: fail("unknown +test name");
     endcase
   end

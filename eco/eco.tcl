@@ -309,10 +309,24 @@ report_corners eco_2_replaced
 
 # repair
 # Setup first, on the long nets that the added capacitance slows. Only cells on failing paths change,
-# none of the frozen layout is moved or removed, and its logic is not rebuilt.
+# none of the frozen layout is moved or removed, and its logic is not rebuilt. The frozen cells are held
+# at their size: an upsized cell finds no free site in place once its neighbours are locked, and moving it
+# breaks the frozen placement, so the repair buffers instead. Slew and capacitance get the margin of the
+# main flow, because the global-route estimate reads up to 6% under the extracted wires.
+set held_cells {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![info exists start_cell($name)]} continue
+    if {[lindex $start_cell($name) 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+}
+puts "frozen cells held at their size: [llength $held_cells]"
+
 global_route -start_incremental {*}$global_options
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -few_cells -skip_cell_moves -skip_buffer_removal -skip_remap
 
 # Hold is padded with clkdlybuf4s25 and clkdlybuf4s50 alone. A dlygate4sd3_1 is worth about seven
@@ -322,6 +336,9 @@ set other_buffers [get_lib_cells [list ${library}__buf_* ${library}__bufbuf_* ${
 set_dont_use $other_buffers
 repair_timing -hold -hold_margin 0.1 -skip_cell_moves
 unset_dont_use $other_buffers
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
 
 legalize
 take_off_wires eco_changes.rpt

@@ -49,11 +49,7 @@
       "+test=map_traffic",
       "+test=overflow",
       "+test=reset_clk",
-      "+test=reset_pclk",
-      "+test=short_buckets",
-      "+test=link_gap",
-      "+test=marker_order",
-      "+test=sparse_rate"
+      "+test=reset_pclk"
     ]
   },
   "spec": "doc/specification.rst",

@@ -224,7 +224,7 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        the link. Two successive words in step with each other but behind the link make it lost (STATUS.link_lost):
        the merge stops waiting for it, its words are counted, and a ``clk`` reset restarts all links. The interface
        gives what cannot be told modulo 64 and when software must restart the links.
-     - bench run link_gap, which fails on the old link input (watchdog, links stuck)
+     - bench run errors, second phase, which fails on the old link input (watchdog, links stuck)
    * - 29
      - An APB map write is granted on port 0 and ``rst_n`` falls 0.2 ns before the edge that loads the macro's
        inputs. The arbiter clears at once, the address multiplexer and chip select switch inside the sampling window,
@@ -232,15 +232,15 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
      - serious
      - The ``clk`` reset is asserted through its synchroniser as well as released, so every macro pin changes only
        after a rising edge and every path from the reset is timed. ``rst_n`` must be low for three ``clk`` cycles.
-     - bench runs reset_clk (a reset 0.2 ns ahead of each of twelve edges of a map write) with a check beside each
-       macro that stops the run when a pin changes away from a rising edge; it fails on the old synchroniser
+     - bench run reset_clk (a reset 0.2 ns ahead of each of twelve edges of a map write) with an assertion beside
+       each macro that fails when a pin changes in the low phase of ``clk``; it fails on the old synchroniser
    * - 30
      - With both banks free, the output stalled and closed buckets of one hit each, the reader starts a bucket a cycle,
        so buckets 2 to 6 are issued before both banks are full, and bucket 4 lands in row 0 among bucket 2's clusters.
      - none
      - None in the RTL. The reader counts the buckets that each row holds and starts one on a row that is not empty
        only while the row holds a single bucket and its bank is free, so bucket 4 waits.
-     - bench run short_buckets (one-hit buckets with the output held), which fails, with the rows' check that a
+     - bench run backlog, second phase (one-hit buckets with the output held), which fails, with the rows' check that a
        first hit never lands on an active row, when the single-bucket condition is taken out
    * - 31
      - A ``pclk`` reset falls just before the ``clk`` edge at which the core takes the held address and data of a map
@@ -248,10 +248,10 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        wrong entry or register.
      - none
      - None in the RTL. The held words have no reset (row 24), and the bridge raises a new request only after its
-       synchronisers have seen the acknowledge low. A simulation check now stops the run if a held word changes away
-       from its own clock's edge.
+       synchronisers have seen the acknowledge low. An assertion now fails the run if a held word changes in the low
+       phase of its own clock.
      - bench run reset_pclk (a ``pclk`` reset ahead of each of twelve ``clk`` edges of a map and a WINDOW write); the
-       check fails on a bridge with reset held words
+       assertion fails on a bridge with reset held words
    * - 32
      - Each link sends one hit in every even bucket and a marker in every odd one, one hit a cycle in all. The root
        spends a fifth cycle on every combined marker, and the distributor one on every skipped bucket, so the block
@@ -260,7 +260,7 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
      - A marker is overwritten by a later word of its own stream, in the link input and at the tail of each merge
        FIFO, and the distributor opens two buckets a cycle. Only runs of three or more empty buckets still cost
        cycles.
-     - bench run sparse_rate (0.9991 hits a cycle, 0.7992 on the old design)
+     - bench run real_rate, second phase (0.9991 hits a cycle, 0.7992 on the old design)
    * - 33
      - Link 0 sends a marker for 5 and then hit a of 6, link 1 a hit of 5 and then hit b of 6. By row 1's drop rule b
        leaves while the marker is dropped, so the order is b, a, against the rule that link 0's hits of a bucket come
@@ -269,7 +269,7 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
      - A marker on input 0 facing a hit of the next bucket on input 1 is dropped alone, and the hit waits for input
        0's next word, at both levels. The merged hit order is by bucket and link whatever the timing, and the model
        follows it. Row 1's rule stands for a marker on input 1.
-     - bench run marker_order, with random gaps on the links, which fails on the old merge node
+     - bench run late_hits, second phase, with random gaps on the links, which fails on the old merge node
 
 Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
 plan, which was given the statement of work and the specification. Rows 28 to 33 come from a second review of the

@@ -337,9 +337,9 @@ flops (the map port 0 arbiter, the splitter's and reader's valid flags), so an a
 reset just before an edge could switch an address multiplexer or a chip select inside the sampling window, and a
 kept map entry could be written wrongly. The ``clk`` reset is therefore asserted through its synchroniser as well as
 released, and every path from it to a macro pin is timed like any other. The flops that drive address or data pins
-carry no reset, and the flops behind the chip selects are reset, so no port is enabled during reset. In simulation a
-check beside each macro stops the run when one of its inputs changes away from a rising edge. The map is not reset,
-and software loads it before it sets CTRL.enable.
+carry no reset, and the flops behind the chip selects are reset, so no port is enabled during reset. An assertion
+beside each macro fails the run when one of its inputs changes in the low phase of ``clk``, which zero-delay
+simulation would otherwise pass. The map is not reset, and software loads it before it sets CTRL.enable.
 
 The kit gives typical Liberty only for these macros. Every figure below that rests on their delays is an estimate,
 and the constraints add 10% to their cell delays at the slow corner.
@@ -488,10 +488,10 @@ so an empty bucket between two buckets with hits costs nothing, and a run of L e
 cycles of opening. At the real pace such a run brings 2L cycles, so the limit binds only where the buckets with hits
 carry more than one hit a cycle, as in the example.
 
-The bench run sparse_rate checks this limit with every other bucket empty. Each link sends one hit in every even
-bucket and a marker in every odd one, four hits in four cycles, for 2,400 buckets at the real pace, and the links
-queue what is not taken. The run reports ``FIGURE sparse_hits_per_cycle``, the hits taken per cycle over the last two
-thirds of the run, and fails when the links end more than 40 cycles behind the pace or a cluster differs from the
+The second phase of the bench run real_rate checks this limit with every other bucket empty. Each link sends one hit in
+every even bucket and a marker in every odd one, four hits in four cycles, for 2,400 buckets at the real pace, and the
+links queue what is not taken. The run reports ``FIGURE sparse_hits_per_cycle``, the hits taken per cycle over the last
+two thirds of the run, and fails when the links end more than 40 cycles behind the pace or a cluster differs from the
 model. It measures 0.9991 (3,200 hits in 3,203 cycles), and the links end 2 cycles behind the pace.
 
 A row can start bucket n+2 only when its bank has finished bucket n-2, which takes h reads, six cycles of pipeline and

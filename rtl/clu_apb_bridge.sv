@@ -113,23 +113,10 @@ module clu_apb_bridge (
     apb_rdata <= (complete && !response_error) ? response_rdata : 32'h0;
   end
 
-`ifndef SYNTHESIS
-  // Simulation check: the request words cross to the clk side as held words, so they may change only in
-  // the time step of a rising pclk edge. An asynchronous reset on them would change them while the clk side
-  // may be sampling them, and a zero-delay run would show no harm.
-  realtime last_edge;
-
-  initial last_edge = -1.0;
-
-  /* verilator lint_off BLKSEQ */
-  always @(posedge pclk) last_edge = $realtime;
-  /* verilator lint_on BLKSEQ */
-
-  always @(request_write or request_address or request_wdata) begin
-    if (last_edge >= 0.0 && $realtime != last_edge) begin
-      $fatal(1, "%m: held word changed at %0t, away from a rising pclk edge", $realtime);
-    end
-  end
-`endif
+  // The request words cross to the clk side as held words, so they may change only at a rising pclk edge and
+  // hold through the low phase. An asynchronous reset on them would change them while the clk side may be
+  // sampling them, and a zero-delay run would show no harm.
+  assert property (@(edge pclk) !pclk && !$isunknown($past({request_write, request_address, request_wdata}))
+                   |-> $stable({request_write, request_address, request_wdata}));
 
 endmodule

@@ -55,24 +55,12 @@ module clu_map_ram (
     .dout1  (macro_port1_data)
   );
 
-`ifndef SYNTHESIS
-  // Simulation check: the macro samples these pins on the rising edge, so they may change only in the time
-  // step of a rising clk edge. A change at any other time comes from an asynchronous path, such as a reset
+  // The macro samples its inputs on the rising edge, so they may change only at a rising clk edge and hold
+  // through the low phase. A change in the low phase comes from an asynchronous path, such as a reset
   // assertion, and could fall inside the sampling window, which zero-delay simulation would never show.
-  realtime last_edge;
-
-  initial last_edge = -1.0;
-
-  /* verilator lint_off BLKSEQ */
-  always @(posedge clk) last_edge = $realtime;
-  /* verilator lint_on BLKSEQ */
-
-  always @(port0_enable or port0_write or port0_address or port0_write_data or port1_enable
-           or port1_address) begin
-    if (last_edge >= 0.0 && $realtime != last_edge) begin
-      $fatal(1, "%m: macro input changed at %0t, away from a rising clk edge", $realtime);
-    end
-  end
-`endif
+  assert property (@(edge clk) !clk && !$isunknown($past({port0_enable, port0_write, port0_address,
+                                                          port0_write_data, port1_enable, port1_address}))
+                   |-> $stable({port0_enable, port0_write, port0_address,
+                                port0_write_data, port1_enable, port1_address}));
 
 endmodule

@@ -356,23 +356,10 @@ module clu_regs
     end
   end
 
-`ifndef SYNTHESIS
-  // Simulation check: the response words cross to the pclk side as held words, so they may change only in
-  // the time step of a rising clk edge. An asynchronous reset on them would change them while the pclk side
-  // may be sampling them, and a zero-delay run would show no harm.
-  realtime last_edge;
-
-  initial last_edge = -1.0;
-
-  /* verilator lint_off BLKSEQ */
-  always @(posedge clk) last_edge = $realtime;
-  /* verilator lint_on BLKSEQ */
-
-  always @(response_rdata or response_error) begin
-    if (last_edge >= 0.0 && $realtime != last_edge) begin
-      $fatal(1, "%m: held word changed at %0t, away from a rising clk edge", $realtime);
-    end
-  end
-`endif
+  // The response words cross to the pclk side as held words, so they may change only at a rising clk edge and
+  // hold through the low phase. An asynchronous reset on them would change them while the pclk side may be
+  // sampling them, and a zero-delay run would show no harm.
+  assert property (@(edge clk) !clk && !$isunknown($past({response_rdata, response_error}))
+                   |-> $stable({response_rdata, response_error}));
 
 endmodule

@@ -554,13 +554,39 @@ module lomnica_clu_tb;
       fail("stimulus sent a late hit after its previous bucket closed");
   endtask
 
-  task automatic finish_run();
+  task automatic finish_phase();
     wait_links_empty();
     wait_clusters_done(300);
     check_counters();
     $display("%s: %0d clusters checked, %0d hits taken", test_name, clusters_seen,
              hits_taken[0] + hits_taken[1] + hits_taken[2] + hits_taken[3]);
+  endtask
+
+  task automatic finish_run();
+    finish_phase();
     pass();
+  endtask
+
+  // A run may hold a second phase, which starts from the settings that a run starts with.
+  task automatic next_phase(longint cycles);
+    watchdog_limit = cycle + cycles;
+    links_running = 0;
+    window_setting = 30;
+    spread_setting = 40;
+    bin_shift_setting = 2;
+    link_enable_setting = 4'hF;
+    link_gap_percent = 0;
+    cluster_ready_percent = 100;
+    pace = 0;
+    map_image.delete();
+    for (int n = 0; n < LINKS; n++) begin
+      words_taken[n] = 0;
+      hits_taken[n] = 0;
+      hits_measured[n] = 0;
+    end
+    measure_from = 0;
+    measure_end = 0;
+    clusters_seen = 0;
   endtask
 
   // runs
@@ -680,7 +706,6 @@ module lomnica_clu_tb;
     apb_write_register(PEAK, 0);
     apb_expect(PEAK, data[14:8], "PEAK after clear");
     check_counters();
-    pass();
   endtask
 
   task automatic run_stalls();
@@ -919,7 +944,7 @@ module lomnica_clu_tb;
     start_core();
     link_gap_percent = 20;
     start_links();
-    finish_run();
+    finish_phase();
   endtask
 
   task automatic run_errors();
@@ -975,7 +1000,7 @@ module lomnica_clu_tb;
     model.advance();
     if (model.stale_words != 2)
       fail($sformatf("stimulus gives %0d stale words, expected 2", model.stale_words));
-    finish_run();
+    finish_phase();
   endtask
 
   task automatic run_silence();
@@ -1071,7 +1096,7 @@ module lomnica_clu_tb;
     $display("backlog: %0d buckets in use with the output held, %0d words waiting on link 0", used,
              link_words[0].size());
     cluster_ready_percent = 70;
-    finish_run();
+    finish_phase();
   endtask
 
   task automatic run_map_traffic();
@@ -1456,7 +1481,7 @@ module lomnica_clu_tb;
   // banks fill at once. A bucket that started on a row which still holds two buckets would mix its hits with
   // theirs (the rows check that a first hit never lands on an active row).
   task automatic run_short_buckets();
-    watchdog_limit = 40000;
+    next_phase(40000);
     plan_patch_map(-1);
     new_model();
     for (int b = 0; b < 120; b++)
@@ -1485,7 +1510,7 @@ module lomnica_clu_tb;
     bit [31:0] data;
     int expected_sequence[LINKS] = '{2, 2, 1, 2};
 
-    watchdog_limit = 40000;
+    next_phase(40000);
     plan_patch_map(-1);
     new_model();
     reset_both();
@@ -1622,7 +1647,7 @@ module lomnica_clu_tb;
     int seen[$];
     int bucket = 4;
 
-    watchdog_limit = 60000;
+    next_phase(60000);
     plan_patch_map(-1);
     new_model();
     reset_both();
@@ -1719,7 +1744,7 @@ module lomnica_clu_tb;
     longint measured;
     longint finished;
 
-    watchdog_limit = 40000;
+    next_phase(40000);
     plan_patch_map(-1);
     new_model();
     for (int b = 0; b < buckets; b++) begin
@@ -1770,21 +1795,29 @@ module lomnica_clu_tb;
 
     case (test_name)
       "workload": run_workload();
-      "real_rate": run_real_rate();
+      "real_rate": begin
+        run_real_rate();
+        run_sparse_rate();
+      end
       "stalls": run_stalls();
       "apb": run_apb();
-      "late_hits": run_late_hits();
-      "errors": run_errors();
+      "late_hits": begin
+        run_late_hits();
+        run_marker_order();
+      end
+      "errors": begin
+        run_errors();
+        run_link_gap();
+      end
       "silence": run_silence();
-      "backlog": run_backlog();
+      "backlog": begin
+        run_backlog();
+        run_short_buckets();
+      end
       "map_traffic": run_map_traffic();
       "overflow": run_overflow();
       "reset_clk": run_reset_clk();
       "reset_pclk": run_reset_pclk();
-      "short_buckets": run_short_buckets();
-      "link_gap": run_link_gap();
-      "marker_order": run_marker_order();
-      "sparse_rate": run_sparse_rate();
       default: fail("unknown +test name");
     endcase
   end

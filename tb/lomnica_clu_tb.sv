@@ -1183,8 +1183,13 @@ module lomnica_clu_tb;
     send_hit(1, patch_crystal(11, 0, 1), 10, 2, 50);
     send_markers(4'b1101, 10, 10);
     send_markers(4'hF, 11, 12);
+    // buckets of 61 hits, 29 of them dropped each, so that QUEUE_DROPS passes 512
+    for (int b = 13; b < 32; b++)
+      for (int h = 0; h < 61; h++)
+        send_hit(h % 4, patch_crystal(b % 16, h % 2, (h / 2) % 2), b, 100 + h % 5, 1 + h);
+    send_markers(4'hF, 32, 33);
     model.advance();
-    if (model.queue_drops != 1 || model.cell_drops == 0 || model.split_drops != 2 || model.dead_drops != 1)
+    if (model.queue_drops != 552 || model.cell_drops == 0 || model.split_drops != 2 || model.dead_drops != 1)
       fail($sformatf("overflow stimulus gives queue %0d cell %0d split %0d dead %0d drops", model.queue_drops,
                      model.cell_drops, model.split_drops, model.dead_drops));
 
@@ -1626,8 +1631,23 @@ module lomnica_clu_tb;
     apb_write_register(CTRL, 32'h0000_00F1);
     for (int b = 5; b < 15; b++)
       random_bucket(b, 2 + random_below(6), 3, 4'hF);
-    send_markers(4'hF, 15, 16);
+
+    // the same backward jump on link 0, which the merge sees on input 0 of both levels
+    for (int b = 15; b < 25; b++)
+      random_bucket(b, 2 + random_below(6), 3, b < 17 ? 4'hF : 4'b1110);
+    pace = int'(cycle - traffic_origin) + 200;
+    for (int b = 56; b < 60; b++)
+      random_bucket(b, 1 + random_below(3), 2, 4'b0001);
+    pace = 0;
+    send_markers(4'b1110, 25, 26);
     model.advance();
+    if (!model.link_lost[0] || model.link_lost[1] || model.link_lost[2] || model.link_lost[3])
+      fail($sformatf("stimulus gives lost links %p, expected link 0 alone", model.link_lost));
+    wait_links_empty();
+    wait_clusters_done(100);
+    apb_read_register(STATUS, data);
+    if (data[7:4] != 4'b0001)
+      fail($sformatf("STATUS.link_lost %b after link 0's backward jump, expected 0001", data[7:4]));
     finish_run();
   endtask
 

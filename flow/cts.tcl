@@ -102,7 +102,10 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_corners 4_cts_before_repair
 
+set held_port_nets [port_nets]
+set_dont_touch $held_port_nets
 repair_timing -setup -hold -hold_margin 0.1
+unset_dont_touch $held_port_nets
 detailed_placement
 check_placement -verbose
 

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 3_3_scan_stitch
 
 estimate_parasitics -placement
+set held_port_nets [port_nets]
+set_dont_touch $held_port_nets
 repair_design
 
 # tie cells
@@ -30,6 +32,7 @@ set scan_enable_nets [get_nets {scan_en scan_enable_*}]
 set_dont_touch $scan_enable_nets
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 unset_dont_touch $scan_enable_nets
+unset_dont_touch $held_port_nets
 detailed_placement
 check_placement -verbose
 

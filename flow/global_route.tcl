@@ -49,6 +49,8 @@ report_corners 5_1_global_route_before_repair
 # Extraction reads slews a little slower than the global route's estimate (0.77 ns against the 0.75 ns
 # limit on five pins of run 019), so the electrical repair keeps a 20% margin.
 global_route -start_incremental
+set held_port_nets [port_nets]
+set_dont_touch $held_port_nets
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
@@ -59,6 +61,7 @@ global_route -end_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+unset_dont_touch $held_port_nets
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

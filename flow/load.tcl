@@ -34,6 +34,24 @@ proc set_layers {} {
     set_routing_layers -signal met1-met4 -clock met3-met4
 }
 
+# Nets between a port and the buffer that buffer_ports put behind it (input* or output*). Repair holds
+# them while it works, so that no port loses that buffer (timing repair removed the one behind
+# cluster_ready in run 022). Other port nets, such as scan_en into its tree or the scan ports' long wires
+# to the chain ends, stay free for repair.
+proc port_nets {} {
+    set nets {}
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set buffer [[[lindex $iterms 0] getInst] getName]
+        if {![string match {input[0-9]*} $buffer] && ![string match {output[0-9]*} $buffer]} continue
+        lappend nets [$net getName]
+    }
+    return [get_nets $nets]
+}
+
 proc load_stage {stage} {
     read_libraries
     read_db $::run_dir/$stage.odb

@@ -59,7 +59,9 @@ module clu_distributor
   // bucket table
   entry_state_t entry_state [TABLE_ENTRIES];
   logic [5:0]   entry_count [TABLE_ENTRIES];
-  logic         entry_overflow [TABLE_ENTRIES];
+  // A packed vector, so that every tool names flag i as bit i; as a one-bit unpacked array with a reset, the
+  // sign-off's reading of the RTL numbered the flags from the other end and paired them wrongly.
+  logic [TABLE_ENTRIES-1:0] entry_overflow;
 
   // pointers, all internal bucket numbers
   logic                    started;

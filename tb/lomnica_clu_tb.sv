@@ -1648,6 +1648,26 @@ module lomnica_clu_tb;
     apb_read_register(STATUS, data);
     if (data[7:4] != 4'b0001)
       fail($sformatf("STATUS.link_lost %b after link 0's backward jump, expected 0001", data[7:4]));
+
+    // link 2 lost the same way, and then 520 more words on it, so that its SEQUENCE_ERRORS passes 512
+    for (int b = 27; b < 37; b++)
+      random_bucket(b, 2 + random_below(6), 3, b < 29 ? 4'b1110 : 4'b1010);
+    pace = int'(cycle - traffic_origin) + 200;
+    for (int b = 70; b < 74; b++)
+      random_bucket(b, 1 + random_below(3), 2, 4'b0100);
+    pace = 0;
+    for (int k = 0; k < 520; k++)
+      send_marker(2, 74 + k / 8);
+    send_markers(4'b1010, 37, 38);
+    model.advance();
+    if (!model.link_lost[2] || model.sequence_errors[2] < 512)
+      fail($sformatf("stimulus gives link 2 lost %0d with %0d sequence errors", model.link_lost[2],
+                     model.sequence_errors[2]));
+    wait_links_empty();
+    wait_clusters_done(100);
+    apb_read_register(STATUS, data);
+    if (data[7:4] != 4'b0101)
+      fail($sformatf("STATUS.link_lost %b after link 2's backward jump, expected 0101", data[7:4]));
     finish_run();
   endtask
 

@@ -47,13 +47,11 @@ report_corners 5_1_global_route_before_repair
 # Long nets that placement's estimate took as short, such as test_mode across the die, get their
 # buffers here.
 # Extraction reads slews a little slower than the global route's estimate (0.77 ns against the 0.75 ns
-# limit on five pins of run 019), so the electrical repair keeps a 20% margin. Wires are held to 600 um
-# between repeaters as well: a clkbuf_16 that drove 1.5 mm of wire from the bay to the APB channel read
-# 0.60 ns on the estimate and 0.77 ns extracted (run 024 trial).
+# limit on five pins of run 019), so the electrical repair keeps a 20% margin.
 global_route -start_incremental
 set held_port_nets [port_nets]
 set_dont_touch $held_port_nets
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
@@ -62,7 +60,7 @@ global_route -end_incremental
 # The repair's repeaters can leave slow edges on detoured nets, so the electrical repair runs once more.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_touch $held_port_nets
 detailed_placement
 global_route -end_incremental

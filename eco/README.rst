@@ -57,17 +57,24 @@ The order in ``eco.tcl`` is:
 2. Remove the fill, open an incremental global route, and replace the banned instances.
 3. Legalize the new and grown cells with every other cell locked, take the wires off each net whose
    pins changed or moved, and route those nets globally (``reports/eco_2_replaced.*``).
-4. Repair slew and capacitance, then setup on failing paths alone, without moving or removing cells of
-   the frozen layout. Hold is then padded with clkdlybuf4s25 and clkdlybuf4s50 alone (every other buffer
-   is barred for that step), with the frozen design's 0.1 ns hold margin.
-5. Legalize and route globally again (``reports/eco_3_global_route.*``), then route in detail, check
-   antennas (one round of diodes and routing if any are left), fill and connect the supplies.
-6. Write ``6_final.odb``, ``.def``, ``.v`` and ``.lef``, extract ``6_final_{slow,typical,fast}.spef`` with
+4. Repair slew and capacitance with the main flow's 20% margin, then setup on failing paths alone. Every
+   frozen cell is held at its size meanwhile, so the repair buffers and never grows a frozen cell that
+   would then have to move (run 021 moved one that way). Hold is then padded with clkdlybuf4s25 and
+   clkdlybuf4s50 alone (every other buffer is barred for that step), with the frozen design's 0.1 ns hold
+   margin.
+5. Legalize and route globally again (``reports/eco_3_global_route.*``), then route in detail and check
+   antennas (one round of diodes and routing if any are left).
+6. Extract the routed layout at ss with the updated rules (``reports/eco_routed.electrical.rpt``), repair
+   slew and capacitance once more on those parasitics with a 10% margin and the frozen cells held, and
+   route the touched nets again. The global-route estimate read a 1.5 mm net under its extracted slew in
+   run 023 (0.78 ns against 0.75). Then fill and connect the supplies.
+7. Write ``6_final.odb``, ``.def``, ``.v`` and ``.lef``, extract ``6_final_{slow,typical,fast}.spef`` with
    the updated rules, and report timing at both corners (``reports/6_final.*``).
 
-``reports/eco_changes.rpt`` lists every cell that the ECO added, resized or moved. A start cell that
-moved and is not a hold cell must be named under ``except`` in ``signoff/eco.toml`` with its reason, or
-the frozen placement check fails on it.
+``reports/eco_changes.rpt`` and ``reports/eco_changes_routed.rpt`` list every cell that the ECO added,
+resized or moved, before and after the repair on the routed wires. A start cell that moved and is not a
+hold cell must be named under ``except`` in ``signoff/eco.toml`` with its reason, or the frozen placement
+check fails on it, and a name there that matches no change fails it too.
 
 Running it
 ----------

@@ -364,6 +364,34 @@ if {$antenna_nets > 0} {
     check_antennas -report_file $report_dir/eco_antennas.rpt
 }
 
+# repair on the routed wires
+# The global-route estimate reads some long nets well under their extracted wires on the update's rules:
+# a clkbuf_16 driving 1.5 mm of wire read 0.78 ns of slew extracted in run 023's ECO (0.75 allowed). So the
+# routed layout is extracted at ss, each net still over a limit is repaired on those parasitics with the
+# frozen cells held at their size again, and the touched nets are routed once more.
+extract_parasitics {*}$extract_options -ext_model_file $update_dir/rules.openrcx.sky130A.max.rcx
+write_spef $run_dir/eco_routed_slow.spef
+read_spef -corner slow $run_dir/eco_routed_slow.spef
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_routed.electrical.rpt
+foreach inst $held_cells {
+    $inst setDoNotTouch 1
+}
+global_route -start_incremental {*}$global_options
+repair_design -slew_margin 10 -cap_margin 10
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+legalize
+take_off_wires eco_changes_routed.rpt
+global_route -end_incremental {*}$global_options
+detailed_route {*}$detail_options
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas_routed.rpt]
+if {$antenna_nets > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route {*}$detail_options
+    check_antennas -report_file $report_dir/eco_antennas_routed.rpt
+}
+
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

@@ -256,8 +256,8 @@ slot, or that none did.
 
 Cells are never merged. A shower whose hits arrive in an unlucky order can therefore leave as two touching clusters
 (columns 5, 7 and 6 in that order give two), as the statement of work's first-match cells imply. The merged order is
-fixed, so the model predicts each such case, and the workload run reports how often it happens (243 touching pairs
-among 8,710 clusters).
+fixed, so the model predicts each such case, and the workload run reports how often it happens (242 touching pairs
+among 8,709 clusters).
 
 Result banks, splitter, averager and collector
 ==============================================
@@ -426,7 +426,7 @@ Throughput
 
 The target is 0.98 hits per cycle, sustained, which the bench run workload measures as ``FIGURE hits_per_cycle`` from
 cycle 4,000 on, once the queue has filled. The run sends 1,400 buckets of 8 to 32 hits, 16 on average, on all four
-links with the output always ready. It measured 0.9999 (17,950 hits in 17,952 cycles), with 8,710 clusters and 619
+links with the output always ready. It measured 0.9999 (17,950 hits in 17,952 cycles), with 8,709 clusters and 619
 splits.
 
 With buckets of that size the reader sets the rate. It reads one slot a cycle and starts the next bucket in the cycle
@@ -525,10 +525,10 @@ keeps the links clear of back-pressure from the table. The links must also finis
      - Measured
    * - Mean occupancy, middle third
      -
-     - 5.9
+     - 6.50
    * - Mean occupancy, last third
      - middle third + 1
-     - 6.4
+     - 7.15
    * - PEAK
      - 32
      - 21
@@ -556,7 +556,8 @@ count nearest the planned 34,000 (run 000).
 
 Each step adds about 2,200 cells: a cell in each row, an entry in each result bank and a slot in each of the
 collector's two sort buffers. CELLS_PER_ROW is 10. The RTL fixes made since then took the netlist to 34,397 cells and
-9,960 registers (run 017).
+9,960 registers (run 017), and the second review's fixes (design review, rows 28 to 33) to 35,233 cells and 10,012
+registers (run 022).
 
 Floorplan
 =========
@@ -577,7 +578,8 @@ CORE_WIDTH and CORE_HEIGHT. It comes from the scan-inserted netlist of that run 
 
 Starting utilization on the frozen outline is 46.0%. The first plan's 2,390 x 956 um assumed about 10 um2 a cell,
 where the netlist needs about 14 um2 a cell with scan. Later RTL changes need a reason from a report, a review or a
-failing test, and leave the outline as it is.
+failing test, and leave the outline as it is. The second review's fixes (run 022) added 0.4% of cell area on the same
+outline.
 
 The strip is not much taller than two macros (833 um for the queues and 893 um for the maps, in a core 1,025 um
 high). Signals use met1 to met4, and met1 to met4 are blocked over every macro, so no bus can cross one. The hit and
@@ -815,9 +817,10 @@ change is a patch that make applies to a copy. The steps are:
 #. list the banned instances and replace each by allowed cells of the same function (a mux4 by mux2 cells, an a2111oi
    or o2111ai by two levels of smaller gates), placed incrementally in the free space,
 #. extract with the new RC rules and repair setup, mainly on the long nets between the macro channels and the bay,
-   where the added capacitance lands,
+   where the added capacitance lands, with every frozen cell held at its size so that none has to move,
 #. repair hold with ``clkdlybuf4s25`` and ``clkdlybuf4s50`` in place of the banned delay cells,
-#. route the changed nets incrementally and write the database.
+#. route the changed nets incrementally, extract the routed layout, repair any slew or capacitance still over its
+   limit on those parasitics, route again and write the database.
 
 At ff_n40C_1v95 and a light load, ``clkdlybuf4s50_1`` gives about 0.30 ns and ``clkdlybuf4s25_1`` about 0.15 ns,
 against 0.36 ns for ``dlygate4sd3_1`` in the same 10 um2 footprint, so each delay cell is replaced one for one or by
@@ -829,11 +832,17 @@ Verification
 ============
 
 The testbench checks every run against the reference model. The sign-off's mutant check changes one piece of logic
-at a time and counts the mutant as caught when a run of the testbench fails. It catches 30 of 30 mutants drawn over
-all modules and 17 of 20 drawn in control logic. The three survivors change no port behaviour:
+at a time and counts the mutant as caught when a run of the testbench fails. On the RTL of run 023 it catches 29 of
+30 mutants drawn over all modules and 18 of 20 drawn in control logic. The three survivors change no cluster and no
+counter:
 
-* ``table_open`` in ``clu_distributor`` stuck at 1, drawn twice (the whole signal, and its use in the count update).
-  The table then clears, every cycle, the count and overflow flag of the entry after the newest bucket. That entry is
-  free, or, with the table full, it holds the oldest live bucket, whose count and flag the reader has already taken.
+* ``newest_valid`` in ``clu_merge_tree`` never set. The merge FIFOs then never overwrite a marker, and only the link
+  inputs drop markers. The effect is on the rate alone, and only while a marker sits in a FIFO that is not backed
+  up. The runs with every other bucket empty (real_rate's second phase) and a trial with markers on links 0 and 1
+  beside three hits a bucket on links 2 and 3 both gave 0.9991 hits a cycle with and without the mutant, because the
+  link inputs drop the markers first whenever the tree is backed up. No run that tells them apart has been found.
+* ``word_marker`` inverted where the distributor picks the closing bound for a word two buckets ahead. The bound
+  never stands above the newest bucket B once the first word is in, so both candidates, B+1 and B+2, are raises in
+  every reachable state and the choice changes nothing.
 * ``pipe1_last`` in ``clu_splitter`` loaded in every cycle rather than only with a request. ``gather_last`` is read
   only together with the valid bit of a request, and in that cycle both versions load the same value.

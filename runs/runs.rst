@@ -248,3 +248,33 @@ the sign-off deck's.
      - 0
      - 51.0%, 72.6%
      - SIGNOFF PASS (base); own buffer for each SRAM clock pin; ECO open on one slew pin and one moved cell
+   * - 022
+     - 35,233
+     - whole sign-off
+     - +0.385
+     - 0
+     - 0.091
+     - 0
+     - 0
+     - 51.0%, 72.6%
+     - second review's RTL changes; FAIL on a port without its buffer and on the overflow flags' naming
+   * - 023
+     - 35,233
+     - whole sign-off, ECO
+     - +0.734
+     - 0
+     - 0.092
+     - 0
+     - 0
+     - 51.2%, 72.8%
+     - SIGNOFF PASS (base and ECO); port nets held during repair; ECO with frozen cells held, repaired once more after routing
+   * - 024
+     - 35,233
+     - finish (trials)
+     - +0.441
+     - 0
+     - 0.089
+     - 0
+     - 0
+     - 51.2%, 72.8%
+     - capture registers of each SRAM read port on buffers of their own; groups met, clk skew or ECO slew broke; not kept

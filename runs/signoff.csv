@@ -1,33 +1,35 @@
 name,figure,value
-lomnica_clu-base,bench_cycles,22147
+lomnica_clu-base,bench_cycles,22148
 lomnica_clu-base,bench_hits_per_cycle,0.9999
 lomnica_clu-base,bench_peak_buckets,21
-lomnica_clu-base,cell_area_um2,563463
+lomnica_clu-base,bench_sparse_hits_per_cycle,0.9991
+lomnica_clu-base,cell_area_um2,571089
 lomnica_clu-base,core_area_um2,2.6255e+06
 lomnica_clu-base,die_area_um2,2.70448e+06
-lomnica_clu-base,excepted_endpoints,1564
+lomnica_clu-base,excepted_endpoints,1562
 lomnica_clu-base,exceptions,18
-lomnica_clu-base,hold_slack_ns,0.085998
+lomnica_clu-base,hold_slack_ns,0.091721
 lomnica_clu-base,max_delays_ns,12.5
 lomnica_clu-base,period_ns,12.5
-lomnica_clu-base,power_mw,93.5522
-lomnica_clu-base,setup_slack_ns,0.883734
-lomnica_clu-base,synth_cells,34294
-lomnica_clu-base,timed_endpoints,50665
-lomnica_clu-base,wire_length_um,2.32672e+06
-lomnica_clu-eco,bench_cycles,22147
+lomnica_clu-base,power_mw,94.2121
+lomnica_clu-base,setup_slack_ns,0.733527
+lomnica_clu-base,synth_cells,35227
+lomnica_clu-base,timed_endpoints,51278
+lomnica_clu-base,wire_length_um,2.44332e+06
+lomnica_clu-eco,bench_cycles,22148
 lomnica_clu-eco,bench_hits_per_cycle,0.9999
 lomnica_clu-eco,bench_peak_buckets,21
-lomnica_clu-eco,cell_area_um2,564728
+lomnica_clu-eco,bench_sparse_hits_per_cycle,0.9991
+lomnica_clu-eco,cell_area_um2,571647
 lomnica_clu-eco,core_area_um2,2.6255e+06
 lomnica_clu-eco,die_area_um2,2.70448e+06
-lomnica_clu-eco,excepted_endpoints,1564
+lomnica_clu-eco,excepted_endpoints,1562
 lomnica_clu-eco,exceptions,18
-lomnica_clu-eco,hold_slack_ns,0.084092
+lomnica_clu-eco,hold_slack_ns,0.095409
 lomnica_clu-eco,max_delays_ns,12.5
 lomnica_clu-eco,period_ns,12.5
-lomnica_clu-eco,power_mw,94.4199
-lomnica_clu-eco,setup_slack_ns,0.82848
-lomnica_clu-eco,synth_cells,34294
-lomnica_clu-eco,timed_endpoints,50665
-lomnica_clu-eco,wire_length_um,2.32964e+06
+lomnica_clu-eco,power_mw,95.1124
+lomnica_clu-eco,setup_slack_ns,0.581106
+lomnica_clu-eco,synth_cells,35227
+lomnica_clu-eco,timed_endpoints,51278
+lomnica_clu-eco,wire_length_um,2.44493e+06

@@ -91,3 +91,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_hits_per_cycle"
 min = 0.98
+
+# outline frozen at RTL freeze: core 2,560.82 x 1,025.44 um (aspect 2.5 at 46% starting utilization)
+# with four rows of margin, die 2,582.58 x 1,047.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 2704500

@@ -1,10 +1,10 @@
-# Skew of clk over every sink, and from each SRAM read port to its capture registers, at one corner
+# Skew of clk over every sink at one corner, and, as information, from each SRAM read port to its
+# capture registers
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
 set corner $::env(CORNER)
 set clock_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.7}]
-set macro_limit [expr {[info exists ::env(MACRO_SKEW_LIMIT)] ? $::env(MACRO_SKEW_LIMIT) : 0.1}]
 
 read_single_corner $corner
 set stage $::env(STAGE)
@@ -59,9 +59,12 @@ line ""
 line [format "%-24s %6s %10s %10s %9s %9s  %s" group sinks early_ns late_ns skew_ns limit_ns verdict]
 line [format "%-24s %6d %10.3f %10.3f %9.3f %9.3f  %s" clk [llength $sinks] $early $late $skew $clock_limit \
     [judge $skew $clock_limit]]
+line ""
+line [format "%-24s %6s %10s %10s %9s %18s" "read port" sinks early_ns late_ns skew_ns late_after_macro_ns]
 
 # each macro port against its capture registers
-# The capture registers of a port are the flops that its dout pins reach. Walking back from their data and
+# This has no limit of its own: the SRAM timing model makes the sign-off's hold check see a capture register
+# clocked later than its macro. late_after_macro_ns is how much later the last one is clocked. The capture registers of a port are the flops that its dout pins reach. Walking back from their data and
 # enable pins then finds the port's clock pin and the flop that enables the capture. The scan pins (SCD, SCE)
 # are left out of that walk, because the chain enters from unrelated registers.
 set macros {}
@@ -98,24 +101,25 @@ foreach macro [lsort $macros] {
             }
         }
         incr groups
-        # A port whose clock pin is not on clk has no skew to judge, and fails.
+        # A port whose clock pin is not on clk cannot be reported, and fails.
         if {$name eq ""} {
-            line [format "%-24s %6d %10s %10s %9s %9.3f  %s" $macro/dout$port [llength $group] - - - \
-                $macro_limit [judge 1e9 $macro_limit]]
+            incr ::failures
+            line [format "%-24s %6d  read clock not found on clk: FAIL" $macro/dout$port [llength $group]]
             continue
         }
         lassign [spread $group] early late skew
-        line [format "%-24s %6d %10.3f %10.3f %9.3f %9.3f  %s" $name [llength $group] \
-            $early $late $skew $macro_limit [judge $skew $macro_limit]]
+        line [format "%-24s %6d %10.3f %10.3f %9.3f %18.3f" $name [llength $group] \
+            $early $late $skew [expr {$late - [arrival [get_pins $name]]}]]
     }
-    # A macro whose read data reaches no register cannot be checked, and so fails.
+    # A macro whose read data reaches no register cannot be reported, and so fails.
     if {!$groups} {
-        line [format "%-24s %6d %10s %10s %9s %9.3f  %s" $macro 0 - - - $macro_limit [judge 1e9 $macro_limit]]
+        incr ::failures
+        line [format "%-24s %6d  no capture register found: FAIL" $macro 0]
     }
 }
 close $report
 
 if {$failures} {
-    puts "clock skew at $corner: $failures over the limit"
+    puts "clock skew at $corner: $failures failures"
     exit 1
 }

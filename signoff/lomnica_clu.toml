@@ -17,14 +17,19 @@ sdc = ["constraints/shift.sdc"]
 
 # kit macros
 # The layout reads run-time copies of the SRAM LEFs that give each input pin an antenna gate area, which
-# the kit's LEFs lack. The copies are made by the build.
+# the kit's LEFs lack. The SRAMs are timed with the specification's SRAM timing model at every corner:
+# read delay and input setup at three times typical, input hold 0.1 ns longer, and read data that may
+# change from the rising edge of the macro's clock. scripts/sram_timing_model.py writes it from the kit's
+# typical view. The build makes all copies.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.model.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.model.lib"
 
 # ports that the specification's budgets leave out
 # Scan data ports carry the chains' budgets in both modes (5 ns on clk, 18 and 20 ns on pclk), and the

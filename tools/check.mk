@@ -85,9 +85,9 @@ four-state: $(RTL_FILES) model/clu_model.sv tb/lomnica_clu_tb.sv
 EQ_PLACE_DIR := $(CHECK_DIR)/equivalence_$(STAGE)
 EQ_FAULT_DIR := $(CHECK_DIR)/equivalence_fault_$(STAGE)
 
-$(CHECK_DIR)/reference/ref.v: $(RTL_FILES) $(SRAM_LIBS)
+$(CHECK_DIR)/reference/ref.v: $(RTL_FILES) $(SRAM_CELL_LIBS)
 	@mkdir -p $(@D)
-	$(GATESYN) ref --top $(DESIGN) --lib $(LIB_SLOW) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+	$(GATESYN) ref --top $(DESIGN) --lib $(LIB_SLOW) $(foreach lib,$(SRAM_CELL_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $@.log 2>&1 \
 	    || { tail -20 $@.log; exit 1; }
 
@@ -107,7 +107,7 @@ define equivalence_job
 	    "  - ['inputs/net.v', 'inputs/ref.v.boxes']" \
 	    "verilog_design1_top: '$(DESIGN)'" \
 	    "verilog_design2_top: '$(DESIGN)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIB_SLOW) $(SRAM_LIBS),'$(realpath $(lib))'))]" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIB_SLOW) $(SRAM_CELL_LIBS),'$(realpath $(lib))'))]" \
 	    "mode: replace" \
 	    "golden_x: $$golden_x" \
 	    "coarse_cells: true" \

@@ -31,7 +31,74 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def scripts/merge_gds.py
 	    $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@tail -1 $@.log
 
+# timing views of the ECO database, on its own parasitics and the updated layer estimates
+$(call timing_views,$(ECO_DIR),$(KIT_UPDATE_DIR)/layer_rc.tcl)
+
 kit-update: $(addprefix $(KIT_UPDATE_DIR)/,$(KIT_UPDATE_FILES))
 eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
 
-.PHONY: kit-update eco
+.PHONY: kit-update eco handoff handoff-sdc-fault
+
+# hand-off views for the chip
+# The chip takes the ECO database, so every view comes from it, named by corner as the kit names its
+# libraries. Shift mode has its own SDC and Liberty views (lomnica_clu_shift*).
+HANDOFF_DIR := $(ECO_DIR)/handoff
+CORNER_NAMES := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).sdc $(DESIGN)_shift.sdc \
+    $(foreach pair,$(CORNER_NAMES),$(foreach name,$(word 2,$(subst :, ,$(pair))), \
+        $(DESIGN)_$(name).lib $(DESIGN)_shift_$(name).lib $(DESIGN)_$(name).spef))
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(ECO_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/$(DESIGN).v: $(ECO_DIR)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The ECO may not change the block's outline, pins or obstructions, so its LEF must match the frozen one.
+$(HANDOFF_DIR)/$(DESIGN).lef: $(ECO_DIR)/6_final.lef $(RUN_DIR)/6_final.lef scripts/compare_lef.py
+	@mkdir -p $(@D) $(ECO_DIR)/reports
+	@python3 scripts/compare_lef.py $(RUN_DIR)/6_final.lef $< > $(ECO_DIR)/reports/compare_lef.rpt; status=$$?; \
+	    if [ $$status -ne 0 ]; then head -20 $(ECO_DIR)/reports/compare_lef.rpt; exit 1; fi; \
+	    tail -1 $(ECO_DIR)/reports/compare_lef.rpt
+	cp $< $@
+
+# Each SDC is read back on the ECO database and must give no warning.
+run_sdc_check = CHECK_SDC=$(abspath $(1)) CHECK_DB=$(abspath $(ECO_DIR)/6_final.odb) RUN_DIR=$(ECO_DIR) \
+    REPORT_DIR=$(ECO_DIR)/reports $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/check_sdc.tcl > $(2) 2>&1
+define handoff_sdc
+$(HANDOFF_DIR)/$(DESIGN)$(1).sdc: $(ECO_DIR)/6_final$(1)_view.sdc $(ECO_DIR)/6_final.odb scripts/check_sdc.tcl
+	@mkdir -p $$(@D) $(ECO_DIR)/logs
+	@$$(call run_sdc_check,$$<,$(ECO_DIR)/logs/check$(1)_sdc.log) \
+	    || { grep -E '^(FAIL|Error)' $(ECO_DIR)/logs/check$(1)_sdc.log; tail -3 $(ECO_DIR)/logs/check$(1)_sdc.log; exit 1; }
+	@grep '^check_sdc' $(ECO_DIR)/logs/check$(1)_sdc.log
+	cp $$< $$@
+endef
+$(eval $(call handoff_sdc,))
+$(eval $(call handoff_sdc,_shift))
+
+define handoff_corner
+$(HANDOFF_DIR)/$(DESIGN)_$(2).lib: $(ECO_DIR)/6_final_$(1).lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF_DIR)/$(DESIGN)_shift_$(2).lib: $(ECO_DIR)/6_final_shift_$(1).lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF_DIR)/$(DESIGN)_$(2).spef: $(ECO_DIR)/6_final_$(1).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach pair,$(CORNER_NAMES),$(eval $(call handoff_corner,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	@ls -l $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+
+# bad input for the SDC read-back: the functional SDC with an exception on a port that the block lacks
+handoff-sdc-fault: $(ECO_DIR)/6_final_view.sdc $(ECO_DIR)/6_final.odb scripts/check_sdc.tcl
+	@mkdir -p $(ECO_DIR)/logs
+	@{ cat $<; echo 'set_false_path -from [get_ports hit4_valid]'; } > $(ECO_DIR)/unknown_port.sdc
+	@if $(call run_sdc_check,$(ECO_DIR)/unknown_port.sdc,$(ECO_DIR)/logs/check_unknown_port_sdc.log); then \
+	    echo "handoff-sdc-fault: the check passed an SDC with an unknown port"; exit 1; fi
+	@grep -q '^FAIL sdc: .*hit4_valid' $(ECO_DIR)/logs/check_unknown_port_sdc.log \
+	    || { echo "handoff-sdc-fault: no FAIL sdc on hit4_valid"; tail -5 $(ECO_DIR)/logs/check_unknown_port_sdc.log; exit 1; }
+	@echo "handoff-sdc-fault: $$(grep -m1 '^FAIL sdc' $(ECO_DIR)/logs/check_unknown_port_sdc.log)"

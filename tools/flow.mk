@@ -25,7 +25,11 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export LIB_SLOW := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
-export SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro)_TT_1p8V_25C.lib)
+# The layout reads the SRAM timing model (flow copy); synthesis and the equivalence reference take the
+# macros as black boxes and read the kit's view without the pin limit.
+export SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro).flow.lib)
+SRAM_CELL_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro)_TT_1p8V_25C.lib)
+SRAM_MODEL_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro).model.lib)
 export SDC_FILE := $(abspath constraints/func.sdc)
 export SIGNOFF_SDC_DIR := /opt/signoff
 # The layout leaves scan_en free in the functional SDC (see there).
@@ -57,13 +61,23 @@ $(KIT_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# SRAM timing model of the specification (Budgets, SRAM paths), for the sign-off (*.model.lib) and
+# for the layout, without the pin limit (*.flow.lib)
+$(KIT_DIR)/%.model.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib scripts/sram_timing_model.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_timing_model.py $< $@
+
+$(KIT_DIR)/%.flow.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib scripts/sram_timing_model.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_timing_model.py $< $@ --drop-pin-limits
+
 # synthesis
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(LIB_SLOW) $(SRAM_LIBS) $(SRAM_LEFS)
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(LIB_SLOW) $(SRAM_CELL_LIBS) $(SRAM_LEFS)
 $(eval $(call stamp_rule,1_synth,$(SYNTH_INPUTS),$(RTL_FILES)))
 
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	SYNTH_DIR=$(RUN_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SRAM_LIBS="$(SRAM_CELL_LIBS)" SYNTH_DIR=$(RUN_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) SYNTH_THREADS=$(SYNTH_THREADS) \
 	    $(GATESYN) --run-record $(REPORT_DIR)/synth_record.json tools/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 \
 	    || { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-041|FLOW-042" $(LOG_DIR)/1_synth.log || true
@@ -164,7 +178,7 @@ $(KIT_DIR)/sram_models.v: $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(m
 EQ_DIR := $(RUN_DIR)/equivalence
 $(EQ_DIR)/inputs/ref.v: $(RTL_FILES)
 	@mkdir -p $(@D)
-	$(GATESYN) ref --top $(DESIGN) --lib $(LIB_SLOW) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+	$(GATESYN) ref --top $(DESIGN) --lib $(LIB_SLOW) $(foreach lib,$(SRAM_CELL_LIBS),--lib $(lib)) \
 	    --findings $(EQ_DIR)/inputs/findings.txt -o $@ $(RTL_FILES)
 
 equivalence_synth: $(EQ_DIR)/inputs/ref.v $(RUN_DIR)/1_synth.v
@@ -178,7 +192,7 @@ equivalence_synth: $(EQ_DIR)/inputs/ref.v $(RUN_DIR)/1_synth.v
 	    "  - ['inputs/net.v', 'inputs/ref.v.boxes']" \
 	    "verilog_design1_top: '$(DESIGN)'" \
 	    "verilog_design2_top: '$(DESIGN)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIB_SLOW) $(SRAM_LIBS),'$(realpath $(lib))'))]" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIB_SLOW) $(SRAM_CELL_LIBS),'$(realpath $(lib))'))]" \
 	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \

@@ -49,18 +49,39 @@ global-route: $(RUN_DIR)/5_1_global_route.odb
 route: $(RUN_DIR)/5_2_detail_route.odb
 finish: $(RUN_DIR)/6_final.odb
 
-# timing views, one laypnr session a corner
-# The views are made in functional mode as sign-off sees it, with scan_en held, and from an SDC without
-# set_driving_cell.
-$(RUN_DIR)/view.sdc: constraints/func.sdc
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+# timing views, one laypnr session a corner and mode
+# The views are made in each mode as sign-off sees it, with scan_en held, and from an SDC without
+# set_driving_cell. Functional mode writes 6_final_CORNER.lib and 6_final_view.sdc, shift mode
+# 6_final_shift_CORNER.lib and 6_final_shift_view.sdc. The frozen design's views are made in RUN_DIR, the
+# ECO's in its own folder (tools/eco.mk).
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
+view_name = 6_final$(if $(filter func,$(1)),,_$(1))
 
-$(RUN_DIR)/6_final_%.lib: $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final_%.spef $(RUN_DIR)/view.sdc flow/timing_view.tcl flow/corners.tcl
-	env -u SDC_TEST_FREE CORNER=$* VIEW_SDC=$(abspath $(RUN_DIR)/view.sdc) \
-	    $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init flow/timing_view.tcl > $(LOG_DIR)/6_final_$*_view.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/6_final_$*_view.log; exit 1; }
-$(RUN_DIR)/6_final_view.sdc: $(RUN_DIR)/6_final_typical.lib ;
+# $(call timing_view,FOLDER,MODE,CORNER,LAYER_RC)
+define timing_view
+$(1)/$(call view_name,$(2))_$(3).lib: $(1)/6_final.odb $(1)/6_final_$(3).spef $(1)/view_$(2).sdc flow/timing_view.tcl \
+    flow/corners.tcl $(4)
+	@mkdir -p $(1)/logs
+	env -u SDC_TEST_FREE RUN_DIR=$(1) REPORT_DIR=$(1)/reports CORNER=$(3) VIEW_MODE=$(2) \
+	    VIEW_SDC=$(abspath $(1)/view_$(2).sdc) LAYER_RC=$(4) \
+	    $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init flow/timing_view.tcl \
+	    > $(1)/logs/$(call view_name,$(2))_$(3)_view.log 2>&1 || { tail -20 $(1)/logs/$(call view_name,$(2))_$(3)_view.log; exit 1; }
+endef
+
+# $(call view_sdc,FOLDER,MODE)
+define view_sdc
+$(1)/view_$(2).sdc: constraints/$(2).sdc
+	@mkdir -p $$(@D)
+	sed '/set_driving_cell/d' $$< > $$@
+$(1)/$(call view_name,$(2))_view.sdc: $(1)/$(call view_name,$(2))_typical.lib ;
+endef
+
+# $(call timing_views,FOLDER,LAYER_RC)
+timing_views = $(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(1),$(mode))) \
+    $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(1),$(mode),$(corner),$(2)))))
+
+$(call timing_views,$(RUN_DIR),)
 
 # GDS, merged in KLayout
 PYTHON_EXE ?= python3
@@ -73,30 +94,7 @@ $(RUN_DIR)/%.gds: $(RUN_DIR)/%.def scripts/merge_gds.py
 	    $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@tail -1 $@.log
 
-# hand-off views for the chip, named by corner as the kit names its libraries
-HANDOFF_DIR := $(RUN_DIR)/handoff
-CORNER_NAMES := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
-HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).sdc \
-    $(foreach pair,$(CORNER_NAMES),$(DESIGN)_$(word 2,$(subst :, ,$(pair))).lib $(DESIGN)_$(word 2,$(subst :, ,$(pair))).spef)
-
-$(HANDOFF_DIR)/$(DESIGN).%: $(RUN_DIR)/6_final.%
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF_DIR)/$(DESIGN).sdc: $(RUN_DIR)/6_final_view.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-define handoff_corner
-$(HANDOFF_DIR)/$(DESIGN)_$(2).lib: $(RUN_DIR)/6_final_$(1).lib
-	@mkdir -p $$(@D)
-	cp $$< $$@
-$(HANDOFF_DIR)/$(DESIGN)_$(2).spef: $(RUN_DIR)/6_final_$(1).spef
-	@mkdir -p $$(@D)
-	cp $$< $$@
-endef
-$(foreach pair,$(CORNER_NAMES),$(eval $(call handoff_corner,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
-
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
-.SECONDARY: $(RUN_DIR)/6_final.gds $(RUN_DIR)/view.sdc $(foreach corner,slow typical fast,$(RUN_DIR)/6_final_$(corner).lib)
+.SECONDARY: $(RUN_DIR)/6_final.gds
 
 # picture of the routed block, in the open OpenROAD
 $(RUN_DIR)/6_final.png: $(RUN_DIR)/6_final.def scripts/layout_picture.tcl
@@ -118,7 +116,23 @@ clock_skew_report: $(RUN_DIR)/$(SKEW_STAGE).odb
 	    cat $(REPORT_DIR)/clock_skew_$$corner.rpt 2>/dev/null || { tail -5 $(REPORT_DIR)/clock_skew_$$corner.log; status=1; }; \
 	done; exit $$status
 
-.PHONY: cts global-route route finish handoff final-picture clock-skew power-sources
+# worst slack on each SRAM port at each corner, timed with the SRAM timing model, e.g.
+# make sram-slack SLACK_DB=build/lomnica_clu_eco/6_final.odb; the database's own SPEF is read if it has one
+SLACK_DB ?= $(RUN_DIR)/6_final.odb
+SLACK_REPORT_DIR ?= $(dir $(SLACK_DB))reports
+sram_slack_report: $(SLACK_DB) $(SRAM_LIBS) scripts/sram_slack.tcl
+	@mkdir -p $(SLACK_REPORT_DIR)
+	@status=0; for corner in $(SKEW_CORNERS); do \
+	    spef=$(basename $(SLACK_DB))_$$corner.spef; [ -f $$spef ] || spef=; \
+	    env -u SDC_TEST_FREE CORNER=$$corner STAGE=$(abspath $(SLACK_DB)) SPEF_FILE=$$spef \
+	        SRAM_SLACK_REPORT=$(SLACK_REPORT_DIR)/sram_slack_$$corner.rpt \
+	        $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/sram_slack.tcl \
+	        > $(SLACK_REPORT_DIR)/sram_slack_$$corner.log 2>&1 || status=1; \
+	    cat $(SLACK_REPORT_DIR)/sram_slack_$$corner.rpt 2>/dev/null || { tail -5 $(SLACK_REPORT_DIR)/sram_slack_$$corner.log; status=1; }; \
+	done; exit $$status
+sram-slack: sram_slack_report
+
+.PHONY: cts global-route route finish final-picture clock-skew power-sources sram-slack sram_slack_report
 clock-skew: clock_skew_report
 
 # feed points for sign-off's [power] sources, from a saved stage: make power-sources STAGE=6_final

@@ -326,7 +326,7 @@ puts "frozen cells held at their size: [llength $held_cells]"
 
 global_route -start_incremental {*}$global_options
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_design -slew_margin 20 -cap_margin 20
+repair_electrical -slew_margin 20 -cap_margin 20
 repair_timing -setup -few_cells -skip_cell_moves -skip_buffer_removal -skip_remap
 
 # Hold is padded with clkdlybuf4s25 and clkdlybuf4s50 alone. A dlygate4sd3_1 is worth about seven
@@ -377,7 +377,7 @@ foreach inst $held_cells {
     $inst setDoNotTouch 1
 }
 global_route -start_incremental {*}$global_options
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical -slew_margin 10 -cap_margin 10
 foreach inst $held_cells {
     $inst setDoNotTouch 0
 }

@@ -7,7 +7,7 @@ load_stage 3_3_scan_stitch
 estimate_parasitics -placement
 set held_port_nets [port_nets]
 set_dont_touch $held_port_nets
-repair_design
+repair_electrical
 
 # tie cells
 # Synthesis left one tie cell for the constant bits of all four queues' write registers, a net across the

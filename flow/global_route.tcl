@@ -51,7 +51,7 @@ report_corners 5_1_global_route_before_repair
 global_route -start_incremental
 set held_port_nets [port_nets]
 set_dont_touch $held_port_nets
-repair_design -slew_margin 20 -cap_margin 20
+repair_electrical -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
@@ -60,7 +60,7 @@ global_route -end_incremental
 # The repair's repeaters can leave slow edges on detoured nets, so the electrical repair runs once more.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_electrical -slew_margin 20 -cap_margin 20
 unset_dont_touch $held_port_nets
 detailed_placement
 global_route -end_incremental

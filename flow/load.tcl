@@ -34,10 +34,21 @@ proc set_layers {} {
     set_routing_layers -signal met1-met4 -clock met3-met4
 }
 
-# Nets between a port and the buffer that buffer_ports put behind it (input* or output*). Repair holds
-# them while it works, so that no port loses that buffer (timing repair removed the one behind
-# cluster_ready in run 022). Other port nets, such as scan_en into its tree or the scan ports' long wires
-# to the chain ends, stay free for repair.
+# electrical repair with test_mode free
+# The SDC holds test_mode at a constant, and the repair then leaves the slew of its nets alone, which the
+# sign-off still checks in both modes. The test_mode tree spans the die (0.77 ns on one of its nets in run
+# 025's first ECO, 0.75 allowed), so it is repaired with test_mode released and held again afterwards.
+proc repair_electrical {args} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Nets between a port and the buffer behind it. Repair holds them while it works, so that no
+# port loses that buffer (timing repair removed the one behind cluster_ready in runs 022 and 025). The
+# buffer is found by its cell, because timing-driven placement can swap the one that buffer_ports put
+# there (input*, output*) for one of its own (rebuffer*). Behind a test port only the first kind is held,
+# so that scan_en into its tree and the scan ports' long wires to the chain ends stay free for repair.
 proc port_nets {} {
     set nets {}
     foreach bterm [[block] getBTerms] {
@@ -45,8 +56,11 @@ proc port_nets {} {
         if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
         set iterms [$net getITerms]
         if {[llength $iterms] != 1} continue
-        set buffer [[[lindex $iterms 0] getInst] getName]
-        if {![string match {input[0-9]*} $buffer] && ![string match {output[0-9]*} $buffer]} continue
+        set buffer [[lindex $iterms 0] getInst]
+        if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} {
+            if {[$bterm getName] in {test_mode scan_en} || [string match scan_* [$bterm getName]]} continue
+            if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$buffer getMaster] getName]]} continue
+        }
         lappend nets [$net getName]
     }
     return [get_nets $nets]

@@ -56,16 +56,16 @@ include tools/eco.mk
 # netlist, and a bad input for each check of the project's own.
 CI_DIR := $(BUILD)/ci
 CI_STAGE := 3_3_scan_stitch
-.PHONY: ci count-banned-fault
+.PHONY: ci count-banned-fault compare-lef-fault
 
 ci:
-	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 	$(MAKE) ci-flow check-cases
-	$(MAKE) $(RUN_DIR)/$(CI_STAGE).def $(SRAM_ANTENNA_LEFS)
+	$(MAKE) $(RUN_DIR)/$(CI_STAGE).def $(SRAM_ANTENNA_LEFS) $(SRAM_MODEL_LIBS)
 	$(MAKE) equivalence-place STAGE=$(CI_STAGE)
 	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/$(CI_STAGE).def --out $(CI_DIR)/early
 	$(MAKE) scan-sim scan-sim-fault STAGE=$(CI_STAGE)
-	$(MAKE) count-banned-fault
+	$(MAKE) count-banned-fault compare-lef-fault
 	@echo "ci: every step passed"
 
 # bad input for the banned-cell count: a DEF with a mux4 and a delay cell must fail
@@ -76,17 +76,33 @@ count-banned-fault: $(BUILD)/kit_update/banned_cells.txt
 	        echo "count-banned-fault: caught"; \
 	    else echo "count-banned-fault: not caught (exit $$status)"; exit 1; fi
 
+# bad input for the LEF comparison: an abstract with one pin moved must fail on that pin alone, and the
+# same abstract against itself must pass
+compare-lef-fault:
+	@python3 scripts/compare_lef.py tests/cases/abstract.lef tests/cases/abstract.lef > /dev/null \
+	    || { echo "compare-lef-fault: the check fails a LEF against itself"; exit 1; }
+	@mkdir -p $(BUILD)
+	@python3 scripts/compare_lef.py tests/cases/abstract.lef tests/cases/abstract_pin_moved.lef \
+	    > $(BUILD)/compare_lef_fault.log; status=$$?; cat $(BUILD)/compare_lef_fault.log; \
+	    if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL' $(BUILD)/compare_lef_fault.log)" -eq 2 ] \
+	        && [ "$$(grep '^FAIL' $(BUILD)/compare_lef_fault.log | grep -vc '^FAIL pin scan_out\[4\]:')" -eq 0 ]; then \
+	        echo "compare-lef-fault: caught"; \
+	    else echo "compare-lef-fault: not caught (exit $$status)"; exit 1; fi
+
 # sign-off
 # Rebuilds the frozen design to GDS and its kit-update ECO, runs the sign-off command on both variants,
 # then the project's own checks that the command does not make.
 .PHONY: signoff own-checks
-signoff: $(RUN_DIR)/6_final.gds eco handoff
+signoff: $(RUN_DIR)/6_final.gds eco handoff $(SRAM_MODEL_LIBS)
 	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/base
 	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml -D variant=eco --out $(BUILD)/signoff/eco
 	$(MAKE) own-checks
 
 own-checks:
 	$(MAKE) clock-skew SKEW_STAGE=6_final
+	$(MAKE) sram-slack
+	$(MAKE) sram-slack SLACK_DB=$(ECO_DIR)/6_final.odb
 	$(MAKE) scan-sim STAGE=6_final
 	$(MAKE) four-state
 	$(MAKE) check-floorplan
+	$(MAKE) handoff-sdc-fault

@@ -149,26 +149,76 @@ random. The map must be loaded again after any scan test, as in the start-up ord
 Hand-off views
 ==============
 
-The Makefile will build these views of the block from a clean checkout:
+The chip integrates the block as the kit-update ECO re-closed it, so every view that is handed off is made from the
+ECO database (``build/lomnica_clu_eco/6_final.odb``) and the files written with it. ``make handoff`` puts them in
+``build/lomnica_clu_eco/handoff/``, where CORNER stands for the kit's corner names ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 26 42 18
 
    * - View
+     - File
      - Content
+     - Source
    * - GDS
+     - ``lomnica_clu.gds``
      - the block's layout with the six SRAM macros merged in
+     - ECO database, by its DEF
    * - LEF
-     - the abstract with pins, met5 supply straps and obstructions on met1 to met4
-   * - Liberty
-     - timing models of the block at the slow, typical and fast corners
+     - ``lomnica_clu.lef``
+     - the abstract: 308 signal pins, the met5 straps of ``VPWR`` and ``VGND``, and obstructions over the whole
+       outline on li1 and met1 to met5
+     - ECO database
    * - netlist
+     - ``lomnica_clu.v``
      - the routed Verilog netlist, with scan chains
+     - ECO database
    * - SPEF
-     - parasitics of the routed block at each corner
-   * - SDC
-     - the constraints of the ``func`` and ``shift`` modes, for timing the block inside the chip
+     - ``lomnica_clu_CORNER.spef``
+     - parasitics of the routed block, extracted with the kit update's rules (12% more capacitance per unit length
+       on met1 to met4)
+     - ECO database
+   * - Liberty, functional
+     - ``lomnica_clu_CORNER.lib``
+     - timing model in functional mode, with ``test_mode`` and ``scan_en`` held at 0
+     - ECO database and its SPEF of the corner
+   * - Liberty, scan shift
+     - ``lomnica_clu_shift_CORNER.lib``
+     - timing model in scan shift, with ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` held at 1
+     - ECO database and its SPEF of the corner
+   * - SDC, functional
+     - ``lomnica_clu.sdc``
+     - the ``func`` constraints as the functional Liberty views were made from them
+     - ECO database
+   * - SDC, scan shift
+     - ``lomnica_clu_shift.sdc``
+     - the ``shift`` constraints as the shift Liberty views were made from them
+     - ECO database
+
+Each Liberty view is written in a session with only its own corner loaded, because with several corners loaded the
+fast view would take the slow clock-to-output delays. The views are made from the constraints without
+``set_driving_cell``, which the model would otherwise count into every arc, so the hand-off SDCs have no driving cell
+either and the chip applies its own. Their port delays are written against one register clock pin near the mean
+clock arrival (``-reference_pin``), as the block was timed.
+
+The shift views differ from the functional ones only at ``rst_n`` and ``presetn``, which have no arcs in shift mode
+because it holds them at 1. Neither mode gives ``scan_en`` or ``test_mode`` an arc, since both hold them constant, so
+the change of ``scan_en`` between shift and capture is not in these views. The views leave out the bounds
+on the ``clk`` and ``pclk`` crossings. These act inside the block only, because no path from or to a port crosses
+between the two clocks.
+
+``make handoff`` fails if a view does not hold. Each SDC is read back on the ECO database, and any warning, such as
+a name that matches nothing, stops it. The ECO must not change the block's outline, pins or obstructions, so the
+ECO's LEF is compared with the frozen design's: the size, each pin's name, direction, use, layers and rectangles,
+and the obstructions must all match. The pins' antenna figures are not compared, and they do differ, because the
+ECO rerouted some of the nets behind the pins.
+
+The frozen design's own database, DEF, netlist, LEF and SPEF are still built in ``build/lomnica_clu/``, for
+comparison and as the reference of the LEF check, and ``make signoff`` also builds its GDS there. Its Liberty views
+can be made there by the same rules (for example ``make build/lomnica_clu/6_final_slow.lib``), but none of these
+files is handed off.
 
 Timing figures inside the block that rest on the SRAM macros' typical-only model are estimates, and so are the
 corresponding arcs of the Liberty views.

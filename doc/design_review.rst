@@ -99,9 +99,9 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
      - minor
      - Each macro and its capture registers on one clock leaf, with 0.1 ns of skew or less. Not met at ss as built:
        one leaf a read port met it (run 019) but broke the sign-off's clock slew limit (run 020), so each macro clock
-       pin has a buffer of its own beside the nearest leaf instead, which leaves up to 0.175 ns at ss (0.085 ns or
-       less at tt and ff). The half-cycle reads meet setup and hold in the sign-off at every corner.
-     - skew script (macro clock pin to capture registers), run 021; listed as pending
+       pin has a buffer of its own beside the nearest leaf instead, which leaves up to 0.295 ns at ss (run 023). The
+       budget was withdrawn for the SRAM timing model (rows 34 to 37).
+     - skew script (macro clock pin to capture registers, as information since row 37)
    * - 13
      - A ``clk`` reset asserted just before an edge could change a macro address inside its sampling window and write a
        map entry at a wrong address, though the map is kept across a reset.
@@ -270,7 +270,40 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        0's next word, at both levels. The merged hit order is by bucket and link whatever the timing, and the model
        follows it. Row 1's rule stands for a marker on input 1.
      - bench run late_hits, second phase, with random gaps on the links, which fails on the old merge node
+   * - 34
+     - Once the 0.1 ns skew budget between a macro and its capture registers was withdrawn, nothing bounded the hold
+       of a read-data capture register against the macro's rising edge. The kit's Liberty has falling-edge arcs only,
+       so static timing checks that hold against the falling-edge launch, with about 6.6 ns of slack, while the kit's
+       simulation model lets ``dout`` change an arbitrary time after the rising edge. A register clocked 0.3 ns after
+       its macro, as run 023 has, takes wrong data if the macro holds its output for less than that.
+     - serious
+     - The SRAM timing model adds a rising-edge arc of 0 ns beside each falling-edge arc of ``dout``, so the sign-off
+       checks this hold with propagated clocks and OCV. The layout's hold repair pads the short read-data nets.
+     - sign-off hold at every corner on the frozen design and the ECO with the model in place (run 025 and the
+       release run); run 025 records each port's worst hold before (-0.069 ns) and after
+   * - 35
+     - The first replacement of the skew budget, a plain 1.0 ns setup margin on SRAM paths, had no SRAM data behind
+       it, and its derivation did not add up.
+     - serious
+     - The margin is in the SRAM timing model instead: read delay and input setup at three times typical, against
+       1.8 to 2.4 times for the kit's logic cells from tt to ss, at every corner.
+     - sign-off setup at every corner with the model in place (run 025 and the release run)
+   * - 36
+     - Hold on the SRAM input pins rests on an uncharacterised typical figure (-0.056 ns in every view of the
+       family), with only the 50 ps hold uncertainty beyond it.
+     - minor
+     - Input hold is 0.1 ns longer than typical in the SRAM timing model.
+     - sign-off hold at ff on the frozen design and the ECO (run 025 and the release run)
+   * - 37
+     - The withdrawn budget still stood in the specification, in the skew script's exit status and as an open sign-off
+       item.
+     - minor
+     - The specification derives the model's allowance in its budget table, the skew script reports
+       macro-to-capture skew without failing on it, and the open item is gone.
+     - the landed documents and the release run's ``make signoff``
 
 Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
 plan, which was given the statement of work and the specification. Rows 28 to 33 come from a second review of the
-plan, which worked cases by reading it and the statement of work.
+plan, which worked cases by reading it and the statement of work. Rows 34 to 37 come from a review of the change that
+replaced the macro-to-capture skew budget by the SRAM timing model, read against the statement of work, the plan and
+the kit's SRAM views.

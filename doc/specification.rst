@@ -238,7 +238,7 @@ holds up the reader only while its bank is still busy with the bucket before.
 
 A queue read therefore reaches its row update five edges after the macro samples the address. The macros' model
 gives read data after the falling edge of the clock, so both R1 and R3 have only half a cycle from the macro. The
-capture registers sit beside the data pins, on the same clock leaf as their macro.
+capture registers sit beside the data pins.
 
 Rows and cells
 ==============
@@ -341,8 +341,23 @@ carry no reset, and the flops behind the chip selects are reset, so no port is e
 beside each macro fails the run when one of its inputs changes in the low phase of ``clk``, which zero-delay
 simulation would otherwise pass. The map is not reset, and software loads it before it sets CTRL.enable.
 
-The kit gives typical Liberty only for these macros. Every figure below that rests on their delays is an estimate,
-and the constraints add 10% to their cell delays at the slow corner.
+The kit gives typical Liberty only for these macros, so every figure that rests on their delays is an estimate. We
+time them at every corner with an allowance for the slow corner, in an SRAM timing model that the layout flow and
+the sign-off both read. It is a copy of each macro's view that the build writes (``scripts/sram_timing_model.py``),
+and the constraints add the 10% derate of a typical-only view on top. The model changes three things:
+
+* Read delay and input setup are three times their typical figures, because the kit's logic cells slow down by 1.8
+  to 2.4 times from tt to ss. A 0.53 ns read becomes 1.59 ns and the 0.103 ns setup 0.31 ns.
+* Input hold is 0.1 ns longer than typical (0.044 ns in place of -0.056 ns). The typical figure is the same in every
+  view of the family and has nothing beyond the 50 ps hold uncertainty behind it.
+* Read data may change from the rising edge of the macro's clock, with no minimum delay. The kit's Liberty has
+  falling-edge arcs only, but its simulation model holds ``dout`` for an arbitrary time after the rising edge, so
+  a capture register clocked later than its macro could take the new data. The model adds a rising-edge arc of 0 ns
+  beside each falling-edge arc, and hold is then checked against it with the real clock arrivals and OCV.
+
+The last term replaces the 0.1 ns skew budget between a macro and its capture registers of the first plan, which
+only approximated it. The layout's hold repair pads the short read-data nets out of the half-cycle's setup room
+where a capture register is clocked later than its macro.
 
 Clocks, resets and modes
 ========================
@@ -765,10 +780,16 @@ leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's 
 
    * - Path
      - Budget
-   * - Half-cycle reads (R1, R3)
-     - The falling edge at 6.25 ns plus 0.6 ns macro delay (0.38 to 0.53 ns typical at the load, plus 10%) gives data at
-       6.85 ns. Capture at 12.5 ns less 0.4 ns uncertainty, 0.1 ns macro-to-capture skew and about 0.25 ns setup leaves
-       about 4.9 ns for wire and capture (estimate).
+   * - Half-cycle reads (R1, R3), setup
+     - The falling edge at 6.25 ns plus 1.75 ns macro delay (0.38 to 0.53 ns typical at the load, three times in the
+       SRAM timing model, plus 10%) gives data at 8.0 ns. Capture at 12.5 ns less 0.4 ns uncertainty and about 0.25
+       ns setup leaves about 3.85 ns for wire, hold padding and the clock's spread (estimate).
+   * - Half-cycle reads (R1, R3), hold
+     - Read data may change at the macro's rising edge with no delay. The capture register's clock arrival less the
+       macro's, plus the register's hold time and 50 ps uncertainty, must be covered by the read-data wire and any hold
+       buffer on it, at every corner.
+   * - Macro inputs
+     - Setup 0.31 ns (three times 0.103 ns) and hold 0.044 ns (-0.056 ns typical plus 0.1 ns) at every corner.
    * - Macro addresses
      - A full cycle from the request registers to the macro's sampling edge. The longest is the map port 1 address from
        column B's R1 through the 4:1 select to the maps, about 1,900 um of buffered wire.
@@ -787,8 +808,9 @@ leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's 
    * - Hold
      - 50 ps uncertainty at ff_n40C_1v95.
    * - ``clk`` skew
-     - 0.7 ns over every ``clk`` sink along the strip, macro clock pins included, at every corner, and 0.1 ns between
-       each macro and its capture registers.
+     - 0.7 ns over every ``clk`` sink along the strip, macro clock pins included, at every corner. The skew between
+       each macro and its capture registers has no budget of its own, because the hold check of the SRAM timing model
+       covers it, and the skew report gives it as information.
    * - Placement
      - WNS after placement at the slow corner no worse than -0.6 ns, closed by repair after the clock tree and
        routing.
@@ -796,10 +818,10 @@ leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's 
 The clock tree starts at the ``clk`` pin at the bay centre. The farthest sinks are the maps, about 1,500 um west, and
 the tree is balanced across the strip under its skew bound. As built, each macro clock pin has a clock buffer of
 its own beside the macro, fed from the net that feeds the nearest leaf, so that the macro's large clock pin loads no
-leaf of registers. The capture registers stay on the tree's leaves, and the 0.1 ns between a macro and its capture
-registers is met at tt and ff but not at ss (up to 0.175 ns in run 021). A leaf of its own for each read port met
-the budget (run 019) but left clock pins over the sign-off's slew limit of 150 ps at tt (run 020). The half-cycle
-reads meet setup and hold in the sign-off at every corner with the real clock arrivals.
+leaf of registers. The capture registers stay on the tree's leaves, up to 0.3 ns after their macro at ss (run 023).
+A leaf of its own for each read port brought them within 0.1 ns (runs 019 and 024) but broke the clock slew limit or
+the 0.7 ns skew over the strip (runs 020 and 024), so the tree stays as it is and hold repair pads the read-data nets
+where the model's rising-edge arc needs it.
 
 The macros' Liberty sets a 0.04 ns transition limit on their address and mask pins, which no cell of the kit can drive.
 The constraints hold every net to 0.75 ns instead, with the reason written beside the setting.

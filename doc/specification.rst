@@ -854,15 +854,21 @@ Verification
 ============
 
 The testbench checks every run against the reference model. The sign-off's mutant check changes one piece of logic
-at a time and counts the mutant as caught when a run of the testbench fails. On the RTL of run 023 it catches 29 of
-30 mutants drawn over all modules and 18 of 20 drawn in control logic. The three survivors change no cluster and no
-counter:
+at a time and counts the mutant as caught when a run of the testbench fails. On the bench of run 025 it catches 30
+of 30 mutants drawn over all modules (three of them proved equivalent and replaced) and 18 of 20 drawn in control
+logic.
 
-* ``newest_valid`` in ``clu_merge_tree`` never set. The merge FIFOs then never overwrite a marker, and only the link
-  inputs drop markers. The effect is on the rate alone, and only while a marker sits in a FIFO that is not backed
-  up. The runs with every other bucket empty (real_rate's second phase) and a trial with markers on links 0 and 1
-  beside three hits a bucket on links 2 and 3 both gave 0.9991 hits a cycle with and without the mutant, because the
-  link inputs drop the markers first whenever the tree is backed up. No run that tells them apart has been found.
+The third phase of the bench run real_rate catches the mutant that never sets ``newest_valid`` in
+``clu_merge_tree``, so that the merge FIFOs never overwrite a marker. At the real pace, links 0 and 1 send only
+markers, as an empty half of the detector would, while links 2 and 3 send two hits each in every even bucket, one
+hit a cycle in all. Each marker of links 0 and 1 leaves its link input before the next one arrives, so only the
+level-one FIFO can drop it, and a marker that reaches the root is dropped alone against a hit of the next bucket at
+the cost of a cycle. The links end 3 cycles behind the pace (``FIGURE quiet_half_hits_per_cycle`` 0.9926), and 55
+cycles with the mutant (0.9074), so the run fails beyond 20. A stalled output does not tell them apart, because
+while the tree is backed up the link inputs already hold each marker's next word and drop the marker first.
+
+The two survivors in control logic change no cluster and no counter:
+
 * ``word_marker`` inverted where the distributor picks the closing bound for a word two buckets ahead. The bound
   never stands above the newest bucket B once the first word is in, so both candidates, B+1 and B+2, are raises in
   every reachable state and the choice changes nothing.

@@ -1822,6 +1822,57 @@ module lomnica_clu_tb;
     if (finished > 2 * buckets + 40)
       fail($sformatf("links ended %0d cycles behind the pace", finished - 2 * buckets));
     check_counters();
+  endtask
+
+  // The real pace with links 0 and 1 sending only markers, as for an empty half of the detector, while links 2 and
+  // 3 send two hits each in every even bucket and a marker in every odd one, one hit a cycle in all. A marker of
+  // links 0 and 1 leaves its link input before the next one arrives, so only the level-one FIFO can drop it. One
+  // that reaches the root meets a hit of the next bucket there and is dropped alone, which costs a cycle that the
+  // links never win back.
+  task automatic run_quiet_half();
+    int buckets = 200;
+    longint window_cycles;
+    longint measured;
+    longint finished;
+
+    next_phase(20000);
+    plan_patch_map(-1);
+    new_model();
+    for (int b = 0; b < buckets; b++) begin
+      pace = 2 * b;
+      send_marker(0, b);
+      send_marker(1, b);
+      if (b % 2 == 1) begin
+        send_marker(2, b);
+        send_marker(3, b);
+      end else begin
+        int block = random_below(16);
+        int base_time = 30 + random_below(175);
+        for (int k = 0; k < 4; k++)
+          send_hit(2 + k / 2, patch_crystal(block, k / 2, k % 2), b, base_time + random_below(5),
+                   1 + random_below(255));
+      end
+    end
+    pace = 2 * buckets;
+    send_markers(4'hF, buckets, buckets + 1);
+    model.advance();
+
+    reset_both();
+    start_core();
+    start_links();
+    measure_from = traffic_origin + 2 * buckets / 3;
+    wait_links_empty();
+    wait_clusters_done(300);
+
+    window_cycles = measure_end - measure_from + 1;
+    measured = hits_measured[0] + hits_measured[1] + hits_measured[2] + hits_measured[3];
+    finished = last_take_cycle - traffic_origin;
+    $display("quiet_half: %0d hits in %0d cycles from cycle %0d, last word taken at cycle %0d for %0d buckets",
+             measured, window_cycles, 2 * buckets / 3, finished, buckets);
+    $display("FIGURE quiet_half_hits_per_cycle %.4f", real'(measured) / real'(window_cycles));
+    if (finished > 2 * buckets + 20)
+      fail($sformatf("links ended %0d cycles behind the pace with links 0 and 1 quiet", finished - 2 * buckets));
+    check_counters();
     pass();
   endtask
 
@@ -1838,6 +1889,7 @@ module lomnica_clu_tb;
       "real_rate": begin
         run_real_rate();
         run_sparse_rate();
+        run_quiet_half();
       end
       "stalls": run_stalls();
       "apb": run_apb();

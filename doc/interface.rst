@@ -212,6 +212,13 @@ with a ``clk`` reset. The chip's link receiver must report such a silence, since
 256 cycles or more.
 A link that is still silent can be disabled first, so that the others go on, and enabled again after the reset.
 
+Links that carry hits can be held back while a link that sends only markers is not, for example when the output is
+held or when small buckets take the block longer than the pace. The block keeps them within reach of each other. A
+link input overwrites a marker that the merge has not taken with the link's next word only while that marker is less
+than 16 buckets ahead of the newest bucket that the merge has passed on. Past that, the link waits and its
+``hitN_ready`` falls, so no link gets more than about 17 buckets ahead of another inside the block, and the modulo-64
+compares stay sound however long the others are held.
+
 A merged word whose bucket lies 32 or more buckets behind the newest bucket seen (modulo 64) is stale. It is dropped,
 and a stale hit is counted in STALE_WORDS. This catches a stray old word and the words of a link that lags the others.
 A stale marker is not counted, because the merge may already have dropped it behind a later word, depending on

@@ -3,7 +3,8 @@
 // is dropped and held as a gap, and the next word rejoins the link if it is in step
 // with it. A jump backwards that the next word confirms marks the link lost until
 // reset. A disabled link still takes its words and follows its bucket, but passes
-// none on.
+// none on. A held marker is overwritten by the link's next word only while it is
+// less than 16 buckets ahead of the newest bucket that the merge has passed on.
 
 module clu_link_input
   import clu_pkg::*;
@@ -20,6 +21,8 @@ module clu_link_input
   output logic                       word_valid,
   output logic [LINK_WORD_WIDTH-1:0] word,
   input  logic                       word_ready,
+  input  logic                       newest_valid,
+  input  logic [5:0]                 newest_bucket,
 
   output logic                       format_error,
   output logic                       sequence_error,
@@ -57,6 +60,8 @@ module clu_link_input
   logic        pass;
   logic        drop;
   logic        advance;
+  logic [5:0]  marker_lead;
+  logic        overwrite;
   logic        main_free;
   logic        incoming;
   logic        skid_valid_next;
@@ -79,8 +84,12 @@ module clu_link_input
   assign drop = !pass;
   // A marker that the merge has not taken yet is overwritten by the next word,
   // which says the same and more, so a marker costs the merge no cycle when
-  // the link is backed up.
-  assign advance = main_valid && (drop || !word_valid || word_ready || word[32]);
+  // the link is backed up. Past the lead limit the link waits instead. A link
+  // that sends only markers would otherwise never be held back, and would run
+  // ahead of a link whose hits are held until the modulo-64 compares fail.
+  assign marker_lead = word[31:26] - newest_bucket;
+  assign overwrite = word[32] && newest_valid && (marker_lead < 6'd16);
+  assign advance = main_valid && (drop || !word_valid || word_ready || overwrite);
 
   // skid control
   assign main_free = !main_valid || advance;

@@ -3,7 +3,8 @@
 // marker's, so markers cost the root and the distributor nothing while the tree
 // is backed up. The keys are compared on both inputs of the node in front, in
 // parallel with its choice. The tree follows the distributor's newest bucket, so
-// that the FIFOs never drop a marker that it would count as stale.
+// that the FIFOs never drop a marker that it would count as stale, and gives it
+// to the link inputs, which bound their own marker overwrite by it.
 
 module clu_merge_tree
   import clu_pkg::*;
@@ -18,7 +19,10 @@ module clu_merge_tree
 
   output logic                         out_valid,
   output logic [LINK_WORD_WIDTH-1:0]   out_word,
-  input  logic                         out_ready
+  input  logic                         out_ready,
+
+  output logic                         newest_valid,
+  output logic [5:0]                   newest_bucket
 );
 
   // key a not below key b, modulo 128
@@ -32,8 +36,6 @@ module clu_merge_tree
   endfunction
 
   // newest bucket, as the distributor keeps it
-  logic       newest_valid;
-  logic [5:0] newest_bucket;
   logic [5:0] out_step;
 
   assign out_step = out_word[31:26] - newest_bucket;

@@ -79,6 +79,8 @@ module lomnica_clu
   logic                             merged_valid;
   logic [LINK_WORD_WIDTH-1:0]       merged_word;
   logic                             merged_ready;
+  logic                             merge_newest_valid;
+  logic [5:0]                       merge_newest_bucket;
 
   // queues
   logic [QUEUES-1:0]    queue_write_enable;
@@ -218,6 +220,8 @@ module lomnica_clu
     .word_valid     (link_word_valid[0]),
     .word           (link_word[0 +: LINK_WORD_WIDTH]),
     .word_ready     (link_word_ready[0]),
+    .newest_valid   (merge_newest_valid),
+    .newest_bucket  (merge_newest_bucket),
     .format_error   (format_error[0]),
     .sequence_error (sequence_error[0]),
     .silent         (link_silent[0]),
@@ -235,6 +239,8 @@ module lomnica_clu
     .word_valid     (link_word_valid[1]),
     .word           (link_word[LINK_WORD_WIDTH +: LINK_WORD_WIDTH]),
     .word_ready     (link_word_ready[1]),
+    .newest_valid   (merge_newest_valid),
+    .newest_bucket  (merge_newest_bucket),
     .format_error   (format_error[1]),
     .sequence_error (sequence_error[1]),
     .silent         (link_silent[1]),
@@ -252,6 +258,8 @@ module lomnica_clu
     .word_valid     (link_word_valid[2]),
     .word           (link_word[2*LINK_WORD_WIDTH +: LINK_WORD_WIDTH]),
     .word_ready     (link_word_ready[2]),
+    .newest_valid   (merge_newest_valid),
+    .newest_bucket  (merge_newest_bucket),
     .format_error   (format_error[2]),
     .sequence_error (sequence_error[2]),
     .silent         (link_silent[2]),
@@ -269,6 +277,8 @@ module lomnica_clu
     .word_valid     (link_word_valid[3]),
     .word           (link_word[3*LINK_WORD_WIDTH +: LINK_WORD_WIDTH]),
     .word_ready     (link_word_ready[3]),
+    .newest_valid   (merge_newest_valid),
+    .newest_bucket  (merge_newest_bucket),
     .format_error   (format_error[3]),
     .sequence_error (sequence_error[3]),
     .silent         (link_silent[3]),
@@ -277,15 +287,17 @@ module lomnica_clu
 
   // merge tree
   clu_merge_tree u_merge (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .link_enable (link_enable),
-    .in_valid    (link_word_valid),
-    .in_word     (link_word),
-    .in_ready    (link_word_ready),
-    .out_valid   (merged_valid),
-    .out_word    (merged_word),
-    .out_ready   (merged_ready)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .link_enable   (link_enable),
+    .in_valid      (link_word_valid),
+    .in_word       (link_word),
+    .in_ready      (link_word_ready),
+    .out_valid     (merged_valid),
+    .out_word      (merged_word),
+    .out_ready     (merged_ready),
+    .newest_valid  (merge_newest_valid),
+    .newest_bucket (merge_newest_bucket)
   );
 
   // distributor and bucket table

@@ -93,9 +93,11 @@ compare-lef-fault:
 # Rebuilds the frozen design to GDS and its kit-update ECO, runs the sign-off command on both variants,
 # then the project's own checks that the command does not make.
 .PHONY: signoff own-checks
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(RUN_DIR)/6_final.gds eco handoff $(SRAM_MODEL_LIBS)
-	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/base
-	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml -D variant=eco --out $(BUILD)/signoff/eco
+	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/base
+	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml -D variant=eco $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
 	$(MAKE) own-checks
 
 own-checks:

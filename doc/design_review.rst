@@ -301,9 +301,21 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
      - The specification derives the model's allowance in its budget table, the skew script reports
        macro-to-capture skew without failing on it, and the open item is gone.
      - the landed documents and the release run's ``make signoff``
+   * - 38
+     - Links 0 and 1 send only markers, links 2 and 3 a hit each in every even bucket, and the output is held for
+       240 of every 700 cycles. A link input overwrote a waiting marker with the link's next word without limit, so
+       links 0 and 1 were never held back while links 2 and 3 were, and fell 32 buckets out of step with them. The
+       last marker of links 0 and 1 (bucket 601) then met a hit of bucket 538 at the root and was dropped as the
+       marker of the bucket before, and the merge waited for ever. With link 2 sending more words than it can take,
+       a bucket's hits left as two clusters. No status or counter showed either.
+     - serious
+     - A link input overwrites a waiting marker only while it is less than 16 buckets ahead of the newest bucket that
+       the merge has passed on, and otherwise waits, so its ``hitN_ready`` falls.
+     - bench runs stalls and silence, new phases (see the specification, section Verification), which fail on the
+       old link input
 
 Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
 plan, which was given the statement of work and the specification. Rows 28 to 33 come from a second review of the
 plan, which worked cases by reading it and the statement of work. Rows 34 to 37 come from a review of the change that
 replaced the macro-to-capture skew budget by the SRAM timing model, read against the statement of work, the plan and
-the kit's SRAM views.
+the kit's SRAM views. Row 38 was found by a probe of the testbench during that change.

@@ -127,6 +127,7 @@ module lomnica_clu_tb;
   bit [63:0] held_data = '0;
   longint clusters_seen = 0;
   longint last_cluster_cycle = 0;
+  bit output_holds = 0;
 
   // APB
   bit apb_abort = 0;
@@ -148,10 +149,11 @@ module lomnica_clu_tb;
   // A run ends only at the end of the time step, so the caller may go on for a while and
   // the pass line checks the flag.
   bit failed = 0;
+  string fail_note = "";
 
   function automatic void fail(string reason);
     if (!failed)
-      $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+      $display("BENCH FAIL %s: %s (cycle %0d)%s", test_name, reason, cycle, fail_note);
     failed = 1;
     $finish;
   endfunction
@@ -235,6 +237,47 @@ module lomnica_clu_tb;
       end
     end
   end
+
+  // link drift
+  // Each link's bucket is counted on from the six-bit field of its taken words, and the drift is the newest bucket
+  // taken on any link less the oldest. The first drift past 31 goes on every later fail line.
+  bit drift_watch = 0;
+  longint drift_bucket[LINKS] = '{default: -1};
+  longint drift_peak = 0;
+
+  always @(posedge clk) begin
+    bit [5:0] field;
+    int lead;
+    int trail;
+
+    if (drift_watch && rst_n) begin
+      lead = 0;
+      trail = 0;
+      for (int n = 0; n < LINKS; n++) begin
+        if (link_valid[n] && hit_ready[n]) begin
+          field = link_data[n][HIT_BUCKET_LSB +: 6];
+          drift_bucket[n] = drift_bucket[n] < 0 ? longint'(field) : drift_bucket[n] + 6'(field - drift_bucket[n][5:0]);
+        end
+        if (drift_bucket[n] > drift_bucket[lead])
+          lead = n;
+        if (drift_bucket[n] < drift_bucket[trail])
+          trail = n;
+      end
+      if (drift_bucket[trail] >= 0 && drift_bucket[lead] - drift_bucket[trail] > drift_peak) begin
+        drift_peak = drift_bucket[lead] - drift_bucket[trail];
+        if (drift_peak > 31 && fail_note == "")
+          fail_note = $sformatf("\n  link %0d fell %0d buckets behind link %0d at cycle %0d (bucket %0d against %0d)",
+                                trail, drift_peak, lead, cycle, drift_bucket[trail], drift_bucket[lead]);
+      end
+    end
+  end
+
+  task automatic watch_drift();
+    drift_bucket = '{default: -1};
+    drift_peak = 0;
+    fail_note = "";
+    drift_watch = 1;
+  endtask
 
   // cluster monitor and scoreboard
   always @(posedge clk) begin
@@ -533,6 +576,34 @@ module lomnica_clu_tb;
     repeat (idle_cycles) @(posedge clk);
   endtask
 
+  // Like wait_links_empty, but no word taken on any link for 1000 cycles is a hang, reported with the state of
+  // the links.
+  task automatic drain_links();
+    bit [31:0] status;
+    bit [31:0] stale;
+    bit [31:0] sequence_errors[LINKS];
+
+    while (link_words[0].size() + link_words[1].size() + link_words[2].size() + link_words[3].size() > 0) begin
+      @(posedge clk);
+      if (cycle - last_take_cycle > 1000) begin
+        apb_read_register(STATUS, status);
+        apb_read_register(STALE_WORDS, stale);
+        for (int n = 0; n < LINKS; n++)
+          apb_read_register(SEQUENCE_ERRORS + 13'(4 * n), sequence_errors[n]);
+        $display("%s: STATUS link_lost %b link_silent %b buckets_used %0d, STALE_WORDS %0d", test_name, status[7:4],
+                 status[3:0], status[14:8], stale);
+        $display("%s: SEQUENCE_ERRORS %0d %0d %0d %0d", test_name, sequence_errors[0], sequence_errors[1],
+                 sequence_errors[2], sequence_errors[3]);
+        fail({$sformatf("merge hangs: no word taken since cycle %0d, with %0d %0d %0d %0d words left on the links, ",
+                        last_take_cycle, link_words[0].size(), link_words[1].size(), link_words[2].size(),
+                        link_words[3].size()),
+              $sformatf("which last took buckets %0d %0d %0d %0d, %0d clusters of %0d out", drift_bucket[0],
+                        drift_bucket[1], drift_bucket[2], drift_bucket[3], clusters_seen,
+                        clusters_seen + model.clusters.size())});
+      end
+    end
+  endtask
+
   task automatic expect_counter(bit [12:0] address, int expected, string name);
     apb_expect(address, expected > 32'hFFFF ? 32'hFFFF : expected, name);
   endtask
@@ -725,7 +796,7 @@ module lomnica_clu_tb;
     link_gap_percent = 30;
     cluster_ready_percent = 40;
     start_links();
-    finish_run();
+    finish_phase();
   endtask
 
   task automatic run_apb();
@@ -1065,7 +1136,7 @@ module lomnica_clu_tb;
       random_bucket(b, busy_hit_count() / 2, 4, 4'b1100);
     send_markers(4'b1100, 64, 65);
     model.advance();
-    finish_run();
+    finish_phase();
   endtask
 
   task automatic run_backlog();
@@ -1876,6 +1947,148 @@ module lomnica_clu_tb;
     pass();
   endtask
 
+  // Links 0 and 1 send only markers and links 2 and 3 one hit each in every even bucket, at the real pace, with the
+  // output held off for 240 of every 700 cycles. Links 2 and 3 stop under the back-pressure, so the link inputs
+  // of links 0 and 1 must stop overwriting their markers once these are 16 buckets ahead of the newest bucket that
+  // the merge has passed on. Without that limit links 2 and 3 fall more than 31 buckets behind. The root then meets
+  // the last marker of links 0 and 1 with a hit 63 buckets older, which modulo 64 is the next bucket, drops the
+  // marker and waits for links 0 and 1 for ever.
+  task automatic run_drift_stall();
+    int buckets = 600;
+
+    next_phase(20000);
+    plan_patch_map(-1);
+    new_model();
+    for (int b = 0; b < buckets; b++) begin
+      int block = random_below(16);
+      int base_time = 30 + random_below(175);
+
+      pace = 2 * b;
+      send_marker(0, b);
+      send_marker(1, b);
+      for (int n = 2; n < LINKS; n++)
+        if (b % 2 == 1)
+          send_marker(n, b);
+        else
+          send_hit(n, patch_crystal(block, 0, n - 2), b, base_time + random_below(5), 1 + random_below(255));
+    end
+    pace = 2 * buckets;
+    send_markers(4'hF, buckets, buckets + 1);
+    model.advance();
+
+    reset_both();
+    start_core();
+    watch_drift();
+    start_links();
+    output_holds = 1;
+    fork
+      while (output_holds) begin
+        repeat (460) @(posedge clk);
+        cluster_ready_percent = output_holds ? 0 : 100;
+        repeat (240) @(posedge clk);
+        cluster_ready_percent = 100;
+      end
+    join_none
+
+    drain_links();
+    output_holds = 0;
+    wait_clusters_done(300);
+    check_counters();
+    $display("drift_stall: links at most %0d buckets apart at the ports, %0d clusters checked", drift_peak,
+             clusters_seen);
+    pass();
+  endtask
+
+  // Link 2 sends four hits in every even bucket and a marker in every odd one, five words in four cycles at the
+  // real pace, while links 0, 1 and 3 send only markers. Link 2 falls a bucket further behind every ten cycles,
+  // and the lead limit of their link inputs must hold the others back. Without it, link 3's marker leaves u_node1
+  // ahead of link 2's hits once these are 32 buckets behind, the distributor closes link 2's bucket early, and
+  // the rest of that bucket leaves as a cluster of its own.
+  //
+  // Then a quiet start: links 2 and 3 send nothing for 400 cycles after a clk reset. Until the merge has passed a
+  // word on, neither a link input nor a FIFO overwrites a marker, so links 0 and 1 must stop after seven words,
+  // three in each link input and four in the level-one FIFO.
+  task automatic run_drift_overload();
+    int buckets = 200;
+    bit [31:0] status;
+    longint taken[2];
+
+    next_phase(30000);
+    plan_patch_map(-1);
+    new_model();
+    for (int b = 0; b < buckets; b++) begin
+      pace = 2 * b;
+      send_marker(0, b);
+      send_marker(1, b);
+      send_marker(3, b);
+      if (b % 2 == 1) begin
+        send_marker(2, b);
+      end else begin
+        int block = random_below(16);
+        int base_time = 30 + random_below(175);
+        for (int k = 0; k < 4; k++)
+          send_hit(2, patch_crystal(block, k / 2, k % 2), b, base_time + random_below(5), 1 + random_below(255));
+      end
+    end
+    pace = 2 * buckets;
+    send_markers(4'hF, buckets, buckets + 1);
+    model.advance();
+
+    reset_both();
+    start_core();
+    watch_drift();
+    start_links();
+    drain_links();
+    wait_clusters_done(300);
+    check_counters();
+    $display("drift_overload: links at most %0d buckets apart at the ports, %0d clusters checked", drift_peak,
+             clusters_seen);
+
+    // quiet start
+    links_running = 0;
+    new_model();
+    for (int b = 0; b < 40; b++) begin
+      int block = random_below(16);
+      int base_time = 30 + random_below(175);
+
+      pace = 0;
+      send_marker(0, b);
+      send_marker(1, b);
+      pace = 400 + 2 * b;
+      for (int n = 2; n < LINKS; n++)
+        if (b % 2 == 1)
+          send_marker(n, b);
+        else
+          send_hit(n, patch_crystal(block, 1, n - 2), b, base_time + random_below(5), 1 + random_below(255));
+    end
+    send_markers(4'hF, 40, 41);
+    model.advance();
+
+    reset_both();
+    apb_write_register(CTRL, {24'd0, link_enable_setting, 3'd0, 1'b1});
+    taken[0] = words_taken[0];
+    taken[1] = words_taken[1];
+    watch_drift();
+    start_links();
+    repeat (330) @(posedge clk);
+    taken[0] = words_taken[0] - taken[0];
+    taken[1] = words_taken[1] - taken[1];
+    apb_read_register(STATUS, status);
+    $display("drift_overload: %0d and %0d words taken on links 0 and 1 while links 2 and 3 are quiet", taken[0],
+             taken[1]);
+    if (taken[0] > 7 || taken[1] > 7)
+      fail($sformatf("links 0 and 1 took %0d and %0d words before the merge passed one on, expected 7 at most",
+                     taken[0], taken[1]));
+    if (status[3:0] != 4'b1100)
+      fail($sformatf("STATUS.link_silent %b while links 2 and 3 are quiet, expected 1100", status[3:0]));
+    drain_links();
+    wait_clusters_done(300);
+    check_counters();
+    $display("drift_overload: quiet start, links at most %0d buckets apart at the ports, %0d clusters checked",
+             drift_peak, clusters_seen);
+    pass();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1891,7 +2104,10 @@ module lomnica_clu_tb;
         run_sparse_rate();
         run_quiet_half();
       end
-      "stalls": run_stalls();
+      "stalls": begin
+        run_stalls();
+        run_drift_stall();
+      end
       "apb": run_apb();
       "late_hits": begin
         run_late_hits();
@@ -1901,7 +2117,10 @@ module lomnica_clu_tb;
         run_errors();
         run_link_gap();
       end
-      "silence": run_silence();
+      "silence": begin
+        run_silence();
+        run_drift_overload();
+      end
       "backlog": begin
         run_backlog();
         run_short_buckets();

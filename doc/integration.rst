@@ -85,8 +85,10 @@ The block takes one hit a cycle. Markers cost nothing while the links are backed
 buckets a cycle, so at the real pace of a bucket every two cycles only runs of three or more buckets empty on every
 link cost cycles (hits plus half of each such run must stay below one a cycle on average). Small buckets with several
 clusters or splits run slower (Lomnica-CLU specification, section Throughput). The receiver must allow ``hitN_ready``
-to stay low for stretches and hold its words meanwhile. The bench measures 0.9999 hits per cycle on buckets of 8 to
-32 hits, and 0.9991 at the real pace with every other bucket empty.
+to stay low for stretches and hold its words meanwhile. A link that sends only markers is held back too, once it is
+16 buckets ahead of the newest bucket that the merge has passed on. The bench of run 026 measures 0.9999 hits per
+cycle on buckets of 8 to 32 hits, 0.9991 at the real pace with every other bucket empty, and 0.9926 at the real pace
+with links 0 and 1 empty.
 
 Enable a link only when it is in step, that is when it sends the same bucket as the enabled links or the next one.
 A disabled link's words are still taken and discarded, and the link keeps tracking its bucket, so it can be enabled
@@ -109,10 +111,10 @@ exact positions are in the block's LEF. The block has no ring and uses nothing a
 The static IR drops of the levels add, and the limit of 2% per rail (32 mV at 1.60 V, ss, 100 C) holds for their sum
 at the cells. The block takes half. Its own drop, from the ends of its met5 straps to every cell and macro, is held to
 16 mV (1%), and the chip grid must keep its drop from the supply to the strap ends within the other 16 mV. The
-sign-off measures the block's drop at ss on the routed layout and finds 11.0 mV (0.69%). Its load is the logic's power
-from the workload and the macros' Liberty power plus 8 mW for each queue and 3 mW for each map, 92.3 mW in all
-(61.8 mW in the macros). It uses the kit's resistances at nominal temperature. At 100 C met5's resistance is about
-1.24 times higher, so the hot figure is about 1.24 times the met5 part, at most 13.6 mV.
+sign-off measures the block's drop at ss on the routed layout of the ECO database and finds 11.5 mV (0.72%, run 026).
+Its load is the logic's power from the workload and the macros' Liberty power plus 8 mW for each queue and 3 mW for
+each map, 96.0 mW in all (61.8 mW in the macros). It uses the kit's resistances at nominal temperature. At 100 C
+met5's resistance is about 1.24 times higher, so the hot figure is about 1.24 times the met5 part, at most 14.3 mV.
 
 Pins
 ====
@@ -140,7 +142,7 @@ Scan
 ====
 
 The block has nine scan chains. Chains 0 to 7 are on ``clk`` and chain 8 on ``pclk``, all shifted at 20 MHz with
-``scan_en`` and ``test_mode`` high. In run 017 chains 0 to 7 hold 1,235 or 1,236 flops and chain 8 holds 76, and the
+``scan_en`` and ``test_mode`` high. In run 026 chains 0 to 7 hold 1,242 flops each and chain 8 holds 76, and the
 final lengths are in the hand-off netlist.
 
 The SRAMs' chip selects come from flops that shift scan data, so scan shift writes the queues and the geometry map at

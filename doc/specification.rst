@@ -420,8 +420,8 @@ The two modes are ``func`` and ``shift`` (scan shift at 20 MHz on both clocks). 
 Scan
 ====
 
-Full scan uses nine chains. Chains 0 to 7 hold the ``clk`` flops, 1,235 or 1,236 each, and chain 8 the 76 ``pclk``
-flops (run 017). The chains are stitched after global placement by zone. The core is cut at the macro columns, and a
+Full scan uses nine chains. Chains 0 to 7 hold the ``clk`` flops, 1,242 each, and chain 8 the 76 ``pclk`` flops
+(run 026). The chains are stitched after global placement by zone. The core is cut at the macro columns, and a
 chain takes its flops zone by zone from west to east and snakes through 20 um bands inside each zone. Both ends of
 every chain are on the east edge, so a chain runs west from its ``scan_in`` bit to its first flop and back east from
 its last flop to its ``scan_out`` bit. It crosses each macro column east of its first flop twice. Flops without a
@@ -442,7 +442,7 @@ Throughput
 The target is 0.98 hits per cycle, sustained, which the bench run workload measures as ``FIGURE hits_per_cycle`` from
 cycle 4,000 on, once the queue has filled. The run sends 1,400 buckets of 8 to 32 hits, 16 on average, on all four
 links with the output always ready. It measured 0.9999 (17,950 hits in 17,952 cycles), with 8,709 clusters and 619
-splits.
+splits, in every run since run 023 (run 026 included).
 
 With buckets of that size the reader sets the rate. It reads one slot a cycle and starts the next bucket in the cycle
 of the current one's last read, so it loses a cycle only when the splitter takes its queue's port 1 or when the next
@@ -507,7 +507,7 @@ The second phase of the bench run real_rate checks this limit with every other b
 every even bucket and a marker in every odd one, four hits in four cycles, for 2,400 buckets at the real pace, and the
 links queue what is not taken. The run reports ``FIGURE sparse_hits_per_cycle``, the hits taken per cycle over the last
 two thirds of the run, and fails when the links end more than 40 cycles behind the pace or a cluster differs from the
-model. It measures 0.9991 (3,200 hits in 3,203 cycles), and the links end 2 cycles behind the pace.
+model. It measures 0.9991 (3,200 hits in 3,203 cycles, run 026), and the links end 2 cycles behind the pace.
 
 A row can start bucket n+2 only when its bank has finished bucket n-2, which takes h reads, six cycles of pipeline and
 copy, and c averager reads without a split. The start cycles s therefore obey s(n+2) >= s(n-2) + h + 6 + c, while
@@ -572,7 +572,8 @@ count nearest the planned 34,000 (run 000).
 Each step adds about 2,200 cells: a cell in each row, an entry in each result bank and a slot in each of the
 collector's two sort buffers. CELLS_PER_ROW is 10. The RTL fixes made since then took the netlist to 34,397 cells and
 9,960 registers (run 017), and the second review's fixes (design review, rows 28 to 33) to 35,233 cells and 10,012
-registers (run 022).
+registers (run 022). The bounded marker overwrite (row 38) gives 35,176 cells at synthesis, 35,170 by the sign-off's
+count, with the same registers (run 026).
 
 Floorplan
 =========
@@ -594,7 +595,7 @@ CORE_WIDTH and CORE_HEIGHT. It comes from the scan-inserted netlist of that run 
 Starting utilization on the frozen outline is 46.0%. The first plan's 2,390 x 956 um assumed about 10 um2 a cell,
 where the netlist needs about 14 um2 a cell with scan. Later RTL changes need a reason from a report, a review or a
 failing test, and leave the outline as it is. The second review's fixes (run 022) added 0.4% of cell area on the same
-outline.
+outline, and the release netlist starts at 46.6% (run 026).
 
 The strip is not much taller than two macros (833 um for the queues and 893 um for the maps, in a core 1,025 um
 high). Signals use met1 to met4, and met1 to met4 are blocked over every macro, so no bus can cross one. The hit and
@@ -762,9 +763,9 @@ logic at a point. A met4 strap segment between two met5 straps carries a fractio
 1 mV, and so do the rails.
 
 The sign-off measures the real figure on the routed layout at the slow corner, from the workload run's activity. It
-finds 11.0 mV (0.69%) at 92.3 mW. Its sheet resistances are the kit's at nominal temperature, and met5's rises by a
-factor of about 1.24 at 100 C, so the hot figure is estimated at 1.24 times the met5 part. Even with the whole 11.0 mV
-scaled so, it is 13.6 mV (0.85%), within the 16 mV. What the chip grid must meet is in the Lomnica-CLU integration
+finds 11.4 mV (0.71%) at 95.0 mW on the frozen design and 11.5 mV on the ECO (run 026). Its sheet resistances are the
+kit's at nominal temperature, and met5's rises by a factor of about 1.24 at 100 C, so the hot figure is estimated at
+1.24 times the met5 part. Even with the whole 11.5 mV scaled so, it is 14.3 mV (0.89%), within the 16 mV. What the chip grid must meet is in the Lomnica-CLU integration
 notes, section Power.
 
 Timing budgets
@@ -866,6 +867,14 @@ level-one FIFO can drop it, and a marker that reaches the root is dropped alone 
 the cost of a cycle. The links end 3 cycles behind the pace (``FIGURE quiet_half_hits_per_cycle`` 0.9926), and 55
 cycles with the mutant (0.9074), so the run fails beyond 20. A stalled output does not tell them apart, because
 while the tree is backed up the link inputs already hold each marker's next word and drop the marker first.
+
+Two further phases check that a link which sends only markers stays within reach of links whose hits are held
+(design review, row 38). In the stalls run's second phase links 0 and 1 send only markers and links 2 and 3 a hit
+each in every even bucket, at the real pace, while the output is held off for 240 of every 700 cycles. In the
+silence run's second phase link 2 sends five words in four cycles against markers on the other links, and then
+links 2 and 3 stay quiet for 400 cycles after a ``clk`` reset, in which links 0 and 1 may hand over at most seven
+words. Both phases check every cluster against the model and fail if the merge stops taking words. On the old link
+input, which overwrote markers without limit, the first hangs and the second splits a bucket into two clusters.
 
 The two survivors in control logic change no cluster and no counter:
 

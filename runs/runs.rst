@@ -278,3 +278,23 @@ the sign-off deck's.
      - 0
      - 51.2%, 72.8%
      - capture registers of each SRAM read port on buffers of their own; groups met, clk skew or ECO slew broke; not kept
+   * - 025
+     - 35,233
+     - whole sign-off, ECO
+     - +0.632
+     - 0
+     - 0.094
+     - 0
+     - 0
+     - not kept
+     - SRAM timing model in flow and sign-off; hold repair pads read-data nets; test_mode slew and port buffers fixed; base PASS, ECO FAIL on frozen placement (input* delay cells), then listed
+   * - 026
+     - 35,176
+     - release run, ECO
+     - +0.749
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 51.8%, 74.8%
+     - release 1.0: link inputs hold back markers 16 buckets ahead of the merge; fresh clone, make signoff and signoff --release on both variants

@@ -142,6 +142,110 @@ foreach column {map queue_a queue_b} {
 }
 pass keepout "halos, rows and channel mouths checked"
 
+# spare cells
+# From detailed placement on, every group of the specification's spare table must stand complete and fixed,
+# every input on its own tie cell and every output open, and each macro face group within 30 um of its chip
+# select.
+set spare_contents {conb_1 1 inv_2 2 nand2_2 2 nor2_2 2 and2_2 2 or2_2 2 mux2_2 1 buf_2 1 buf_4 1}
+set spare_groups {
+    spare_map_lo_p0 spare_map_lo_p1 spare_map_hi_p0 spare_map_hi_p1
+    spare_queue0_p0 spare_queue0_p1 spare_queue1_p0 spare_queue1_p1
+    spare_queue2_p0 spare_queue2_p1 spare_queue3_p0 spare_queue3_p1
+    spare_grid_apb_south spare_grid_apb_middle spare_grid_apb_north spare_grid_map_middle
+    spare_grid_column_south spare_grid_column_middle spare_grid_column_north spare_grid_queue_a_middle
+    spare_grid_bay_middle spare_grid_queue_b_middle
+    spare_grid_east_south spare_grid_east_middle spare_grid_east_north
+}
+set spare_reach 30.0
+if {$legal} {
+    set members [dict create]
+    set spare_count 0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        set group ""
+        foreach candidate $spare_groups {
+            if {[string match ${candidate}_* $name] && [string length $candidate] > [string length $group]} {
+                set group $candidate
+            }
+        }
+        if {$group eq ""} {
+            fail spares "$name belongs to no group of the table"
+            continue
+        }
+        dict lappend members $group $inst
+        incr spare_count
+    }
+    foreach group $spare_groups {
+        if {![dict exists $members $group]} {
+            fail spares "group $group is missing"
+            continue
+        }
+        set found [dict create]
+        set box {}
+        foreach inst [dict get $members $group] {
+            dict incr found [string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]]
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+                fail spares "[$inst getName] is [$inst getPlacementStatus], not fixed"
+            }
+            lassign [inst_box $inst] x0 y0 x1 y1
+            set box [expr {[llength $box] ? [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] \
+                [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]] : [list $x0 $y0 $x1 $y1]}]
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal]} {
+                    set tied 0
+                    if {$net ne "NULL"} {
+                        foreach driver [$net getITerms] {
+                            if {[$driver isOutputSignal] && [string match ${group}_* [[$driver getInst] getName]] &&
+                                [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+                                set tied 1
+                            }
+                        }
+                    }
+                    if {!$tied} {
+                        fail spares "[$inst getName]/$pin is not tied to its group's tie cell"
+                    }
+                } elseif {[$iterm isOutputSignal] && $net ne "NULL" &&
+                        ![string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} {
+                    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                        fail spares "[$inst getName]/$pin drives [$net getName]"
+                    }
+                }
+            }
+        }
+        dict for {cell count} $spare_contents {
+            set have [expr {[dict exists $found $cell] ? [dict get $found $cell] : 0}]
+            if {$have != $count} {
+                fail spares "group $group has $have $cell, not $count"
+            }
+        }
+        if {[regexp {^spare_(map_lo|map_hi|queue[0-3])_p([01])$} $group -> macro port]} {
+            set pins [expr {$port ? {csb1} : {csb0 web0}}]
+            foreach pin $pins {
+                set iterm [[macro_named u_$macro] findITerm $pin]
+                set pin_box [$iterm getBBox]
+                set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+                set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+                lassign $box x0 y0 x1 y1
+                set distance [expr {hypot(max(0.0, $x0 - $pin_x, $pin_x - $x1), max(0.0, $y0 - $pin_y, $pin_y - $y1))}]
+                if {$distance > $spare_reach} {
+                    fail spares [format "group %s lies %.1f um from u_%s/%s" $group $distance $macro $pin]
+                }
+            }
+        }
+    }
+    set logic_cells 0
+    foreach inst $cells {
+        if {![string match spare_* [$inst getName]] && ![string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
+            incr logic_cells
+        }
+    }
+    pass spares [format "%d groups, %d cells, %.2f%% of the %d other cells less taps" [dict size $members] \
+        $spare_count [expr {100.0 * $spare_count / $logic_cells}] $logic_cells]
+}
+
 # pin sides
 set die [[block] getDieArea]
 set die_box [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]

@@ -1,6 +1,7 @@
 # Kit update ECO on the frozen routed database
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] .. flow decap.tcl]
 
 set frozen_db $::env(FROZEN_DB)
 set update_dir $::env(KIT_UPDATE_DIR)
@@ -66,11 +67,74 @@ foreach corner {slow fast} {
 }
 report_corners eco_1_start
 
+# decaps
+# With the decaps in the free sites the repair found no room near a new buffer and put it where a site was
+# free, up to 400 um away, and the routes of its nets went round with it (run 027's trials). So the decaps
+# come out with the fill before each round of repair, and each one whose sites are still free goes back to
+# its own place before detailed routing, where the frozen layout's wires already make room for it.
+proc take_out_decaps {} {
+    set saved {}
+    foreach inst [[block] getInsts] {
+        if {[string match decap_* [$inst getName]]} {
+            lappend saved [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+            odb::dbInst_destroy $inst
+        }
+    }
+    return $saved
+}
+
+proc put_back_decaps {saved} {
+    set bin [dbu 20]
+    set cells [dict create]
+    foreach inst [[block] getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+            dict lappend cells [list $i [expr {[$box yMin] / $bin}]] $inst
+        }
+    }
+    set kept {}
+    foreach decap $saved {
+        lassign $decap name master_name location orient
+        set master [[ord::get_db] findMaster $master_name]
+        lassign $location x0 y0
+        set x1 [expr {$x0 + [$master getWidth]}]
+        set y1 [expr {$y0 + [$master getHeight]}]
+        set free 1
+        for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin && $free} {incr i} {
+            for {set j [expr {$y0 / $bin - 1}]} {$j <= $y0 / $bin + 1 && $free} {incr j} {
+                if {![dict exists $cells [list $i $j]]} continue
+                foreach cell [dict get $cells [list $i $j]] {
+                    set box [$cell getBBox]
+                    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                        set free 0
+                        break
+                    }
+                }
+            }
+        }
+        if {!$free} continue
+        set inst [odb::dbInst_create [block] $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x0 $y0
+        $inst setPlacementStatus PLACED
+        lappend kept $decap
+    }
+    global_connect
+    puts "decaps: [llength $kept] of [llength $saved] put back"
+    return $kept
+}
+
 remove_fillers
+set frozen_decaps [take_out_decaps]
 set global_options {}
 if {$::env(ALLOW_CONGESTION)} {
     lappend global_options -allow_congestion
 }
+# The incremental route's own congestion passes rip up untouched nets round the mouth of queue column B's
+# middle channel, and sent one there (50 um between its pins) round half the die. Three passes leave the
+# rest of the overflow to the detailed router, which clears it where it lies.
+set update_options {-congestion_iterations 3}
 global_route -start_incremental {*}$global_options
 
 # delay cells
@@ -210,26 +274,63 @@ global_connect
 # Cells that stood legally after the last legalization (at first, the cells of the frozen layout) go
 # back to those places, and the ones no wider than they were are locked there, so that the legalizer
 # moves only the cells that the ECO added and those that grew. A new size keeps a flipped cell's
-# origin, which would shift its lower-left corner.
+# origin, which would shift its lower-left corner. Spares are fixed and never move.
 array set legal_cell [array get start_cell]
+set decaps_removed 0
 proc legalize {} {
-    set locked {}
+    set movers {}
     foreach inst [[block] getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
-        if {![info exists ::legal_cell($name)]} continue
+        if {![info exists ::legal_cell($name)]} {
+            lappend movers $inst
+            continue
+        }
         lassign $::legal_cell($name) master location orient width
         $inst setOrient $orient
         $inst setLocation {*}$location
-        if {[[$inst getMaster] getWidth] > $width} continue
+        if {[[$inst getMaster] getWidth] > $width} {
+            lappend movers $inst
+        }
+    }
+    puts "legalize: [llength $movers] cells to place"
+
+    set moving [dict create]
+    foreach inst $movers {
+        dict set moving $inst 1
+    }
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $moving $inst]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    }
+    set before [dict create]
+    foreach inst $movers {
+        dict set before $inst [$inst getLocation]
     }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+    set far 0
+    set farthest 0
+    dict for {inst location} $before {
+        lassign $location x y
+        lassign [$inst getLocation] new_x new_y
+        set distance [microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+        if {$distance > 20} {
+            incr far
+        }
+        if {$distance > $farthest} {
+            set farthest $distance
+            set farthest_name [$inst getName]
+        }
+    }
+    if {$farthest > 0} {
+        puts [format "legalize: %d cells moved over 20 um, %s farthest at %.1f um" $far $farthest_name $farthest]
+    }
 
     array unset ::legal_cell
     foreach inst [[block] getInsts] {
@@ -303,20 +404,20 @@ proc take_off_wires {report} {
 # The new nets are routed before the repair, so that it sees their wires.
 legalize
 take_off_wires eco_changes_replaced.rpt
-global_route -end_incremental {*}$global_options
+global_route -end_incremental {*}$global_options {*}$update_options
 estimate_parasitics -global_routing
 report_corners eco_2_replaced
 
 # repair
 # Setup first, on the long nets that the added capacitance slows. Only cells on failing paths change,
-# none of the frozen layout is moved or removed, and its logic is not rebuilt. The frozen cells are held
+# none of the frozen logic is moved or removed, and it is not rebuilt. The frozen cells are held
 # at their size: an upsized cell finds no free site in place once its neighbours are locked, and moving it
 # breaks the frozen placement, so the repair buffers instead. Slew and capacitance get the margin of the
 # main flow, because the global-route estimate reads up to 6% under the extracted wires.
 set held_cells {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {![info exists start_cell($name)]} continue
+    if {![info exists start_cell($name)] || [string match decap_* $name]} continue
     if {[lindex $start_cell($name) 0] ne [[$inst getMaster] getName]} continue
     if {[$inst isDoNotTouch]} continue
     $inst setDoNotTouch 1
@@ -342,11 +443,12 @@ foreach inst $held_cells {
 
 legalize
 take_off_wires eco_changes.rpt
-global_route -end_incremental {*}$global_options
+global_route -end_incremental {*}$global_options {*}$update_options
 estimate_parasitics -global_routing
 report_corners eco_3_global_route
 
 # detailed routing of the touched nets
+set kept_decaps [put_back_decaps $frozen_decaps]
 set detail_options [list -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $report_dir/eco_detail_route.drc.rpt -verbose 1]
 if {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) ne ""} {
@@ -356,13 +458,75 @@ detailed_route {*}$detail_options
 
 # antennas
 # Rerouted long nets can break the antenna rules again. One round of diodes and routing follows if
-# the router's own cure leaves any.
+# the router's own cure leaves any, with a decap taken out beside each gate of a marked net for its diode.
+proc clear_antenna_sinks {report} {
+    set sinks {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+            foreach iterm [[[block] findNet $name] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend sinks [$iterm getInst]
+                }
+            }
+        }
+    }
+    close $file
+    set removed [clear_decaps $sinks]
+    incr ::decaps_removed $removed
+    puts "antennas: [llength $sinks] gates, $removed decaps taken out"
+}
+
+# detours
+# The incremental route reroutes untouched nets round its congestion as well, and sent a net whose pins lie
+# 50 um apart round half the die (run 027's trials). A net of up to four pins whose wire is over twice its
+# bounding box and 100 um more is routed again as if capacity had no limit, and the detailed router fits it
+# in where it lies.
+proc reroute_detours {report} {
+    set detoured {}
+    set channel [open $::report_dir/$report w]
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ni {SIGNAL}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set pins [concat [$net getITerms] [$net getBTerms]]
+        if {[llength $pins] < 2 || [llength $pins] > 4} continue
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            set box [$pin getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set box_length [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        set length [microns [$wire getLength]]
+        if {$length > 2 * $box_length + 100} {
+            lappend detoured $net
+            puts $channel [format "%-40s wire %8.1f um, box %7.1f um" [$net getName] $length $box_length]
+        }
+    }
+    close $channel
+    puts "detours: [llength $detoured] nets"
+    if {![llength $detoured]} {
+        return
+    }
+    global_route -start_incremental {*}$::global_options
+    foreach net $detoured {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental {*}$::global_options -infinite_cap
+    detailed_route {*}$::detail_options
+}
+
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
 if {$antenna_nets > 0} {
+    clear_antenna_sinks $report_dir/eco_antennas.rpt
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     detailed_route {*}$detail_options
     check_antennas -report_file $report_dir/eco_antennas.rpt
 }
+reroute_detours eco_detours.rpt
 
 # repair on the routed wires
 # The global-route estimate reads some long nets well under their extracted wires on the update's rules:
@@ -376,6 +540,8 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_route
 foreach inst $held_cells {
     $inst setDoNotTouch 1
 }
+remove_fillers
+set kept_decaps [take_out_decaps]
 global_route -start_incremental {*}$global_options
 repair_electrical -slew_margin 10 -cap_margin 10
 foreach inst $held_cells {
@@ -383,14 +549,31 @@ foreach inst $held_cells {
 }
 legalize
 take_off_wires eco_changes_routed.rpt
-global_route -end_incremental {*}$global_options
+global_route -end_incremental {*}$global_options {*}$update_options
+set kept_decaps [put_back_decaps $kept_decaps]
 detailed_route {*}$detail_options
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas_routed.rpt]
 if {$antenna_nets > 0} {
+    clear_antenna_sinks $report_dir/eco_antennas_routed.rpt
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     detailed_route {*}$detail_options
     check_antennas -report_file $report_dir/eco_antennas_routed.rpt
 }
+reroute_detours eco_detours_routed.rpt
+check_antennas -report_file $report_dir/eco_antennas_final.rpt
+
+set left 0
+foreach inst [[block] getInsts] {
+    if {[string match decap_* [$inst getName]]} {
+        incr left
+    }
+}
+set summary "decaps: [llength $frozen_decaps] in the frozen layout, $left left,\
+    [expr {[llength $frozen_decaps] - $left}] taken out ($decaps_removed of them for diodes)"
+set channel [open $report_dir/eco_decaps.rpt w]
+puts $channel $summary
+close $channel
+puts $summary
 
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -31,6 +31,7 @@ if {[dict size $marked] > 0} {
     set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     set index 0
     set touched {}
+    set diodes {}
     foreach key [dict keys $marked] {
         lassign $key net_name pin_name
         set net [[block] findNet $net_name]
@@ -47,11 +48,15 @@ if {[dict size $marked] > 0} {
         [$diode findITerm DIODE] connect $net
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
+        lappend diodes $diode
         dict set touched $net_name 1
         incr index
     }
 
-    # Only the diodes move: every other cell is locked while the legalizer finds them a site.
+    # Only the diodes move: every other cell is locked while the legalizer finds them a site, which the
+    # decap nearest to each diode gives up.
+    source [file join [file dirname [info script]] decap.tcl]
+    puts "antenna repair: [clear_decaps $diodes] decaps taken out"
     set locked {}
     foreach inst [[block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_diode_* [$inst getName]]} {

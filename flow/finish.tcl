@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] corners.tcl]
 load_corners 5_3_antenna_repair
 
 # fill
-# Plain fill cells only: decap cells put in after routing can break spacing to the wires.
+# Plain fill in the sites that the decaps left, since decap cells put in after routing can break spacing to
+# the wires.
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose

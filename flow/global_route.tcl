@@ -67,6 +67,12 @@ global_route -end_incremental
 check_placement -verbose
 check_antennas -report_file $report_dir/5_1_antennas.rpt
 
+# decaps
+# They go into every free site before detailed routing, since the router then keeps its wires clear of them.
+source [file join [file dirname [info script]] decap.tcl]
+insert_decaps
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_corners 5_1_global_route
 

@@ -108,3 +108,17 @@ own-checks:
 	$(MAKE) four-state
 	$(MAKE) check-floorplan
 	$(MAKE) handoff-sdc-fault
+	$(MAKE) equivalence-final
+	$(MAKE) equivalence-final-fault
+	$(MAKE) decap-report
+	$(MAKE) decap-report DECAP_DEF=$(ECO_DIR)/6_final.def
+
+# decap and fill of a routed layout, e.g. make decap-report DECAP_DEF=build/lomnica_clu_eco/6_final.def
+DECAP_DEF ?= $(RUN_DIR)/6_final.def
+CELL_SPICE := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice
+NFET_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_pr/spice/sky130_fd_pr__nfet_01v8__tt.pm3.spice
+.PHONY: decap-report
+decap-report: $(DECAP_DEF) scripts/decap_report.py
+	@python3 scripts/decap_report.py $< --lef $(SC_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+	    --spice $(CELL_SPICE) --model $(NFET_MODEL) > $(basename $<)_decaps.rpt; status=$$?; \
+	    cat $(basename $<)_decaps.rpt; exit $$status

@@ -1,5 +1,5 @@
 # Project checks that run the tools: scan shift and four-state runs in poppy, stage netlists from laypnr,
-# equivalence of the placed design in eqcheck
+# equivalence of the placed and final netlists in eqcheck
 
 STAGE ?= 3_4_detail_place
 CHECK_DIR := $(RUN_DIR)/checks
@@ -10,7 +10,8 @@ CELL_MODELS := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.
 SRAM_MODELS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 
-.PHONY: scan-sim scan-sim-fault four-state equivalence-place equivalence-fault
+.PHONY: scan-sim scan-sim-fault four-state equivalence-place equivalence-fault equivalence-final \
+    equivalence-final-fault
 
 # stage netlists
 # netlist/ keeps every port for simulation; functional/ has the scan outputs taken off for equivalence.
@@ -139,3 +140,58 @@ equivalence-fault: $(CHECK_DIR)/reference/ref.v $(CHECK_DIR)/functional/$(STAGE)
 	    $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    tail -2 eqcheck.log; echo "changed gate: exit $$status, $$(( $$(date +%s) - start )) s"; \
 	    test $$status -eq 1
+
+# equivalence of the final netlists with the RTL
+# Both layout variants are proved against the one reference: base is the frozen design and eco its
+# kit-update ECO, which changes no function. VARIANT picks one. The job is that of equivalence-place, and
+# the check fails unless every compare point is proved.
+VARIANT ?= base eco
+# eco.mk, which is read after this file, names the same folder.
+ECO_DIR ?= $(BUILD)/$(DESIGN)_eco
+FINAL_TARGETS := equivalence-final-base equivalence-final-eco
+FINAL_FAULT_TARGETS := equivalence-final-fault-base equivalence-final-fault-eco
+.PHONY: $(FINAL_TARGETS) $(FINAL_FAULT_TARGETS)
+
+equivalence-final-base equivalence-final-fault-base: FINAL_DIR := $(RUN_DIR)
+equivalence-final-eco equivalence-final-fault-eco: FINAL_DIR := $(ECO_DIR)
+equivalence-final-base equivalence-final-fault-base: $(CHECK_DIR)/functional/6_final.v
+equivalence-final-eco equivalence-final-fault-eco: $(ECO_DIR)/checks/functional/6_final.v
+
+$(ECO_DIR)/checks/functional/%.v: $(ECO_DIR)/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	REMOVE_PORTS='scan_out*' NETLIST_DB=$< NETLIST=$@ \
+	    $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/write_netlist.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+
+# $(call counted_run,NAME) runs the job of the current folder and prints the verdict line, the compare
+# points and the time; status is the exit of eqcheck and counted that of the count.
+counted_run = start=$$(date +%s); \
+    $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+    sed -n 's/^.*\] Verdict: /Verdict: /p' eqcheck.log | grep . || tail -2 eqcheck.log; \
+    python3 $(abspath tools/equivalence_summary.py) eqcheck_report.json --status $$status; counted=$$?; \
+    echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s"
+
+equivalence-final: $(addprefix equivalence-final-,$(VARIANT))
+
+$(FINAL_TARGETS): equivalence-final-%: $(CHECK_DIR)/reference/ref.v tools/equivalence_summary.py
+	$(call equivalence_job,$(FINAL_DIR)/checks/equivalence_final,$(FINAL_DIR)/checks/functional/6_final.v)
+	@cd $$(realpath $(FINAL_DIR)/checks/equivalence_final) || exit 1; \
+	    $(call counted_run,equivalence of the $* final netlist); \
+	    test $$status -eq 0 && test $$counted -eq 0
+
+# bad input for the final check
+# One NAND2 becomes a NOR2, the first whose output reaches macro pins with no register between, and the
+# checker must answer not equivalent (exit 1). A gate changed behind registers mostly ends without an
+# answer (exit 2), because the checker then finds no relation between the two designs' registers.
+equivalence-final-fault: $(addprefix equivalence-final-fault-,$(VARIANT))
+
+$(FINAL_FAULT_TARGETS): equivalence-final-fault-%: $(CHECK_DIR)/reference/ref.v scripts/change_gate.py \
+    tools/equivalence_summary.py
+	@mkdir -p $(FINAL_DIR)/checks/equivalence_final_fault
+	@python3 scripts/change_gate.py $(FINAL_DIR)/checks/functional/6_final.v \
+	    $(FINAL_DIR)/checks/equivalence_final_fault/changed_gate.v \
+	    --cell sky130_fd_sc_hd__nand2_1 --to sky130_fd_sc_hd__nor2_1
+	$(call equivalence_job,$(FINAL_DIR)/checks/equivalence_final_fault,$(FINAL_DIR)/checks/equivalence_final_fault/changed_gate.v)
+	@cd $$(realpath $(FINAL_DIR)/checks/equivalence_final_fault) || exit 1; \
+	    $(call counted_run,changed gate in the $* final netlist); \
+	    test $$status -eq 1 && test $$counted -ne 0

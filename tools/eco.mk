@@ -10,7 +10,7 @@ $(addprefix $(KIT_UPDATE_DIR)/,$(KIT_UPDATE_FILES)) &: scripts/kit_update.py $(P
 
 # The ECO reads the frozen 6_final.odb and writes its own database, views and parasitics into ECO_DIR,
 # then the count of banned instances in its DEF must be zero.
-ECO_INPUTS := $(RUN_DIR)/6_final.odb eco/eco.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON) \
+ECO_INPUTS := $(RUN_DIR)/6_final.odb eco/eco.tcl flow/decap.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON) \
     $(addprefix $(KIT_UPDATE_DIR)/,$(KIT_UPDATE_FILES))
 ECO_VIEWS := 6_final.def 6_final.v 6_final.lef $(foreach corner,slow typical fast,6_final_$(corner).spef)
 
@@ -41,12 +41,13 @@ eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
 
 # hand-off views for the chip
 # The chip takes the ECO database, so every view comes from it, named by corner as the kit names its
-# libraries. Shift mode has its own SDC and Liberty views (lomnica_clu_shift*).
+# libraries. Shift mode has its own SDC and Liberty views (lomnica_clu_shift*), and so has the scan_en mode,
+# which gives scan_en its setup and hold against both clocks (lomnica_clu_scan_en*).
 HANDOFF_DIR := $(ECO_DIR)/handoff
 CORNER_NAMES := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
-HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).sdc $(DESIGN)_shift.sdc \
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).sdc $(DESIGN)_shift.sdc $(DESIGN)_scan_en.sdc \
     $(foreach pair,$(CORNER_NAMES),$(foreach name,$(word 2,$(subst :, ,$(pair))), \
-        $(DESIGN)_$(name).lib $(DESIGN)_shift_$(name).lib $(DESIGN)_$(name).spef))
+        $(DESIGN)_$(name).lib $(DESIGN)_shift_$(name).lib $(DESIGN)_scan_en_$(name).lib $(DESIGN)_$(name).spef))
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(ECO_DIR)/6_final.gds
 	@mkdir -p $(@D)
@@ -76,12 +77,16 @@ $(HANDOFF_DIR)/$(DESIGN)$(1).sdc: $(ECO_DIR)/6_final$(1)_view.sdc $(ECO_DIR)/6_f
 endef
 $(eval $(call handoff_sdc,))
 $(eval $(call handoff_sdc,_shift))
+$(eval $(call handoff_sdc,_scan_en))
 
 define handoff_corner
 $(HANDOFF_DIR)/$(DESIGN)_$(2).lib: $(ECO_DIR)/6_final_$(1).lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 $(HANDOFF_DIR)/$(DESIGN)_shift_$(2).lib: $(ECO_DIR)/6_final_shift_$(1).lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF_DIR)/$(DESIGN)_scan_en_$(2).lib: $(ECO_DIR)/6_final_scan_en_$(1).lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 $(HANDOFF_DIR)/$(DESIGN)_$(2).spef: $(ECO_DIR)/6_final_$(1).spef

@@ -83,10 +83,10 @@ $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp
 	@grep -E "FLOW-040|FLOW-041|FLOW-042" $(LOG_DIR)/1_synth.log || true
 
 # layout stages
-# $(call layout_stage,STAGE,SCRIPT,PREVIOUS,SETTINGS)
+# $(call layout_stage,STAGE,SCRIPT,PREVIOUS,SETTINGS,MORE_INPUTS)
 LAYOUT_COMMON := flow/load.tcl constraints/func.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(LIB_SLOW)
 define layout_stage
-$(eval $(call stamp_rule,$(1),$(RUN_DIR)/$(3) flow/$(2).tcl $(LAYOUT_COMMON),$(4)))
+$(eval $(call stamp_rule,$(1),$(RUN_DIR)/$(3) flow/$(2).tcl $(LAYOUT_COMMON) $(5),$(4)))
 $(RUN_DIR)/$(1).odb: $(RUN_DIR)/$(1).stamp
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(LAYPNR) -threads $(PNR_THREADS) -exit -no_init flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 \
@@ -99,7 +99,7 @@ $(eval $(call layout_stage,2_3_pdn,pdn,2_2_tapcell.odb,))
 $(eval $(call layout_stage,3_1_scan_swap,scan_swap,2_3_pdn.odb,))
 $(eval $(call layout_stage,3_2_global_place,global_place,3_1_scan_swap.odb,$(PLACE_DENSITY)))
 $(eval $(call layout_stage,3_3_scan_stitch,scan_stitch,3_2_global_place.odb,))
-$(eval $(call layout_stage,3_4_detail_place,detail_place,3_3_scan_stitch.odb,))
+$(eval $(call layout_stage,3_4_detail_place,detail_place,3_3_scan_stitch.odb,,flow/spares.tcl))
 
 # checks of the floorplan and placement
 # The check runs on the floorplan before placement (starting utilization) and on the placed design with

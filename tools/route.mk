@@ -28,7 +28,7 @@ export ALLOW_CONGESTION ?= 0
 export ROUTE_TIME_LIMIT ?=
 
 $(eval $(call route_stage,4_cts,cts,3_4_detail_place.odb,))
-$(eval $(call route_stage,5_1_global_route,global_route,4_cts.odb,$(ALLOW_CONGESTION),$(SRAM_ANTENNA_LEFS)))
+$(eval $(call route_stage,5_1_global_route,global_route,4_cts.odb,$(ALLOW_CONGESTION),$(SRAM_ANTENNA_LEFS) flow/decap.tcl))
 $(eval $(call route_stage,5_2_detail_route,detail_route,5_1_global_route.odb,$(ROUTE_TIME_LIMIT)))
 
 # antenna faults that only the open checker sees: openroad checks the routed DEF, laypnr adds the diodes
@@ -37,7 +37,7 @@ $(REPORT_DIR)/5_2_antennas_open.rpt: $(RUN_DIR)/5_2_detail_route.def scripts/ant
 	ANTENNA_DEF=$< ANTENNA_REPORT=$@ $(OPENROAD) -no_init -exit scripts/antenna_check.tcl > $@.log 2>&1 \
 	    || { tail -20 $@.log; exit 1; }
 	@tail -1 $@.log
-$(eval $(call route_stage,5_3_antenna_repair,antenna_repair,5_2_detail_route.odb,,$(REPORT_DIR)/5_2_antennas_open.rpt))
+$(eval $(call route_stage,5_3_antenna_repair,antenna_repair,5_2_detail_route.odb,,$(REPORT_DIR)/5_2_antennas_open.rpt flow/decap.tcl))
 $(RUN_DIR)/5_3_antenna_repair.odb: export ANTENNA_REPORT := $(abspath $(REPORT_DIR)/5_2_antennas_open.rpt)
 
 $(eval $(call route_stage,6_final,finish,5_3_antenna_repair.odb,$(ALLOW_CONGESTION)))
@@ -50,11 +50,12 @@ route: $(RUN_DIR)/5_2_detail_route.odb
 finish: $(RUN_DIR)/6_final.odb
 
 # timing views, one laypnr session a corner and mode
-# The views are made in each mode as sign-off sees it, with scan_en held, and from an SDC without
-# set_driving_cell. Functional mode writes 6_final_CORNER.lib and 6_final_view.sdc, shift mode
-# 6_final_shift_CORNER.lib and 6_final_shift_view.sdc. The frozen design's views are made in RUN_DIR, the
+# The views are made from an SDC without set_driving_cell. func and shift are the sign-off's modes and hold
+# scan_en. The scan_en mode leaves it free, so that it gets setup and hold arcs, and serves the views alone.
+# Functional mode writes 6_final_CORNER.lib and 6_final_view.sdc, every other mode
+# 6_final_MODE_CORNER.lib and 6_final_MODE_view.sdc. The frozen design's views are made in RUN_DIR, the
 # ECO's in its own folder (tools/eco.mk).
-VIEW_MODES := func shift
+VIEW_MODES := func shift scan_en
 VIEW_CORNERS := slow typical fast
 view_name = 6_final$(if $(filter func,$(1)),,_$(1))
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
 source [file join [file dirname [info script]] .. flow decap.tcl]
+source [file join [file dirname [info script]] .. flow routed_repair.tcl]
 
 set frozen_db $::env(FROZEN_DB)
 set update_dir $::env(KIT_UPDATE_DIR)
@@ -72,59 +73,6 @@ report_corners eco_1_start
 # free, up to 400 um away, and the routes of its nets went round with it (run 027's trials). So the decaps
 # come out with the fill before each round of repair, and each one whose sites are still free goes back to
 # its own place before detailed routing, where the frozen layout's wires already make room for it.
-proc take_out_decaps {} {
-    set saved {}
-    foreach inst [[block] getInsts] {
-        if {[string match decap_* [$inst getName]]} {
-            lappend saved [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-            odb::dbInst_destroy $inst
-        }
-    }
-    return $saved
-}
-
-proc put_back_decaps {saved} {
-    set bin [dbu 20]
-    set cells [dict create]
-    foreach inst [[block] getInsts] {
-        if {![$inst isPlaced]} continue
-        set box [$inst getBBox]
-        for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
-            dict lappend cells [list $i [expr {[$box yMin] / $bin}]] $inst
-        }
-    }
-    set kept {}
-    foreach decap $saved {
-        lassign $decap name master_name location orient
-        set master [[ord::get_db] findMaster $master_name]
-        lassign $location x0 y0
-        set x1 [expr {$x0 + [$master getWidth]}]
-        set y1 [expr {$y0 + [$master getHeight]}]
-        set free 1
-        for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin && $free} {incr i} {
-            for {set j [expr {$y0 / $bin - 1}]} {$j <= $y0 / $bin + 1 && $free} {incr j} {
-                if {![dict exists $cells [list $i $j]]} continue
-                foreach cell [dict get $cells [list $i $j]] {
-                    set box [$cell getBBox]
-                    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                        set free 0
-                        break
-                    }
-                }
-            }
-        }
-        if {!$free} continue
-        set inst [odb::dbInst_create [block] $master $name]
-        $inst setOrient $orient
-        $inst setLocation $x0 $y0
-        $inst setPlacementStatus PLACED
-        lappend kept $decap
-    }
-    global_connect
-    puts "decaps: [llength $kept] of [llength $saved] put back"
-    return $kept
-}
-
 remove_fillers
 set frozen_decaps [take_out_decaps]
 set global_options {}
@@ -456,76 +404,7 @@ if {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) ne ""} {
 }
 detailed_route {*}$detail_options
 
-# antennas
-# Rerouted long nets can break the antenna rules again. One round of diodes and routing follows if
-# the router's own cure leaves any, with a decap taken out beside each gate of a marked net for its diode.
-proc clear_antenna_sinks {report} {
-    set sinks {}
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-        if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
-            foreach iterm [[[block] findNet $name] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend sinks [$iterm getInst]
-                }
-            }
-        }
-    }
-    close $file
-    set removed [clear_decaps $sinks]
-    incr ::decaps_removed $removed
-    puts "antennas: [llength $sinks] gates, $removed decaps taken out"
-}
-
-# detours
-# The incremental route reroutes untouched nets round its congestion as well, and sent a net whose pins lie
-# 50 um apart round half the die (run 027's trials). A net of up to four pins whose wire is over twice its
-# bounding box and 100 um more is routed again as if capacity had no limit, and the detailed router fits it
-# in where it lies.
-proc reroute_detours {report} {
-    set detoured {}
-    set channel [open $::report_dir/$report w]
-    foreach net [[block] getNets] {
-        if {[$net getSigType] ni {SIGNAL}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set pins [concat [$net getITerms] [$net getBTerms]]
-        if {[llength $pins] < 2 || [llength $pins] > 4} continue
-        set xs {}
-        set ys {}
-        foreach pin $pins {
-            set box [$pin getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        set box_length [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-        set length [microns [$wire getLength]]
-        if {$length > 2 * $box_length + 100} {
-            lappend detoured $net
-            puts $channel [format "%-40s wire %8.1f um, box %7.1f um" [$net getName] $length $box_length]
-        }
-    }
-    close $channel
-    puts "detours: [llength $detoured] nets"
-    if {![llength $detoured]} {
-        return
-    }
-    global_route -start_incremental {*}$::global_options
-    foreach net $detoured {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental {*}$::global_options -infinite_cap
-    detailed_route {*}$::detail_options
-}
-
-set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
-if {$antenna_nets > 0} {
-    clear_antenna_sinks $report_dir/eco_antennas.rpt
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route {*}$detail_options
-    check_antennas -report_file $report_dir/eco_antennas.rpt
-}
+repair_routed_antennas eco_antennas.rpt
 reroute_detours eco_detours.rpt
 
 # repair on the routed wires
@@ -552,15 +431,19 @@ take_off_wires eco_changes_routed.rpt
 global_route -end_incremental {*}$global_options {*}$update_options
 set kept_decaps [put_back_decaps $kept_decaps]
 detailed_route {*}$detail_options
-set antenna_nets [check_antennas -report_file $report_dir/eco_antennas_routed.rpt]
-if {$antenna_nets > 0} {
-    clear_antenna_sinks $report_dir/eco_antennas_routed.rpt
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route {*}$detail_options
-    check_antennas -report_file $report_dir/eco_antennas_routed.rpt
-}
+repair_routed_antennas eco_antennas_routed.rpt
 reroute_detours eco_detours_routed.rpt
-check_antennas -report_file $report_dir/eco_antennas_final.rpt
+
+# The last routing still left two pins over the slew limit in run 027's first sign-off, and one round of repair
+# four others, so the layout is extracted and repaired until a round finds nothing over a limit, with the frozen
+# cells held at their size.
+foreach inst $held_cells {
+    $inst setDoNotTouch 1
+}
+repair_routed_until_clean $update_dir/rules.openrcx.sky130A.max.rcx eco_final_routed
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
 
 set left 0
 foreach inst [[block] getInsts] {

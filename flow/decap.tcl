@@ -129,3 +129,58 @@ proc clear_decaps {insts} {
     }
     return $removed
 }
+
+# Takes every decap out and returns their names, masters, places and orientations.
+proc take_out_decaps {} {
+    set saved {}
+    foreach inst [[block] getInsts] {
+        if {[string match decap_* [$inst getName]]} {
+            lappend saved [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+            odb::dbInst_destroy $inst
+        }
+    }
+    return $saved
+}
+
+# Puts back each saved decap whose sites are free, in its own place, and returns those put back.
+proc put_back_decaps {saved} {
+    set bin [dbu 20]
+    set cells [dict create]
+    foreach inst [[block] getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+            dict lappend cells [list $i [expr {[$box yMin] / $bin}]] $inst
+        }
+    }
+    set kept {}
+    foreach decap $saved {
+        lassign $decap name master_name location orient
+        set master [[ord::get_db] findMaster $master_name]
+        lassign $location x0 y0
+        set x1 [expr {$x0 + [$master getWidth]}]
+        set y1 [expr {$y0 + [$master getHeight]}]
+        set free 1
+        for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin && $free} {incr i} {
+            for {set j [expr {$y0 / $bin - 1}]} {$j <= $y0 / $bin + 1 && $free} {incr j} {
+                if {![dict exists $cells [list $i $j]]} continue
+                foreach cell [dict get $cells [list $i $j]] {
+                    set box [$cell getBBox]
+                    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                        set free 0
+                        break
+                    }
+                }
+            }
+        }
+        if {!$free} continue
+        set inst [odb::dbInst_create [block] $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x0 $y0
+        $inst setPlacementStatus PLACED
+        lappend kept $decap
+    }
+    global_connect
+    puts "decaps: [llength $kept] of [llength $saved] put back"
+    return $kept
+}

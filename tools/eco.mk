@@ -10,7 +10,7 @@ $(addprefix $(KIT_UPDATE_DIR)/,$(KIT_UPDATE_FILES)) &: scripts/kit_update.py $(P
 
 # The ECO reads the frozen 6_final.odb and writes its own database, views and parasitics into ECO_DIR,
 # then the count of banned instances in its DEF must be zero.
-ECO_INPUTS := $(RUN_DIR)/6_final.odb eco/eco.tcl flow/decap.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON) \
+ECO_INPUTS := $(RUN_DIR)/6_final.odb eco/eco.tcl flow/decap.tcl flow/routed_repair.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON) \
     $(addprefix $(KIT_UPDATE_DIR)/,$(KIT_UPDATE_FILES))
 ECO_VIEWS := 6_final.def 6_final.v 6_final.lef $(foreach corner,slow typical fast,6_final_$(corner).spef)
 

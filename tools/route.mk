@@ -40,7 +40,7 @@ $(REPORT_DIR)/5_2_antennas_open.rpt: $(RUN_DIR)/5_2_detail_route.def scripts/ant
 $(eval $(call route_stage,5_3_antenna_repair,antenna_repair,5_2_detail_route.odb,,$(REPORT_DIR)/5_2_antennas_open.rpt flow/decap.tcl))
 $(RUN_DIR)/5_3_antenna_repair.odb: export ANTENNA_REPORT := $(abspath $(REPORT_DIR)/5_2_antennas_open.rpt)
 
-$(eval $(call route_stage,6_final,finish,5_3_antenna_repair.odb,$(ALLOW_CONGESTION)))
+$(eval $(call route_stage,6_final,finish,5_3_antenna_repair.odb,$(ALLOW_CONGESTION),flow/decap.tcl flow/routed_repair.tcl))
 FINAL_VIEWS := 6_final.def 6_final.v 6_final.lef $(foreach corner,slow typical fast,6_final_$(corner).spef)
 $(addprefix $(RUN_DIR)/,$(FINAL_VIEWS)): $(RUN_DIR)/6_final.odb ;
 

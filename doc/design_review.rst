@@ -313,9 +313,122 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        the merge has passed on, and otherwise waits, so its ``hitN_ready`` falls.
      - bench runs stalls and silence, new phases (see the specification, section Verification), which fail on the
        old link input
+   * - 39
+     - Release 1.0 fills every free site with plain fill, so the block holds no decoupling capacitance of its own
+       and the chip must supply all of it.
+     - minor
+     - Decap cells go into every free site before detailed routing (about 1.4 nF by an estimate from the
+       cells' transistor sizes), and plain fill into what is left after routing.
+     - run 027: the decap report, the router's and the sign-off's DRC and LVS
+   * - 40
+     - Release 1.0 holds no spare cell, so any later fix of the logic needs new placement.
+     - minor
+     - 25 groups of 14 combinational cells each, 350 cells in all: two at each SRAM's port faces, 13 on a grid over
+       the channels and the bay, inputs tied, outputs open, fixed.
+     - the floorplan check after detailed placement and its two bad inputs (CI), run 027
+   * - 41
+     - The sign-off's rtl check leaves 18 of 30,434 compare points of the frozen design and 20 of the ECO to 20,000
+       random cycles in release 1.0 (20 and 21 in run 027), all in the averager's products (``partial`` and
+       ``seed_product``). Synthesis builds the
+       products as Booth-recoded adder trees, which share almost no inner points with the RTL's plain products,
+       and the check's solver stops at its conflict limit on the middle bits. The 80 product cones are the same in
+       both variants, yet the open bits differ, so the open set follows the solver's budget, not the netlist.
+     - minor
+     - The project's equivalence checker proves both routed netlists equal to the RTL at every output and macro pin
+       (548 compare points, none undecided), with registers free and ``scan_en`` at 0. It gives no verdict register
+       by register, and the sign-off's note stays as it is.
+     - ``make equivalence-final`` and its bad input, in ``make signoff``'s own checks (run 027)
+   * - 42
+     - The hand-off Liberty views hold ``scan_en`` constant in both modes and give it no arc, so the chip cannot time
+       the enable's switch between shift and capture across about 10,000 scan flops and the clock gates.
+     - serious
+     - A third view, with ``scan_en`` free, ``test_mode`` and the resets held at 1 and the functional clock periods,
+       gives ``scan_en`` setup and hold arcs to ``clk`` and ``pclk`` at every corner from the ECO database.
+     - ``make handoff`` with the SDC read-back (run 027)
+   * - 43
+     - A spare scan flop kept off the chains fails the chain trace ("scan flops on no chain") and the floorplan
+       check's reach of ``scan_en``, and one with its clock tied is an unclocked register for the constraint checks.
+     - serious
+     - No spare flop. The spares are combinational only, and the specification gives the reason.
+     - the scan shift run and the floorplan check on the final netlist, the sign-off's constraint check (run 027)
+   * - 44
+     - The kit's decaps are core cells, not spacers, so removing the fill leaves them. The ECO's legalizer then finds
+       only one- and two-site gaps for 482 replacements that grow by up to a site, and the antenna repair has no room
+       for its diodes.
+     - serious
+     - Decaps carry the prefix ``decap_``. Before a diode is legalized the decaps under it go, and if it still
+       overlaps a cell, so does the nearest decap at least as wide. The ECO takes every decap out before each round
+       of repair and puts back those whose sites stay free before detailed routing. The counts are reported. The
+       sign-off's check of the frozen layout does not compare decaps and refuses an exception that matches no
+       change, so the exception's reason names ``decap_`` and the count instead of listing it.
+     - the ECO record of run 027 and the sign-off's frozen check on the ECO (``decap_*`` listed, it failed as
+       matching no change)
+   * - 45
+     - The bay stood at 74.8% after placement against the floorplan check's 75% bound, and a dozen spare groups in
+       the bay would fail it.
+     - serious
+     - The spares have an area budget: five groups in the bay (0.07% of it), the rest in the channels. The bound
+       stays at 75%.
+     - the floorplan check after placement (74.9%), and global-route overflow (run 027)
+   * - 46
+     - A macro's ``csb0`` and ``web0`` face is the macro's full width from its ``csb1`` face, and met1 to met4 are
+       blocked over the macro, so one group per macro cannot gate both chip selects in a metal-only change without
+       a detour of about a millimetre. ``test_mode`` reaches only the two reset synchronisers.
+     - serious
+     - Two groups per macro, one at each port face, each with an ``or2_2`` to hold a chip select off with
+       ``test_mode`` and buffers to re-drive ``test_mode`` locally. The floorplan check holds each within 30 um of
+       its chip select.
+     - the specification's spare table and the floorplan check; the change itself is for release 1.2
+   * - 47
+     - The floorplan check's bad input for the spares needs a stage that CI builds.
+     - minor
+     - The spares go in at detailed placement, which CI builds for the other floorplan cases, and both spare cases
+       run there.
+     - CI run
+   * - 48
+     - Gating the chip selects with ``test_mode`` in release 1.2 makes the netlist differ from the reference
+       whenever ``test_mode`` is 1.
+     - minor
+     - Release 1.2 will hold ``test_mode`` at 0 for equivalence beside ``scan_en``, and the testbench will cover the
+       test-mode behaviour. Nothing changes in release 1.1.
+     - release 1.2
+   * - 49
+     - The first spare placement put a grid group among the bay's spill in queue column B's middle channel and grew
+       the queues' port-1 groups towards the channel's mouth. The worst setup slack before repair at global route fell
+       from -0.204 ns to -1.383 ns, on adder nets that the route sent round the mouth, and the repair left -1.31 ns.
+     - serious
+     - The queue columns' grid points stand 60 um in from their outer ends, and each face group grows towards its
+       macro's middle, away from the mouth (-0.545 ns before repair, -0.012 ns after).
+     - run 027, global route of the frozen design
+   * - 50
+     - In the ECO on the decap-filled layout the repair found no free site near a new buffer and put it where one was
+       free, up to 400 um away, and the legalizer moved cells up to 894 um. The nets followed: 188 slew violations
+       after routing and setup missed by 1.85 ns, later by up to 9 ns on a scan path.
+     - serious
+     - The ECO takes every decap out before each round of repair and puts back each one whose sites are still free,
+       in its own place, before detailed routing (464 stay out).
+     - the ECO of run 027 and the sign-off on it
+   * - 51
+     - The ECO's incremental global route reroutes untouched nets around its congestion, and sent one whose pins lie
+       50 um apart round half the die.
+     - minor
+     - After each detailed route the ECO routes again every net of up to eight pins whose wire is over twice its
+       bounding box and 100 um more, as if capacity had no limit, and the router fits it in.
+     - the ECO trials of run 027 (one net), and the release ECO (none)
+   * - 52
+     - The first sign-off of the revision found one pin of the frozen design over the slew limit, 0.772 ns against
+       0.75 ns at ss on ``_42459_/B``: the route gave its six-pin net 2,203 um of wire for a 565 um box.
+     - serious
+     - The finish stage routes again every net of up to eight pins whose wire is over twice its bounding box and
+       100 um more, then extracts at ss and repairs any slew or capacitance still over its limit before the fill.
+       The ECO uses the same detour check.
+     - the sign-off's electrical check of run 027 (one net routed again, no violation left)
 
 Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
 plan, which was given the statement of work and the specification. Rows 28 to 33 come from a second review of the
 plan, which worked cases by reading it and the statement of work. Rows 34 to 37 come from a review of the change that
 replaced the macro-to-capture skew budget by the SRAM timing model, read against the statement of work, the plan and
-the kit's SRAM views. Row 38 was found by a probe of the testbench during that change.
+the kit's SRAM views. Row 38 was found by a probe of the testbench during that change. Rows 39 to 42 are the findings
+of a review of release 1.0 that led to layout revision 1.1, and rows 43 to 48 come from a review of the planned
+revision, read against the statement of work, the plan, the released flow, its checks and the kit's views. Rows 49 to
+52 were found while the revision was built.

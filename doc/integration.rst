@@ -111,10 +111,16 @@ exact positions are in the block's LEF. The block has no ring and uses nothing a
 The static IR drops of the levels add, and the limit of 2% per rail (32 mV at 1.60 V, ss, 100 C) holds for their sum
 at the cells. The block takes half. Its own drop, from the ends of its met5 straps to every cell and macro, is held to
 16 mV (1%), and the chip grid must keep its drop from the supply to the strap ends within the other 16 mV. The
-sign-off measures the block's drop at ss on the routed layout of the ECO database and finds 11.5 mV (0.72%, run 026).
+sign-off measures the block's drop at ss on the routed layout of the ECO database and finds 11.5 mV (0.72%, run 027).
 Its load is the logic's power from the workload and the macros' Liberty power plus 8 mW for each queue and 3 mW for
-each map, 96.0 mW in all (61.8 mW in the macros). It uses the kit's resistances at nominal temperature. At 100 C
+each map, 95.8 mW in all (61.8 mW in the macros). It uses the kit's resistances at nominal temperature. At 100 C
 met5's resistance is about 1.24 times higher, so the hot figure is about 1.24 times the met5 part, at most 14.3 mV.
+
+Since release 1.1 the block holds its own decoupling capacitance: 38,918 decap cells in 93% of the free sites of the
+ECO database (39,382 in the frozen design), about 1.4 nF between ``VPWR`` and ``VGND`` by an estimate from the cells'
+transistor sizes (the Lomnica-CLU specification, section Decoupling and spare cells, run 027). Dynamic drop is not
+analysed, in the block or for the chip, so the chip must plan its own decoupling for the switching of the block and
+its SRAMs without counting on a figure from us.
 
 Pins
 ====
@@ -190,6 +196,11 @@ ff_n40C_1v95:
      - ``lomnica_clu_shift_CORNER.lib``
      - timing model in scan shift, with ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` held at 1
      - ECO database and its SPEF of the corner
+   * - Liberty, scan enable
+     - ``lomnica_clu_scan_en_CORNER.lib``
+     - timing model at the switch between shift and capture, with ``scan_en`` free and ``test_mode``, ``rst_n``
+       and ``presetn`` held at 1
+     - ECO database and its SPEF of the corner
    * - SDC, functional
      - ``lomnica_clu.sdc``
      - the ``func`` constraints as the functional Liberty views were made from them
@@ -197,6 +208,10 @@ ff_n40C_1v95:
    * - SDC, scan shift
      - ``lomnica_clu_shift.sdc``
      - the ``shift`` constraints as the shift Liberty views were made from them
+     - ECO database
+   * - SDC, scan enable
+     - ``lomnica_clu_scan_en.sdc``
+     - the ``scan_en`` constraints as the scan enable Liberty views were made from them
      - ECO database
 
 Each Liberty view is written in a session with only its own corner loaded, because with several corners loaded the
@@ -206,16 +221,36 @@ either and the chip applies its own. Their port delays are written against one r
 clock arrival (``-reference_pin``), as the block was timed.
 
 The shift views differ from the functional ones only at ``rst_n`` and ``presetn``, which have no arcs in shift mode
-because it holds them at 1. Neither mode gives ``scan_en`` or ``test_mode`` an arc, since both hold them constant, so
-the change of ``scan_en`` between shift and capture is not in these views. The views leave out the bounds
-on the ``clk`` and ``pclk`` crossings. These act inside the block only, because no path from or to a port crosses
-between the two clocks.
+because it holds them at 1. Both modes hold ``scan_en`` constant, so neither gives it an arc. The views leave out the
+bounds on the ``clk`` and ``pclk`` crossings. These act inside the block only, because no path from or to a port
+crosses between the two clocks.
+
+The scan enable views time the change of ``scan_en`` between shift and capture. ``scan_en`` is free in them, and
+everything else is as in a test: ``test_mode`` is held at 1, so the reset synchronisers are bypassed, and ``rst_n``
+and ``presetn`` are held at 1, released, as in shift. The clocks have their functional periods, because capture is
+timed as functional mode. ``scan_en`` drives the scan select of every flop and the test enable of every clock gate,
+so it gets a setup and a hold arc against ``clk`` (chains 0 to 7 and the gates) and against ``pclk`` (chain 8).
+Every other arc is the same as in the shift views. The chip should load these views in its own test-mode timing and
+check its ``scan_en`` net against both arcs at both clock pins, for the fall before the capture edge and for the
+rise after it. The arcs are measured from the block's clock pins and so include its clock tree. The ``clk`` hold is
+the largest, because the flops behind the clock gates are clocked late while ``scan_en`` reaches the nearest flops
+early. At ss and the tables' smallest slews, ``scan_en`` must be steady from 2.16 ns before to 2.40 ns after a
+rising edge of ``clk``, and from 1.99 ns to 1.26 ns before a rising edge of ``pclk`` (run 027). The SDC gives
+``scan_en`` 5.0 ns of the ``clk`` period (the functional budget) and 18 ns of the ``pclk`` period (the APB budget),
+each for its own clock's flops only. ``test_mode`` has no arc in any view. It must be set before a test begins and
+kept until it ends.
 
 ``make handoff`` fails if a view does not hold. Each SDC is read back on the ECO database, and any warning, such as
 a name that matches nothing, stops it. The ECO must not change the block's outline, pins or obstructions, so the
 ECO's LEF is compared with the frozen design's: the size, each pin's name, direction, use, layers and rectangles,
 and the obstructions must all match. The pins' antenna figures are not compared, and they do differ, because the
 ECO rerouted some of the nets behind the pins.
+
+The routed netlist and the GDS hold 350 spare cells in 25 groups (prefix ``spare_``), each group with its inputs on
+a tie cell of its own and its outputs open, and the decap cells (prefix ``decap_``), which connect to the supplies
+only. A chip-level check that flags open outputs will list the spares' outputs. The spares are there for a later
+metal-only change inside the block, such as holding each SRAM's chip selects off in test mode, and the chip needs
+nothing for them.
 
 The frozen design's own database, DEF, netlist, LEF and SPEF are still built in ``build/lomnica_clu/``, for
 comparison and as the reference of the LEF check, and ``make signoff`` also builds its GDS there. Its Liberty views

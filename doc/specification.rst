@@ -763,10 +763,127 @@ logic at a point. A met4 strap segment between two met5 straps carries a fractio
 1 mV, and so do the rails.
 
 The sign-off measures the real figure on the routed layout at the slow corner, from the workload run's activity. It
-finds 11.4 mV (0.71%) at 95.0 mW on the frozen design and 11.5 mV on the ECO (run 026). Its sheet resistances are the
+finds 11.4 mV (0.71%) at 94.9 mW on the frozen design and 11.5 mV on the ECO (run 027). Its sheet resistances are the
 kit's at nominal temperature, and met5's rises by a factor of about 1.24 at 100 C, so the hot figure is estimated at
 1.24 times the met5 part. Even with the whole 11.5 mV scaled so, it is 14.3 mV (0.89%), within the 16 mV. What the chip grid must meet is in the Lomnica-CLU integration
 notes, section Power.
+
+Decoupling and spare cells
+==========================
+
+Release 1.1 adds decoupling capacitance and spare cells to the layout. The RTL, the outline, the pins and the macro
+placement are those of release 1.0.
+
+Decap cells
+-----------
+
+The kit's decap cells (``sky130_fd_sc_hd__decap_3`` to ``decap_12``) go into every free site at the end of global
+routing, before detailed routing, with the prefix ``decap_``. The router then keeps its wires clear of them. Decap put
+in after routing can break spacing to the wires, so only plain fill goes in after routing, into what the decaps left.
+The smallest decap takes three sites, so the one- and two-site gaps stay for plain fill, and a tie cell keeps one
+free site on each side, as in placement, because ``conb_1`` breaks npc.2 beside some cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure (run 027, frozen design)
+     - Value
+   * - decap cells
+     - 39,382, 413,952 um2
+   * - share of the free sites
+     - 93.7% (the rest is plain fill); 84.0% in the bay, 93 to 99% in the channels and the APB channel
+   * - capacitance between ``VPWR`` and ``VGND``
+     - about 1.4 nF (estimate)
+
+The capacitance is an estimate from the cells' transistor sizes. Each decap is a p-channel and an n-channel device
+with the gate on one rail and source and drain on the other, both in inversion, so we take the gate area times the
+oxide capacitance of the kit's 1.8 V devices (toxe 4.148 nm, 8.32 fF/um2). A ``decap_12`` has 6.7 um2 of gate and
+gives about 56 fF, or 3.7 fF per um2 of cell. The estimate leaves out overlap and junction capacitance and the drop
+of gate capacitance near the rails' voltage. Both rails see the same capacitance, since every decap sits between them.
+``make decap-report`` gives the figures of a routed layout by region.
+
+Decaps are core cells, not spacers, so removing the fill leaves them in place. Where a cell must find a site later,
+decaps make room and are counted:
+
+* The antenna stage after detailed routing puts a diode beside every pin that the open checker marks. The decaps
+  under the diode go, and if it still overlaps a cell, so does the decap nearest to it that is at least as wide, and
+  the legalizer moves the diode into that gap. The kit-update ECO does the same for the gates of any net that still
+  breaks an antenna rule before it adds diodes.
+* The kit-update ECO takes out every decap, as it does the fill, before each round of repair, and puts back each one
+  whose sites are still free, at its own place and under its own name, before detailed routing. With the decaps in
+  place the repair found no room near a new buffer and put it where a site was free, up to 400 um away, and the
+  routes of its nets followed it. The frozen layout's wires already make room for a decap that returns to its place.
+  The decaps whose sites the ECO's cells took stay out.
+* Spares are fixed and never give up their sites.
+* The router's own antenna repair inside detailed routing adds diodes only where a site is free, and otherwise
+  raises the wire to a higher layer (a jumper). With the decaps in place it adds 16 diodes and 560
+  jumpers where release 1.0 added 54 diodes and 487 jumpers (run 026), and leaves no violation either way.
+
+Dynamic drop is not analysed, so the decap gives no figure of its own. The static drop is that of section Power grid
+and IR drop.
+
+Spare cells
+-----------
+
+Spare cells stand in 25 groups with the prefix ``spare_``. A group is made only of combinational cells that the kit
+update keeps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Cell
+     - Count
+     - Use
+   * - ``conb_1``
+     - 1
+     - tie cell, ``LO`` on every input of the group
+   * - ``inv_2``
+     - 2
+     -
+   * - ``nand2_2``, ``nor2_2``, ``and2_2``
+     - 2 each
+     -
+   * - ``or2_2``
+     - 2
+     - holds an SRAM port deselected with ``test_mode`` (``csb`` or ``test_mode``)
+   * - ``mux2_2``
+     - 1
+     -
+   * - ``buf_2``, ``buf_4``
+     - 1 each
+     - re-drive ``test_mode`` or a chip select locally
+
+That is 14 cells and 87.6 um2 a group, 350 cells and 2,189 um2 in all, 1.0% of the 35,176 cells of synthesis and
+0.8% of the cells placed. Every input is tied, every output is open, and the cells are fixed and marked don't-touch,
+so repair and the ECO leave them alone.
+
+A spare flop would not serve: one kept off the scan chains fails the chain checks, one with its clock tied is an
+unclocked register for the constraint checks, and a clocked one loads the clock tree. A fix that needs a register
+needs new placement.
+
+Each SRAM has a group at its port-0 face, level with ``csb0`` (``web0`` is 8 um away), and one at its port-1 face,
+level with ``csb1``. The two faces are a macro's width apart and met1 to met4 are blocked over the macro, so one
+group per macro could not reach both chip selects without a detour of up to a millimetre. Each face group starts
+just outside the 2 um halo and grows towards the macro's middle, away from the mouth of the column's middle channel
+where the read buses leave. The floorplan check holds it within 30 um of its chip select. The other 13 groups stand
+on a grid:
+
+* columns at the middles of the APB channel, the map column, the column channel, the bay and the east channel, and
+  60 um in from the outer end of each queue column's middle channel (the bay's spill fills the end towards the bay),
+* rows at the middles of the core's thirds (y = 182, 524 and 866 um),
+* points on a macro left out, and in the bay the middle row only.
+
+The bay stood at 74.8% after placement in release 1.0 against the floorplan check's bound of 75%, so the bay holds
+five groups only, the four port-1 groups of the queues and the grid's middle, 438 um2 or 0.07% of the bay. It ends
+at 74.9% after placement. The bound stays at 75% until a routing run derives it again. The channels hold the rest,
+and none passes its own bound (the column channel goes from 4.9% to 6.6%, the east channel from 14.5% to 15.8%).
+
+The groups are put in after detailed placement, with every other cell locked, so that only they move into free
+sites, and are then fixed. The floorplan check counts the groups and their cells from detailed placement on, and
+fails on a missing group, a cell too few or too many, an input that is not on its group's tie cell, an output in
+use or a face group too far from its chip select. Two bad inputs in ``tests/cases`` check that it does.
 
 Timing budgets
 ==============
@@ -827,6 +944,12 @@ where the model's rising-edge arc needs it.
 The macros' Liberty sets a 0.04 ns transition limit on their address and mask pins, which no cell of the kit can drive.
 The constraints hold every net to 0.75 ns instead, with the reason written beside the setting.
 
+The global route sends a few nets far round its congestion. The finish stage therefore routes again every net of up
+to eight pins whose wire is over twice its bounding box and 100 um more, as if capacity had no limit, and the
+detailed router fits it in. It then extracts the layout at ss and repairs any slew or capacitance still over its
+limit. In run 027 one net was routed again (2,203 um of wire for a 565 um box, 0.772 ns of slew at its far pin before)
+and nothing was left to repair. The ECO runs the same checks after its own routes.
+
 Kit update ECO
 ==============
 
@@ -847,9 +970,13 @@ change is a patch that make applies to a copy. The steps are:
 
 At ff_n40C_1v95 and a light load, ``clkdlybuf4s50_1`` gives about 0.30 ns and ``clkdlybuf4s25_1`` about 0.15 ns,
 against 0.36 ns for ``dlygate4sd3_1`` in the same 10 um2 footprint, so each delay cell is replaced one for one or by
-two. Plain buffers would need about seven ``buf_1`` for one ``dlygate4sd3_1``. The 46% starting utilization leaves the
-room. The ECO has its own sign-off variant with the same limits, the frozen figures and its own targets, and ends with
-no banned instance and every target met.
+two. Plain buffers would need about seven ``buf_1`` for one ``dlygate4sd3_1``. The 46% starting utilization leaves
+the room. Since release 1.1 the decaps fill that room, so the ECO takes them out before its repairs and puts back
+those whose sites stay free (section Decoupling and spare cells). It leaves out 464 of them in run 027. The
+sign-off's check of the frozen layout does not compare decaps, as it does not compare fill, and refuses an exception
+that matches no change, so the ``decap_`` prefix is named only in the exception's reason. The spare cells are of cells that the
+update keeps, so it leaves them as they are. The ECO has its own sign-off variant with the same limits, the frozen
+figures and its own targets, and ends with no banned instance and every target met.
 
 Verification
 ============
@@ -875,6 +1002,14 @@ silence run's second phase link 2 sends five words in four cycles against marker
 links 2 and 3 stay quiet for 400 cycles after a ``clk`` reset, in which links 0 and 1 may hand over at most seven
 words. Both phases check every cluster against the model and fail if the merge stops taking words. On the old link
 input, which overwrote markers without limit, the first hangs and the second splits a bucket into two clusters.
+
+The final netlist of each variant is proved equal to the RTL with the equivalence checker
+(``make equivalence-final``), with ``scan_en`` held at 0 and the scan outputs left out: 548 compare points (103
+outputs, 304 macro pins and 141 sequential inputs), all proved, with the registers free rather than paired one to
+one. The sign-off's own rtl check compares register by register and leaves the middle bits of the averager's products
+to random cycles (20 points on the frozen design and 21 on the ECO in run 027), because synthesis builds them as
+Booth-recoded adder trees on which its solver stops at its conflict limit. The bad input of the check, a NAND2 turned
+into a NOR2 on a path to a map address, is reported not equivalent on both variants.
 
 The two survivors in control logic change no cluster and no counter:
 

@@ -298,3 +298,13 @@ the sign-off deck's.
      - 0
      - 51.8%, 74.8%
      - release 1.0: link inputs hold back markers 16 buckets ahead of the merge; fresh clone, make signoff and signoff --release on both variants
+   * - 027
+     - 35,176
+     - release run, ECO
+     - +0.493
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 51.9%, 74.9%
+     - release 1.1: 350 spare cells, 39,382 decaps; ECO takes decaps out around its repairs; detours and slew repaired on the routed layout; fresh clone, make signoff and signoff --release on both variants

@@ -4,34 +4,34 @@ lomnica_clu-base,bench_hits_per_cycle,0.9999
 lomnica_clu-base,bench_peak_buckets,21
 lomnica_clu-base,bench_quiet_half_hits_per_cycle,0.9926
 lomnica_clu-base,bench_sparse_hits_per_cycle,0.9991
-lomnica_clu-base,cell_area_um2,589051
+lomnica_clu-base,cell_area_um2,585360
 lomnica_clu-base,core_area_um2,2.6255e+06
 lomnica_clu-base,die_area_um2,2.70448e+06
 lomnica_clu-base,excepted_endpoints,1562
 lomnica_clu-base,exceptions,18
-lomnica_clu-base,hold_slack_ns,0.099826
+lomnica_clu-base,hold_slack_ns,0.100038
 lomnica_clu-base,max_delays_ns,12.5
 lomnica_clu-base,period_ns,12.5
-lomnica_clu-base,power_mw,95.0019
-lomnica_clu-base,setup_slack_ns,0.748546
+lomnica_clu-base,power_mw,94.8545
+lomnica_clu-base,setup_slack_ns,0.492923
 lomnica_clu-base,synth_cells,35170
 lomnica_clu-base,timed_endpoints,51278
-lomnica_clu-base,wire_length_um,2.6579e+06
+lomnica_clu-base,wire_length_um,2.65902e+06
 lomnica_clu-eco,bench_cycles,22148
 lomnica_clu-eco,bench_hits_per_cycle,0.9999
 lomnica_clu-eco,bench_peak_buckets,21
 lomnica_clu-eco,bench_quiet_half_hits_per_cycle,0.9926
 lomnica_clu-eco,bench_sparse_hits_per_cycle,0.9991
-lomnica_clu-eco,cell_area_um2,592124
+lomnica_clu-eco,cell_area_um2,587667
 lomnica_clu-eco,core_area_um2,2.6255e+06
 lomnica_clu-eco,die_area_um2,2.70448e+06
 lomnica_clu-eco,excepted_endpoints,1562
 lomnica_clu-eco,exceptions,18
-lomnica_clu-eco,hold_slack_ns,0.101245
+lomnica_clu-eco,hold_slack_ns,0.101572
 lomnica_clu-eco,max_delays_ns,12.5
 lomnica_clu-eco,period_ns,12.5
-lomnica_clu-eco,power_mw,95.9998
-lomnica_clu-eco,setup_slack_ns,0.620409
+lomnica_clu-eco,power_mw,95.8464
+lomnica_clu-eco,setup_slack_ns,0.287303
 lomnica_clu-eco,synth_cells,35170
 lomnica_clu-eco,timed_endpoints,51278
-lomnica_clu-eco,wire_length_um,2.67145e+06
+lomnica_clu-eco,wire_length_um,2.66579e+06

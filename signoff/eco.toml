@@ -1,5 +1,7 @@
 # Kit update: files of the ECO flow
 # The ECO changes no function, so the final netlist is proved against the frozen design's own synthesis.
+design = "design.json"
+
 [files]
 synth = "build/lomnica_clu/1_synth.v"
 def = "build/lomnica_clu_eco/6_final.def"

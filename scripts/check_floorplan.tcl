@@ -34,6 +34,8 @@ set legal [expr {$placed && ![string match 3_2_* $::stage_loaded]}]
 # the scan_en tree may add up to ten points. The logic bay must then stay at 75% or less, the density at
 # which it still routes, and the channels of the map column and those beside it, which hold only the
 # wrappers' registers and the buffers of the nets that cross them, at 20% or less.
+# A routed layout holds decaps in nearly every free site, so its utilization is not judged.
+set routed [string match 6_* $::stage_loaded]
 if {$placed} {
     set least $target
     set most [expr {$target + 10.0}]
@@ -41,12 +43,15 @@ if {$placed} {
     set least [expr {$target - 1.0}]
     set most [expr {$target + 1.0}]
 }
-if {$utilization < $least || $utilization > $most} {
+if {$routed} {
+    puts [format "skip utilization: %.2f%% with decaps and fill, judged from the floorplan to detailed placement" \
+        $utilization]
+} elseif {$utilization < $least || $utilization > $most} {
     fail utilization [format "%.2f%% outside %.1f to %.1f%%" $utilization $least $most]
 } else {
     pass utilization [format "%.2f%%" $utilization]
 }
-if {$placed} {
+if {$placed && !$routed} {
     set bay [lindex [dict get $density bay] 2]
     if {$bay > 75.0} {
         fail utilization [format "bay density %.1f%% over 75%%" $bay]
@@ -157,6 +162,73 @@ set spare_groups {
     spare_grid_east_south spare_grid_east_middle spare_grid_east_north
 }
 set spare_reach 30.0
+
+# spares in use
+# With SPARE_PLAN, the list of the metal-only ECO's connections, each listed pin must be on its source's
+# net, each sink of a used spare's output must be listed, and every other spare input stays tied.
+set plan_pins [dict create]
+set used_spares [dict create]
+if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
+    set file [open $::env(SPARE_PLAN)]
+    foreach line [split [read $file] \n] {
+        set line [string trim [regsub {#.*$} $line ""]]
+        if {$line eq ""} continue
+        if {[llength $line] != 2} {
+            fail spares "plan line '$line' is not a pin and a source"
+            continue
+        }
+        lassign $line sink source
+        dict set plan_pins $sink $source
+        foreach path [list $sink $source] {
+            if {[string match spare_* $path]} {
+                dict set used_spares [lindex [split $path /] 0] 1
+            }
+        }
+    }
+    close $file
+}
+
+proc plan_iterm {path} {
+    set slash [string last / $path]
+    set inst [[block] findInst [string range $path 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    return [$inst findITerm [string range $path [expr {$slash + 1}] end]]
+}
+
+proc check_planned {sink} {
+    set source [dict get $::plan_pins $sink]
+    set iterm [plan_iterm $sink]
+    if {$iterm eq "NULL"} {
+        fail spares "listed pin $sink is not in the design"
+        return
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        fail spares "$sink is on no net, the list gives $source"
+        return
+    }
+    if {[string match old:* $source]} {
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                set inst [$driver getInst]
+                if {[string match spare_* [$inst getName]] ||
+                        [string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} {
+                    fail spares "$sink is driven by [$inst getName], the list gives $source"
+                }
+                return
+            }
+        }
+        fail spares "$sink is on [$net getName], which has no driver"
+        return
+    }
+    set source_iterm [plan_iterm $source]
+    if {$source_iterm eq "NULL" || [$source_iterm getNet] ne $net} {
+        fail spares "$sink is on [$net getName], not on the net of $source"
+    }
+}
+
 if {$legal} {
     set members [dict create]
     set spare_count 0
@@ -184,6 +256,7 @@ if {$legal} {
         set found [dict create]
         set box {}
         foreach inst [dict get $members $group] {
+            set name [$inst getName]
             dict incr found [string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]]
             if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
                 fail spares "[$inst getName] is [$inst getPlacementStatus], not fixed"
@@ -194,7 +267,9 @@ if {$legal} {
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 set net [$iterm getNet]
-                if {[$iterm isInputSignal]} {
+                if {[dict exists $plan_pins $name/$pin]} {
+                    check_planned $name/$pin
+                } elseif {[$iterm isInputSignal]} {
                     set tied 0
                     if {$net ne "NULL"} {
                         foreach driver [$net getITerms] {
@@ -209,8 +284,15 @@ if {$legal} {
                     }
                 } elseif {[$iterm isOutputSignal] && $net ne "NULL" &&
                         ![string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} {
-                    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-                        fail spares "[$inst getName]/$pin drives [$net getName]"
+                    foreach sink [$net getITerms] {
+                        if {$sink eq $iterm} continue
+                        set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+                        if {![dict exists $plan_pins $sink_name] || [dict get $plan_pins $sink_name] ne "$name/$pin"} {
+                            fail spares "$name/$pin drives $sink_name, which the list does not give"
+                        }
+                    }
+                    if {[llength [$net getBTerms]] > 0} {
+                        fail spares "$name/$pin drives a port"
                     }
                 }
             }
@@ -236,14 +318,25 @@ if {$legal} {
             }
         }
     }
+    dict for {sink source} $plan_pins {
+        if {![string match spare_* $sink]} {
+            check_planned $sink
+        }
+    }
+    foreach name [dict keys $used_spares] {
+        if {[[block] findInst $name] eq "NULL"} {
+            fail spares "listed spare $name is not in the design"
+        }
+    }
     set logic_cells 0
     foreach inst $cells {
         if {![string match spare_* [$inst getName]] && ![string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
             incr logic_cells
         }
     }
-    pass spares [format "%d groups, %d cells, %.2f%% of the %d other cells less taps" [dict size $members] \
-        $spare_count [expr {100.0 * $spare_count / $logic_cells}] $logic_cells]
+    pass spares [format "%d groups, %d cells, %.2f%% of the %d other cells less taps, %d in use with %d pins listed" \
+        [dict size $members] $spare_count [expr {100.0 * $spare_count / $logic_cells}] $logic_cells \
+        [dict size $used_spares] [dict size $plan_pins]]
 }
 
 # pin sides
@@ -315,6 +408,8 @@ pass pins "[llength [[block] getBTerms]] ports checked"
 
 # layers
 # Signals stay on met1 to met4: no signal wire on met5, and the supplies have their block pins on met5.
+set shape_iterator [odb::dbWireShapeItr]
+set wire_shape [odb::dbShape]
 foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         set layers {}
@@ -332,9 +427,9 @@ foreach net [[block] getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        set shapes [$wire getShapes]
-        foreach shape $shapes {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
+        $shape_iterator begin $wire
+        while {[$shape_iterator next $wire_shape]} {
+            if {![$wire_shape isVia] && [[$wire_shape getTechLayer] getName] eq "met5"} {
                 fail layers "signal [$net getName] is routed on met5"
                 break
             }

@@ -1,5 +1,5 @@
-# Project checks that run the tools: scan shift and four-state runs in poppy, stage netlists from laypnr,
-# equivalence of the placed and final netlists in eqcheck
+# Project checks that run the tools: scan shift, test mode and four-state runs in poppy, stage netlists from
+# laypnr, equivalence of the placed and final netlists in eqcheck
 
 STAGE ?= 3_4_detail_place
 CHECK_DIR := $(RUN_DIR)/checks
@@ -195,3 +195,53 @@ $(FINAL_FAULT_TARGETS): equivalence-final-fault-%: $(CHECK_DIR)/reference/ref.v 
 	@cd $$(realpath $(FINAL_DIR)/checks/equivalence_final_fault) || exit 1; \
 	    $(call counted_run,changed gate in the $* final netlist); \
 	    test $$status -eq 1 && test $$counted -ne 0
+
+# test mode
+# The bench preloads the six macros, shifts and captures through every chain with test_mode at 1 and reads
+# each chip select at every clock edge and every change, then leaves test mode and compares the macros. It
+# runs on the metal-only ECO, which holds the chip selects off with test_mode; METAL_DIR names its folder.
+METAL_DIR := $(BUILD)/$(DESIGN)_metal
+TEST_MODE_DIR := $(METAL_DIR)/checks/test_mode
+TEST_MODE_FAULT_DIR := $(ECO_DIR)/checks/test_mode_fault
+TEST_MODE_TIMEOUT ?= 600
+.PHONY: test-mode-sim test-mode-sim-fault
+
+$(METAL_DIR)/checks/netlist/6_final.v $(ECO_DIR)/checks/netlist/6_final.v: %/checks/netlist/6_final.v: \
+    %/6_final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST=$@ $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/write_netlist.tcl \
+	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# $(call test_mode_run,NETLIST,FOLDER) writes the chain lengths and runs the bench into FOLDER/test_mode.log,
+# with status its exit. The bench ends in a few seconds; the time-out catches a hang.
+test_mode_run = mkdir -p $(2); \
+    python3 scripts/scan_chains.py $(1) --lengths $(2)/chains.txt > $(2)/chains.log \
+        || { cat $(2)/chains.log; exit 1; }; \
+    start=$$(date +%s); \
+    timeout $(TEST_MODE_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) --seed 1 $(CELL_DEFINES) -nospecify \
+        $(CELL_MODELS) $(SRAM_MODELS) $(1) tests/test_mode_tb.sv --top test_mode_tb +chains=$(2)/chains.txt \
+        > $(2)/test_mode.log 2>&1; status=$$?; \
+    grep -E '^(fail:|u_|  u_|chip selects:|contents:|TEST MODE)' $(2)/test_mode.log; \
+    echo "test mode bench on $(1): exit $$status, $$(( $$(date +%s) - start )) s"
+
+test-mode-sim: $(METAL_DIR)/checks/netlist/6_final.v scripts/scan_chains.py tests/test_mode_tb.sv
+	@$(call test_mode_run,$<,$(TEST_MODE_DIR)); \
+	    test $$status -eq 0 && grep -q '^TEST MODE PASS' $(TEST_MODE_DIR)/test_mode.log
+
+# bad input for the test mode bench
+# The kit-update ECO has no hold on the chip selects, so the bench must fail there, and for the reason it
+# is there for: a chip select read at 0 or a word changed. A fail on X alone, a missing count or a bench
+# that did not finish does not count.
+test-mode-sim-fault: $(ECO_DIR)/checks/netlist/6_final.v scripts/scan_chains.py tests/test_mode_tb.sv
+	@$(call test_mode_run,$<,$(TEST_MODE_FAULT_DIR)); \
+	    if [ $$status -eq 0 ]; then echo "kit-update ECO: the test mode bench passed"; exit 1; fi; \
+	    log=$(TEST_MODE_FAULT_DIR)/test_mode.log; \
+	    grep -q '^TEST MODE FAIL ' $$log || { echo "kit-update ECO: no TEST MODE FAIL line"; exit 1; }; \
+	    low=$$(sed -n 's/^chip selects: .*, \([0-9][0-9]*\) at 0, [0-9][0-9]* at X$$/\1/p' $$log); \
+	    changed=$$(sed -n 's/^contents: [0-9][0-9]* words, \([0-9][0-9]*\) changed$$/\1/p' $$log); \
+	    if [ -z "$$low" ] || [ -z "$$changed" ]; then echo "kit-update ECO: no count lines"; exit 1; fi; \
+	    if [ $$low -eq 0 ] && [ $$changed -eq 0 ]; then \
+	        echo "kit-update ECO: the bench failed with no chip select at 0 and no word changed"; exit 1; fi; \
+	    grep -q -E '^fail: (chip select .* is 0 at|u_[a-z0-9_]+\.u_sram word )' $$log \
+	        || { echo "kit-update ECO: no failure line for a chip select at 0 or a changed word"; exit 1; }; \
+	    echo "test-mode-sim-fault: caught, $$low chip select samples at 0, $$changed words changed"

@@ -1018,3 +1018,18 @@ The two survivors in control logic change no cluster and no counter:
   every reachable state and the choice changes nothing.
 * ``pipe1_last`` in ``clu_splitter`` loaded in every cycle rather than only with a request. ``gather_last`` is read
   only together with the valid bit of a request, and in that cycle both versions load the same value.
+
+From release 1.2 every chip select of the six macros is held off while ``test_mode`` is 1. A gate-level testbench of
+its own (``tests/test_mode_tb.sv``, ``make test-mode-sim``) checks this on the metal-only ECO's netlist with the
+kit's cell and SRAM models. It powers the block up with both resets asserted, sets ``test_mode`` and fills every word
+of the four queues and the two maps with random data through the SRAM model's array. With the resets released it then
+runs three rounds on all nine chains, each a shift as long as the longest chain with random ``scan_in`` bits and four
+capture cycles. All twelve chip selects must read 1 at every edge of ``clk`` and ``pclk`` and at every change of a
+chip select while ``test_mode`` is 1. An X fails too, because the SRAM model writes nothing on an X chip select (nor
+on an X address or write enable) where the macro might. The testbench leaves test mode in the required order:
+``scan_en`` low, both resets asserted while ``test_mode`` is still 1, four edges of each clock so that the two
+stages of the ``clk`` reset synchroniser, which have no reset and sit on a chain, take the asserted reset, then
+``test_mode`` low and the resets released as at power-up. Every word of every macro must then equal its preload.
+The bad input is the kit-update ECO's netlist of release 1.1, in which the chip selects still come from flops that
+shift scan data. ``make test-mode-sim-fault`` passes only when the testbench fails there with a chip select at 0 or
+a changed word, and it does: 41,490 chip select samples read 0 and 2,024 of the 4,096 words change.

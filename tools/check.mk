@@ -200,7 +200,7 @@ $(FINAL_FAULT_TARGETS): equivalence-final-fault-%: $(CHECK_DIR)/reference/ref.v 
 # The bench preloads the six macros, shifts and captures through every chain with test_mode at 1 and reads
 # each chip select at every clock edge and every change, then leaves test mode and compares the macros. It
 # runs on the metal-only ECO, which holds the chip selects off with test_mode; METAL_DIR names its folder.
-METAL_DIR := $(BUILD)/$(DESIGN)_metal
+METAL_DIR ?= $(BUILD)/$(DESIGN)_metal
 TEST_MODE_DIR := $(METAL_DIR)/checks/test_mode
 TEST_MODE_FAULT_DIR := $(ECO_DIR)/checks/test_mode_fault
 TEST_MODE_TIMEOUT ?= 600

@@ -65,9 +65,36 @@ $(METAL_DIR)/6_final.gds: $(METAL_DIR)/6_final.def scripts/merge_gds.py
 
 $(call timing_views,$(METAL_DIR),$(KIT_UPDATE_DIR)/layer_rc.tcl)
 
+# pictures of the release layout: the whole block, and the test_mode routes alone over the macros
+TEST_MODE_NETS = $(shell awk '!/^\#/ && NF == 2 && $$2 !~ /^old:/ { sub("/", "_", $$2); print $$2 }' $(SPARE_PLAN) | sort -u) \
+    net11011 net11013 net11022 net16189 net16190
+PICTURE_HIDDEN := Layers/met5 Layers/via4 Instances/StdCells/Combinational Instances/StdCells/Sequential \
+    {Instances/Physical/Fill cell} Instances/Physical/Endcap Instances/Physical/Antenna Instances/Physical/Other
 $(METAL_DIR)/6_final.png: $(METAL_DIR)/6_final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=1200 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl \
 	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+$(METAL_DIR)/test_mode_routes.png: $(METAL_DIR)/6_final.def scripts/layout_picture.tcl $(SPARE_PLAN)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=2400 KEEP_NETS="$(TEST_MODE_NETS)" \
+	    PICTURE_HIDE="$(PICTURE_HIDDEN)" $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+
+# bad input for the slew bound on the test_mode segments: the APB channel's run as one segment of about
+# 780 um on the north grid group's buf_4, with the two grid groups below it left out
+METAL_FAULT_DIR := $(BUILD)/$(DESIGN)_metal_fault
+metal-slew-fault: $(METAL_INPUTS)
+	@mkdir -p $(METAL_FAULT_DIR)/logs $(METAL_FAULT_DIR)/reports
+	@sed -e '/^spare_grid_apb_middle_buf_12\//d' -e '/^spare_grid_apb_south_buf_12\//d' \
+	    -e 's|^\(spare_map_lo_p0_buf_12/A  *\)spare_grid_apb_south_buf_12/X|\1spare_grid_apb_north_buf_12/X|' \
+	    $(SPARE_PLAN) > $(METAL_FAULT_DIR)/long_run.txt
+	@grep -q '^spare_map_lo_p0_buf_12/A  *spare_grid_apb_north_buf_12/X' $(METAL_FAULT_DIR)/long_run.txt \
+	    || { echo "metal-slew-fault: the long run was not made"; exit 1; }
+	@if RUN_DIR=$(METAL_FAULT_DIR) REPORT_DIR=$(METAL_FAULT_DIR)/reports START_DB=$(abspath $(ECO_DIR)/6_final.odb) \
+	        SPARE_PLAN=$(abspath $(METAL_FAULT_DIR)/long_run.txt) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
+	        $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init eco/metal.tcl > $(METAL_FAULT_DIR)/logs/metal.log 2>&1; then \
+	    echo "metal-slew-fault: the ECO passed a segment of 780 um"; exit 1; fi
+	@grep -q '^FAIL test_mode slew over 0.675 ns: spare_grid_apb_north_buf_12_X: ' $(METAL_FAULT_DIR)/logs/metal.log \
+	    || { echo "metal-slew-fault: no slew failure on the long run"; tail -5 $(METAL_FAULT_DIR)/logs/metal.log; exit 1; }
+	@echo "metal-slew-fault: $$(grep -m1 '^FAIL test_mode slew' $(METAL_FAULT_DIR)/logs/metal.log)"
 
 # floorplan check of the release database against the list of used spares
 # The routed layout's chains carry hold buffers that the check's chain trace does not follow, so the chains
@@ -92,9 +119,9 @@ metal-floorplan-fault: $(METAL_DIR)/6_final.odb $(SPARE_PLAN) scripts/check_floo
 kit-update: $(addprefix $(KIT_UPDATE_DIR)/,$(KIT_UPDATE_FILES))
 eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
 metal: $(METAL_DIR)/6_final.odb $(METAL_DIR)/6_final.gds
-metal-picture: $(METAL_DIR)/6_final.png
+metal-picture: $(METAL_DIR)/6_final.png $(METAL_DIR)/test_mode_routes.png
 
-.PHONY: kit-update eco metal metal-picture metal-floorplan-check metal-floorplan-fault handoff handoff-sdc-fault
+.PHONY: kit-update eco metal metal-picture metal-floorplan-check metal-floorplan-fault metal-slew-fault handoff handoff-sdc-fault
 
 # hand-off views for the chip
 # The chip takes the release 1.2 database, the metal-only ECO on the kit update, so every view comes from

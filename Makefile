@@ -5,6 +5,34 @@ BUILD ?= build
 
 RTL_FILES := rtl/clu_pkg.sv $(sort $(filter-out rtl/clu_pkg.sv,$(wildcard rtl/*.sv)))
 
+# release 1.2
+# The RTL and testbench stay as released, and the chip-select change is a patch applied to a copy in
+# build/patched/. The copy is made again when the patch or a source changes in content: the stamp holds
+# their sha256 and is rewritten only then.
+PATCH_FILE := eco/test_mode.patch
+PATCH_DIR := $(BUILD)/patched
+PATCH_INPUTS := $(RTL_FILES) $(wildcard tb/*.sv) $(PATCH_FILE)
+PATCHED_RTL_FILES := $(addprefix $(PATCH_DIR)/,$(RTL_FILES))
+PATCHED_BENCH := $(PATCH_DIR)/tb/lomnica_clu_tb.sv
+
+.PHONY: patched
+patched: $(PATCH_DIR)/applied
+
+$(PATCH_DIR)/patch.stamp: $(PATCH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ cat $(PATCH_INPUTS) | sha256sum ; echo '$(PATCH_INPUTS)' ; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: patched copy changed"; fi
+
+# Any hunk that needs fuzz or is rejected stops the build, and the half-patched copy is removed.
+$(PATCH_DIR)/applied: $(PATCH_DIR)/patch.stamp
+	@rm -rf $@ $(PATCH_DIR)/rtl $(PATCH_DIR)/tb
+	@cp -r rtl tb $(PATCH_DIR)/
+	@cd $(PATCH_DIR) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $(abspath $(PATCH_FILE)) > patch.log 2>&1 \
+	    || { cat patch.log; rm -rf rtl tb; echo "patched: $(PATCH_FILE) does not apply cleanly"; exit 1; }
+	@cat $(PATCH_DIR)/patch.log
+	@touch $@
+
 # floorplan
 # The outline was derived from the scan-inserted netlist at 46% starting utilization and aspect 2.5
 # (478,495 um2 of cells with scan, run 018), and is frozen at RTL freeze. Clearing CORE_WIDTH and

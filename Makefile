@@ -77,17 +77,21 @@ layout-script: layout_script
 include tools/route.mk
 include tools/check.mk
 include tools/eco.mk
+include tools/metal.mk
 
 # continuous integration
 # The sign-off runs without SDC_TEST_FREE, which frees scan_en for the layout flow alone. The functional checks of the sign-off, the flow through global placement with its own checks, the
 # equivalence of that netlist with the RTL, the early sign-off on it, the scan shift on the stitched
-# netlist, and a bad input for each check of the project's own.
+# netlist, and a bad input for each check of the project's own. The test-mode run of release 1.2 runs on
+# the patched copy, with its bad input.
 CI_DIR := $(BUILD)/ci
 CI_STAGE := 3_3_scan_stitch
 .PHONY: ci count-banned-fault compare-lef-fault
 
 ci:
 	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+	$(MAKE) patched-bench TEST=test_mode
+	$(MAKE) patched-bench-fault
 	$(MAKE) ci-flow check-cases
 	$(MAKE) $(RUN_DIR)/$(CI_STAGE).def $(SRAM_ANTENNA_LEFS) $(SRAM_MODEL_LIBS)
 	$(MAKE) equivalence-place STAGE=$(CI_STAGE)

@@ -151,8 +151,27 @@ The block has nine scan chains. Chains 0 to 7 are on ``clk`` and chain 8 on ``pc
 ``scan_en`` and ``test_mode`` high. In run 026 chains 0 to 7 hold 1,242 flops each and chain 8 holds 76, and the
 final lengths are in the hand-off netlist.
 
-The SRAMs' chip selects come from flops that shift scan data, so scan shift writes the queues and the geometry map at
-random. The map must be loaded again after any scan test, as in the start-up order above.
+In releases 1.0 and 1.1 the SRAMs' chip selects come from flops that shift scan data, so scan shift writes the queues
+and the geometry map at random. Release 1.2 holds every chip select off while ``test_mode`` is 1 (the Lomnica-CLU
+interface, section Ports). The map must still be loaded again after any scan test, as in the start-up order above.
+Release 1.2 keeps the map through a scan test only once a gate-level simulation of the bench run test_mode on its
+netlist has shown it, and until then this advice stands for every release.
+
+The tester enters test mode only with the block idle and both resets held (``rst_n`` and ``presetn`` low), and
+leaves it in this order:
+
+#. ``scan_en`` to 0,
+#. ``rst_n`` and ``presetn`` low, with ``test_mode`` still 1,
+#. at least three rising edges of ``clk`` and of ``pclk`` with ``scan_en`` at 0,
+#. ``test_mode`` to 0,
+#. ``presetn`` and ``rst_n`` released as at power-up (section Resets and start-up).
+
+The order follows from the ``clk`` reset synchroniser. Its two stages have no reset and sit on a scan chain, so after a
+test they hold chain data until ``clk`` edges with ``scan_en`` at 0 load the asserted ``rst_n`` into them. While
+``test_mode`` is 1 the reset comes straight from the pin, and ``test_mode`` then hands it back to the synchroniser. If
+``test_mode`` fell earlier, the ``clk`` domain would leave reset with chain data in it, and with ``scan_en`` still at 1
+the shifting flops would drive the map's chip select and write enable. The ``pclk`` synchroniser is cleared by
+``presetn`` at once, and the three ``pclk`` edges only give its domain the same margin.
 
 Hand-off views
 ==============

@@ -427,9 +427,17 @@ every chain are on the east edge, so a chain runs west from its ``scan_in`` bit 
 its last flop to its ``scan_out`` bit. It crosses each macro column east of its first flop twice. Flops without a
 reset are scanned like the others.
 
-The macros' chip selects come from flops that shift scan data, so the queues and the map are written at random during
-scan shift. The queues need nothing, because a bucket is always written before it is read, but the map must be loaded
-again after any scan test.
+In releases 1.0 and 1.1 the macros' chip selects come from flops that shift scan data, so the queues and the map are
+written at random during scan shift. The queues need nothing, because a bucket is always written before it is read,
+but the map must be loaded again after any scan test.
+
+Release 1.2 holds the chip selects off in test mode. Each wrapper (``clu_queue_ram``, ``clu_map_ram``) takes
+``test_mode`` and drives ``csb0`` and ``csb1`` of its macro with its own chip select ORed with ``test_mode``, so a
+deselected port ignores ``web0`` and every other pin while ``test_mode`` is 1. The change is kept as a patch
+(``eco/test_mode.patch``) on a copy of the released RTL and testbench, and goes into the layout as a metal-only change
+on the spare cells beside each macro. The bench run test_mode checks it: a monitor bound into both macro models fails
+the run on any chip select that is on while ``test_mode`` is 1, and the whole map must read back as loaded after the
+test. With ``test_mode`` at 0 the design is unchanged.
 
 Clock gating is done only through ``clu_clock_gate``, which wraps ``sky130_fd_sc_hd__sdlclkp_1``. There is one gate
 per cell and one per result bank entry, and one for each larger register group: each row's and each bank's slot table,

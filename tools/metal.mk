@@ -50,12 +50,12 @@ patched-bench-fault: $(PATCH_DIR)/applied
 	    echo "patched-bench-fault: $$(grep -m1 '^BENCH FAIL' $(PATCHED_FAULT_DIR)/bench.log)"
 
 # reference synthesis of the patched copy, with the frozen design's script and settings
-METAL_SYNTH_INPUTS := $(PATCH_DIR)/patch.stamp tools/synth.tcl constraints/func.sdc $(LIB_SLOW) $(SRAM_CELL_LIBS) \
-    $(SRAM_LEFS)
+# The stamp reads the patched RTL itself, so a change to the bench alone does not synthesize again.
+METAL_SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc $(LIB_SLOW) $(SRAM_CELL_LIBS) $(SRAM_LEFS)
 
-$(METAL_DIR)/1_synth.stamp: $(METAL_SYNTH_INPUTS) FORCE
+$(METAL_DIR)/1_synth.stamp: $(PATCH_DIR)/applied $(METAL_SYNTH_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ cat $(METAL_SYNTH_INPUTS) | sha256sum ; echo '$(PATCHED_RTL_FILES)' ; } > $@.new
+	@{ cat $(PATCHED_RTL_FILES) $(METAL_SYNTH_INPUTS) | sha256sum ; echo '$(PATCHED_RTL_FILES)' ; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: metal synthesis changed"; fi
 
 $(METAL_DIR)/1_synth.v: $(METAL_DIR)/1_synth.stamp $(PATCH_DIR)/applied

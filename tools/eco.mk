@@ -9,12 +9,17 @@ $(addprefix $(KIT_UPDATE_DIR)/,$(KIT_UPDATE_FILES)) &: scripts/kit_update.py $(P
 	python3 scripts/kit_update.py $(PLATFORM_DIR)/setRC.tcl $(KIT_UPDATE_DIR)
 
 # The ECO reads the frozen 6_final.odb and writes its own database, views and parasitics into ECO_DIR,
-# then the count of banned instances in its DEF must be zero.
+# then the count of banned instances in its DEF must be zero. Its stamp holds the sha256 of what it reads.
 ECO_INPUTS := $(RUN_DIR)/6_final.odb eco/eco.tcl flow/decap.tcl flow/routed_repair.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON) \
     $(addprefix $(KIT_UPDATE_DIR)/,$(KIT_UPDATE_FILES))
 ECO_VIEWS := 6_final.def 6_final.v 6_final.lef $(foreach corner,slow typical fast,6_final_$(corner).spef)
 
-$(ECO_DIR)/6_final.odb: $(ECO_INPUTS) scripts/count_banned.py
+$(ECO_DIR)/6_final.stamp: $(ECO_INPUTS) scripts/count_banned.py FORCE
+	@mkdir -p $(@D)
+	@cat $(ECO_INPUTS) scripts/count_banned.py | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: kit-update ECO changed"; fi
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.stamp
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	RUN_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports FROZEN_DB=$(RUN_DIR)/6_final.odb \
 	    KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \

@@ -47,7 +47,7 @@ PLACE_DENSITY ?= 0.73
 
 include tools/flow.mk
 
-.PHONY: synth floorplan pdn place check-floorplan check-cases check-flow-cases ci-flow utilization cell-count timing congestion regions equivalence bench picture layout-script clean
+.PHONY: synth floorplan pdn place check-floorplan check-cases ci-cases late-cases check-flow-cases ci-flow utilization cell-count timing congestion regions equivalence bench picture layout-script clean
 
 synth: $(RUN_DIR)/1_synth.v
 floorplan: $(RUN_DIR)/2_2_tapcell.odb
@@ -55,7 +55,16 @@ pdn: $(RUN_DIR)/2_3_pdn.odb
 place: $(RUN_DIR)/3_4_detail_place.odb
 
 check-floorplan: floorplan_check
-check-cases: check_floorplan_cases
+# Bad inputs of the project's checks: those on the placed stages run in CI, those on the routed layouts and
+# the release 1.2 database in make signoff.
+check-cases: ci-cases late-cases
+ci-cases: check_floorplan_cases
+late-cases:
+	$(MAKE) metal-floorplan-fault
+	$(MAKE) metal-slew-fault
+	$(MAKE) test-mode-sim-fault
+	$(MAKE) gds-compare-fault
+	$(MAKE) equivalence-metal-fault
 check-flow-cases: check_flow_cases
 ci-flow: ci_flow_checks
 utilization: utilization_report
@@ -92,7 +101,7 @@ ci:
 	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 	$(MAKE) patched-bench TEST=test_mode
 	$(MAKE) patched-bench-fault
-	$(MAKE) ci-flow check-cases
+	$(MAKE) ci-flow ci-cases
 	$(MAKE) $(RUN_DIR)/$(CI_STAGE).def $(SRAM_ANTENNA_LEFS) $(SRAM_MODEL_LIBS)
 	$(MAKE) equivalence-place STAGE=$(CI_STAGE)
 	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/$(CI_STAGE).def --out $(CI_DIR)/early
@@ -122,28 +131,36 @@ compare-lef-fault:
 	    else echo "compare-lef-fault: not caught (exit $$status)"; exit 1; fi
 
 # sign-off
-# Rebuilds the frozen design to GDS and its kit-update ECO, runs the sign-off command on both variants,
-# then the project's own checks that the command does not make.
+# Rebuilds the frozen design to GDS, its kit-update ECO and the release 1.2 metal-only ECO on that, runs the
+# sign-off command on all three variants, then the project's own checks that the command does not make.
 .PHONY: signoff own-checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(RUN_DIR)/6_final.gds eco handoff $(SRAM_MODEL_LIBS)
+signoff: $(RUN_DIR)/6_final.gds eco metal patched $(METAL_DIR)/1_synth.v handoff $(SRAM_MODEL_LIBS)
 	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/base
 	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml -D variant=eco $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
+	env -u SDC_TEST_FREE signoff run signoff/metal.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/metal
 	$(MAKE) own-checks
 
 own-checks:
 	$(MAKE) clock-skew SKEW_STAGE=6_final
 	$(MAKE) sram-slack
 	$(MAKE) sram-slack SLACK_DB=$(ECO_DIR)/6_final.odb
+	$(MAKE) sram-slack SLACK_DB=$(METAL_DIR)/6_final.odb
 	$(MAKE) scan-sim STAGE=6_final
+	$(MAKE) test-mode-sim
 	$(MAKE) four-state
 	$(MAKE) check-floorplan
+	$(MAKE) metal-floorplan-check
+	$(MAKE) gds-compare
 	$(MAKE) handoff-sdc-fault
 	$(MAKE) equivalence-final
 	$(MAKE) equivalence-final-fault
+	$(MAKE) equivalence-metal
 	$(MAKE) decap-report
 	$(MAKE) decap-report DECAP_DEF=$(ECO_DIR)/6_final.def
+	$(MAKE) decap-report DECAP_DEF=$(METAL_DIR)/6_final.def
+	$(MAKE) late-cases
 
 # decap and fill of a routed layout, e.g. make decap-report DECAP_DEF=build/lomnica_clu_eco/6_final.def
 DECAP_DEF ?= $(RUN_DIR)/6_final.def

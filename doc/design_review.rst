@@ -389,9 +389,9 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
      - Gating the chip selects with ``test_mode`` in release 1.2 makes the netlist differ from the reference
        whenever ``test_mode`` is 1.
      - minor
-     - Release 1.2 will hold ``test_mode`` at 0 for equivalence beside ``scan_en``, and the testbench will cover the
-       test-mode behaviour. Nothing changes in release 1.1.
-     - release 1.2
+     - Superseded. Release 1.2 compares ``test_mode`` against the resynthesised patched RTL and holds only
+       ``scan_en`` (see below the table). Nothing changes in release 1.1.
+     - the equivalence of the metal variant, run 028
    * - 49
      - The first spare placement put a grid group among the bay's spill in queue column B's middle channel and grew
        the queues' port-1 groups towards the channel's mouth. The worst setup slack before repair at global route fell
@@ -424,6 +424,86 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        The ECO uses the same detour check.
      - the sign-off's electrical check of run 027 (one net routed again, no violation left)
 
+   * - 53
+     - The planned exit from test mode (resets asserted, then ``test_mode`` to 0) leaves the ``clk`` reset
+       synchroniser's two stages, which have no reset and sit on a chain, holding chain data. With ``scan_en`` still
+       1 they keep shifting, the ``clk`` domain can leave reset when ``test_mode`` falls while ``rst_n`` is low, and
+       the port-0 flops then write the map with the OR no longer holding the chip select.
+     - serious
+     - The exit order is ``scan_en`` to 0, both resets asserted with ``test_mode`` at 1, at least three edges of each
+       clock, then ``test_mode`` to 0 and the release. The integration notes give it and both testbenches use it.
+     - the gate-level test-mode simulation of the metal netlist (every word kept) and the RTL bench's test-mode run,
+       run 028
+   * - 54
+     - No spare group lies inside a queue column's span, so a ``test_mode`` run from one group to a far face is about
+       640 um on one ``buf_4``, 0.74 to 0.82 ns at ss on the update's rules against the 0.75 ns limit, and a
+       metal-only change cannot add a repeater.
+     - serious
+     - Each face group takes ``test_mode`` from the nearest net of its repaired tree along the north edge and drives
+       it again, and the grid groups repeat the runs down the channels. The ECO extracts every segment and stops
+       above 0.675 ns. The APB channel as one 780 um segment reads 0.965 ns, and is the check's bad input.
+     - the ECO's segment report (worst 0.472 ns) and the sign-off's electrical check of the metal variant, run 028
+   * - 55
+     - met4 is the top signal layer and no diode can go in, so a met4 antenna fault on a new run into a spare's input
+       has no repair.
+     - minor
+     - The test_mode nets are held to met1 to met3, and the router cures antennas with bridges alone. No test_mode
+       net has met4 wire.
+     - the sign-off's antenna check of the metal variant, run 028
+   * - 56
+     - A chip-select assertion in the existing scan shift bench would fail by design on the stitched netlist in CI and
+       on the frozen netlist, which keep the old chip selects.
+     - minor
+     - The test-mode simulation is a bench and target of its own on the metal netlist. The kit-update netlist is its
+       bad input and fails with chip selects at 0 and 2,024 words changed.
+     - ``make test-mode-sim`` and ``make late-cases`` in ``make signoff``, run 028
+   * - 57
+     - The configuration fixed ``design = "design.json"`` for every variant, and included files add up without
+       overriding one another, so the metal variant could not name the patched design.
+     - minor
+     - ``design`` moved into each variant's file. The shared settings moved into a file of their own, which the base
+       and eco variants and the metal variant's own configuration include.
+     - ``signoff validate`` and the sign-off of all three variants, run 028
+   * - 58
+     - The floorplan check had only met placed stages. On the routed release database it judged utilization with
+       the decaps counted, read the wires' layers with a call that the routed database does not offer and stopped,
+       and traced chains that carry hold buffers that its trace does not follow.
+     - minor
+     - On a routed layout the check skips utilization with a line that says so and reads layers through the wire's
+       shape iterator. The release database is checked with the chains left to the scan and test-mode simulations.
+     - ``make metal-floorplan-check``, run 028
+   * - 59
+     - The kit-update ECO was rebuilt by file dates, so a new checkout with a reused build folder ran it again (with
+       the same result, byte for byte).
+     - minor
+     - The ECO, like the metal ECO, has a stamp with the sha256 of its inputs.
+     - run 028 from an empty build folder
+   * - 60
+     - The sign-off runs at most twelve bench runs and lets the bench read only the design's ports, and the design
+       file had twelve.
+     - minor
+     - The test-mode run follows the reset_pclk run in the same simulation (``+then=test_mode``), and a monitor bound
+       into both SRAM models reads the chip selects, which works on RTL and netlists alike.
+     - the sign-off's bench and gate-level simulation of the metal variant, run 028
+   * - 61
+     - In the four-state simulator a deselected SRAM model reads X, which sets off the rows' assertions within a few
+       cycles, so the RTL test-mode run there writes the queues but never reads them or the map. Dropping the OR on a
+       read port passes that run.
+     - minor
+     - No fix in the simulator's run. The same run in the sign-off's two-state simulator reads both ports and fails
+       on a missing OR at a read port, and the gate-level test-mode simulation reads all twelve pins.
+     - the sign-off's bench of the metal variant, and ``make test-mode-sim``, run 028
+   * - 62
+     - Setup at ss fell from +0.749 / +0.620 ns (run 026) to +0.493 / +0.287 ns (run 027). The spare cells change the
+       clock tree builder's result (2,726 clock buffers for 2,496, 218 ps of skew for 124), and the repairs after the
+       tree then buffered the long run from the APB channel to queue column B's middle channel with ten cells for
+       six. No group lies on the worst paths' wires, and with the spares taken out the tree is release 1.0's.
+     - minor
+     - None in release 1.2: the cause is no misplaced group or decap region, and moving a group only draws another
+       tree. Putting the spares in after the last repair would restore release 1.0's tree, and is left for a later
+       layout revision.
+     - the release record of run 028, section Setup since 1.0
+
 Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
 plan, which was given the statement of work and the specification. Rows 28 to 33 come from a second review of the
 plan, which worked cases by reading it and the statement of work. Rows 34 to 37 come from a review of the change that
@@ -431,4 +511,8 @@ replaced the macro-to-capture skew budget by the SRAM timing model, read against
 the kit's SRAM views. Row 38 was found by a probe of the testbench during that change. Rows 39 to 42 are the findings
 of a review of release 1.0 that led to layout revision 1.1, and rows 43 to 48 come from a review of the planned
 revision, read against the statement of work, the plan, the released flow, its checks and the kit's views. Rows 49 to
-52 were found while the revision was built.
+52 were found while the revision was built. Rows 53 to 57 come from a review of release 1.2's plan, read against the
+statement of work, the plan, the released RTL, constraints, sign-off configuration and the run record of release 1.1,
+and it supersedes row 48: the requirements keep an ECO's RTL change as a patch on a copy, and the sign-off compares
+the final netlist with the resynthesised patched RTL, so ``test_mode`` is compared, not held. Rows 58 to 62 were
+found while release 1.2 was built.

@@ -152,10 +152,11 @@ The block has nine scan chains. Chains 0 to 7 are on ``clk`` and chain 8 on ``pc
 final lengths are in the hand-off netlist.
 
 In releases 1.0 and 1.1 the SRAMs' chip selects come from flops that shift scan data, so scan shift writes the queues
-and the geometry map at random. Release 1.2 holds every chip select off while ``test_mode`` is 1 (the Lomnica-CLU
-interface, section Ports). The map must still be loaded again after any scan test, as in the start-up order above.
-Release 1.2 keeps the map through a scan test only once a gate-level simulation of the bench run test_mode on its
-netlist has shown it, and until then this advice stands for every release.
+and the geometry map at random, and the map must be loaded again after any scan test, as in the start-up order above.
+Release 1.2 holds every chip select off while ``test_mode`` is 1 (the Lomnica-CLU interface, section Ports) and keeps
+the map and the queues through a scan test that follows the order below. The gate-level test-mode simulation of its
+netlist shows it: after three rounds of shift and capture on all nine chains every word of the six macros is as it
+was loaded (run 028). A test that leaves test mode in another order must still be followed by a reload of the map.
 
 The tester enters test mode only with the block idle and both resets held (``rst_n`` and ``presetn`` low), and
 leaves it in this order:

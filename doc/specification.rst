@@ -986,6 +986,90 @@ that matches no change, so the ``decap_`` prefix is named only in the exception'
 update keeps, so it leaves them as they are. The ECO has its own sign-off variant with the same limits, the frozen
 figures and its own targets, and ends with no banned instance and every target met.
 
+Release 1.2: chip selects held off in test mode
+===============================================
+
+Release 1.2 holds both chip selects of all six macros off while ``test_mode`` is 1 (section Memories). The frozen
+design and the kit-update ECO stay as they are and stay signed off. The chip takes the kit-update database, so the
+change goes in there, as a metal-only ECO on the spare cells: wires and vias from mcon to met4 change, and nothing
+below. No cell is added, removed, moved or resized, decaps, fill and tie cells included, and no diode goes in.
+
+At each macro face the group's ``or2_2`` takes the old chip select net on ``A`` and ``test_mode`` on ``B`` and drives
+the pin, which leaves the old net. ``test_mode`` already runs along the north edge on its repaired tree, from the
+port in the east to the two reset synchronisers (the ``clk`` one in the bay and the ``pclk`` one in the APB channel).
+Each face group takes it from the nearest net of that tree and drives it again with its own ``buf_4``, and the grid
+groups' ``buf_4`` repeat the long runs down the APB channel, the column channel and the east channel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - Groups, from the tree down
+     - Chip selects
+   * - APB channel
+     - ``map_hi_p0``, grid ``apb_north``, ``apb_middle``, ``apb_south``, ``map_lo_p0``
+     - ``u_map_hi`` and ``u_map_lo`` ``csb0``
+   * - column channel
+     - ``queue1_p0``, grid ``column_north``, ``map_hi_p1``, grid ``column_middle``, ``map_lo_p1``,
+       grid ``column_south``, ``queue0_p0``
+     - ``u_queue1`` and ``u_queue0`` ``csb0``, ``u_map_hi`` and ``u_map_lo`` ``csb1``
+   * - bay, west edge
+     - ``queue1_p1``, ``queue0_p1``
+     - ``u_queue1`` and ``u_queue0`` ``csb1``
+   * - bay, east edge
+     - ``queue3_p1``, ``queue2_p1``
+     - ``u_queue3`` and ``u_queue2`` ``csb1``
+   * - east channel
+     - ``queue3_p0``, grid ``east_north``, ``east_middle``, ``east_south``, ``queue2_p0``
+     - ``u_queue3`` and ``u_queue2`` ``csb0``
+
+That uses 33 spare cells, 12 ``or2_2`` and 21 ``buf_4``, and leaves 317 with every input on its tie cell and every
+output open. The list of connections is data in ``eco/test_mode_spares.txt``, one line per pin with the output it
+joins, and the floorplan check holds the routed database to it (every listed pin on its source's net, every sink of a
+used spare listed, every other spare input tied). Run through one ``buf_4``, the APB channel's 780 um would
+give 0.965 ns of slew at ss on the update's rules against the specification's 0.75 ns, which is why the grid groups
+repeat it.
+
+The ECO reads the kit-update database, moves the listed pins, takes the wires off every net whose pins changed and
+routes those nets incrementally. The detailed router cures antenna violations with metal bridges alone, and may
+move the wires of neighbouring nets to make room. The test_mode nets are held to met1 to met3, because met4 is the
+top signal layer and no bridge or diode could cure a met4 piece into a spare's input. Once routed, the ECO stops if
+any cell differs from the start in name, master, place, orientation or status, extracts the layout on the update's
+rules and stops if any test_mode segment is over 0.675 ns at ss, 10% inside the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure (run 028)
+     - Value
+   * - test_mode wire, new and tapped nets
+     - 6,029 um in 38 nets, none on met4
+   * - longest segment
+     - 419 um on ``spare_grid_apb_north``'s ``buf_4``
+   * - worst test_mode slew at ss
+     - 0.472 ns
+   * - chip select nets (``or2_2`` to the pin)
+     - 8 to 15 um, 0.187 to 0.202 ns
+   * - bridges of the antenna cure
+     - 7, on 6 nets
+   * - nets rerouted, against the kit-update layout
+     - 325
+
+Leaving test mode takes an order that the integration notes give: ``scan_en`` to 0, both resets asserted while
+``test_mode`` is still 1, at least three edges of each clock, then ``test_mode`` to 0 and the resets released. The
+two stages of the ``clk`` reset synchroniser have no reset and sit on a chain, so they need those edges to take the
+asserted reset before ``test_mode`` hands the ``clk`` domain's reset back to them.
+
+The variant has its own sign-off configuration with the same limits, the kit update's RC corners, its own design
+file that lists the patched RTL and testbench, and the patched RTL synthesised with the frozen design's script and
+settings as the reference of the register-by-register comparison. So ``test_mode`` is compared like any other input,
+and only ``scan_en`` is held at 0. Its frozen check starts from the kit-update layout and keeps the ports, pins, pin
+order, outline and base layers, with no exception. Three checks of the project's own come on top: a comparison of
+the two GDS files on every layer below mcon, the gate-level test-mode simulation of section Verification, and the
+equivalence checker's proof of the metal netlist against the patched RTL with ``test_mode`` free.
+
 Verification
 ============
 

@@ -14,6 +14,9 @@ PATCH_DIR := $(BUILD)/patched
 PATCH_INPUTS := $(RTL_FILES) $(wildcard tb/*.sv) $(PATCH_FILE)
 PATCHED_RTL_FILES := $(addprefix $(PATCH_DIR)/,$(RTL_FILES))
 PATCHED_BENCH := $(PATCH_DIR)/tb/lomnica_clu_tb.sv
+# The chip-select monitor is bound into the macro models, so the sign-off, whose bench may use the ports alone,
+# runs without it and the project's own runs with it.
+PATCHED_MONITOR := $(PATCH_DIR)/tb/chip_select_monitor.sv
 
 .PHONY: patched
 patched: $(PATCH_DIR)/applied

@@ -482,17 +482,19 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
      - The sign-off runs at most twelve bench runs and lets the bench read only the design's ports, and the design
        file had twelve.
      - minor
-     - The test-mode run follows the reset_pclk run in the same simulation (``+then=test_mode``), and a monitor bound
-       into both SRAM models reads the chip selects, which works on RTL and netlists alike.
-     - the sign-off's bench and gate-level simulation of the metal variant, run 028
+     - The test-mode run follows the reset_pclk run in the same simulation (``+then=test_mode``). The chip-select
+       monitor, bound into both SRAM models, is a file of its own that the project's runs add and the sign-off's
+       design file leaves out, after the sign-off's design check refused the bench with the bind in it. There the
+       run sees a chip select only through the map's contents.
+     - the sign-off's design check and bench on the metal variant, ``make patched-bench`` in CI, run 028
    * - 61
      - In the four-state simulator a deselected SRAM model reads X, which sets off the rows' assertions within a few
        cycles, so the RTL test-mode run there writes the queues but never reads them or the map. Dropping the OR on a
        read port passes that run.
      - minor
-     - No fix in the simulator's run. The same run in the sign-off's two-state simulator reads both ports and fails
-       on a missing OR at a read port, and the gate-level test-mode simulation reads all twelve pins.
-     - the sign-off's bench of the metal variant, and ``make test-mode-sim``, run 028
+     - No fix in the simulator's run. The gate-level test-mode simulation reads all twelve pins. The sign-off's bench
+       sees no chip select, so a mutant that drops the OR at a read port or a queue's write port can survive there.
+     - ``make test-mode-sim``, run 028
    * - 62
      - Setup at ss fell from +0.749 / +0.620 ns (run 026) to +0.493 / +0.287 ns (run 027). The spare cells change the
        clock tree builder's result (2,726 clock buffers for 2,496, 218 ps of skew for 124), and the repairs after the

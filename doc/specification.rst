@@ -435,9 +435,9 @@ Release 1.2 holds the chip selects off in test mode. Each wrapper (``clu_queue_r
 ``test_mode`` and drives ``csb0`` and ``csb1`` of its macro with its own chip select ORed with ``test_mode``, so a
 deselected port ignores ``web0`` and every other pin while ``test_mode`` is 1. The change is kept as a patch
 (``eco/test_mode.patch``) on a copy of the released RTL and testbench, and goes into the layout as a metal-only change
-on the spare cells beside each macro. The bench run test_mode checks it: a monitor bound into both macro models fails
-the run on any chip select that is on while ``test_mode`` is 1, and the whole map must read back as loaded after the
-test. With ``test_mode`` at 0 the design is unchanged.
+on the spare cells beside each macro. The bench run test_mode checks it: the whole map must read back as loaded after
+the test, and in the project's own runs a monitor bound into both macro models fails the run on any chip select that
+is on while ``test_mode`` is 1. The sign-off runs the bench on the ports alone, without the monitor. With ``test_mode`` at 0 the design is unchanged.
 
 Clock gating is done only through ``clu_clock_gate``, which wraps ``sky130_fd_sc_hd__sdlclkp_1``. There is one gate
 per cell and one per result bank entry, and one for each larger register group: each row's and each bank's slot table,

@@ -116,6 +116,37 @@
      .port0_enable     (map_port0_enable),
      .port0_write      (map_port0_write),
      .port0_address    (map_port0_address),
+--- a/tb/chip_select_monitor.sv
++++ b/tb/chip_select_monitor.sv
+@@ -0,0 +1,28 @@
++// Chip selects of the SRAM macros while test_mode is 1, at every clk edge and every change
++//
++// The monitor is bound into the macro models, so it watches the macro pins of the RTL and of any netlist
++// alike. The sign-off runs the bench without it, since a bench there may use the design's ports alone, and
++// then sees a chip select only through the map's contents.
++module chip_select_monitor (
++  input logic clk,
++  input logic csb0,
++  input logic csb1
++);
++
++  always @(clk or csb0 or csb1)
++    if (lomnica_clu_tb.test_mode === 1'b1 && (csb0 !== 1'b1 || csb1 !== 1'b1))
++      lomnica_clu_tb.fail($sformatf("chip select of %m on in test mode: csb0 %b csb1 %b", csb0, csb1));
++
++endmodule
++
++bind sky130_sram_2kbyte_1rw1r_32x512_8 chip_select_monitor u_chip_select_monitor (
++  .clk  (clk0),
++  .csb0 (csb0),
++  .csb1 (csb1)
++);
++
++bind sky130_sram_1kbyte_1rw1r_8x1024_8 chip_select_monitor u_chip_select_monitor (
++  .clk  (clk0),
++  .csb0 (csb0),
++  .csb1 (csb1)
++);
 --- a/tb/lomnica_clu_tb.sv
 +++ b/tb/lomnica_clu_tb.sv
 @@ -158,7 +158,15 @@
@@ -272,7 +303,7 @@
      random_state ^= 32'(seed) * 32'h9E37_79B9;
      if (random_state == 0)
        random_state = 1;
-@@ -2129,8 +2256,36 @@
+@@ -2129,8 +2256,10 @@
        "overflow": run_overflow();
        "reset_clk": run_reset_clk();
        "reset_pclk": run_reset_pclk();
@@ -283,29 +314,3 @@
    end
  
  endmodule
-+
-+// Chip selects of one SRAM macro while test_mode is 1, at every clk edge and every change. It is bound into
-+// the macro models, so that it watches the macro pins of the RTL and of any netlist alike.
-+module chip_select_monitor (
-+  input logic clk,
-+  input logic csb0,
-+  input logic csb1
-+);
-+
-+  always @(clk or csb0 or csb1)
-+    if (lomnica_clu_tb.test_mode === 1'b1 && (csb0 !== 1'b1 || csb1 !== 1'b1))
-+      lomnica_clu_tb.fail($sformatf("chip select of %m on in test mode: csb0 %b csb1 %b", csb0, csb1));
-+
-+endmodule
-+
-+bind sky130_sram_2kbyte_1rw1r_32x512_8 chip_select_monitor u_chip_select_monitor (
-+  .clk  (clk0),
-+  .csb0 (csb0),
-+  .csb1 (csb1)
-+);
-+
-+bind sky130_sram_1kbyte_1rw1r_8x1024_8 chip_select_monitor u_chip_select_monitor (
-+  .clk  (clk0),
-+  .csb0 (csb0),
-+  .csb1 (csb1)
-+);

@@ -20,7 +20,7 @@ PLUSARGS ?=
 
 # $(call patched_run,RTL_FILES,LOG) runs TEST and passes only on exit 0 with BENCH PASS as the last BENCH line
 patched_run = $(POPPY) sim --threads $(SIM_THREADS) $(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(1) \
-    model/clu_model.sv $(PATCHED_BENCH) --top lomnica_clu_tb --seed $(SEED) +test=$(TEST) $(PLUSARGS) > $(2) 2>&1 \
+    model/clu_model.sv $(PATCHED_BENCH) $(PATCHED_MONITOR) --top lomnica_clu_tb --seed $(SEED) +test=$(TEST) $(PLUSARGS) > $(2) 2>&1 \
     && [ "$$(grep '^BENCH' $(2) | tail -1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(2)
 
 patched-bench: $(PATCH_DIR)/applied

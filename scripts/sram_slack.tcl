@@ -1,4 +1,4 @@
-# Worst setup and hold slack on the paths of each SRAM port, at one corner
+# Worst setup and hold slack on the paths of each SRAM port, and on its chip select, at one corner
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
@@ -28,7 +28,8 @@ proc worst {delay args} {
 }
 
 set report [open $::env(SRAM_SLACK_REPORT) w]
-puts $report [format "%-28s %9s %9s %9s %9s" "sram port ($corner)" read_setup read_hold in_setup in_hold]
+puts $report [format "%-28s %9s %9s %9s %9s %9s %9s" "sram port ($corner)" read_setup read_hold in_setup in_hold \
+    csb_setup csb_hold]
 set missing 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[block] getInsts]] {
     if {![[$inst getMaster] isBlock]} continue
@@ -37,13 +38,14 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         set outputs [get_pins -quiet $macro/dout$port*]
         set inputs [get_pins -quiet [list $macro/addr$port* $macro/din$port* $macro/csb$port* $macro/web$port* \
             $macro/wmask$port*]]
+        set chip_select [get_pins $macro/csb$port]
         set row [list [worst max -through $outputs] [worst min -through $outputs] \
-            [worst max -to $inputs] [worst min -to $inputs]]
+            [worst max -to $inputs] [worst min -to $inputs] [worst max -to $chip_select] [worst min -to $chip_select]]
         # Every port has timed inputs, and a port whose read data is used has timed read paths.
         if {[lindex $row 2] eq "-" || [lindex $row 3] eq "-"} {
             incr missing
         }
-        puts $report [format "%-28s %9s %9s %9s %9s" $macro/port$port {*}$row]
+        puts $report [format "%-28s %9s %9s %9s %9s %9s %9s" $macro/port$port {*}$row]
     }
 }
 close $report

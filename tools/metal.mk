@@ -58,7 +58,7 @@ $(METAL_DIR)/1_synth.stamp: $(PATCH_DIR)/applied $(METAL_SYNTH_INPUTS) FORCE
 	@{ cat $(PATCHED_RTL_FILES) $(METAL_SYNTH_INPUTS) | sha256sum ; echo '$(PATCHED_RTL_FILES)' ; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: metal synthesis changed"; fi
 
-$(METAL_DIR)/1_synth.v: $(METAL_DIR)/1_synth.stamp $(PATCH_DIR)/applied
+$(METAL_DIR)/1_synth.v: $(METAL_DIR)/1_synth.stamp
 	@mkdir -p $(METAL_LOG_DIR) $(METAL_REPORT_DIR)
 	SRAM_LIBS="$(SRAM_CELL_LIBS)" SYNTH_DIR=$(METAL_DIR) REPORT_DIR=$(METAL_REPORT_DIR) \
 	    RTL_FILES="$(PATCHED_RTL_FILES)" SYNTH_SDC=$(SDC_FILE) SYNTH_THREADS=$(SYNTH_THREADS) \

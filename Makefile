@@ -122,3 +122,35 @@ decap-report: $(DECAP_DEF) scripts/decap_report.py
 	@python3 scripts/decap_report.py $< --lef $(SC_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
 	    --spice $(CELL_SPICE) --model $(NFET_MODEL) > $(basename $<)_decaps.rpt; status=$$?; \
 	    cat $(basename $<)_decaps.rpt; exit $$status
+
+# base layers of the metal-only ECO
+# The metal variant may change wires and vias from mcon to met4 only, so its layers below mcon, their
+# texts and the cells placed in the top cell must be those of the released ECO layout. Neither GDS is a
+# prerequisite, so that the comparison never rebuilds the released layout that it is measured against.
+METAL_DIR ?= $(BUILD)/$(DESIGN)_metal
+GDS_START ?= $(ECO_DIR)/6_final.gds
+GDS_METAL ?= $(METAL_DIR)/6_final.gds
+GDS_COMPARE_REPORT := $(METAL_DIR)/reports/gds_compare.rpt
+GDS_CASES_DIR := $(BUILD)/gds_compare_cases
+.PHONY: gds-compare gds-compare-fault
+
+gds-compare: scripts/compare_base_layers.py
+	@mkdir -p $(dir $(GDS_COMPARE_REPORT))
+	@start=$$(date +%s); \
+	    timeout 1800 $(PYTHON_EXE) scripts/compare_base_layers.py $(GDS_START) $(GDS_METAL) --threads 4 \
+	        > $(GDS_COMPARE_REPORT) 2>&1; status=$$?; \
+	    grep -E '^(FAIL|PASS)' $(GDS_COMPARE_REPORT) | tail -1; \
+	    echo "gds-compare: exit $$status, $$(( $$(date +%s) - start )) s, report in $(GDS_COMPARE_REPORT)"; \
+	    [ $$status -eq 0 ] && tail -1 $(GDS_COMPARE_REPORT) | grep -q '^PASS'
+
+# bad inputs: a standard cell moved by one site, a cell swapped for a renamed copy, a diode added in a
+# free place and a truncated file must fail, while the start GDS against itself and against a copy with
+# an added met2 wire must pass
+gds-compare-fault: scripts/compare_base_layers.py scripts/gds_compare_cases.py
+	@mkdir -p $(GDS_CASES_DIR)
+	@start=$$(date +%s); \
+	    timeout 3600 $(PYTHON_EXE) scripts/gds_compare_cases.py --start $(GDS_START) --out $(GDS_CASES_DIR) \
+	        --jobs 4 --threads 1 > $(GDS_CASES_DIR)/cases.log 2>&1; status=$$?; \
+	    cat $(GDS_CASES_DIR)/cases.log; \
+	    echo "gds-compare-fault: exit $$status, $$(( $$(date +%s) - start )) s"; \
+	    [ $$status -eq 0 ] && tail -1 $(GDS_CASES_DIR)/cases.log | grep -q '^6 passed, 0 failed$$'

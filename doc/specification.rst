@@ -1018,3 +1018,48 @@ The two survivors in control logic change no cluster and no counter:
   every reachable state and the choice changes nothing.
 * ``pipe1_last`` in ``clu_splitter`` loaded in every cycle rather than only with a request. ``gather_last`` is read
   only together with the valid bit of a request, and in that cycle both versions load the same value.
+
+Base layers of the metal-only ECO
+---------------------------------
+
+Release 1.2 is a metal-only ECO on the released kit-update layout, so it may change wires and vias from mcon to met4
+and nothing below. ``make gds-compare`` checks this on the GDS files. It reads the kit's KLayout layer properties at
+run time and leaves out only the drawing, pin and label datatypes of mcon, met1 to met5 and via to via4. Every other
+layer/datatype pair in either file is compared, li1 included. Boundary and marker layers (prBoundary, the areaid
+layers), the SRAM macros' mask add and drop layers and any pair that the kit does not name are compared as drawn
+layers. Each layer is flattened and XORed, and its texts are compared by string and position. The cells placed in
+the top cell are also compared by name, position and orientation, leaving out the router's via cells, so a cell
+swapped for another with the same base layers fails too. The report in ``build/lomnica_clu_metal/reports/`` gives
+the shape and text counts of both files for each layer, the XOR area and a few boxes of any difference, and ends in
+PASS or FAIL. A file that cannot be read fails. One comparison of the full block takes about four minutes.
+
+Note that a via from li1 to met1 carries an li1 pad. The router may move such a via only where the pad stays inside
+the cell's own li1, as every pad of the released layout does, or li1 differs and the check fails.
+
+``make gds-compare-fault`` makes its inputs from the released GDS and passes only when each gives the expected result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Input
+     - Expected
+     - What the report must show
+   * - the released GDS against itself
+     - PASS
+     - no difference
+   * - a met2 wire of 20 um and a via to met1 added
+     - PASS
+     - no difference
+   * - a ``buf_6`` moved by one site (0.46 um)
+     - FAIL
+     - both placements, diff among the layers that differ, every difference on the cell's footprint
+   * - the same ``buf_6`` swapped for a copy under another name
+     - FAIL
+     - both placements and no layer
+   * - a ``diode_2`` added in a free stretch of a row (a macro's halo)
+     - FAIL
+     - the new placement, areaid.diode among the layers, every difference on the diode
+   * - the GDS cut in half
+     - FAIL
+     - that the file cannot be read

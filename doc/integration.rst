@@ -111,13 +111,14 @@ exact positions are in the block's LEF. The block has no ring and uses nothing a
 The static IR drops of the levels add, and the limit of 2% per rail (32 mV at 1.60 V, ss, 100 C) holds for their sum
 at the cells. The block takes half. Its own drop, from the ends of its met5 straps to every cell and macro, is held to
 16 mV (1%), and the chip grid must keep its drop from the supply to the strap ends within the other 16 mV. The
-sign-off measures the block's drop at ss on the routed layout of the ECO database and finds 11.5 mV (0.72%, run 027).
+sign-off measures the block's drop at ss on the routed layout of the release 1.2 database and finds 11.5 mV (0.72%,
+run 028), as on the kit-update ECO's.
 Its load is the logic's power from the workload and the macros' Liberty power plus 8 mW for each queue and 3 mW for
 each map, 95.8 mW in all (61.8 mW in the macros). It uses the kit's resistances at nominal temperature. At 100 C
 met5's resistance is about 1.24 times higher, so the hot figure is about 1.24 times the met5 part, at most 14.3 mV.
 
 Since release 1.1 the block holds its own decoupling capacitance: 38,918 decap cells in 93% of the free sites of the
-ECO database (39,382 in the frozen design), about 1.4 nF between ``VPWR`` and ``VGND`` by an estimate from the cells'
+kit-update and release 1.2 databases (39,382 in the frozen design), about 1.4 nF between ``VPWR`` and ``VGND`` by an estimate from the cells'
 transistor sizes (the Lomnica-CLU specification, section Decoupling and spare cells, run 027). Dynamic drop is not
 analysed, in the block or for the chip, so the chip must plan its own decoupling for the switching of the block and
 its SRAMs without counting on a figure from us.
@@ -177,10 +178,10 @@ the shifting flops would drive the map's chip select and write enable. The ``pcl
 Hand-off views
 ==============
 
-The chip integrates the block as the kit-update ECO re-closed it, so every view that is handed off is made from the
-ECO database (``build/lomnica_clu_eco/6_final.odb``) and the files written with it. ``make handoff`` puts them in
-``build/lomnica_clu_eco/handoff/``, where CORNER stands for the kit's corner names ss_100C_1v60, tt_025C_1v80 and
-ff_n40C_1v95:
+The chip integrates the block as release 1.2 left it, the metal-only change on the kit-update ECO, so every view that
+is handed off is made from the release database (``build/lomnica_clu_metal/6_final.odb``) and the files written with
+it. ``make handoff`` puts them in ``build/lomnica_clu_metal/handoff/``, where CORNER stands for the kit's corner names
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95:
 
 .. list-table::
    :header-rows: 1
@@ -193,46 +194,46 @@ ff_n40C_1v95:
    * - GDS
      - ``lomnica_clu.gds``
      - the block's layout with the six SRAM macros merged in
-     - ECO database, by its DEF
+     - release database, by its DEF
    * - LEF
      - ``lomnica_clu.lef``
      - the abstract: 308 signal pins, the met5 straps of ``VPWR`` and ``VGND``, and obstructions over the whole
        outline on li1 and met1 to met5
-     - ECO database
+     - release database
    * - netlist
      - ``lomnica_clu.v``
      - the routed Verilog netlist, with scan chains
-     - ECO database
+     - release database
    * - SPEF
      - ``lomnica_clu_CORNER.spef``
      - parasitics of the routed block, extracted with the kit update's rules (12% more capacitance per unit length
        on met1 to met4)
-     - ECO database
+     - release database
    * - Liberty, functional
      - ``lomnica_clu_CORNER.lib``
      - timing model in functional mode, with ``test_mode`` and ``scan_en`` held at 0
-     - ECO database and its SPEF of the corner
+     - release database and its SPEF of the corner
    * - Liberty, scan shift
      - ``lomnica_clu_shift_CORNER.lib``
      - timing model in scan shift, with ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` held at 1
-     - ECO database and its SPEF of the corner
+     - release database and its SPEF of the corner
    * - Liberty, scan enable
      - ``lomnica_clu_scan_en_CORNER.lib``
      - timing model at the switch between shift and capture, with ``scan_en`` free and ``test_mode``, ``rst_n``
        and ``presetn`` held at 1
-     - ECO database and its SPEF of the corner
+     - release database and its SPEF of the corner
    * - SDC, functional
      - ``lomnica_clu.sdc``
      - the ``func`` constraints as the functional Liberty views were made from them
-     - ECO database
+     - release database
    * - SDC, scan shift
      - ``lomnica_clu_shift.sdc``
      - the ``shift`` constraints as the shift Liberty views were made from them
-     - ECO database
+     - release database
    * - SDC, scan enable
      - ``lomnica_clu_scan_en.sdc``
      - the ``scan_en`` constraints as the scan enable Liberty views were made from them
-     - ECO database
+     - release database
 
 Each Liberty view is written in a session with only its own corner loaded, because with several corners loaded the
 fast view would take the slow clock-to-output delays. The views are made from the constraints without
@@ -260,16 +261,16 @@ rising edge of ``clk``, and from 1.99 ns to 1.26 ns before a rising edge of ``pc
 each for its own clock's flops only. ``test_mode`` has no arc in any view. It must be set before a test begins and
 kept until it ends.
 
-``make handoff`` fails if a view does not hold. Each SDC is read back on the ECO database, and any warning, such as
-a name that matches nothing, stops it. The ECO must not change the block's outline, pins or obstructions, so the
-ECO's LEF is compared with the frozen design's: the size, each pin's name, direction, use, layers and rectangles,
+``make handoff`` fails if a view does not hold. Each SDC is read back on the release database, and any warning, such
+as a name that matches nothing, stops it. No ECO may change the block's outline, pins or obstructions, so the
+release database's LEF is compared with the frozen design's: the size, each pin's name, direction, use, layers and rectangles,
 and the obstructions must all match. The pins' antenna figures are not compared, and they do differ, because the
-ECO rerouted some of the nets behind the pins.
+ECOs rerouted some of the nets behind the pins.
 
-The routed netlist and the GDS hold 350 spare cells in 25 groups (prefix ``spare_``), each group with its inputs on
-a tie cell of its own and its outputs open, and the decap cells (prefix ``decap_``), which connect to the supplies
-only. A chip-level check that flags open outputs will list the spares' outputs. The spares are there for a later
-metal-only change inside the block, such as holding each SRAM's chip selects off in test mode, and the chip needs
+The routed netlist and the GDS hold 350 spare cells in 25 groups (prefix ``spare_``) and the decap cells (prefix
+``decap_``), which connect to the supplies only. Release 1.2 uses 33 of the spares to hold the chip selects off in
+test mode. Every other spare has its inputs on its group's tie cell and its outputs open, so a chip-level check that
+flags open outputs will list them. They are there for a later metal-only change inside the block, and the chip needs
 nothing for them.
 
 The frozen design's own database, DEF, netlist, LEF and SPEF are still built in ``build/lomnica_clu/``, for

@@ -1101,7 +1101,9 @@ outputs, 304 macro pins and 141 sequential inputs), all proved, with the registe
 one. The sign-off's own rtl check compares register by register and leaves the middle bits of the averager's products
 to random cycles (20 points on the frozen design and 21 on the ECO in run 027), because synthesis builds them as
 Booth-recoded adder trees on which its solver stops at its conflict limit. The bad input of the check, a NAND2 turned
-into a NOR2 on a path to a map address, is reported not equivalent on both variants.
+into a NOR2 on a path to a map address, is reported not equivalent on both variants. The release 1.2 netlist is
+proved the same way against the patched RTL with ``test_mode`` free (``make equivalence-metal``), 548 of 548 points
+in run 028, and its changed gate is reported not equivalent at ``u_map_lo.u_sram.addr0[0]``.
 
 The two survivors in control logic change no cluster and no counter:
 

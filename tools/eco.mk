@@ -74,7 +74,8 @@ $(call timing_views,$(METAL_DIR),$(KIT_UPDATE_DIR)/layer_rc.tcl)
 TEST_MODE_NETS = $(shell awk '!/^\#/ && NF == 2 && $$2 !~ /^old:/ { sub("/", "_", $$2); print $$2 }' $(SPARE_PLAN) | sort -u) \
     net11011 net11013 net11022 net16189 net16190
 PICTURE_HIDDEN := Layers/met5 Layers/via4 Instances/StdCells/Combinational Instances/StdCells/Sequential \
-    {Instances/Physical/Fill cell} Instances/Physical/Endcap Instances/Physical/Antenna Instances/Physical/Other
+    {Instances/Physical/Fill cell} Instances/Physical/Endcap Instances/Physical/Antenna Instances/Physical/Other \
+    Instances/Physical/Welltap {Instances/StdCells/Clock tree/Clock gate} {Instances/StdCells/Level shifter}
 $(METAL_DIR)/6_final.png: $(METAL_DIR)/6_final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=1200 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl \
 	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }

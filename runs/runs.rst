@@ -308,3 +308,13 @@ the sign-off deck's.
      - 0
      - 51.9%, 74.9%
      - release 1.1: 350 spare cells, 39,382 decaps; ECO takes decaps out around its repairs; detours and slew repaired on the routed layout; fresh clone, make signoff and signoff --release on both variants
+   * - 028
+     - 35,288
+     - release run, metal ECO
+     - +0.285
+     - 0
+     - 0.102
+     - 0
+     - 0
+     - 51.9%, 74.9%
+     - release 1.2: chip selects held off in test mode by 33 spare cells, wires and vias only, on the kit-update layout; fresh clone, make signoff and signoff --release on all three variants

@@ -35,3 +35,21 @@ lomnica_clu-eco,setup_slack_ns,0.287303
 lomnica_clu-eco,synth_cells,35170
 lomnica_clu-eco,timed_endpoints,51278
 lomnica_clu-eco,wire_length_um,2.66579e+06
+lomnica_clu-metal,bench_cycles,22148
+lomnica_clu-metal,bench_hits_per_cycle,0.9999
+lomnica_clu-metal,bench_peak_buckets,21
+lomnica_clu-metal,bench_quiet_half_hits_per_cycle,0.9926
+lomnica_clu-metal,bench_sparse_hits_per_cycle,0.9991
+lomnica_clu-metal,cell_area_um2,587667
+lomnica_clu-metal,core_area_um2,2.6255e+06
+lomnica_clu-metal,die_area_um2,2.70448e+06
+lomnica_clu-metal,excepted_endpoints,1562
+lomnica_clu-metal,exceptions,18
+lomnica_clu-metal,hold_slack_ns,0.101662
+lomnica_clu-metal,max_delays_ns,12.5
+lomnica_clu-metal,period_ns,12.5
+lomnica_clu-metal,power_mw,95.8511
+lomnica_clu-metal,setup_slack_ns,0.28537
+lomnica_clu-metal,synth_cells,35282
+lomnica_clu-metal,timed_endpoints,51266
+lomnica_clu-metal,wire_length_um,2.67048e+06

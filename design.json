@@ -49,7 +49,7 @@
       "+test=map_traffic",
       "+test=overflow",
       "+test=reset_clk",
-      "+test=reset_pclk"
+      "+test=reset_pclk +then=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,11 +1,13 @@
 // One byte of the geometry map, a 1024 x 8 SRAM with both ports driven directly by
 // the requester. Each port has a capture register that loads on the rising edge after
 // the macro sampled a read, so read data appears two cycles after the request and
-// holds until the next read on that port.
+// holds until the next read on that port. test_mode holds both chip selects off, so a
+// scan test keeps the map.
 
 module clu_map_ram (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
   input  logic       port0_enable,
   input  logic       port0_write,
   input  logic [9:0] port0_address,
@@ -43,14 +45,14 @@ module clu_map_ram (
 
   sky130_sram_1kbyte_1rw1r_8x1024_8 u_sram (
     .clk0   (clk),
-    .csb0   (!port0_enable),
+    .csb0   (!port0_enable || test_mode),
     .web0   (!port0_write),
     .wmask0 (1'b1),
     .addr0  (port0_address),
     .din0   (port0_write_data),
     .dout0  (macro_port0_data),
     .clk1   (clk),
-    .csb1   (!port1_enable),
+    .csb1   (!port1_enable || test_mode),
     .addr1  (port1_address),
     .dout1  (macro_port1_data)
   );

@@ -2,11 +2,13 @@
 // Writes are registered beside the macro, so a read request finds a word from the
 // second cycle after its write_enable on. Read requests go straight to port 1. The macro
 // drives dout1 after the falling edge and the capture register takes it on the next
-// rising edge, so the word is on read_data two cycles after read_enable.
+// rising edge, so the word is on read_data two cycles after read_enable. test_mode holds
+// both chip selects off, so a scan test neither writes nor reads the macro.
 
 module clu_queue_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -54,14 +56,14 @@ module clu_queue_ram (
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
     .clk0   (clk),
-    .csb0   (!write_valid),
+    .csb0   (!write_valid || test_mode),
     .web0   (1'b0),
     .wmask0 (4'hF),
     .addr0  (sram_write_address),
     .din0   (sram_write_data),
     .dout0  (unused_port0_data),
     .clk1   (clk),
-    .csb1   (!read_enable),
+    .csb1   (!read_enable || test_mode),
     .addr1  (read_address),
     .dout1  (macro_read_data)
   );

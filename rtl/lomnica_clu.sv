@@ -330,6 +330,7 @@ module lomnica_clu
   clu_queue_ram u_queue0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .write_enable  (queue_write_enable[0]),
     .write_address (queue_write_address),
     .write_data    (queue_write_data),
@@ -341,6 +342,7 @@ module lomnica_clu
   clu_queue_ram u_queue1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .write_enable  (queue_write_enable[1]),
     .write_address (queue_write_address),
     .write_data    (queue_write_data),
@@ -352,6 +354,7 @@ module lomnica_clu
   clu_queue_ram u_queue2 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .write_enable  (queue_write_enable[2]),
     .write_address (queue_write_address),
     .write_data    (queue_write_data),
@@ -363,6 +366,7 @@ module lomnica_clu
   clu_queue_ram u_queue3 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .write_enable  (queue_write_enable[3]),
     .write_address (queue_write_address),
     .write_data    (queue_write_data),
@@ -408,6 +412,7 @@ module lomnica_clu
   clu_map_ram u_map_lo (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .port0_enable     (map_port0_enable),
     .port0_write      (map_port0_write),
     .port0_address    (map_port0_address),
@@ -421,6 +426,7 @@ module lomnica_clu
   clu_map_ram u_map_hi (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .port0_enable     (map_port0_enable),
     .port0_write      (map_port0_write),
     .port0_address    (map_port0_address),

@@ -23,9 +23,10 @@ rc = "min"
 [limits]
 ir_drop_pct = 2.0
 
-# the targets hold at ss, so power and drop are taken there
+# the targets hold at ss, so power and drop are taken there, on the workload run
 [power]
 corner = "ss_100C_1v60"
+workload = "test=workload"
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0
 macro_mw.sky130_sram_1kbyte_1rw1r_8x1024_8 = 3.0
 
@@ -97,3 +98,8 @@ min = 0.98
 [[goal]]
 figure = "die_area_um2"
 max = 2704500
+
+# power recovery: 10% below the 95.85 mW of release 1.2, on the same workload
+[[goal]]
+figure = "power_mw"
+max = 86.0

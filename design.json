@@ -5,6 +5,7 @@
     "rtl/clu_sync.sv",
     "rtl/clu_reset_sync.sv",
     "rtl/clu_clock_gate.sv",
+    "rtl/clu_macro_clock_gate.sv",
     "rtl/clu_fifo.sv",
     "rtl/clu_queue_ram.sv",
     "rtl/clu_map_ram.sv",

@@ -5,15 +5,26 @@ source [file join [file dirname [info script]] corners.tcl]
 load_corners 3_4_detail_place 0
 estimate_parasitics -placement
 
-# SRAM clock pins
-# The tree builder would put the macros on a tree of their own, clocked well ahead of the registers. Their
-# clock pins are taken off clk here and hung on the register tree once it stands.
-set macros {}
+# SRAM port clock gates
+# Each macro clock pin is driven by its port's clock gate. The tree builder would put the gates on a tree
+# of their own, clocked well ahead of the registers, so their clock pins are taken off clk here and hung on
+# the register tree once it stands.
+set macro_gates {}
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    lappend macros $inst
     foreach pin {clk0 clk1} {
-        [$inst findITerm $pin] disconnect
+        set iterm [$inst findITerm $pin]
+        set gate ""
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                set gate [$load getInst]
+            }
+        }
+        if {$gate eq "" || ![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} {
+            error "[$inst getName]/$pin is not driven by a clock gate"
+        }
+        lappend macro_gates $gate $iterm
+        [$gate findITerm CLK] disconnect
     }
 }
 
@@ -28,8 +39,8 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 
 # leaves for the macros
 # A leaf of the tree qualifies if a chain of buffers alone leads back to the clk port, with no clock gate
-# on the way. Each macro clock pin gets a buffer of its own beside the pin, fed from the net that feeds
-# the nearest such leaf, so the pin sees about the latency of a leaf. Hung on the leaf itself, the macro's
+# on the way. Each macro port's gate stands beside its clock pin and is fed from the net that feeds the
+# nearest such leaf, so the pin sees about the latency of a leaf. Hung on the leaf itself, the macro's
 # large clock pin slowed that leaf's registers to 159 ps of slew at tt (150 ps allowed).
 proc clock_port {net} {
     while {1} {
@@ -62,35 +73,25 @@ foreach net [[block] getNets] {
         }
     }
 }
-set macro_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 
-foreach macro $macros {
-    foreach pin {clk0 clk1} {
-        set iterm [$macro findITerm $pin]
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set nearest ""
-        foreach {leaf location} $leaves {
-            set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-            if {$nearest eq "" || $distance < $best} {
-                set nearest $leaf
-                set best $distance
-            }
+foreach {gate iterm} $macro_gates {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach {leaf location} $leaves {
+        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
         }
-        set feed [[$nearest findITerm A] getNet]
-        set name "[string map {. _} [$macro getName]]_$pin"
-        set buffer [odb::dbInst_create [block] $macro_buffer clkbuf_macro_$name]
-        set net [odb::dbNet_create [block] clknet_macro_$name]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm X] connect $net
-        $iterm connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        puts [format "%s/%s: own buffer on %s, nearest leaf %.1f um away" [$macro getName] $pin [$feed getName] \
-            [microns $best]]
     }
+    set feed [[$nearest findITerm A] getNet]
+    [$gate findITerm CLK] connect $feed
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "%s/%s: gate %s on %s, nearest leaf %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$gate getName] [$feed getName] [microns $best]]
 }
 
 detailed_placement

@@ -2,12 +2,15 @@
 // the requester. Each port has a capture register that loads on the rising edge after
 // the macro sampled a read, so read data appears two cycles after the request and
 // holds until the next read on that port. test_mode holds both chip selects off, so a
-// scan test keeps the map.
+// scan test keeps the map. Each port's clock goes through a clock gate enabled by the
+// condition that selects the port, so a port that is not selected sees no clock edge; its
+// chip select stays as it is.
 
 module clu_map_ram (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       test_mode,
+  input  logic       scan_en,
   input  logic       port0_enable,
   input  logic       port0_write,
   input  logic [9:0] port0_address,
@@ -22,6 +25,10 @@ module clu_map_ram (
   logic       port1_pending;
   logic [7:0] macro_port0_data;
   logic [7:0] macro_port1_data;
+  logic       port0_select;
+  logic       port1_select;
+  logic       port0_clk;
+  logic       port1_clk;
 
   // read capture
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,16 +50,37 @@ module clu_map_ram (
     end
   end
 
+  // port selects and their clock gates
+  // The gate latches its enable while clk is low, so a selected port gets the whole high phase and the
+  // falling edge on which the macro writes or reads. scan_en opens the gates in shift, when test_mode
+  // holds both chip selects off.
+  assign port0_select = port0_enable && !test_mode;
+  assign port1_select = port1_enable && !test_mode;
+
+  clu_macro_clock_gate u_port0_gate (
+    .clk         (clk),
+    .enable      (port0_select),
+    .test_enable (scan_en),
+    .gated_clk   (port0_clk)
+  );
+
+  clu_macro_clock_gate u_port1_gate (
+    .clk         (clk),
+    .enable      (port1_select),
+    .test_enable (scan_en),
+    .gated_clk   (port1_clk)
+  );
+
   sky130_sram_1kbyte_1rw1r_8x1024_8 u_sram (
-    .clk0   (clk),
-    .csb0   (!port0_enable || test_mode),
+    .clk0   (port0_clk),
+    .csb0   (!port0_select),
     .web0   (!port0_write),
     .wmask0 (1'b1),
     .addr0  (port0_address),
     .din0   (port0_write_data),
     .dout0  (macro_port0_data),
-    .clk1   (clk),
-    .csb1   (!port1_enable || test_mode),
+    .clk1   (port1_clk),
+    .csb1   (!port1_select),
     .addr1  (port1_address),
     .dout1  (macro_port1_data)
   );

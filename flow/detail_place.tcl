@@ -57,7 +57,6 @@ foreach region [[block] getRegions] {
     odb::dbRegion_destroy $region
 }
 
-source [file join [file dirname [info script]] spares.tcl]
 check_placement -verbose
 
 save_stage 3_4_detail_place 1

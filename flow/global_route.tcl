@@ -67,6 +67,14 @@ global_route -end_incremental
 check_placement -verbose
 check_antennas -report_file $report_dir/5_1_antennas.rpt
 
+# spares
+# They go in after the last repair, so that the tree builder and the repairs see the placement without
+# them, and before the decaps, which take the free sites.
+global_route -start_incremental
+source [file join [file dirname [info script]] spares.tcl]
+global_route -end_incremental
+check_placement -verbose
+
 # decaps
 # They go into every free site before detailed routing, since the router then keeps its wires clear of them.
 source [file join [file dirname [info script]] decap.tcl]

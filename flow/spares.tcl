@@ -129,8 +129,8 @@ foreach {column x} $grid_columns {
 }
 
 # placement
-# The groups go in after the last legalization of the logic, so only they move: every other cell is
-# locked while the legalizer finds them sites, and they are fixed where they land.
+# Every other cell is locked while the legalizer finds the groups sites, so only they move, and they are
+# fixed where they land.
 set spare_insts {}
 foreach {name x y direction rise} $spare_places {
     if {$direction == 0} {

@@ -34,8 +34,8 @@ set legal [expr {$placed && ![string match 3_2_* $::stage_loaded]}]
 # the scan_en tree may add up to ten points. The logic bay must then stay at 75% or less, the density at
 # which it still routes, and the channels of the map column and those beside it, which hold only the
 # wrappers' registers and the buffers of the nets that cross them, at 20% or less.
-# A routed layout holds decaps in nearly every free site, so its utilization is not judged.
-set routed [string match 6_* $::stage_loaded]
+# From global route on, the layout holds decaps in nearly every free site, so its utilization is not judged.
+set routed [expr {[string match 5_* $::stage_loaded] || [string match 6_* $::stage_loaded]}]
 if {$placed} {
     set least $target
     set most [expr {$target + 10.0}]
@@ -148,9 +148,10 @@ foreach column {map queue_a queue_b} {
 pass keepout "halos, rows and channel mouths checked"
 
 # spare cells
-# From detailed placement on, every group of the specification's spare table must stand complete and fixed,
-# every input on its own tie cell and every output open, and each macro face group within 30 um of its chip
-# select.
+# The spares go in at global route, after the last repair, so the tree builder and the repairs see the
+# placement without them. From then on every group of the specification's spare table must stand complete
+# and fixed, every input on its own tie cell and every output open, and each macro face group within 30 um
+# of its chip select.
 set spare_contents {conb_1 1 inv_2 2 nand2_2 2 nor2_2 2 and2_2 2 or2_2 2 mux2_2 1 buf_2 1 buf_4 1}
 set spare_groups {
     spare_map_lo_p0 spare_map_lo_p1 spare_map_hi_p0 spare_map_hi_p1
@@ -162,74 +163,23 @@ set spare_groups {
     spare_grid_east_south spare_grid_east_middle spare_grid_east_north
 }
 set spare_reach 30.0
+set spared [expr {[string match 5_* $::stage_loaded] || [string match 6_* $::stage_loaded]}]
 
-# spares in use
-# With SPARE_PLAN, the list of the metal-only ECO's connections, each listed pin must be on its source's
-# net, each sink of a used spare's output must be listed, and every other spare input stays tied.
-set plan_pins [dict create]
-set used_spares [dict create]
-if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
-    set file [open $::env(SPARE_PLAN)]
-    foreach line [split [read $file] \n] {
-        set line [string trim [regsub {#.*$} $line ""]]
-        if {$line eq ""} continue
-        if {[llength $line] != 2} {
-            fail spares "plan line '$line' is not a pin and a source"
-            continue
-        }
-        lassign $line sink source
-        dict set plan_pins $sink $source
-        foreach path [list $sink $source] {
-            if {[string match spare_* $path]} {
-                dict set used_spares [lindex [split $path /] 0] 1
-            }
+if {!$spared} {
+    set early 0
+    foreach inst [[block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            incr early
         }
     }
-    close $file
-}
-
-proc plan_iterm {path} {
-    set slash [string last / $path]
-    set inst [[block] findInst [string range $path 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        return NULL
-    }
-    return [$inst findITerm [string range $path [expr {$slash + 1}] end]]
-}
-
-proc check_planned {sink} {
-    set source [dict get $::plan_pins $sink]
-    set iterm [plan_iterm $sink]
-    if {$iterm eq "NULL"} {
-        fail spares "listed pin $sink is not in the design"
-        return
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        fail spares "$sink is on no net, the list gives $source"
-        return
-    }
-    if {[string match old:* $source]} {
-        foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal]} {
-                set inst [$driver getInst]
-                if {[string match spare_* [$inst getName]] ||
-                        [string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} {
-                    fail spares "$sink is driven by [$inst getName], the list gives $source"
-                }
-                return
-            }
-        }
-        fail spares "$sink is on [$net getName], which has no driver"
-        return
-    }
-    set source_iterm [plan_iterm $source]
-    if {$source_iterm eq "NULL" || [$source_iterm getNet] ne $net} {
-        fail spares "$sink is on [$net getName], not on the net of $source"
+    if {$early} {
+        fail spares "$early spare cells stand before global route"
+    } else {
+        pass spares "none before global route"
     }
 }
 
-if {$legal} {
+if {$spared} {
     set members [dict create]
     set spare_count 0
     foreach inst [[block] getInsts] {
@@ -267,9 +217,7 @@ if {$legal} {
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 set net [$iterm getNet]
-                if {[dict exists $plan_pins $name/$pin]} {
-                    check_planned $name/$pin
-                } elseif {[$iterm isInputSignal]} {
+                if {[$iterm isInputSignal]} {
                     set tied 0
                     if {$net ne "NULL"} {
                         foreach driver [$net getITerms] {
@@ -284,15 +232,8 @@ if {$legal} {
                     }
                 } elseif {[$iterm isOutputSignal] && $net ne "NULL" &&
                         ![string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} {
-                    foreach sink [$net getITerms] {
-                        if {$sink eq $iterm} continue
-                        set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
-                        if {![dict exists $plan_pins $sink_name] || [dict get $plan_pins $sink_name] ne "$name/$pin"} {
-                            fail spares "$name/$pin drives $sink_name, which the list does not give"
-                        }
-                    }
-                    if {[llength [$net getBTerms]] > 0} {
-                        fail spares "$name/$pin drives a port"
+                    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                        fail spares "$name/$pin drives [$net getName]"
                     }
                 }
             }
@@ -318,25 +259,15 @@ if {$legal} {
             }
         }
     }
-    dict for {sink source} $plan_pins {
-        if {![string match spare_* $sink]} {
-            check_planned $sink
-        }
-    }
-    foreach name [dict keys $used_spares] {
-        if {[[block] findInst $name] eq "NULL"} {
-            fail spares "listed spare $name is not in the design"
-        }
-    }
     set logic_cells 0
     foreach inst $cells {
-        if {![string match spare_* [$inst getName]] && ![string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
+        if {![string match spare_* [$inst getName]] && ![string match decap_* [$inst getName]] &&
+                ![string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
             incr logic_cells
         }
     }
-    pass spares [format "%d groups, %d cells, %.2f%% of the %d other cells less taps, %d in use with %d pins listed" \
-        [dict size $members] $spare_count [expr {100.0 * $spare_count / $logic_cells}] $logic_cells \
-        [dict size $used_spares] [dict size $plan_pins]]
+    pass spares [format "%d groups, %d cells, %.2f%% of the %d other cells less taps and decaps" \
+        [dict size $members] $spare_count [expr {100.0 * $spare_count / $logic_cells}] $logic_cells]
 }
 
 # pin sides

@@ -99,11 +99,12 @@ $(eval $(call layout_stage,2_3_pdn,pdn,2_2_tapcell.odb,))
 $(eval $(call layout_stage,3_1_scan_swap,scan_swap,2_3_pdn.odb,))
 $(eval $(call layout_stage,3_2_global_place,global_place,3_1_scan_swap.odb,$(PLACE_DENSITY)))
 $(eval $(call layout_stage,3_3_scan_stitch,scan_stitch,3_2_global_place.odb,))
-$(eval $(call layout_stage,3_4_detail_place,detail_place,3_3_scan_stitch.odb,,flow/spares.tcl))
+$(eval $(call layout_stage,3_4_detail_place,detail_place,3_3_scan_stitch.odb,))
 
 # checks of the floorplan and placement
-# The check runs on the floorplan before placement (starting utilization) and on the placed design with
-# its chains.
+# The check runs on the floorplan before placement (starting utilization), on the placed design with its
+# chains, and at global route, where the spares stand. Hold repair there puts delay cells into the chains,
+# which the scan shift of the final netlist covers.
 run_floorplan_check = STAGE=$(1) CHECK_CHAINS=$(2) $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init \
     scripts/check_floorplan.tcl > $(REPORT_DIR)/check_$(1).log 2>&1; status=$$?; \
     grep -E "^(FAIL|pass|check_floorplan)" $(REPORT_DIR)/check_$(1).log; exit $$status
@@ -143,9 +144,10 @@ ci_flow_checks: $(RUN_DIR)/3_2_global_place.odb
 	@$(call run_floorplan_check,3_2_global_place,0)
 	@$(run_flow_cases)
 
-floorplan_check: $(RUN_DIR)/3_1_scan_swap.odb $(RUN_DIR)/3_4_detail_place.odb
+floorplan_check: $(RUN_DIR)/3_1_scan_swap.odb $(RUN_DIR)/3_4_detail_place.odb $(RUN_DIR)/5_1_global_route.odb
 	@$(call run_floorplan_check,3_1_scan_swap,0)
 	@$(call run_floorplan_check,3_4_detail_place,1)
+	@$(call run_floorplan_check,5_1_global_route,0)
 
 utilization_report: $(RUN_DIR)/3_4_detail_place.odb
 	@STAGE=3_4_detail_place $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/utilization.tcl \
@@ -204,20 +206,25 @@ equivalence_synth: $(EQ_DIR)/inputs/ref.v $(RUN_DIR)/1_synth.v
 	    tail -2 eqcheck.log; exit $$status
 
 # bad inputs for the floorplan check
-# Each case breaks one thing in a copy of the placed design; the check must fail on exactly that kind.
-FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+# Each case breaks one thing in a copy of a stage; the check must fail on exactly that kind. The spare
+# cases name the global-route stage, where the spares go in, and the others break the placed design. The
+# copy's name starts with its stage, which the check reads.
+SPARE_CASES := $(shell grep -l '^\# stage: 5_1_global_route' tests/cases/floorplan_*.tcl)
+FLOORPLAN_CASES := $(filter-out $(SPARE_CASES),$(wildcard tests/cases/floorplan_*.tcl))
 CASE_DIR := $(RUN_DIR)/cases
 
-check_floorplan_cases: $(RUN_DIR)/3_4_detail_place.odb
-	@mkdir -p $(CASE_DIR)
-	@for case in $(FLOORPLAN_CASES); do \
+define run_floorplan_cases
+mkdir -p $(CASE_DIR); \
+	for case in $(1); do \
 	    name=$$(basename $$case .tcl); \
 	    expect=$$(sed -n 's/^# expect: //p' $$case); \
 	    setting=$$(sed -n 's/^# setting: //p' $$case); \
-	    CASE_DB=$(abspath $(CASE_DIR))/$$name.odb FLOW_DIR=$(abspath flow) \
+	    stage=$$(sed -n 's/^# stage: //p' $$case); \
+	    case_db=$(abspath $(CASE_DIR))/$${stage:-3_4_detail_place}.$$name.odb; \
+	    CASE_DB=$$case_db FLOW_DIR=$(abspath flow) \
 	        $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init $$case > $(CASE_DIR)/$$name.make.log 2>&1 \
 	        || { echo "$$name: could not build the case"; tail -5 $(CASE_DIR)/$$name.make.log; exit 1; }; \
-	    if env $$setting STAGE=$(abspath $(CASE_DIR))/$$name.odb CHECK_CHAINS=1 REPORT_DIR=$(abspath $(CASE_DIR)) \
+	    if env $$setting STAGE=$$case_db CHECK_CHAINS=1 REPORT_DIR=$(abspath $(CASE_DIR)) \
 	        $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/check_floorplan.tcl > $(CASE_DIR)/$$name.log 2>&1; then \
 	        echo "$$name: the check passed a bad input"; exit 1; \
 	    fi; \
@@ -225,6 +232,13 @@ check_floorplan_cases: $(RUN_DIR)/3_4_detail_place.odb
 	        || { echo "$$name: no FAIL $$expect"; tail -5 $(CASE_DIR)/$$name.log; exit 1; }; \
 	    echo "$$name: $$(grep -m1 "^FAIL $$expect" $(CASE_DIR)/$$name.log)"; \
 	done
+endef
+
+check_floorplan_cases: $(RUN_DIR)/3_4_detail_place.odb
+	@$(call run_floorplan_cases,$(FLOORPLAN_CASES))
+
+check_spare_cases: $(RUN_DIR)/5_1_global_route.odb
+	@$(call run_floorplan_cases,$(SPARE_CASES))
 
 # a layout script of one's own against the saved stages, e.g. make layout-script SCRIPT=debug.tcl
 layout_script:

@@ -28,7 +28,7 @@ export ALLOW_CONGESTION ?= 0
 export ROUTE_TIME_LIMIT ?=
 
 $(eval $(call route_stage,4_cts,cts,3_4_detail_place.odb,))
-$(eval $(call route_stage,5_1_global_route,global_route,4_cts.odb,$(ALLOW_CONGESTION),$(SRAM_ANTENNA_LEFS) flow/decap.tcl))
+$(eval $(call route_stage,5_1_global_route,global_route,4_cts.odb,$(ALLOW_CONGESTION),$(SRAM_ANTENNA_LEFS) flow/spares.tcl flow/decap.tcl))
 $(eval $(call route_stage,5_2_detail_route,detail_route,5_1_global_route.odb,$(ROUTE_TIME_LIMIT)))
 
 # antenna faults that only the open checker sees: openroad checks the routed DEF, laypnr adds the diodes

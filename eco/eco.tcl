@@ -257,7 +257,22 @@ proc legalize {} {
     foreach inst $movers {
         dict set before $inst [$inst getLocation]
     }
+
+    # The legalizer takes a locked tie cell as a plain obstacle and may abut a grown cell to it, which breaks
+    # the tie cell's padding. A blockage one site wide on each side of every locked tie cell holds the padding
+    # while the other cells move.
+    set site [[[lindex [[block] getRows] 0] getSite] getWidth]
+    set guards {}
+    foreach inst $locked {
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+        set box [$inst getBBox]
+        lappend guards [odb::dbBlockage_create [block] [expr {[$box xMin] - $site}] [$box yMin] [$box xMin] [$box yMax]]
+        lappend guards [odb::dbBlockage_create [block] [$box xMax] [$box yMin] [expr {[$box xMax] + $site}] [$box yMax]]
+    }
     detailed_placement
+    foreach guard $guards {
+        odb::dbBlockage_destroy $guard
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

@@ -144,7 +144,8 @@ equivalence-fault: $(CHECK_DIR)/reference/ref.v $(CHECK_DIR)/functional/$(STAGE)
 # equivalence of the final netlists with the RTL
 # Both layout variants are proved against the one reference: base is the frozen design and eco its
 # kit-update ECO, which changes no function. VARIANT picks one. The job is that of equivalence-place, and
-# the check fails unless every compare point is proved.
+# the check fails unless every compare point is proved. Only scan_en is held, so test_mode is compared like
+# any other input and the chip-select hold of the RTL is proved in both netlists.
 VARIANT ?= base eco
 # eco.mk, which is read after this file, names the same folder.
 ECO_DIR ?= $(BUILD)/$(DESIGN)_eco
@@ -196,24 +197,27 @@ $(FINAL_FAULT_TARGETS): equivalence-final-fault-%: $(CHECK_DIR)/reference/ref.v 
 	    $(call counted_run,changed gate in the $* final netlist); \
 	    test $$status -eq 1 && test $$counted -ne 0
 
-# test mode
+# test mode on the final netlists
 # The bench preloads the six macros, shifts and captures through every chain with test_mode at 1 and reads
 # each chip select at every clock edge and every change, then leaves test mode and compares the macros. It
-# runs on the metal-only ECO, which holds the chip selects off with test_mode; METAL_DIR names its folder.
-METAL_DIR ?= $(BUILD)/$(DESIGN)_metal
-TEST_MODE_DIR := $(METAL_DIR)/checks/test_mode
-TEST_MODE_FAULT_DIR := $(ECO_DIR)/checks/test_mode_fault
+# runs on the final netlist of each variant, and VARIANT picks one, as for the equivalence.
 TEST_MODE_TIMEOUT ?= 600
-.PHONY: test-mode-sim test-mode-sim-fault
+TEST_MODE_TARGETS := test-mode-sim-base test-mode-sim-eco
+TEST_MODE_FAULT_TARGETS := test-mode-sim-fault-base test-mode-sim-fault-eco
+.PHONY: test-mode-sim test-mode-sim-fault $(TEST_MODE_TARGETS) $(TEST_MODE_FAULT_TARGETS)
 
-$(METAL_DIR)/checks/netlist/6_final.v $(ECO_DIR)/checks/netlist/6_final.v: %/checks/netlist/6_final.v: \
-    %/6_final.odb scripts/write_netlist.tcl
+$(ECO_DIR)/checks/netlist/6_final.v: $(ECO_DIR)/6_final.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST=$@ $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/write_netlist.tcl \
 	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
+test-mode-sim-base test-mode-sim-fault-base: FINAL_DIR := $(RUN_DIR)
+test-mode-sim-eco test-mode-sim-fault-eco: FINAL_DIR := $(ECO_DIR)
+test-mode-sim-base test-mode-sim-fault-base: $(CHECK_DIR)/netlist/6_final.v
+test-mode-sim-eco test-mode-sim-fault-eco: $(ECO_DIR)/checks/netlist/6_final.v
+
 # $(call test_mode_run,NETLIST,FOLDER) writes the chain lengths and runs the bench into FOLDER/test_mode.log,
-# with status its exit. The bench ends in a few seconds; the time-out catches a hang.
+# with status its exit. The bench ends in about a minute; the time-out catches a hang.
 test_mode_run = mkdir -p $(2); \
     python3 scripts/scan_chains.py $(1) --lengths $(2)/chains.txt > $(2)/chains.log \
         || { cat $(2)/chains.log; exit 1; }; \
@@ -224,24 +228,83 @@ test_mode_run = mkdir -p $(2); \
     grep -E '^(fail:|u_|  u_|chip selects:|contents:|TEST MODE)' $(2)/test_mode.log; \
     echo "test mode bench on $(1): exit $$status, $$(( $$(date +%s) - start )) s"
 
-test-mode-sim: $(METAL_DIR)/checks/netlist/6_final.v scripts/scan_chains.py tests/test_mode_tb.sv
-	@$(call test_mode_run,$<,$(TEST_MODE_DIR)); \
-	    test $$status -eq 0 && grep -q '^TEST MODE PASS' $(TEST_MODE_DIR)/test_mode.log
+test-mode-sim: $(addprefix test-mode-sim-,$(VARIANT))
 
-# bad input for the test mode bench
-# The kit-update ECO has no hold on the chip selects, so the bench must fail there, and for the reason it
-# is there for: a chip select read at 0 or a word changed. A fail on X alone, a missing count or a bench
-# that did not finish does not count.
-test-mode-sim-fault: $(ECO_DIR)/checks/netlist/6_final.v scripts/scan_chains.py tests/test_mode_tb.sv
-	@$(call test_mode_run,$<,$(TEST_MODE_FAULT_DIR)); \
-	    if [ $$status -eq 0 ]; then echo "kit-update ECO: the test mode bench passed"; exit 1; fi; \
-	    log=$(TEST_MODE_FAULT_DIR)/test_mode.log; \
-	    grep -q '^TEST MODE FAIL ' $$log || { echo "kit-update ECO: no TEST MODE FAIL line"; exit 1; }; \
-	    low=$$(sed -n 's/^chip selects: .*, \([0-9][0-9]*\) at 0, [0-9][0-9]* at X$$/\1/p' $$log); \
-	    changed=$$(sed -n 's/^contents: [0-9][0-9]* words, \([0-9][0-9]*\) changed$$/\1/p' $$log); \
-	    if [ -z "$$low" ] || [ -z "$$changed" ]; then echo "kit-update ECO: no count lines"; exit 1; fi; \
-	    if [ $$low -eq 0 ] && [ $$changed -eq 0 ]; then \
-	        echo "kit-update ECO: the bench failed with no chip select at 0 and no word changed"; exit 1; fi; \
-	    grep -q -E '^fail: (chip select .* is 0 at|u_[a-z0-9_]+\.u_sram word )' $$log \
-	        || { echo "kit-update ECO: no failure line for a chip select at 0 or a changed word"; exit 1; }; \
-	    echo "test-mode-sim-fault: caught, $$low chip select samples at 0, $$changed words changed"
+$(TEST_MODE_TARGETS): test-mode-sim-%: scripts/scan_chains.py tests/test_mode_tb.sv
+	@$(call test_mode_run,$(FINAL_DIR)/checks/netlist/6_final.v,$(FINAL_DIR)/checks/test_mode); \
+	    test $$status -eq 0 && grep -q '^TEST MODE PASS' $(FINAL_DIR)/checks/test_mode/test_mode.log
+
+# bad input for the test-mode bench
+# A copy of the final netlist in which one chip select's hold is bypassed must fail, and for the reason the
+# bench is there for: that pin read at 0 and words of its macro changed. A fail on X alone, a missing count
+# or a bench that did not finish does not count.
+BYPASS_MACRO ?= u_queue0.u_sram
+BYPASS_PIN ?= csb0
+
+test-mode-sim-fault: $(addprefix test-mode-sim-fault-,$(VARIANT))
+
+$(TEST_MODE_FAULT_TARGETS): test-mode-sim-fault-%: scripts/bypass_chip_select.py scripts/scan_chains.py \
+    tests/test_mode_tb.sv
+	@mkdir -p $(FINAL_DIR)/checks/test_mode_fault
+	@python3 scripts/bypass_chip_select.py $(FINAL_DIR)/checks/netlist/6_final.v $(BYPASS_MACRO) $(BYPASS_PIN) \
+	    --liberty $(LIB_SLOW) -o $(FINAL_DIR)/checks/test_mode_fault/bypassed.v \
+	    > $(FINAL_DIR)/checks/test_mode_fault/bypass.log; status=$$?; \
+	    cat $(FINAL_DIR)/checks/test_mode_fault/bypass.log; exit $$status
+	@$(call test_mode_run,$(FINAL_DIR)/checks/test_mode_fault/bypassed.v,$(FINAL_DIR)/checks/test_mode_fault); \
+	    name="$(BYPASS_MACRO) $(BYPASS_PIN) bypassed in the $* netlist"; \
+	    if [ $$status -eq 0 ]; then echo "$$name: the test mode bench passed"; exit 1; fi; \
+	    log=$(FINAL_DIR)/checks/test_mode_fault/test_mode.log; \
+	    grep -q '^TEST MODE FAIL ' $$log || { echo "$$name: no TEST MODE FAIL line"; exit 1; }; \
+	    low=$$(sed -n 's/^  $(BYPASS_MACRO) $(BYPASS_PIN): \([0-9][0-9]*\) at 0, [0-9][0-9]* at X$$/\1/p' $$log); \
+	    changed=$$(sed -n 's/^$(BYPASS_MACRO): [0-9][0-9]* words, \([0-9][0-9]*\) changed$$/\1/p' $$log); \
+	    if [ -z "$$low" ] || [ -z "$$changed" ]; then echo "$$name: no count lines for $(BYPASS_MACRO)"; exit 1; fi; \
+	    if [ $$low -eq 0 ] || [ $$changed -eq 0 ]; then \
+	        echo "$$name: $$low samples at 0 and $$changed words changed, where both must be above 0"; exit 1; fi; \
+	    echo "test-mode-sim-fault-$*: caught, $$low samples of $(BYPASS_MACRO) $(BYPASS_PIN) at 0, $$changed words changed"
+
+# test-mode run of the RTL
+# The bench runs reset_pclk and then test_mode, as the design file has it, with the chip-select monitor bound
+# into the SRAM models. The sign-off runs the same bench without the monitor. The clock gate cells come from
+# the kit's models. A failed run ends with $finish and exit 0, so the last BENCH line decides, and the
+# test-mode phase must have read the map back.
+TEST_MODE_RTL_DIR := $(CHECK_DIR)/test_mode_rtl
+TEST_MODE_RTL_FAULT_DIR := $(CHECK_DIR)/test_mode_rtl_fault
+TEST_MODE_RTL_PLUSARGS := +test=reset_pclk +then=test_mode
+TEST_MODE_RTL_BENCH := model/clu_model.sv tb/lomnica_clu_tb.sv tb/chip_select_monitor.sv
+.PHONY: test-mode-rtl test-mode-rtl-fault
+
+# $(call test_mode_rtl_run,RTL_FILES,LOG) passes only on exit 0 with BENCH PASS as the last BENCH line
+test_mode_rtl_run = timeout $(TEST_MODE_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) $(CELL_DEFINES) $(CELL_MODELS) \
+    $(SRAM_MODELS) $(1) $(TEST_MODE_RTL_BENCH) --top lomnica_clu_tb --seed $(SEED) $(TEST_MODE_RTL_PLUSARGS) \
+    > $(2) 2>&1 && [ "$$(grep '^BENCH' $(2) | tail -1)" = "BENCH PASS" ]
+
+test-mode-rtl: $(RTL_FILES) $(TEST_MODE_RTL_BENCH)
+	@mkdir -p $(TEST_MODE_RTL_DIR)
+	@start=$$(date +%s); log=$(TEST_MODE_RTL_DIR)/bench.log; \
+	    if $(call test_mode_rtl_run,$(RTL_FILES),$$log) \
+	        && grep -q '^test_mode: all 1024 map entries read back as loaded' $$log; then status=0; else status=1; fi; \
+	    grep -E '^(BENCH|FIGURE|ERROR|reset_pclk:|test_mode:)' $$log | head -20; \
+	    echo "test-mode-rtl: exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status
+
+# bad input for the test-mode run of the RTL
+# In a copy of the RTL, u_queue0 takes a wrapper whose write select leaves test_mode out, so that port's
+# chip select and clock gate enable both lose the hold. The run must fail on the monitor's message for that
+# pin. Nothing else would show it, because a queue bucket is always written before it is read.
+test-mode-rtl-fault: $(RTL_FILES) $(TEST_MODE_RTL_BENCH)
+	@rm -rf $(TEST_MODE_RTL_FAULT_DIR)
+	@mkdir -p $(TEST_MODE_RTL_FAULT_DIR)/rtl
+	@cp $(RTL_FILES) $(TEST_MODE_RTL_FAULT_DIR)/rtl/
+	@sed -e 's/^module clu_queue_ram (/module clu_queue_ram_open_write (/' \
+	    -e 's/^\(  assign write_select = write_valid\) && !test_mode;$$/\1;/' \
+	    rtl/clu_queue_ram.sv > $(TEST_MODE_RTL_FAULT_DIR)/rtl/clu_queue_ram_open_write.sv
+	@sed -i 's/^  clu_queue_ram u_queue0 (/  clu_queue_ram_open_write u_queue0 (/' $(TEST_MODE_RTL_FAULT_DIR)/rtl/lomnica_clu.sv
+	@grep -q '^  assign write_select = write_valid;$$' $(TEST_MODE_RTL_FAULT_DIR)/rtl/clu_queue_ram_open_write.sv \
+	    && grep -q '^  clu_queue_ram_open_write u_queue0 (' $(TEST_MODE_RTL_FAULT_DIR)/rtl/lomnica_clu.sv \
+	    || { echo "test-mode-rtl-fault: the write select of u_queue0 was not changed"; exit 1; }
+	@start=$$(date +%s); log=$(TEST_MODE_RTL_FAULT_DIR)/bench.log; \
+	    if $(call test_mode_rtl_run,$(addprefix $(TEST_MODE_RTL_FAULT_DIR)/,$(RTL_FILES)) \
+	        $(TEST_MODE_RTL_FAULT_DIR)/rtl/clu_queue_ram_open_write.sv,$$log); then \
+	        echo "test-mode-rtl-fault: the run passed a queue written in test mode"; exit 1; fi; \
+	    grep -q '^BENCH FAIL test_mode: chip select of [a-z_.]*\.u_queue0\.u_sram\.[a-z_]* on in test mode: csb0 0 ' $$log \
+	        || { echo "test-mode-rtl-fault: no chip select failure on u_queue0 csb0"; tail -5 $$log; exit 1; }; \
+	    echo "test-mode-rtl-fault: caught in $$(( $$(date +%s) - start )) s, $$(grep -m1 '^BENCH FAIL' $$log)"

@@ -66,7 +66,8 @@ After power-up, or after a scan test, software brings the block up in this order
 #. release ``presetn`` and ``rst_n`` with both clocks running,
 #. wait at least 4 ``pclk`` cycles after ``rst_n`` rises before the first APB access, or repeat any access that ends
    with ``apb_slverr``,
-#. write all 1,024 map entries, because the map is never reset and a scan shift writes it at random,
+#. write all 1,024 map entries after power-up, and after a scan test that did not leave test mode in the order of
+   section Scan, because the map is never reset,
 #. set WINDOW and SPLIT if the defaults (3.0 ns, 4.0 ns and bin shift 2) do not suit,
 #. write CTRL with enable set and the wanted links enabled.
 
@@ -111,15 +112,15 @@ exact positions are in the block's LEF. The block has no ring and uses nothing a
 The static IR drops of the levels add, and the limit of 2% per rail (32 mV at 1.60 V, ss, 100 C) holds for their sum
 at the cells. The block takes half. Its own drop, from the ends of its met5 straps to every cell and macro, is held to
 16 mV (1%), and the chip grid must keep its drop from the supply to the strap ends within the other 16 mV. The
-sign-off measures the block's drop at ss on the routed layout of the release 1.2 database and finds 11.5 mV (0.72%,
-run 028), as on the kit-update ECO's.
+sign-off measures the block's drop at ss on the routed layout of the kit-update database and finds 11.5 mV (0.72%,
+run 028).
 Its load is the logic's power from the workload and the macros' Liberty power plus 8 mW for each queue and 3 mW for
 each map, 95.8 mW in all (61.8 mW in the macros). It uses the kit's resistances at nominal temperature. At 100 C
 met5's resistance is about 1.24 times higher, so the hot figure is about 1.24 times the met5 part, at most 14.3 mV.
 
 Since release 1.1 the block holds its own decoupling capacitance: 38,918 decap cells in 93% of the free sites of the
-kit-update and release 1.2 databases (39,382 in the frozen design), about 1.4 nF between ``VPWR`` and ``VGND`` by an estimate from the cells'
-transistor sizes (the Lomnica-CLU specification, section Decoupling and spare cells, run 027). Dynamic drop is not
+kit-update database (39,382 in the frozen design), about 1.4 nF between ``VPWR`` and ``VGND`` by an estimate from the
+cells' transistor sizes (the Lomnica-CLU specification, section Decoupling and spare cells, run 027). Dynamic drop is not
 analysed, in the block or for the chip, so the chip must plan its own decoupling for the switching of the block and
 its SRAMs without counting on a figure from us.
 
@@ -152,12 +153,15 @@ The block has nine scan chains. Chains 0 to 7 are on ``clk`` and chain 8 on ``pc
 ``scan_en`` and ``test_mode`` high. In run 026 chains 0 to 7 hold 1,242 flops each and chain 8 holds 76, and the
 final lengths are in the hand-off netlist.
 
-In releases 1.0 and 1.1 the SRAMs' chip selects come from flops that shift scan data, so scan shift writes the queues
-and the geometry map at random, and the map must be loaded again after any scan test, as in the start-up order above.
-Release 1.2 holds every chip select off while ``test_mode`` is 1 (the Lomnica-CLU interface, section Ports) and keeps
-the map and the queues through a scan test that follows the order below. The gate-level test-mode simulation of its
-netlist shows it: after three rounds of shift and capture on all nine chains every word of the six macros is as it
-was loaded (run 028). A test that leaves test mode in another order must still be followed by a reload of the map.
+Every SRAM chip select is held off while ``test_mode`` is 1 (the Lomnica-CLU interface, section Ports), so the map and
+the queues keep their contents through a scan test that follows the order below. Each SRAM port's clock is gated by
+the port's select. No port is selected in test mode, so the gates change nothing there. The macros' clocks run in
+shift, where ``scan_en`` opens the gates, and stop in capture, and the chip selects stay off in both. A test that
+leaves test mode in another order must still be followed by a reload of the map.
+
+The RTL carries the hold. Release 1.2 brought it in as a metal-only change, and the gate-level test-mode simulation
+of that netlist found every word of the six macros as loaded after three rounds of shift and capture on all nine
+chains (run 028). Releases 1.0 and 1.1 have no hold, and there scan shift writes the queues and the map at random.
 
 The tester enters test mode only with the block idle and both resets held (``rst_n`` and ``presetn`` low), and
 leaves it in this order:
@@ -178,10 +182,10 @@ the shifting flops would drive the map's chip select and write enable. The ``pcl
 Hand-off views
 ==============
 
-The chip integrates the block as release 1.2 left it, the metal-only change on the kit-update ECO, so every view that
-is handed off is made from the release database (``build/lomnica_clu_metal/6_final.odb``) and the files written with
-it. ``make handoff`` puts them in ``build/lomnica_clu_metal/handoff/``, where CORNER stands for the kit's corner names
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95:
+The chip integrates the block's kit-update ECO, so every view that is handed off is made from the ECO database
+(``build/lomnica_clu_eco/6_final.odb``) and the files written with it. ``make handoff`` puts them in
+``build/lomnica_clu_eco/handoff/``, where CORNER stands for the kit's corner names ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95:
 
 .. list-table::
    :header-rows: 1
@@ -194,46 +198,46 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95:
    * - GDS
      - ``lomnica_clu.gds``
      - the block's layout with the six SRAM macros merged in
-     - release database, by its DEF
+     - ECO database, by its DEF
    * - LEF
      - ``lomnica_clu.lef``
      - the abstract: 308 signal pins, the met5 straps of ``VPWR`` and ``VGND``, and obstructions over the whole
        outline on li1 and met1 to met5
-     - release database
+     - ECO database
    * - netlist
      - ``lomnica_clu.v``
      - the routed Verilog netlist, with scan chains
-     - release database
+     - ECO database
    * - SPEF
      - ``lomnica_clu_CORNER.spef``
      - parasitics of the routed block, extracted with the kit update's rules (12% more capacitance per unit length
        on met1 to met4)
-     - release database
+     - ECO database
    * - Liberty, functional
      - ``lomnica_clu_CORNER.lib``
      - timing model in functional mode, with ``test_mode`` and ``scan_en`` held at 0
-     - release database and its SPEF of the corner
+     - ECO database and its SPEF of the corner
    * - Liberty, scan shift
      - ``lomnica_clu_shift_CORNER.lib``
      - timing model in scan shift, with ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` held at 1
-     - release database and its SPEF of the corner
+     - ECO database and its SPEF of the corner
    * - Liberty, scan enable
      - ``lomnica_clu_scan_en_CORNER.lib``
      - timing model at the switch between shift and capture, with ``scan_en`` free and ``test_mode``, ``rst_n``
        and ``presetn`` held at 1
-     - release database and its SPEF of the corner
+     - ECO database and its SPEF of the corner
    * - SDC, functional
      - ``lomnica_clu.sdc``
      - the ``func`` constraints as the functional Liberty views were made from them
-     - release database
+     - ECO database
    * - SDC, scan shift
      - ``lomnica_clu_shift.sdc``
      - the ``shift`` constraints as the shift Liberty views were made from them
-     - release database
+     - ECO database
    * - SDC, scan enable
      - ``lomnica_clu_scan_en.sdc``
      - the ``scan_en`` constraints as the scan enable Liberty views were made from them
-     - release database
+     - ECO database
 
 Each Liberty view is written in a session with only its own corner loaded, because with several corners loaded the
 fast view would take the slow clock-to-output delays. The views are made from the constraints without
@@ -261,17 +265,17 @@ rising edge of ``clk``, and from 1.99 ns to 1.26 ns before a rising edge of ``pc
 each for its own clock's flops only. ``test_mode`` has no arc in any view. It must be set before a test begins and
 kept until it ends.
 
-``make handoff`` fails if a view does not hold. Each SDC is read back on the release database, and any warning, such
+``make handoff`` fails if a view does not hold. Each SDC is read back on the ECO database, and any warning, such
 as a name that matches nothing, stops it. No ECO may change the block's outline, pins or obstructions, so the
-release database's LEF is compared with the frozen design's: the size, each pin's name, direction, use, layers and rectangles,
-and the obstructions must all match. The pins' antenna figures are not compared, and they do differ, because the
+ECO database's LEF is compared with the frozen design's: the size, each pin's name, direction, use, layers and
+rectangles, and the obstructions must all match. The pins' antenna figures are not compared, and they do differ, because the
 ECOs rerouted some of the nets behind the pins.
 
 The routed netlist and the GDS hold 350 spare cells in 25 groups (prefix ``spare_``) and the decap cells (prefix
-``decap_``), which connect to the supplies only. Release 1.2 uses 33 of the spares to hold the chip selects off in
-test mode. Every other spare has its inputs on its group's tie cell and its outputs open, so a chip-level check that
-flags open outputs will list them. They are there for a later metal-only change inside the block, and the chip needs
-nothing for them.
+``decap_``), which connect to the supplies only. No spare is in use. Release 1.2 wired 33 of them to hold the chip
+selects off in test mode, which the RTL now does itself. Every spare has its inputs on its group's tie cell and its
+outputs open, so a chip-level check that flags open outputs will list them. They are there for a later metal-only
+change inside the block, and the chip needs nothing for them.
 
 The frozen design's own database, DEF, netlist, LEF and SPEF are still built in ``build/lomnica_clu/``, for
 comparison and as the reference of the LEF check, and ``make signoff`` also builds its GDS there. Its Liberty views

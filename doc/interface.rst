@@ -115,7 +115,7 @@ Ports
      - 1
      - static
      - east
-     - 1 bypasses the reset synchronisers for test, and in release 1.2 holds every SRAM chip select off
+     - 1 bypasses the reset synchronisers for test and holds every SRAM chip select off
    * - ``scan_en``
      - in
      - 1
@@ -132,11 +132,12 @@ Ports
 In functional use ``test_mode`` and ``scan_en`` are held at 0 and ``scan_in`` is ignored. ``scan_out`` is tied to 0 in
 the RTL and carries the last flop of each chain in the netlist.
 
-In release 1.2 (the RTL with ``eco/test_mode.patch`` applied) both chip selects of all six SRAM macros are held off
-while ``test_mode`` is 1, so no queue or map word is read or written in test mode, whatever the scan flops hold.
-Releases 1.0 and 1.1 do not hold them, and a scan test there writes the queues and the map at random. With
-``test_mode`` at 0 the releases behave alike. How to enter and leave test mode is given in the Lomnica-CLU
-integration notes, section Scan.
+While ``test_mode`` is 1 both chip selects of all six SRAM macros are held off, so no queue or map word is read or
+written in test mode, whatever the scan flops hold. Each SRAM port's clock is gated by the port's select, and no port
+is selected in test mode, so the gated clocks change nothing there. Releases 1.0 and 1.1 did not hold the chip
+selects, and a scan test there wrote the queues and the map at random. Release 1.2 added the hold as a metal-only
+change to the layout, and the RTL has carried it since. With ``test_mode`` at 0 all releases behave alike at the
+ports. How to enter and leave test mode is given in the Lomnica-CLU integration notes, section Scan.
 
 Word formats
 ============

@@ -62,7 +62,7 @@ A hit passes through the units below in this order. Every unit except the APB br
      - Register handshake across the clocks, registers, counters, map port 0 arbiter
 
 SRAMs, clock gates and synchronisers are reached only through the wrappers ``clu_queue_ram``, ``clu_map_ram``,
-``clu_clock_gate``, ``clu_sync`` and ``clu_reset_sync``.
+``clu_clock_gate``, ``clu_macro_clock_gate``, ``clu_sync`` and ``clu_reset_sync``.
 
 Time and buckets
 ================
@@ -341,6 +341,14 @@ carry no reset, and the flops behind the chip selects are reset, so no port is e
 beside each macro fails the run when one of its inputs changes in the low phase of ``clk``, which zero-delay
 simulation would otherwise pass. The map is not reset, and software loads it before it sets CTRL.enable.
 
+Each port's clock reaches its macro through a clock gate of its own (``clu_macro_clock_gate`` on
+``sky130_fd_sc_hd__sdlclkp_2``), enabled by the same select that drives the port's chip select, so a port that is
+not selected sees no clock edge. The macros' Liberty charges the same energy for every clock edge, selected or not,
+and most ports are idle in most cycles, which is why the gates are there. A real macro spends less on a deselected
+edge than on a selected one, so the saving that the sign-off's power figure shows on this model is an estimate. The
+gate latches its enable while ``clk`` is low, so a selected port gets the whole high phase and the falling edge on
+which the macro reads or writes. The chip select itself is unchanged by the gate.
+
 The kit gives typical Liberty only for these macros, so every figure that rests on their delays is an estimate. We
 time them at every corner with an allowance for the slow corner, in an SRAM timing model that the layout flow and
 the sign-off both read. It is a copy of each macro's view that the build writes (``scripts/sram_timing_model.py``),
@@ -427,22 +435,32 @@ every chain are on the east edge, so a chain runs west from its ``scan_in`` bit 
 its last flop to its ``scan_out`` bit. It crosses each macro column east of its first flop twice. Flops without a
 reset are scanned like the others.
 
-In releases 1.0 and 1.1 the macros' chip selects come from flops that shift scan data, so the queues and the map are
-written at random during scan shift. The queues need nothing, because a bucket is always written before it is read,
-but the map must be loaded again after any scan test.
+Both chip selects of every macro are held off while ``test_mode`` is 1. Each wrapper (``clu_queue_ram``,
+``clu_map_ram``) forms a port's select from the port's request and the inverse of ``test_mode`` and drives ``csb0``
+or ``csb1`` with the inverse of that select, which is the port's own chip select ORed with ``test_mode``. A
+deselected port ignores ``web0`` and every other pin, so a scan test neither reads nor writes the queues and the map,
+whatever the scan flops hold, and the map is kept through it. With ``test_mode`` at 0 the hold does nothing.
 
-Release 1.2 holds the chip selects off in test mode. Each wrapper (``clu_queue_ram``, ``clu_map_ram``) takes
-``test_mode`` and drives ``csb0`` and ``csb1`` of its macro with its own chip select ORed with ``test_mode``, so a
-deselected port ignores ``web0`` and every other pin while ``test_mode`` is 1. The change is kept as a patch
-(``eco/test_mode.patch``) on a copy of the released RTL and testbench, and goes into the layout as a metal-only change
-on the spare cells beside each macro. The bench run test_mode checks it: the whole map must read back as loaded after
-the test, and in the project's own runs a monitor bound into both macro models fails the run on any chip select that
-is on while ``test_mode`` is 1. The sign-off runs the bench on the ports alone, without the monitor. With ``test_mode`` at 0 the design is unchanged.
+The port's clock gate takes the same select as its enable and ``scan_en`` as its test enable. In shift the macros'
+clocks therefore run, and in capture they stop, since no port is selected. The chip selects stay off in both, so the
+gated clocks change nothing in test mode.
 
-Clock gating is done only through ``clu_clock_gate``, which wraps ``sky130_fd_sc_hd__sdlclkp_1``. There is one gate
-per cell and one per result bank entry, and one for each larger register group: each row's and each bank's slot table,
-each of the collector's two sort buffers and the reader's side pipeline. ``scan_en`` drives every gate's test enable,
-so all gated flops shift.
+Leaving test mode takes an order that the integration notes give: ``scan_en`` to 0, both resets asserted while
+``test_mode`` is still 1, at least three edges of each clock with ``scan_en`` at 0, then ``test_mode`` to 0 and the
+resets released. The two stages of the ``clk`` reset synchroniser have no reset and sit on a chain, so they need
+those edges to take the asserted reset before ``test_mode`` hands the ``clk`` domain's reset back to them. If
+``test_mode`` fell earlier, the ``clk`` domain could leave reset with chain data in it while the OR no longer holds
+the chip selects, and the map would be written.
+
+Releases 1.0 and 1.1 had no hold. Their chip selects came from flops that shift scan data, so a scan test wrote the
+queues and the map at random, and the map had to be loaded again after it. Release 1.2 added the hold as a metal-only
+change on the kit-update layout (section Release 1.2), and the RTL has carried it since.
+
+Register groups are gated only through ``clu_clock_gate``, which wraps ``sky130_fd_sc_hd__sdlclkp_1``. There is one
+gate per cell and one per result bank entry, and one for each larger register group: each row's and each bank's slot
+table, each of the collector's two sort buffers and the reader's side pipeline. The SRAM ports have their own
+``clu_macro_clock_gate`` (section Memories), whose stronger cell drives a macro clock pin with room for wire.
+``scan_en`` drives every gate's test enable, so all gated flops shift.
 
 Throughput
 ==========
@@ -855,13 +873,13 @@ update keeps:
      -
    * - ``or2_2``
      - 2
-     - holds an SRAM port deselected with ``test_mode`` (``csb`` or ``test_mode``)
+     - ORs a signal into a net, as release 1.2 did with ``test_mode`` on each chip select
    * - ``mux2_2``
      - 1
      -
    * - ``buf_2``, ``buf_4``
      - 1 each
-     - re-drive ``test_mode`` or a chip select locally
+     - re-drive a long net or a chip select locally
 
 That is 14 cells and 87.6 um2 a group, 350 cells and 2,189 um2 in all, 1.0% of the 35,176 cells of synthesis and
 0.8% of the cells placed. Every input is tied, every output is open, and the cells are fixed and marked don't-touch,
@@ -942,12 +960,12 @@ leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's 
        routing.
 
 The clock tree starts at the ``clk`` pin at the bay centre. The farthest sinks are the maps, about 1,500 um west, and
-the tree is balanced across the strip under its skew bound. As built, each macro clock pin has a clock buffer of
-its own beside the macro, fed from the net that feeds the nearest leaf, so that the macro's large clock pin loads no
-leaf of registers. The capture registers stay on the tree's leaves, up to 0.3 ns after their macro at ss (run 023).
-A leaf of its own for each read port brought them within 0.1 ns (runs 019 and 024) but broke the clock slew limit or
-the 0.7 ns skew over the strip (runs 020 and 024), so the tree stays as it is and hold repair pads the read-data nets
-where the model's rising-edge arc needs it.
+the tree is balanced across the strip under its skew bound. Each macro clock pin is driven by its port's clock gate,
+which stands beside the macro in place of the clock buffer of earlier releases and is fed from the net that feeds
+the nearest leaf, so that the macro's large clock pin loads no leaf of registers. The capture registers stay on the
+tree's leaves, up to 0.3 ns after their macro at ss (run 023). A leaf of its own for each read port brought them
+within 0.1 ns (runs 019 and 024) but broke the clock slew limit or the 0.7 ns skew over the strip (runs 020 and 024),
+so the tree stays as it is and hold repair pads the read-data nets where the model's rising-edge arc needs it.
 
 The macros' Liberty sets a 0.04 ns transition limit on their address and mask pins, which no cell of the kit can drive.
 The constraints hold every net to 0.75 ns instead, with the reason written beside the setting.
@@ -965,8 +983,8 @@ The kit update bans the a2111 and o2111 families, mux4 at every drive, and every
 also adds 12% to the wire capacitance per unit length on met1 to met4. A script derives both from the installed kit into
 the build folder, a list of banned cells and RC rules with the raised capacitance, so nothing of the kit is copied.
 
-The ECO runs on the frozen routed database. The frozen design's RTL and scripts stay as they are, and any RTL or test
-change is a patch that make applies to a copy. The steps are:
+The ECO runs on the frozen routed database and changes no function, so it reads neither the RTL nor the frozen
+design's layout scripts. The steps are:
 
 #. list the banned instances and replace each by allowed cells of the same function (a mux4 by mux2 cells, an a2111oi
    or o2111ai by two levels of smaller gates), placed incrementally in the free space,
@@ -986,89 +1004,19 @@ that matches no change, so the ``decap_`` prefix is named only in the exception'
 update keeps, so it leaves them as they are. The ECO has its own sign-off variant with the same limits, the frozen
 figures and its own targets, and ends with no banned instance and every target met.
 
-Release 1.2: chip selects held off in test mode
-===============================================
+Release 1.2: chip selects held off by a metal-only change
+=========================================================
 
-Release 1.2 holds both chip selects of all six macros off while ``test_mode`` is 1 (section Memories). The frozen
-design and the kit-update ECO stay as they are and stay signed off. The chip takes the kit-update database, so the
-change goes in there, as a metal-only ECO on the spare cells: wires and vias from mcon to met4 change, and nothing
-below. No cell is added, removed, moved or resized, decaps, fill and tie cells included, and no diode goes in.
+Release 1.2 brought the hold of section Scan to a chip that already had the kit-update layout, so it went in as a
+metal-only ECO on the spare cells: wires and vias from mcon to met4 changed, and no cell was added, removed, moved or
+resized. At each macro face the group's ``or2_2`` took the old chip select net and ``test_mode`` and drove the pin,
+and ``buf_4`` cells of the face and grid groups took ``test_mode`` from its existing tree and repeated it down the
+channels, 33 spares in all. The RTL change was kept as a patch on a copy of the RTL, and the release had a sign-off
+variant of its own, with a comparison of every layer below mcon against the kit-update layout. Its figures are in the
+record of run 028.
 
-At each macro face the group's ``or2_2`` takes the old chip select net on ``A`` and ``test_mode`` on ``B`` and drives
-the pin, which leaves the old net. ``test_mode`` already runs along the north edge on its repaired tree, from the
-port in the east to the two reset synchronisers (the ``clk`` one in the bay and the ``pclk`` one in the APB channel).
-Each face group takes it from the nearest net of that tree and drives it again with its own ``buf_4``, and the grid
-groups' ``buf_4`` repeat the long runs down the APB channel, the column channel and the east channel:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - Run
-     - Groups, from the tree down
-     - Chip selects
-   * - APB channel
-     - ``map_hi_p0``, grid ``apb_north``, ``apb_middle``, ``apb_south``, ``map_lo_p0``
-     - ``u_map_hi`` and ``u_map_lo`` ``csb0``
-   * - column channel
-     - ``queue1_p0``, grid ``column_north``, ``map_hi_p1``, grid ``column_middle``, ``map_lo_p1``,
-       grid ``column_south``, ``queue0_p0``
-     - ``u_queue1`` and ``u_queue0`` ``csb0``, ``u_map_hi`` and ``u_map_lo`` ``csb1``
-   * - bay, west edge
-     - ``queue1_p1``, ``queue0_p1``
-     - ``u_queue1`` and ``u_queue0`` ``csb1``
-   * - bay, east edge
-     - ``queue3_p1``, ``queue2_p1``
-     - ``u_queue3`` and ``u_queue2`` ``csb1``
-   * - east channel
-     - ``queue3_p0``, grid ``east_north``, ``east_middle``, ``east_south``, ``queue2_p0``
-     - ``u_queue3`` and ``u_queue2`` ``csb0``
-
-That uses 33 spare cells, 12 ``or2_2`` and 21 ``buf_4``, and leaves 317 with every input on its tie cell and every
-output open. The list of connections is data in ``eco/test_mode_spares.txt``, one line per pin with the output it
-joins, and the floorplan check holds the routed database to it (every listed pin on its source's net, every sink of a
-used spare listed, every other spare input tied). Run through one ``buf_4``, the APB channel's 780 um would
-give 0.965 ns of slew at ss on the update's rules against the specification's 0.75 ns, which is why the grid groups
-repeat it.
-
-The ECO reads the kit-update database, moves the listed pins, takes the wires off every net whose pins changed and
-routes those nets incrementally. The detailed router cures antenna violations with metal bridges alone, and may
-move the wires of neighbouring nets to make room. The test_mode nets are held to met1 to met3, because met4 is the
-top signal layer and no bridge or diode could cure a met4 piece into a spare's input. Once routed, the ECO stops if
-any cell differs from the start in name, master, place, orientation or status, extracts the layout on the update's
-rules and stops if any test_mode segment is over 0.675 ns at ss, 10% inside the limit.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 55 45
-
-   * - Figure (run 028)
-     - Value
-   * - test_mode wire, new and tapped nets
-     - 6,029 um in 38 nets, none on met4
-   * - longest segment
-     - 419 um on ``spare_grid_apb_north``'s ``buf_4``
-   * - worst test_mode slew at ss
-     - 0.472 ns
-   * - chip select nets (``or2_2`` to the pin)
-     - 8 to 15 um, 0.187 to 0.202 ns
-   * - bridges of the antenna cure
-     - 7, on 6 nets
-   * - nets rerouted, against the kit-update layout
-     - 325
-
-Leaving test mode takes an order that the integration notes give: ``scan_en`` to 0, both resets asserted while
-``test_mode`` is still 1, at least three edges of each clock, then ``test_mode`` to 0 and the resets released. The
-two stages of the ``clk`` reset synchroniser have no reset and sit on a chain, so they need those edges to take the
-asserted reset before ``test_mode`` hands the ``clk`` domain's reset back to them.
-
-The variant has its own sign-off configuration with the same limits, the kit update's RC corners, its own design
-file that lists the patched RTL and testbench, and the patched RTL synthesised with the frozen design's script and
-settings as the reference of the register-by-register comparison. So ``test_mode`` is compared like any other input,
-and only ``scan_en`` is held at 0. Its frozen check starts from the kit-update layout and keeps the ports, pins, pin
-order, outline and base layers, with no exception. Three checks of the project's own come on top: a comparison of
-the two GDS files on every layer below mcon, the gate-level test-mode simulation of section Verification, and the
-equivalence checker's proof of the metal netlist against the patched RTL with ``test_mode`` free.
+The RTL now carries the hold itself, so both variants get it from synthesis and the metal-only variant has left the
+sign-off. The spares stay in the layout unused, with their inputs tied, for the next metal-only change.
 
 Verification
 ============
@@ -1096,14 +1044,13 @@ words. Both phases check every cluster against the model and fail if the merge s
 input, which overwrote markers without limit, the first hangs and the second splits a bucket into two clusters.
 
 The final netlist of each variant is proved equal to the RTL with the equivalence checker
-(``make equivalence-final``), with ``scan_en`` held at 0 and the scan outputs left out: 548 compare points (103
-outputs, 304 macro pins and 141 sequential inputs), all proved, with the registers free rather than paired one to
-one. The sign-off's own rtl check compares register by register and leaves the middle bits of the averager's products
-to random cycles (20 points on the frozen design and 21 on the ECO in run 027), because synthesis builds them as
-Booth-recoded adder trees on which its solver stops at its conflict limit. The bad input of the check, a NAND2 turned
-into a NOR2 on a path to a map address, is reported not equivalent on both variants. The release 1.2 netlist is
-proved the same way against the patched RTL with ``test_mode`` free (``make equivalence-metal``), 548 of 548 points
-in run 028, and its changed gate is reported not equivalent at ``u_map_lo.u_sram.addr0[0]``.
+(``make equivalence-final``), with ``scan_en`` held at 0 and the scan outputs left out. ``test_mode`` is free, so the
+chip-select hold is proved with the rest. Every compare point (the outputs, the macro pins and the sequential inputs)
+must be proved, with the registers free rather than paired one to one. In run 028 that was 548 points on each
+variant. The sign-off's own rtl check compares register by register and leaves the middle bits of the averager's
+products to random cycles (20 points on the frozen design and 21 on the ECO in run 027), because synthesis builds
+them as Booth-recoded adder trees on which its solver stops at its conflict limit. The bad input of the check, a
+NAND2 turned into a NOR2 on a path to a map address, must be reported not equivalent on both variants.
 
 The two survivors in control logic change no cluster and no counter:
 
@@ -1113,62 +1060,30 @@ The two survivors in control logic change no cluster and no counter:
 * ``pipe1_last`` in ``clu_splitter`` loaded in every cycle rather than only with a request. ``gather_last`` is read
   only together with the valid bit of a request, and in that cycle both versions load the same value.
 
-From release 1.2 every chip select of the six macros is held off while ``test_mode`` is 1. A gate-level testbench of
-its own (``tests/test_mode_tb.sv``, ``make test-mode-sim``) checks this on the metal-only ECO's netlist with the
-kit's cell and SRAM models. It powers the block up with both resets asserted, sets ``test_mode`` and fills every word
-of the four queues and the two maps with random data through the SRAM model's array. With the resets released it then
-runs three rounds on all nine chains, each a shift as long as the longest chain with random ``scan_in`` bits and four
-capture cycles. All twelve chip selects must read 1 at every edge of ``clk`` and ``pclk`` and at every change of a
-chip select while ``test_mode`` is 1. An X fails too, because the SRAM model writes nothing on an X chip select (nor
-on an X address or write enable) where the macro might. The testbench leaves test mode in the required order:
-``scan_en`` low, both resets asserted while ``test_mode`` is still 1, four edges of each clock so that the two
-stages of the ``clk`` reset synchroniser, which have no reset and sit on a chain, take the asserted reset, then
+The chip-select hold is checked on the RTL and on both final netlists. The bench run test_mode follows reset_pclk in
+one simulation, as the design file has it. It loads the map, enters test mode with the block idle and both resets
+held, runs the links and APB with ``scan_en`` pulsing, and leaves test mode in the required order, after which the
+whole map must read back as loaded. The sign-off runs the bench on the ports alone. In the project's own run
+(``make test-mode-rtl``) a monitor bound into both macro models also fails the run on any chip select that is on
+while ``test_mode`` is 1. Its bad input (``make test-mode-rtl-fault``) gives ``u_queue0`` a copy of its wrapper with
+``test_mode`` left out of the write select, so that port's chip select and clock gate enable both lose the hold, and
+the run must fail on the monitor's message for ``csb0``. Nothing else would show it, because a queue bucket is always
+written before it is read.
+
+A gate-level testbench of its own (``tests/test_mode_tb.sv``, ``make test-mode-sim``) checks the final netlists of
+both variants with the kit's cell and SRAM models. It powers the block up with both resets asserted, sets
+``test_mode`` and fills every word of the four queues and the two maps with random data through the SRAM model's
+array. With the resets released it then runs three rounds on all nine chains, each a shift as long as the longest
+chain with random ``scan_in`` bits and four capture cycles. All twelve chip selects must read 1 at every edge of
+``clk`` and ``pclk`` and at every change of a chip select while ``test_mode`` is 1. An X fails too, because the SRAM
+model writes nothing on an X chip select (nor on an X address or write enable) where the macro might. The testbench
+leaves test mode in the required order: ``scan_en`` low, both resets asserted while ``test_mode`` is still 1, four
+edges of each clock so that the two stages of the ``clk`` reset synchroniser take the asserted reset, then
 ``test_mode`` low and the resets released as at power-up. Every word of every macro must then equal its preload.
-The bad input is the kit-update ECO's netlist of release 1.1, in which the chip selects still come from flops that
-shift scan data. ``make test-mode-sim-fault`` passes only when the testbench fails there with a chip select at 0 or
-a changed word, and it does: 41,490 chip select samples read 0 and 2,024 of the 4,096 words change.
 
-Base layers of the metal-only ECO
----------------------------------
-
-Release 1.2 is a metal-only ECO on the released kit-update layout, so it may change wires and vias from mcon to met4
-and nothing below. ``make gds-compare`` checks this on the GDS files. It reads the kit's KLayout layer properties at
-run time and leaves out only the drawing, pin and label datatypes of mcon, met1 to met5 and via to via4. Every other
-layer/datatype pair in either file is compared, li1 included. Boundary and marker layers (prBoundary, the areaid
-layers), the SRAM macros' mask add and drop layers and any pair that the kit does not name are compared as drawn
-layers. Each layer is flattened and XORed, and its texts are compared by string and position. The cells placed in
-the top cell are also compared by name, position and orientation, leaving out the router's via cells, so a cell
-swapped for another with the same base layers fails too. The report in ``build/lomnica_clu_metal/reports/`` gives
-the shape and text counts of both files for each layer, the XOR area and a few boxes of any difference, and ends in
-PASS or FAIL. A file that cannot be read fails. One comparison of the full block takes about four minutes.
-
-Note that a via from li1 to met1 carries an li1 pad. The router may move such a via only where the pad stays inside
-the cell's own li1, as every pad of the released layout does, or li1 differs and the check fails.
-
-``make gds-compare-fault`` makes its inputs from the released GDS and passes only when each gives the expected result:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 15 40
-
-   * - Input
-     - Expected
-     - What the report must show
-   * - the released GDS against itself
-     - PASS
-     - no difference
-   * - a met2 wire of 20 um and a via to met1 added
-     - PASS
-     - no difference
-   * - a ``buf_6`` moved by one site (0.46 um)
-     - FAIL
-     - both placements, diff among the layers that differ, every difference on the cell's footprint
-   * - the same ``buf_6`` swapped for a copy under another name
-     - FAIL
-     - both placements and no layer
-   * - a ``diode_2`` added in a free stretch of a row (a macro's halo)
-     - FAIL
-     - the new placement, areaid.diode among the layers, every difference on the diode
-   * - the GDS cut in half
-     - FAIL
-     - that the file cannot be read
+Its bad input is a copy of the final netlist in which the hold of ``u_queue0.u_sram``'s ``csb0`` is bypassed. A
+script walks back from that pin through buffers and inverters to the first other cell, which must have an input on
+``test_mode`` or its tree of buffers and inverters, and ties that input to the value it has with ``test_mode`` at 0.
+It fails when the cell has no such input, as on the kit-update netlist of release 1.1, or when the netlist cannot be
+read. ``make test-mode-sim-fault`` passes only when the testbench fails on the copy with that pin read at 0 and words
+of that macro changed.

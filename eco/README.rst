@@ -91,42 +91,24 @@ the ECO is the ``eco`` variant of ``signoff/lomnica_clu.toml``, with the same li
 rules, a ``[frozen]`` table against the frozen DEF and the frozen synthesis netlist as the reference for
 equivalence, since the ECO changes no function.
 
+The chip takes the ECO's database, and ``make handoff`` writes the hand-off views from it into
+``build/lomnica_clu_eco/handoff/``.
+
 ``ROUTE_TIME_LIMIT`` (seconds) bounds each detailed route, and ``ALLOW_CONGESTION=1`` lets a trial on a
 layout that is known to overflow go through, as in the main flow. The router and its versions are
 described in ``tools/README.rst``.
 
-Release 1.2: metal-only ECO on the spares
-=========================================
+Release 1.2: the metal-only change
+==================================
 
-Release 1.2 holds every SRAM chip select off while ``test_mode`` is 1. The RTL and testbench change is
-``eco/test_mode.patch``, which ``make patched`` applies to a copy of ``rtl/`` and ``tb/`` in
-``build/patched/``; ``eco/design_metal.json`` is the design file of that copy. In the layout the change is
-``eco/metal.tcl`` on the kit-update database, which the chip integrates, with wires and vias from mcon to
-met4 alone. ``eco/test_mode_spares.txt`` lists its connections, a pin and the output it joins on each
-line, or ``old:MACRO/PIN`` for the net that the macro pin left.
+Release 1.2 held every SRAM chip select off while ``test_mode`` is 1. The chip already had the kit-update layout, so
+the change went in as a metal-only ECO on that database's spare cells, with wires and vias from mcon to met4 alone and
+no cell added, removed, moved or resized. At each macro face a spare ``or2_2`` took the old chip select net and
+``test_mode`` and drove the pin, and spare ``buf_4`` cells took ``test_mode`` from its existing tree and repeated it
+down the channels, 33 spares in all. The RTL side was a patch applied to a copy of the RTL and testbench. The release
+had a sign-off variant of its own, and checks of ours against the list of used spares, on the GDS layers below mcon
+and on the equivalence of its netlist with the patched RTL. Its figures are in the record of run 028.
 
-The order in ``metal.tcl`` is:
-
-1. Read the kit-update database with the updated layer estimates and note every cell's master, place,
-   orientation and status.
-2. Lift the spares' don't-touch mark, resolve each source of the list on the start database, then move each
-   listed pin onto its net (new nets for the spares' outputs), and mark the spares again.
-3. Take the wires off every net whose pins changed, hold the test_mode nets to met1 to met3, route them
-   incrementally, and route in detail with the antenna cure on metal bridges alone.
-4. Stop if any cell is added, removed or changed, and check antennas.
-5. Write ``6_final.odb``, ``.def``, ``.v`` and ``.lef``, extract ``6_final_{slow,typical,fast}.spef`` with
-   the updated rules and report timing (``reports/6_final.*``).
-6. Report each test_mode net's length by layer and its slew at ss on the extracted wires
-   (``reports/metal_test_mode.rpt``), and stop if one is over 0.675 ns.
-
-.. code-block:: sh
-
-   make metal                   # the ECO and its GDS, in build/lomnica_clu_metal/
-   make metal-floorplan-check   # the routed database against the list of used spares
-   make test-mode-sim           # gate-level test-mode simulation of its netlist
-   make gds-compare             # base layers of the kit-update and release 1.2 GDS
-   make equivalence-metal       # its netlist against the patched RTL, test_mode free
-
-Each check has a bad input in ``make late-cases``: the list without one used spare, the APB channel as one
-segment of 780 um, the kit-update netlist in the test-mode simulation, faulty GDS copies, and a changed gate.
-The sign-off configuration is ``signoff/metal.toml`` (``lomnica_clu-metal``).
+The RTL now carries the hold, so the frozen design and its kit-update ECO both get it from synthesis, and the metal
+variant has left ``make signoff`` together with its ECO script, spare list and patch. The spares stay in the layout,
+unused and with their inputs tied, for the next metal-only change.

@@ -27,10 +27,10 @@ pdn: $(RUN_DIR)/2_3_pdn.odb
 place: $(RUN_DIR)/3_4_detail_place.odb
 
 check-floorplan: floorplan_check
-# Bad inputs of the project's checks: those on the placed stages run in CI, those on the routed layouts in
-# make signoff.
+# Bad inputs of the project's checks: those on the placed and global-route stages run in CI, those on the
+# routed layouts in make signoff.
 check-cases: ci-cases late-cases
-ci-cases: check_floorplan_cases
+ci-cases: check_floorplan_cases check_spare_cases power-breakdown-fault
 late-cases:
 	$(MAKE) test-mode-sim-fault
 check-flow-cases: check_flow_cases
@@ -60,6 +60,7 @@ include tools/eco.mk
 # of the sign-off, the test-mode run of the RTL with the chip-select monitor and its bad input, the flow
 # through global placement with its own checks, the equivalence of that netlist with the RTL, the early
 # sign-off on it, the scan shift on the stitched netlist, and a bad input for each check of the project's own.
+# The spare cases build the flow on through the tree and global route, where the spares go in.
 CI_DIR := $(BUILD)/ci
 CI_STAGE := 3_3_scan_stitch
 .PHONY: ci count-banned-fault compare-lef-fault
@@ -67,8 +68,9 @@ CI_STAGE := 3_3_scan_stitch
 ci:
 	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 	$(MAKE) test-mode-rtl test-mode-rtl-fault
-	$(MAKE) ci-flow ci-cases
+	$(MAKE) ci-flow
 	$(MAKE) $(RUN_DIR)/$(CI_STAGE).def $(SRAM_ANTENNA_LEFS) $(SRAM_MODEL_LIBS)
+	$(MAKE) ci-cases
 	$(MAKE) equivalence-place STAGE=$(CI_STAGE)
 	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/$(CI_STAGE).def --out $(CI_DIR)/early
 	$(MAKE) scan-sim scan-sim-fault STAGE=$(CI_STAGE)
@@ -96,6 +98,33 @@ compare-lef-fault:
 	        echo "compare-lef-fault: caught"; \
 	    else echo "compare-lef-fault: not caught (exit $$status)"; exit 1; fi
 
+# power by group and unit, from a sign-off run's power report and the variant's final netlist, e.g.
+# make power-breakdown VARIANT=eco after make signoff
+VARIANT ?= base
+POWER_RUN = $(BUILD)/signoff/$(VARIANT)
+POWER_NETLIST = $(if $(filter eco,$(VARIANT)),$(ECO_DIR),$(RUN_DIR))/6_final.v
+MACRO_POWER := $(shell sed -n 's/^macro_mw\.\([a-z0-9_]*\) *= *\([0-9.]*\).*/--macro-mw \1=\2/p' signoff/$(DESIGN).limits.toml)
+.PHONY: power-breakdown power-breakdown-fault
+
+power-breakdown: scripts/power_breakdown.py
+	@test -n "$(MACRO_POWER)" || { echo "power-breakdown: no macro_mw in the limits"; exit 1; }
+	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_NETLIST) \
+	    --report $(POWER_RUN)/report.json --activity $(POWER_RUN)/activity/activity.tcl $(MACRO_POWER) \
+	    --out $(POWER_RUN)/power_breakdown.txt > /dev/null
+	@sed -n '/group and line/,/the report.s groups/p' $(POWER_RUN)/power_breakdown.txt
+
+# bad inputs for the power breakdown: a truncated line and a changed header must stop it before it reads
+# the netlist
+power-breakdown-fault: scripts/power_breakdown.py
+	@for case in truncated_line:'cannot parse the line' changed_header:'unknown header'; do \
+	    name=$${case%%:*}; expect=$${case#*:}; \
+	    if python3 scripts/power_breakdown.py tests/cases/power_$$name.tsv /dev/null > /dev/null 2> $(BUILD)/power_$$name.log; then \
+	        echo "power-breakdown-fault: $$name passed"; exit 1; fi; \
+	    grep -q "$$expect" $(BUILD)/power_$$name.log \
+	        || { echo "power-breakdown-fault: $$name failed for another reason"; cat $(BUILD)/power_$$name.log; exit 1; }; \
+	    echo "$$name: $$(cat $(BUILD)/power_$$name.log)"; \
+	done
+
 # sign-off
 # Rebuilds the frozen design to GDS and its kit-update ECO with the hand-off views, runs the sign-off command
 # on both variants, then the project's own checks that the command does not make.
@@ -120,6 +149,8 @@ own-checks:
 	$(MAKE) equivalence-final-fault
 	$(MAKE) decap-report
 	$(MAKE) decap-report DECAP_DEF=$(ECO_DIR)/6_final.def
+	$(MAKE) power-breakdown VARIANT=base
+	$(MAKE) power-breakdown VARIANT=eco
 	$(MAKE) late-cases
 
 # decap and fill of a routed layout, e.g. make decap-report DECAP_DEF=build/lomnica_clu_eco/6_final.def

@@ -99,10 +99,10 @@ compare-lef-fault:
 	    else echo "compare-lef-fault: not caught (exit $$status)"; exit 1; fi
 
 # power by group and unit, from a sign-off run's power report and the variant's final netlist, e.g.
-# make power-breakdown VARIANT=eco after make signoff
-VARIANT ?= base
-POWER_RUN = $(BUILD)/signoff/$(VARIANT)
-POWER_NETLIST = $(if $(filter eco,$(VARIANT)),$(ECO_DIR),$(RUN_DIR))/6_final.v
+# make power-breakdown POWER_VARIANT=eco after make signoff
+POWER_VARIANT ?= base
+POWER_RUN = $(BUILD)/signoff/$(POWER_VARIANT)
+POWER_NETLIST = $(if $(filter eco,$(POWER_VARIANT)),$(ECO_DIR),$(RUN_DIR))/6_final.v
 MACRO_POWER := $(shell sed -n 's/^macro_mw\.\([a-z0-9_]*\) *= *\([0-9.]*\).*/--macro-mw \1=\2/p' signoff/$(DESIGN).limits.toml)
 .PHONY: power-breakdown power-breakdown-fault
 
@@ -149,8 +149,8 @@ own-checks:
 	$(MAKE) equivalence-final-fault
 	$(MAKE) decap-report
 	$(MAKE) decap-report DECAP_DEF=$(ECO_DIR)/6_final.def
-	$(MAKE) power-breakdown VARIANT=base
-	$(MAKE) power-breakdown VARIANT=eco
+	$(MAKE) power-breakdown POWER_VARIANT=base
+	$(MAKE) power-breakdown POWER_VARIANT=eco
 	$(MAKE) late-cases
 
 # decap and fill of a routed layout, e.g. make decap-report DECAP_DEF=build/lomnica_clu_eco/6_final.def

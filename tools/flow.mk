@@ -160,12 +160,13 @@ $(RUN_DIR)/%.png: $(RUN_DIR)/%.def scripts/layout_picture.tcl
 	    || { tail -20 $@.log; exit 1; }
 
 # simulation of the testbench on the RTL, one run a test: make bench TEST=workload SEED=1
-BENCH_FILES ?= $(RTL_FILES) model/clu_model.sv tb/lomnica_clu_tb.sv $(BENCH_CELL_MODELS)
+# The clock gate cells come from the kit's models.
+BENCH_FILES ?= $(RTL_FILES) model/clu_model.sv tb/lomnica_clu_tb.sv
 TEST ?= workload
 SEED ?= 1
 bench_run: $(KIT_DIR)/sram_models.v
 	@mkdir -p $(LOG_DIR)
-	$(POPPY) sim --threads $(SIM_THREADS) $(BENCH_FILES) $(KIT_DIR)/sram_models.v --top lomnica_clu_tb \
+	$(POPPY) sim --threads $(SIM_THREADS) $(CELL_DEFINES) $(CELL_MODELS) $(BENCH_FILES) $(KIT_DIR)/sram_models.v --top lomnica_clu_tb \
 	    --seed $(SEED) +test=$(TEST) > $(LOG_DIR)/bench_$(TEST).log 2>&1; status=$$?; \
 	    grep -E "BENCH|FIGURE" $(LOG_DIR)/bench_$(TEST).log; exit $$status
 

@@ -117,6 +117,22 @@ clock_skew_report: $(RUN_DIR)/$(SKEW_STAGE).odb
 	    cat $(REPORT_DIR)/clock_skew_$$corner.rpt 2>/dev/null || { tail -5 $(REPORT_DIR)/clock_skew_$$corner.log; status=1; }; \
 	done; exit $$status
 
+# clock tree of clk, e.g. make clock-tree TREE_STAGE=4_cts: cells, levels, insertion, clock-pin slew and power
+# at ss and tt, and at tt once more on the kit update's RC rules; wires are estimated from the global routes
+# where the stage has them, else from the placement
+TREE_STAGE ?= 4_cts
+clock_tree_report: $(RUN_DIR)/$(TREE_STAGE).odb $(BUILD)/kit_update/layer_rc.tcl scripts/clock_tree_report.tcl
+	@status=0; for run in slow:kit typical:kit typical:update; do \
+	    corner=$${run%%:*}; rules=$${run#*:}; \
+	    layer_rc=; [ $$rules = update ] && layer_rc=$(abspath $(BUILD)/kit_update/layer_rc.tcl); \
+	    CORNER=$$corner STAGE=$(TREE_STAGE) LAYER_RC=$$layer_rc \
+	        $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/clock_tree_report.tcl \
+	        > $(REPORT_DIR)/clock_tree_$${corner}_$$rules.log 2>&1 || status=1; \
+	    cat $(REPORT_DIR)/clock_tree_$${corner}_$$rules.rpt 2>/dev/null || { tail -5 $(REPORT_DIR)/clock_tree_$${corner}_$$rules.log; status=1; }; \
+	    echo; \
+	done; exit $$status
+clock-tree: clock_tree_report
+
 # worst slack on each SRAM port at each corner, timed with the SRAM timing model, e.g.
 # make sram-slack SLACK_DB=build/lomnica_clu_eco/6_final.odb; the database's own SPEF is read if it has one
 SLACK_DB ?= $(RUN_DIR)/6_final.odb
@@ -133,7 +149,7 @@ sram_slack_report: $(SLACK_DB) $(SRAM_LIBS) scripts/sram_slack.tcl
 	done; exit $$status
 sram-slack: sram_slack_report
 
-.PHONY: cts global-route route finish final-picture clock-skew power-sources sram-slack sram_slack_report
+.PHONY: cts global-route route finish final-picture clock-skew clock-tree clock_tree_report power-sources sram-slack sram_slack_report
 clock-skew: clock_skew_report
 
 # feed points for sign-off's [power] sources, from a saved stage: make power-sources STAGE=6_final

@@ -318,3 +318,13 @@ the sign-off deck's.
      - 0
      - 51.9%, 74.9%
      - release 1.2: chip selects held off in test mode by 33 spare cells, wires and vias only, on the kit-update layout; fresh clone, make signoff and signoff --release on all three variants
+   * - 029
+     - 35,071
+     - routed, sign-off clocks, slack and electrical
+     - +0.735
+     - 0
+     - 0.089
+     - 0
+     - -
+     - -
+     - clk from a trunk with taps per macro column and row: 838 clock buffers against 2,452, skew 0.61 ns at ss at global route against 0.43

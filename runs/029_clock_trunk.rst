@@ -121,6 +121,11 @@ Extracted with the kit's nominal rules and with the kit update's, the routed lay
 the worst clock-pin slew at tt, with no pin over 150 ps on either. The eco variant, which resizes no clock
 cell, should therefore hold 150 ps at tt on the update's rules.
 
+The SRAM ports keep their margins at global route. Over the twelve ports the worst read setup at ss is +2.266 ns
+(stock +2.315), input setup at ss +2.206 ns (stock +1.988), read hold at ff +0.122 ns (stock +0.100) and input
+hold at ff +0.104 ns (stock +0.101). The macro pins now come up to 0.3 ns after the earliest of their capture
+registers at ss, and at most one port's registers come later than its macro (0.2 ns at ``u_map_hi`` port 0).
+
 ``029_clock_trunk.png`` shows the trunk's routed wires alone (``scripts/layout_picture.tcl`` on the detailed
 route's DEF, with ``KEEP_NETS="clk clk_trunk_* clk_tap_*"`` and a width of 1,600 pixels). The spine runs down
 the bay's centre from the clk pin, and the three rows run out along the strips and the middle channel.
@@ -150,5 +155,5 @@ Not checked
   script before its comments were last edited, which built the same tree to the picosecond at 4_cts and 5_1.
 * Global route ends with more edges over the adjusted capacity, all with free tracks, and detailed route
   ended with no DRC fault.
-* The SRAM slack report was not run, so the macro gates' enable setup and the input hold at the macro pins
-  are not known port by port.
+* The SRAM slack report was run at global route only, and it does not yet give the macro gates' enable setup
+  port by port.

@@ -945,10 +945,10 @@ The clock tree starts at the ``clk`` pin at the bay centre. The farthest sinks a
 trunk runs from a root beside the pin to a hub in the middle of the bay, and from there along three rows (the strips
 above and below the macros and the channel between them) to a tap for each macro column and for the bay in each
 row. The tree builder makes the trees below the taps and behind the clock gates, and the branches are then brought
-within 0.2 ns of one another at ss by one delay cell each at most (run 029). Each macro clock pin is driven by its
+within 0.2 ns of one another at ss by one delay cell each at most (run 030). Each macro clock pin is driven by its
 port's clock gate beside the macro, which takes its clock from a buffer beside the nearest register leaf, one tree
 level above that leaf, so that the macro sees about a leaf's latency and its large clock pin loads no leaf of
-registers. The capture registers stay on the tree's leaves, up to 0.2 ns after their macro at ss (run 029; 0.3 ns
+registers. The capture registers stay on the tree's leaves, up to 0.2 ns after their macro at ss (run 030; 0.3 ns
 with the earlier tree, run 023).
 A leaf of its own for each read port brought them within 0.1 ns (runs 019 and 024) but broke the clock slew limit or
 the 0.7 ns skew over the strip (runs 020 and 024), so the tree stays as it is and hold repair pads the read-data nets

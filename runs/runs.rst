@@ -318,7 +318,7 @@ the sign-off deck's.
      - 0
      - 51.9%, 74.9%
      - release 1.2: chip selects held off in test mode by 33 spare cells, wires and vias only, on the kit-update layout; fresh clone, make signoff and signoff --release on all three variants
-   * - 029
+   * - 030
      - 35,071
      - routed, sign-off clocks, slack and electrical
      - +0.735

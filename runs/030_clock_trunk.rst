@@ -1,4 +1,4 @@
-Run 029: clock trunk from the floorplan
+Run 030: clock trunk from the floorplan
 =======================================
 
 Netlist of commit a8d02ac (35,071 cells, macro clock gates in), one placed database for both trees. The stock
@@ -126,7 +126,7 @@ The SRAM ports keep their margins at global route. Over the twelve ports the wor
 hold at ff +0.104 ns (stock +0.101). The macro pins now come up to 0.3 ns after the earliest of their capture
 registers at ss, and at most one port's registers come later than its macro (0.2 ns at ``u_map_hi`` port 0).
 
-``029_clock_trunk.png`` shows the trunk's routed wires alone (``scripts/layout_picture.tcl`` on the detailed
+``030_clock_trunk.png`` shows the trunk's routed wires alone (``scripts/layout_picture.tcl`` on the detailed
 route's DEF, with ``KEEP_NETS="clk clk_trunk_* clk_tap_*"`` and a width of 1,600 pixels). The spine runs down
 the bay's centre from the clk pin, and the three rows run out along the strips and the middle channel.
 

@@ -1,8 +1,9 @@
 Run 030: clock trunk from the floorplan
 =======================================
 
-Netlist of commit a8d02ac (35,071 cells, macro clock gates in), one placed database for both trees. The stock
-tree is ``flow/cts.tcl`` of that commit, the trunk is the one of this run.
+Netlist of commit a8d02ac (35,071 cells, macro clock gates in), one placed database for both trees, with the
+350 spare cells placed at detailed placement as that commit's flow places them. The stock tree is
+``flow/cts.tcl`` of that commit, the trunk is the one of this run.
 
 Cause
 -----

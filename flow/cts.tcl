@@ -141,10 +141,31 @@ if {[llength $gate_pins]} {
     }
     set count [llength $gate_pins]
     set gate_net [trunk_buffer clk_trunk_gates [expr {$sum_x / $count}] [expr {$sum_y / $count}] $hub_net]
+
+    # Gates within one 100 um square share a clkbuf_16 on the feed. The builder's tree on the feed put two
+    # levels above each gate; a square holds 16 gates at most here, some 60 fF of clock pins.
+    set square [dbu 100]
+    set groups {}
     foreach iterm $gate_pins {
-        $iterm connect $gate_net
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend groups [list [expr {$x / $square}] [expr {$y / $square}]] $iterm
     }
-    lappend gated_nets $gate_net
+    set group 0
+    dict for {key members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        set group_net [trunk_buffer clk_trunk_gates_[incr group] [expr {$sum_x / $count}] \
+            [expr {$sum_y / $count}] $gate_net]
+        foreach iterm $members {
+            $iterm connect $group_net
+        }
+    }
 }
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -200,7 +221,7 @@ set branches {}
 foreach {net point} $tap_nets {
     dict set branches [$net getName] [branch_sinks $net]
 }
-foreach net [lrange $gated_nets 0 end-1] {
+foreach net $gated_nets {
     dict set branches [$net getName] [branch_sinks $net]
 }
 for {set round 1} {$round <= 6} {incr round} {

@@ -947,9 +947,9 @@ above and below the macros and the channel between them) to a tap for each macro
 row. The tree builder makes the trees below the taps and behind the clock gates, and the branches are then brought
 within 0.2 ns of one another at ss by one delay cell each at most (run 030). Each macro clock pin is driven by its
 port's clock gate beside the macro, which takes its clock from a buffer beside the nearest register leaf, one tree
-level above that leaf, so that the macro sees about a leaf's latency and its large clock pin loads no leaf of
-registers. The capture registers stay on the tree's leaves, up to 0.2 ns after their macro at ss (run 030; 0.3 ns
-with the earlier tree, run 023).
+level above that leaf, so that the macro comes at most about 0.4 ns after its capture registers at ss and its large
+clock pin loads no leaf of registers. Only ``u_map_hi`` has capture registers after its macro, by up to 0.2 ns at ss
+(run 030; 0.3 ns for several ports with the earlier tree, run 023).
 A leaf of its own for each read port brought them within 0.1 ns (runs 019 and 024) but broke the clock slew limit or
 the 0.7 ns skew over the strip (runs 020 and 024), so the tree stays as it is and hold repair pads the read-data nets
 where the model's rising-edge arc needs it.

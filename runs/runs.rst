@@ -321,10 +321,10 @@ the sign-off deck's.
    * - 030
      - 35,071
      - routed, sign-off clocks, slack and electrical
-     - +0.735
+     - +0.943
      - 0
-     - 0.089
+     - 0.100
      - 0
      - -
      - -
-     - clk from a trunk with taps per macro column and row: 838 clock buffers against 2,452, skew 0.61 ns at ss at global route against 0.43
+     - clk from a trunk with taps per macro column and row: 847 clock buffers against 2,452, nine levels against ten, skew 0.63 ns at ss at global route against 0.43

@@ -141,12 +141,15 @@ The trunk uses a third of the buffers, takes a level off the longest chain, draw
 power at ss and cures the slow edges at the macro gates, but skew and insertion both rise. Skew at ss stays
 within the 0.7 ns at global route with 0.075 ns to spare, and the latest sinks are the macro pins of the far
 ports, whose gates take their clock through a ``clkbuf_8``. Paths between a tap's registers and a gated branch
-share only the root and the hub, so the 5% derates reach about 2.5 ns of clock path on each side, and the
+share only the root and the hub, so the 5% derates reach 2.5 to 3 ns of clock path on each side, and the
 delay cells that balance the branches add to it. Setup between registers at ss loses about 0.4 ns at the tree
 and 0.24 ns at global route against the stock tree, and the routed layout still has +0.943 ns at ss at
 sign-off, above the +0.285 ns of release 1.2. The flow's worst setup at global route, +0.181 ns, is a
 path from ``scan_en`` into the APB bridge, which counts from the mean clk arrival and so pays the later
 insertion in full. The sign-off holds ``scan_en`` in both modes and does not time that path.
+
+A first version of the trunk, whose gate feed was a tree of the builder's, reached ten levels and +0.664 ns
+between registers at global route, and +0.735 ns of setup at ss at sign-off once routed.
 
 Not checked
 -----------
@@ -157,8 +160,6 @@ Not checked
 * The kit-update ECO and the eco variant's sign-off were not run. The slew on the update's rules is from our
   own extraction of the base layout.
 * Only the clocks, slack and electrical checks of the sign-off were run.
-* A first version of the trunk, whose gate feed was a tree of the builder's, reached ten levels, +0.664 ns
-  between registers at global route and, routed, +0.735 ns of setup at ss at sign-off.
 * Global route ends with more edges over the adjusted capacity, all with free tracks, and detailed route
   ended with no DRC fault.
 * The SRAM slack report was run at global route only, and it does not yet give the macro gates' enable setup

@@ -318,3 +318,13 @@ the sign-off deck's.
      - 0
      - 51.9%, 74.9%
      - release 1.2: chip selects held off in test mode by 33 spare cells, wires and vias only, on the kit-update layout; fresh clone, make signoff and signoff --release on all three variants
+   * - 030
+     - 35,071
+     - routed, sign-off clocks, slack and electrical
+     - +0.943
+     - 0
+     - 0.100
+     - 0
+     - -
+     - -
+     - clk from a trunk with taps per macro column and row: 847 clock buffers against 2,452, nine levels against ten, skew 0.63 ns at ss at global route against 0.43

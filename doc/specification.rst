@@ -902,14 +902,19 @@ on a grid:
 * points on a macro left out, and in the bay the middle row only.
 
 The bay stood at 74.8% after placement in release 1.0 against the floorplan check's bound of 75%, so the bay holds
-five groups only, the four port-1 groups of the queues and the grid's middle, 438 um2 or 0.07% of the bay. It ends
-at 74.9% after placement. The bound stays at 75% until a routing run derives it again. The channels hold the rest,
-and none passes its own bound (the column channel goes from 4.9% to 6.6%, the east channel from 14.5% to 15.8%).
+five groups only, the four port-1 groups of the queues and the grid's middle, 438 um2 or 0.07% of the bay. The
+bound stays at 75% until a routing run derives it again. The channels hold the rest.
 
-The groups are put in after detailed placement, with every other cell locked, so that only they move into free
-sites, and are then fixed. The floorplan check counts the groups and their cells from detailed placement on, and
-fails on a missing group, a cell too few or too many, an input that is not on its group's tie cell, an output in
-use or a face group too far from its chip select. Two bad inputs in ``tests/cases`` check that it does.
+The groups are put in at global route, after the last repair there and before the decaps, with every other cell
+locked, so that only they move into free sites, and are then fixed. Up to release 1.2 they went in after detailed
+placement, and the clock tree builder and the repairs then saw them: the tree came out with 2,726 buffers and 218 ps
+of skew where release 1.0 had 2,496 and 124 ps, and setup at ss fell by about 0.2 ns (run 028). Put in after the
+repairs, they change neither the tree nor any repair, and the decaps still take the free sites around them before
+detailed routing. The floorplan check fails on any spare cell before global route, and from global route on counts
+the groups and their cells, and fails on a missing group, a cell too few or too many, an input that is not on its
+group's tie cell, an output in use or a face group too far from its chip select. Three bad inputs in
+``tests/cases`` check that it does: one puts the groups in at detailed placement, and two break a group of the
+global-route stage. CI builds the flow through global route to run them.
 
 Timing budgets
 ==============

@@ -506,6 +506,94 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        layout revision.
      - the release record of run 028, section Setup since 1.0
 
+   * - 63
+     - Leaves sized to the 150 ps clock-pin slew at tt on the kit's rules fail on the eco variant, which is signed
+       off on the update's rules (12% more wire capacitance) against the same limit and whose ECO resizes no clock
+       cell. A ``clkbuf_8`` leaf at 148 ps and 80 fF comes to about 158 ps. ``sdlclkp_1`` at a macro clock pin (6.9 fF
+       of a 14 fF budget at tt) leaves about 7 fF for wire.
+     - serious
+     - The tree builder sizes the leaves for 0.19 ns at ss, about 0.13 ns at tt, and the tree report reads every
+       clock pin at tt on both rule sets. Every clock gate is taken at ``sdlclkp_4``, and each macro's gate stands at
+       its pin with a wire of a few microns, fed by a ``clkbuf_8`` beside the nearest register leaf.
+     - the sign-off's clocks check on the eco variant, the tree report of run 030, and the macro clock pins read on
+       the eco variant's extraction in run 031
+   * - 64
+     - Put in after the routed repair, the spares would break spacing to the wires as decaps do. Moved off detailed
+       placement, the floorplan check's spare cases find no group (one errors, the other passes for the wrong reason)
+       and the check fails on a clean build.
+     - minor
+     - The spares go in at global route after its last repair and before the decaps. The spare check and both bad
+       inputs run on that stage, a third bad input puts the groups in at detailed placement, and CI builds through
+       the tree and global route.
+     - ``make ci-cases`` in CI and ``make check-floorplan`` in ``make signoff``, run 032
+   * - 65
+     - The final netlist is flat and only registers keep hierarchical names, so a sum of the sign-off's instance
+       power by name cannot put combinational, repair, clock and hold cells into a unit.
+     - minor
+     - The breakdown puts each unnamed cell into the unit of the registers in its fan-in and fan-out cones, by
+       majority, and a clock cell into the unit of its sinks where they are of one unit. It prints the share that it
+       could not place (0.000 mW in every run so far).
+     - run 029 and the release record of run 032
+   * - 66
+     - With the power goal and the workload in the locked limits, release 1.2's commit fails the lock check and the
+       goal when signed off against the new lock, though the chip has that database.
+     - minor
+     - Release 1.2's sign-off is its run 028 record. Its commit builds as before, and a sign-off of it against the
+       new lock serves comparison only. The README says so.
+     - the README's releases section
+   * - 67
+     - The reason given for the macro gate's enable timing was wrong. The gate's enable setup at ss is 0.41 to 1.46
+       ns and its clock pin about 0.33 ns ahead of the macro's, so the enable check is 0.43 to 1.5 ns tighter than
+       the chip select's. At ff the gate adds 0.035 to 0.05 ns to the macro clock (input hold +0.103 ns could fall
+       to about +0.05 ns before repair), at ss about 0.12 ns.
+     - minor
+     - The SRAM slack report gives each gate's enable setup and hold beside its chip select, and input hold at the
+       macro pins per port at ff. A port whose clock pin no gate drives fails it.
+     - the SRAM slack reports of run 032
+   * - 68
+     - The ECO's legalizer takes locked cells as plain obstacles, and put two hold cells that had grown into
+       ``clkdlybuf4s25_1`` against a tie cell, so the ECO stopped on its placement check (padding).
+     - minor
+     - While the grown cells move, a blockage one site wide stands on each side of every locked tie cell.
+     - the ECO of run 031 and of the release, run 032
+   * - 69
+     - The router's antenna repair placed a load cell against a spare group's tie cell at ``u_map_lo``'s ``web0``,
+       which only the ECO's placement check saw.
+     - minor
+     - The detailed-route stage sets the tie cells' padding before routing and checks the placement after it.
+     - the detailed-route stage of run 031 and run 032
+   * - 70
+     - The floorplan check reads its stage from the database's file name, so a spare case built from global route
+       and saved under the case's name was judged as a placed design and failed on "spare cells before global
+       route", not on the fault that it carries.
+     - minor
+     - A case names its stage, the copy's file name starts with it, and each case expects its exact message.
+     - ``make ci-cases``
+   * - 71
+     - The clock trunk shares only the root and the hub between branches, so the 5% derates reach 2.5 to 3 ns of
+       separate clock path. Register-to-register setup at ss loses about 0.4 ns at the tree and 0.24 ns at global
+       route against the stock tree, and skew at ss at global route is 0.625 ns against the 0.7 ns limit. The macro
+       clock pins are the latest sinks, up to 0.38 ns after their capture registers.
+     - minor
+     - Kept: setup at ss after routing stays near +1.0 ns on both variants against release 1.2's +0.285 ns, and the
+       sign-off's skew is about 0.5 ns. The margins are in the release record.
+     - the sign-off's clocks and slack checks, runs 031 and 032
+   * - 72
+     - The gate-level test-mode simulation's bad input bypasses one chip select (``u_queue0`` port 0) only, and the
+       four-state RTL run writes the queues but reads neither them nor the map, so the read-port holds are seen only
+       by the gate-level run and not by a bad input of their own.
+     - minor
+     - None in release 1.3. The gate-level run reads all twelve pins on both final netlists.
+     - ``make test-mode-sim`` and ``make late-cases``, run 032
+   * - 73
+     - The legalizer also takes locked tie cells as plain obstacles in the antenna stage, where the diodes move with
+       every other cell locked. A trial of the clock trunk on the earlier placement stopped there on a diode against
+       a tie cell.
+     - minor
+     - None in release 1.3, whose antenna stage places its diodes clear of the tie cells. The blockage of row 68
+       would serve there too.
+     - the antenna stage of run 032
+
 Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
 plan, which was given the statement of work and the specification. Rows 28 to 33 come from a second review of the
 plan, which worked cases by reading it and the statement of work. Rows 34 to 37 come from a review of the change that
@@ -517,4 +605,6 @@ revision, read against the statement of work, the plan, the released flow, its c
 statement of work, the plan, the released RTL, constraints, sign-off configuration and the run record of release 1.1,
 and it supersedes row 48: the requirements keep an ECO's RTL change as a patch on a copy, and the sign-off compares
 the final netlist with the resynthesised patched RTL, so ``test_mode`` is compared, not held. Rows 58 to 62 were
-found while release 1.2 was built.
+found while release 1.2 was built. Rows 63 to 67 come from a review of the planned layout revision 1.3, read
+against the statement of work, the plan, the released RTL, flow, constraints, sign-off configuration, the run record
+of release 1.2 and the kit's Liberty views. Rows 68 to 73 were found while revision 1.3 was built.

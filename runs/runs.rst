@@ -318,6 +318,16 @@ the sign-off deck's.
      - 0
      - 51.9%, 74.9%
      - release 1.2: chip selects held off in test mode by 33 spare cells, wires and vias only, on the kit-update layout; fresh clone, make signoff and signoff --release on all three variants
+   * - 029
+     - 35,288
+     - sign-off power of release 1.2
+     -
+     -
+     -
+     -
+     -
+     -
+     - power breakdown of release 1.2 by group and unit: 95.85 mW, 61.8 mW of it in the macros (23.8 mW their clock-pin energy), 10.7 mW clock network
    * - 030
      - 35,071
      - routed, sign-off clocks, slack and electrical
@@ -328,3 +338,13 @@ the sign-off deck's.
      - -
      - -
      - clk from a trunk with taps per macro column and row: 847 clock buffers against 2,452, nine levels against ten, skew 0.63 ns at ss at global route against 0.43
+   * - 031
+     - 35,065
+     - routed, sign-off on layout A and parts on B
+     - +1.097
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - -
+     - revision 1.3: SRAM port clock gates, spares at global route; 76.84 mW (stock tree) and 76.35 mW (trunk) on the base variant, 77.25 mW on eco, against 95.85 mW

@@ -112,3 +112,18 @@ and on the equivalence of its netlist with the patched RTL. Its figures are in t
 The RTL now carries the hold, so the frozen design and its kit-update ECO both get it from synthesis, and the metal
 variant has left ``make signoff`` together with its ECO script, spare list and patch. The spares stay in the layout,
 unused and with their inputs tied, for the next metal-only change.
+
+Layout revision 1.3
+===================
+
+Release 1.3 changes the frozen design under the ECO: each SRAM port's clock goes through a clock gate, the clock
+tree is a trunk laid out from the floorplan, and the spares go in at global route. The ECO runs unchanged on it
+and replaces 309 banned instances (257 of them delay cells of the hold padding), moves 86 of the hold cells and four
+hit-input port buffers that grew into ``clkdlybuf4s25_1`` or ``clkdlybuf4s50_1``, and takes out 651 of the 40,981
+decaps. The ``[frozen]`` exception of ``signoff/eco.toml`` names ``hold*`` and ``input*`` with those counts. It
+resizes no clock cell, so the tree's leaves were sized for the update's rules before the ECO (the Lomnica-CLU
+specification, section Timing budgets).
+
+The legalizer takes a locked cell as a plain obstacle, so it could put a grown cell against a locked tie cell and
+break the tie cell's padding, which the ECO's placement check then refused. While the grown cells move, the ECO keeps
+a one-site blockage on each side of every locked tie cell.

@@ -45,8 +45,11 @@ while {[llength $frontier]} {
             set master [[$inst getMaster] getName]
             if {[regexp {__(clk)?(buf|inv|dlybuf4s[0-9]+)_[0-9]+$} $master]} {
                 dict incr cells $master
-                set output [expr {[string match *inv* $master] ? "Y" : "X"}]
-                lappend next [[$inst findITerm $output] getNet] [expr {$depth + 1}]
+                set output [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                # A dummy load that the tree builder left has no output net.
+                if {$output ne "NULL"} {
+                    lappend next $output [expr {$depth + 1}]
+                }
             } elseif {[string match *dlclkp* $master]} {
                 dict incr cells $master
                 incr gates

@@ -39,10 +39,16 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def scripts/merge_gds.py
 # timing views of the ECO database, on its own parasitics and the updated layer estimates
 $(call timing_views,$(ECO_DIR),$(KIT_UPDATE_DIR)/layer_rc.tcl)
 
+# picture of the ECO's routed block, the database that the chip takes
+$(ECO_DIR)/6_final.png: $(ECO_DIR)/6_final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=1200 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl \
+	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
 kit-update: $(addprefix $(KIT_UPDATE_DIR)/,$(KIT_UPDATE_FILES))
 eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
+eco-picture: $(ECO_DIR)/6_final.png
 
-.PHONY: kit-update eco handoff handoff-sdc-fault
+.PHONY: kit-update eco eco-picture handoff handoff-sdc-fault
 
 # hand-off views for the chip
 # The chip takes the kit-update ECO's database, so every view comes from it, named by corner as the kit

@@ -131,10 +131,16 @@ power-breakdown-fault: scripts/power_breakdown.py
 .PHONY: signoff own-checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+# The two variants are signed off side by side, seven cores each.
+SIGNOFF_CORES ?= 7
 signoff: $(RUN_DIR)/6_final.gds eco handoff $(SRAM_MODEL_LIBS)
-	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/base
-	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml -D variant=eco $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
+	$(MAKE) -j2 signoff-base signoff-eco
 	$(MAKE) own-checks
+
+.PHONY: signoff-base signoff-eco
+signoff-base signoff-eco: signoff-%:
+	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml -D variant=$* -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/$* > $(BUILD)/signoff_$*.log 2>&1; status=$$?; cat $(BUILD)/signoff_$*.log; exit $$status
 
 own-checks:
 	$(MAKE) clock-skew SKEW_STAGE=6_final

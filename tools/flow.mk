@@ -22,9 +22,7 @@ KIT_DIR := $(BUILD)/kit
 
 export DESIGN PLATFORM_DIR RUN_DIR REPORT_DIR
 export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
-# The layout reads a copy of the cell LEF that declares a cut which the kit's LEF leaves out (scripts/cell_lef.py).
-SC_LEF_KIT := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-export SC_LEF := $(KIT_DIR)/sky130_fd_sc_hd_merged.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export LIB_SLOW := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 # The layout reads the SRAM timing model (flow copy); synthesis and the equivalence reference take the
@@ -74,7 +72,7 @@ $(KIT_DIR)/%.flow.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib scripts/sram_timing_mod
 	python3 scripts/sram_timing_model.py $< $@ --drop-pin-limits
 
 # synthesis
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(LIB_SLOW) $(SRAM_CELL_LIBS) $(SRAM_LEFS) $(SC_LEF)
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(LIB_SLOW) $(SRAM_CELL_LIBS) $(SRAM_LEFS)
 $(eval $(call stamp_rule,1_synth,$(SYNTH_INPUTS),$(RTL_FILES)))
 
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp
@@ -86,11 +84,7 @@ $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp
 
 # layout stages
 # $(call layout_stage,STAGE,SCRIPT,PREVIOUS,SETTINGS,MORE_INPUTS)
-LAYOUT_COMMON := flow/load.tcl constraints/func.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(LIB_SLOW) $(SC_LEF)
-
-$(SC_LEF): $(SC_LEF_KIT) scripts/cell_lef.py
-	@mkdir -p $(@D)
-	python3 scripts/cell_lef.py $< $@
+LAYOUT_COMMON := flow/load.tcl constraints/func.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(LIB_SLOW)
 define layout_stage
 $(eval $(call stamp_rule,$(1),$(RUN_DIR)/$(3) flow/$(2).tcl $(LAYOUT_COMMON) $(5),$(4)))
 $(RUN_DIR)/$(1).odb: $(RUN_DIR)/$(1).stamp

@@ -116,13 +116,12 @@ unused and with their inputs tied, for the next metal-only change.
 Layout revision 1.3
 ===================
 
-Release 1.3 changes the frozen design under the ECO: each SRAM port's clock goes through a clock gate, the clock
-tree is a trunk laid out from the floorplan, and the spares go in at global route. The ECO runs unchanged on it
-and replaces 309 banned instances (257 of them delay cells of the hold padding), moves 86 of the hold cells and four
-hit-input port buffers that grew into ``clkdlybuf4s25_1`` or ``clkdlybuf4s50_1``, and takes out 651 of the 40,981
-decaps. The ``[frozen]`` exception of ``signoff/eco.toml`` names ``hold*`` and ``input*`` with those counts. It
-resizes no clock cell, so the tree's leaves were sized for the update's rules before the ECO (the Lomnica-CLU
-specification, section Timing budgets).
+Release 1.3 changes the frozen design under the ECO: each SRAM port's clock goes through a clock gate, and the
+spares go in at global route. The ECO runs unchanged on it and replaces 223 banned instances (173 of them delay
+cells of the hold padding), moves 57 of the hold cells, 26 hit-input port buffers and 4 setup repair buffers that
+grew from delay cells into ``clkdlybuf4s25_1`` or ``clkdlybuf4s50_1``, and takes out 230 of the 40,538 decaps. The
+``[frozen]`` exception of ``signoff/eco.toml`` names ``hold*``, ``input*`` and ``rebuffer*`` with those counts. It
+resizes no clock cell.
 
 The legalizer takes a locked cell as a plain obstacle, so it could put a grown cell against a locked tie cell and
 break the tie cell's padding, which the ECO's placement check then refused. While the grown cells move, the ECO keeps

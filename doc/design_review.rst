@@ -512,11 +512,10 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        cell. A ``clkbuf_8`` leaf at 148 ps and 80 fF comes to about 158 ps. ``sdlclkp_1`` at a macro clock pin (6.9 fF
        of a 14 fF budget at tt) leaves about 7 fF for wire.
      - serious
-     - The tree builder sizes the leaves for 0.19 ns at ss, about 0.13 ns at tt, and the tree report reads every
-       clock pin at tt on both rule sets. Every clock gate is taken at ``sdlclkp_4``, and each macro's gate stands at
-       its pin with a wire of a few microns, fed by a ``clkbuf_8`` beside the nearest register leaf.
-     - the sign-off's clocks check on the eco variant, the tree report of run 030, and the macro clock pins read on
-       the eco variant's extraction in run 031
+     - The macro gates are ``sdlclkp_2`` beside their pins. The builder's leaves stay at 50 um across and are held
+       to about 135 ps at tt on the kit's rules, and the tree report and the eco variant's sign-off read them on the
+       update's rules: 121 ps at the worst register clock pin and 139 ps at the worst macro clock pin at tt.
+     - the sign-off's clocks check on the eco variant and the tree report at tt on both rule sets, run 032
    * - 64
      - Put in after the routed repair, the spares would break spacing to the wires as decaps do. Moved off detailed
        placement, the floorplan check's spare cases find no group (one errors, the other passes for the wrong reason)
@@ -570,14 +569,14 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
      - A case names its stage, the copy's file name starts with it, and each case expects its exact message.
      - ``make ci-cases``
    * - 71
-     - The clock trunk shares only the root and the hub between branches, so the 5% derates reach 2.5 to 3 ns of
-       separate clock path. Register-to-register setup at ss loses about 0.4 ns at the tree and 0.24 ns at global
-       route against the stock tree, and skew at ss at global route is 0.625 ns against the 0.7 ns limit. The macro
-       clock pins are the latest sinks, up to 0.38 ns after their capture registers.
-     - minor
-     - Kept: setup at ss after routing stays near +1.0 ns on both variants against release 1.2's +0.285 ns, and the
-       sign-off's skew is about 0.5 ns. The margins are in the release record.
-     - the sign-off's clocks and slack checks, runs 031 and 032
+     - The clock trunk of run 030 met timing, clocks and electrical on both variants, but the first release run's
+       DRC failed on ct.1_b: the router laid its li1 to met1 via on two set flops' ``SET_B`` 0.13 um beside a cut
+       that the cells' GDS has and the kit's LEF leaves out, and the two cuts merged into one 0.30 um long. A copy
+       of the LEF that declared that cut made it worse, with 13 such merges on other pins of the set flops.
+     - serious
+     - Release 1.3 keeps the builder's tree, whose routing on the same placement is clean. The trunk stays in the
+       history and needs either a router that sees the cells' cuts or a repair of such vias after routing.
+     - the DRC of the first release run, and the sign-off's DRC of run 032
    * - 72
      - The gate-level test-mode simulation's bad input bypasses one chip select (``u_queue0`` port 0) only, and the
        four-state RTL run writes the queues but reads neither them nor the map, so the read-port holds are seen only
@@ -594,6 +593,16 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        would serve there too.
      - the antenna stage of run 032
 
+   * - 74
+     - The clock gates hang on the tree as sinks, so their own clock pins see slower edges than a register's: the
+       SRAM port gates, fed through up to 180 um of wire from a leaf's feed, up to 0.23 ns at tt on the kit update's
+       extraction, and the register groups' gates up to about 0.26 ns by the tree report. The sign-off's 150 ps bar
+       reads the registers' clock pins only.
+     - minor
+     - None in release 1.3. The trunk fed each macro gate from a buffer beside the leaf (0.12 ns), and a later
+       revision can do the same for the builder's tree.
+     - the tree report and the timing of the eco variant's extraction, run 032
+
 Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
 plan, which was given the statement of work and the specification. Rows 28 to 33 come from a second review of the
 plan, which worked cases by reading it and the statement of work. Rows 34 to 37 come from a review of the change that
@@ -607,4 +616,4 @@ and it supersedes row 48: the requirements keep an ECO's RTL change as a patch o
 the final netlist with the resynthesised patched RTL, so ``test_mode`` is compared, not held. Rows 58 to 62 were
 found while release 1.2 was built. Rows 63 to 67 come from a review of the planned layout revision 1.3, read
 against the statement of work, the plan, the released RTL, flow, constraints, sign-off configuration, the run record
-of release 1.2 and the kit's Liberty views. Rows 68 to 73 were found while revision 1.3 was built.
+of release 1.2 and the kit's Liberty views. Rows 68 to 74 were found while revision 1.3 was built.

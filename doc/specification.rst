@@ -964,18 +964,30 @@ leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's 
      - WNS after placement at the slow corner no worse than -0.6 ns, closed by repair after the clock tree and
        routing.
 
-The clock tree starts at the ``clk`` pin at the bay centre. The farthest sinks are the maps, about 1,500 um west. A
-trunk runs from a root beside the pin to a hub in the middle of the bay, and from there along three rows (the strips
-above and below the macros and the channel between them) to a tap for each macro column and for the bay in each
-row. The tree builder makes the trees below the taps and behind the clock gates, and the branches are then brought
-within 0.2 ns of one another at ss by one delay cell each at most (run 030). Each macro clock pin is driven by its
-port's clock gate beside the macro, which takes its clock from a buffer beside the nearest register leaf, one tree
-level above that leaf, so that the macro comes at most about 0.4 ns after its capture registers at ss and its large
-clock pin loads no leaf of registers. Only ``u_map_hi`` has capture registers after its macro, by up to 0.2 ns at ss
-(run 030; 0.3 ns for several ports with the earlier tree, run 023).
-A leaf of its own for each read port brought them within 0.1 ns (runs 019 and 024) but broke the clock slew limit or
-the 0.7 ns skew over the strip (runs 020 and 024), so the tree stays as it is and hold repair pads the read-data nets
-where the model's rising-edge arc needs it.
+The clock tree starts at the ``clk`` pin at the bay centre. The farthest sinks are the maps, about 1,500 um west, and
+the tree builder balances the tree across the strip under its skew bound, with leaves of at most 50 um across. It
+works on the placement without spares, which go in at global route. Each macro clock pin is driven by its port's
+clock gate, which stands beside the macro in place of the clock buffer of earlier releases and is fed from the net
+that feeds the nearest leaf, so that the macro's large clock pin loads no leaf of registers. The capture registers
+stay on the tree's leaves, up to 0.3 ns after their macro at ss (run 023). A leaf of its own for each read port
+brought them within 0.1 ns (runs 019 and 024) but broke the clock slew limit or the 0.7 ns skew over the strip (runs
+020 and 024), so the tree stays as it is and hold repair pads the read-data nets where the model's rising-edge arc
+needs it.
+
+The leaves were sized for the kit's rules, and the kit-update ECO resizes no clock cell, so they are read again on
+the update's rules: on the ECO's extraction the worst register clock pin is at 121 ps at tt and the worst macro clock
+pin at 139 ps, within the 150 ps. The clock gates' own clock pins are slower: the SRAM port gates take their clock
+through up to 180 um of wire from the leaf feed and see up to 0.23 ns at tt there, and the register groups' gates,
+which the builder treats as sinks, up to about 0.26 ns by the tree report's estimate (run 032). The 150 ps bar of
+the sign-off bounds the registers' clock pins, and the gates are within the 0.75 ns of every other pin.
+
+A trunk laid out from the floorplan was built as well (run 030): a root beside the pin, a hub in the middle of the
+bay, a row hub for each of the strips above and below the macros and the channel between them, a tap for each macro
+column and the bay in each row, leaves sized by slew, and each macro gate fed by a buffer beside the nearest leaf. It
+had a third of the buffers and a level less, saved 0.38 mW and met timing, clocks and electrical on both variants,
+but its routing laid the router's own via partly over a cut inside two set flops that the kit's LEF does not
+declare, which broke ct.1_b in the DRC of the first release run. Release 1.3 keeps the builder's tree, and the trunk
+is left for a later revision with that fault to solve (run 032).
 
 The macros' Liberty sets a 0.04 ns transition limit on their address and mask pins, which no cell of the kit can drive.
 The constraints hold every net to 0.75 ns instead, with the reason written beside the setting.
@@ -1027,6 +1039,37 @@ record of run 028.
 
 The RTL now carries the hold itself, so both variants get it from synthesis and the metal-only variant has left the
 sign-off. The spares stay in the layout unused, with their inputs tied, for the next metal-only change.
+
+Release 1.3: power recovery
+===========================
+
+The calorimeter carries 24 of these blocks, so each milliwatt is paid 24 times in supply and cooling. Release 1.2
+drew 95.85 mW at ss on the workload run, and release 1.3 brings the sign-off's figure to 76.84 mW on the frozen
+design and 77.74 mW on its kit-update ECO (run 032), against a goal of 86.0 mW, with every other limit still met
+and setup at ss better than release 1.2's.
+
+We measured first. ``scripts/power_breakdown.py`` sums the sign-off's power of each instance by group (clock
+network, registers, combinational logic, macros) and by unit. The final netlist is flat and only registers keep
+their hierarchical names, so every other cell takes the unit of the registers in its fan-in and fan-out cones, by
+majority, and a clock cell the unit of its sinks where they are of one unit. The script prints the share that it
+could not place, which has been zero so far. On release 1.2 (run 029) the macros took 61.8 mW, 38.0 mW of it the
+fixed allowance of the six macros and 23.7 mW their clock pins, the clock network 10.7 mW, the registers 15.3 mW
+and the combinational logic 8.1 mW. Each change below answers a line of that breakdown.
+
+* SRAM port clock gates (section Memories). All twelve macro clock pins toggled in every cycle, and the macros'
+  Liberty charges the same energy for every edge. With the gates, the macros' Liberty part falls from 23.8 mW to
+  6.8 mW. A real macro spends less on a deselected edge than on a selected one, so this saving is an estimate on a
+  pessimistic model, and the real one is smaller.
+* Spares at global route (section Spare cells). The tree builder no longer sees them, so the tree and the repairs
+  come out as they do without spares: 2,433 clock buffers and 9 levels where release 1.2 had 2,739 and 12, a
+  fourth of the hold cells, the clock network's power from 10.7 mW to 9.4 mW, and setup at ss back above +1 ns.
+* A clock trunk laid out from the floorplan (section Timing budgets) saved another 0.38 mW with a third of the
+  buffers, but is not in this release, because its routing broke a DRC rule inside two set flops (run 032).
+
+Two further savings were weighed. Sizing down cells on paths with slack saved 0.007 mW and was left out, because
+the repair buffers that carry most of the combinational power sit on long nets. Clock gates for register groups
+that load in few cycles (the splitter, the register file and the link inputs, some 2 mW together) need their
+registers regrouped by enable in the RTL, and are left for a later revision (run 031).
 
 Verification
 ============

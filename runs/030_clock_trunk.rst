@@ -164,3 +164,10 @@ Not checked
   ended with no DRC fault.
 * The SRAM slack report was run at global route only, and it does not yet give the macro gates' enable setup
   port by port.
+
+Not released
+------------
+
+The trunk went into the first release run of 1.3, whose DRC failed on ct.1_b at two set flops: the router's via on
+``SET_B`` lay 0.13 um beside a cut that the cells' GDS has and the kit's LEF leaves out (design review, row 71).
+Release 1.3 keeps the builder's tree (run 032).

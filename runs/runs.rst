@@ -348,3 +348,13 @@ the sign-off deck's.
      - 0
      - -
      - revision 1.3: SRAM port clock gates, spares at global route; 76.84 mW (stock tree) and 76.35 mW (trunk) on the base variant, 77.25 mW on eco, against 95.85 mW
+   * - 032
+     - 35,065
+     - release run, eco and base
+     - +0.920
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 50.9%, 72.2%
+     - release 1.3: SRAM port clock gates, spares at global route, the builder's tree; 77.74 / 76.84 mW against 95.85 mW; fresh clone, make signoff and signoff --release on both variants

@@ -1,7 +1,15 @@
 # Lomnica-CLU, functional mode
 
-# core clock, 80 MHz
-create_clock -name clk -period 12.5 [get_ports clk]
+# The core clock's period is a variable, so that one SDC serves both speed grades: 12.5 ns (80 MHz) unless
+# CLK_PERIOD gives another, as the 100 MHz grade does with 10.0.
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+    set clk_period $::env(CLK_PERIOD)
+} else {
+    set clk_period 12.5
+}
+
+# core clock, 80 or 100 MHz
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.4 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -91,7 +99,8 @@ set_false_path -hold -from [get_ports presetn]
 
 # clk and pclk crossings
 # The APB handshake crosses with held words and two-flop synchronisers on the request and the acknowledge,
-# so the words only need to settle within one core cycle. Hold across the crossing is meaningless.
+# so the words are taken two core cycles after the request at the earliest. The bound is 12.5 ns in both
+# speed grades, which is within those two cycles at 100 MHz. Hold across the crossing is meaningless.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The response word and the core-ready flag are held while the acknowledge is high and are sampled through

@@ -1,7 +1,15 @@
 # Lomnica-CLU, scan enable switching between shift and capture
 
-# core clock, capture at 80 MHz
-create_clock -name clk -period 12.5 [get_ports clk]
+# The core clock's period is a variable, so that one SDC serves both speed grades: 12.5 ns (80 MHz) unless
+# CLK_PERIOD gives another, as the 100 MHz grade does with 10.0.
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+    set clk_period $::env(CLK_PERIOD)
+} else {
+    set clk_period 12.5
+}
+
+# core clock, capture at 80 or 100 MHz
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.4 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

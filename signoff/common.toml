@@ -1,13 +1,7 @@
-# Settings that every variant of lomnica_clu shares: modes, macros, ports, scan, crossings and supplies
+# Settings that every variant and speed grade of lomnica_clu shares: macros, ports, scan, crossings and supplies
 
-# functional and scan shift modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# The modes are each speed grade's own (signoff/lomnica_clu.toml, signoff/lomnica_clu_100.toml); the functional
+# mode's name is the variable func, which names it in the entries below.
 
 # kit macros
 # The layout reads run-time copies of the SRAM LEFs that give each input pin an antenna gate area, which
@@ -30,51 +24,51 @@ lib = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.model.lib"
 # clock, reset and test ports need only their driver and load.
 [[timing.port]]
 name = "scan_in*"
-modes = ["func", "shift"]
+modes = ["$func", "shift"]
 input_ns = [0.0, 5.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func", "shift"]
+modes = ["$func", "shift"]
 output_ns = [0.0, 5.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "clk"
-modes = ["func", "shift"]
+modes = ["$func", "shift"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "pclk"
-modes = ["func", "shift"]
+modes = ["$func", "shift"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func", "shift"]
+modes = ["$func", "shift"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "presetn"
-modes = ["func", "shift"]
+modes = ["$func", "shift"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "test_mode"
-modes = ["func", "shift"]
+modes = ["$func", "shift"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "scan_en"
-modes = ["func", "shift"]
+modes = ["$func", "shift"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
@@ -148,13 +142,13 @@ reason = "held by the register file while acknowledge is high and taken only aft
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["$func"]
 reason = "clk reset, sampled for both edges by the two-flop synchroniser u_clk_reset, so that no macro pin moves between clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-modes = ["func"]
+modes = ["$func"]
 reason = "pclk reset, asserted asynchronously and released through u_pclk_reset"
 
 # APB bits that no register holds

@@ -31,6 +31,8 @@ export SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro).flow.lib)
 SRAM_CELL_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro)_TT_1p8V_25C.lib)
 SRAM_MODEL_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro).model.lib)
 export SDC_FILE := $(abspath constraints/func.sdc)
+# The layout is closed at the 100 MHz grade's period, which the SDC reads; each sign-off mode sets its own.
+export CLK_PERIOD ?= 10.0
 export SIGNOFF_SDC_DIR := /opt/signoff
 # The layout leaves scan_en free in the functional SDC (see there).
 export SDC_TEST_FREE := 1
@@ -50,7 +52,7 @@ comma := ,
 define stamp_rule
 $(RUN_DIR)/$(1).stamp: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ cat $(2) | sha256sum ; echo '$(3)' ; } > $$@.new
+	@{ cat $(2) | sha256sum ; echo '$(3) period=$(CLK_PERIOD)' ; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) changed"; fi
 endef
 

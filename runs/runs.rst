@@ -358,3 +358,13 @@ the sign-off deck's.
      - 0
      - 50.9%, 72.2%
      - release 1.3: SRAM port clock gates, spares at global route, the builder's tree; 77.74 / 76.84 mW against 95.85 mW; fresh clone, make signoff and signoff --release on both variants
+   * - 033
+     - 35,065
+     - release 1.3 timed at 10 ns, eco and base
+     - -1.484
+     - -502.3
+     - 0.100
+     - 0
+     - 0
+     - 50.9%, 72.2%
+     - the 100 MHz grade on release 1.3's layouts: 797 (base) and 1,176 (eco) failing endpoints, by class row loop, map port 0, reset recovery, other registers and ports

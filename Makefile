@@ -98,6 +98,29 @@ compare-lef-fault:
 	        echo "compare-lef-fault: caught"; \
 	    else echo "compare-lef-fault: not caught (exit $$status)"; exit 1; fi
 
+# cell LEF with the contact cuts that the kit's LEF leaves out, as obstructions
+# It covers every cell of the kit rather than those of a netlist, since the layout adds cells that synthesis
+# never writes (scan flops, clock buffers, delay, fill and tie cells, spares and diodes), and synthesis reads
+# the cell LEF too.
+CELL_CUTS = $(PYTHON_EXE) scripts/cell_cuts.py --lef $(KIT_CELL_LEF) --gds $(CELL_GDS) --tech-lef $(TECH_LEF) \
+    --tech $(KLAYOUT_TECH)
+.PHONY: cell-cuts cell-cuts-fault
+
+cell-cuts: $(SC_LEF)
+$(SC_LEF): $(KIT_CELL_LEF) $(CELL_GDS) $(TECH_LEF) $(KLAYOUT_TECH) scripts/cell_cuts.py
+	@mkdir -p $(@D)
+	$(CELL_CUTS) --all --out $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@tail -1 $@.log
+
+# bad input for the cut list: a cell of the kit's LEF that has no layout must stop it
+cell-cuts-fault: scripts/cell_cuts.py
+	@mkdir -p $(BUILD)
+	@if $(CELL_CUTS) --cell sky130_fd_sc_hd__dfrtp_1 --cell sky130_ef_sc_hd__fakediode_2 \
+	    > $(BUILD)/cell_cuts_fault.log 2>&1; then echo "cell-cuts-fault: not caught (exit 0)"; exit 1; fi
+	@cat $(BUILD)/cell_cuts_fault.log
+	@grep -q "fakediode_2 is missing from the GDS" $(BUILD)/cell_cuts_fault.log \
+	    && echo "cell-cuts-fault: caught" || { echo "cell-cuts-fault: failed for another reason"; exit 1; }
+
 # power by group and unit, from a sign-off run's power report and the variant's final netlist, e.g.
 # make power-breakdown POWER_VARIANT=eco after make signoff
 POWER_VARIANT ?= base

@@ -22,7 +22,10 @@ KIT_DIR := $(BUILD)/kit
 
 export DESIGN PLATFORM_DIR RUN_DIR REPORT_DIR
 export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
-export SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+# Every stage reads a run-time copy of the kit's cell LEF that declares the contact cuts of the cell layouts
+# which the kit's LEF leaves out (scripts/cell_cuts.py, rule in the Makefile).
+KIT_CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export SC_LEF := $(BUILD)/kit/sky130_fd_sc_hd_cuts.lef
 export LIB_SLOW := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 # The layout reads the SRAM timing model (flow copy); synthesis and the equivalence reference take the
@@ -74,7 +77,7 @@ $(KIT_DIR)/%.flow.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib scripts/sram_timing_mod
 	python3 scripts/sram_timing_model.py $< $@ --drop-pin-limits
 
 # synthesis
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(LIB_SLOW) $(SRAM_CELL_LIBS) $(SRAM_LEFS)
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(LIB_SLOW) $(SRAM_CELL_LIBS) $(SRAM_LEFS) $(SC_LEF)
 $(eval $(call stamp_rule,1_synth,$(SYNTH_INPUTS),$(RTL_FILES)))
 
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp
@@ -86,7 +89,7 @@ $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp
 
 # layout stages
 # $(call layout_stage,STAGE,SCRIPT,PREVIOUS,SETTINGS,MORE_INPUTS)
-LAYOUT_COMMON := flow/load.tcl constraints/func.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(LIB_SLOW)
+LAYOUT_COMMON := flow/load.tcl constraints/func.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(LIB_SLOW) $(SC_LEF)
 define layout_stage
 $(eval $(call stamp_rule,$(1),$(RUN_DIR)/$(3) flow/$(2).tcl $(LAYOUT_COMMON) $(5),$(4)))
 $(RUN_DIR)/$(1).odb: $(RUN_DIR)/$(1).stamp

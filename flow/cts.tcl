@@ -28,6 +28,45 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# row branches
+# Each row's R4 copies and its cells' clock gates hang on one buffer of their own, so that the tree builder
+# gives them one branch below it. The loop from the copies to the cells' state then shares all of its clock
+# path down to that branch, and OCV is taken on the branch alone.
+foreach row [lsort -unique [lmap inst [[block] getInsts] {
+        if {![regexp {^(u_row[0-9]+)\.broadcast_} [$inst getName] -> row]} continue
+        set row
+    }]] {
+    set sinks {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[string match "$row.broadcast_*" $name] || [string match "$row.g_cell*.u_cell.u_clock_gate.u_gate" $name]} {
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                lappend sinks $clock
+            }
+        }
+    }
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set buffer [odb::dbInst_create [block] $master clkbuf_branch_$row]
+    set net [odb::dbNet_create [block] clknet_branch_$row]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[lindex $sinks 0] getNet]
+    [$buffer findITerm X] connect $net
+    set x 0
+    set y 0
+    foreach clock $sinks {
+        $clock disconnect
+        $clock connect $net
+        set box [[$clock getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: branch buffer over %d clock pins" $row [llength $sinks]]
+}
+detailed_placement
+
 # the tree
 # The skew bound leaves room for routing within the 0.7 ns of the clk budget. Leaf clusters are held to
 # 50 um across, because a leaf that reached a lone flop across a macro face left ten clock pins at 159 ps
@@ -39,9 +78,10 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 
 # leaves for the macros
 # A leaf of the tree qualifies if a chain of buffers alone leads back to the clk port, with no clock gate
-# on the way. Each macro port's gate stands beside its clock pin and is fed from the net that feeds the
-# nearest such leaf, so the pin sees about the latency of a leaf. Hung on the leaf itself, the macro's
-# large clock pin slowed that leaf's registers to 159 ps of slew at tt (150 ps allowed).
+# on the way. Each macro port's gate stands beside its clock pin behind a leaf buffer of its own, a copy of
+# the nearest such leaf fed from the same net, so the macro sees about the latency of a leaf. Hung on the
+# leaf itself, the macro's large clock pin slowed that leaf's registers to 159 ps of slew at tt (150 ps
+# allowed), and hung on the net above the leaf, the gate's own clock pin saw 0.23 ns.
 proc clock_port {net} {
     while {1} {
         set driver ""
@@ -66,7 +106,7 @@ proc clock_port {net} {
 
 set leaves {}
 foreach net [[block] getNets] {
-    if {![string match clknet_leaf_* [$net getName]] || [clock_port $net] ne "clk"} continue
+    if {![string match clknet_leaf_*_clk [$net getName]] || [clock_port $net] ne "clk"} continue
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             lappend leaves [$iterm getInst] [[$iterm getInst] getLocation]
@@ -87,11 +127,19 @@ foreach {gate iterm} $macro_gates {
         }
     }
     set feed [[$nearest findITerm A] getNet]
-    [$gate findITerm CLK] connect $feed
+    set name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create [block] [$nearest getMaster] clkbuf_gate_$name]
+    set net [odb::dbNet_create [block] clknet_gate_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    [$gate findITerm CLK] connect $net
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
-    puts [format "%s/%s: gate %s on %s, nearest leaf %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$gate getName] [$feed getName] [microns $best]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s: gate %s behind %s on %s, nearest leaf %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$gate getName] [[$nearest getMaster] getName] [$feed getName] [microns $best]]
 }
 
 detailed_placement
@@ -100,6 +148,45 @@ detailed_placement
 # Port budgets count from the mean clock arrival, so the SDC is read again with the tree in place.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# register clock gates far from their driver
+# The builder hangs a clock gate high in the tree, by the depth of the registers behind it, where the nets
+# are long. A gate more than 60 um from its driver, or with over 0.18 ns of slew at ss on the estimate, gets a
+# buffer of its own beside it, so that its clock pin keeps within the 150 ps of slew at tt; the repair below
+# absorbs the buffer's delay.
+foreach gate [[block] getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} continue
+    set clock [$gate findITerm CLK]
+    set net [$clock getNet]
+    if {[string match clknet_gate_* [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [$clock getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
+    if {$distance <= [dbu 60] && $slew <= 0.18} continue
+    set name [string map {. _ \\ "" [ _ ] _} [$gate getName]]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] clkbuf_gate_$name]
+    set feed [odb::dbNet_create [block] clknet_gate_$name]
+    $feed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $feed
+    $clock disconnect
+    $clock connect $feed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: buffer of its own, %.1f um from its driver, %.3f ns of slew" [$gate getName] \
+        [microns $distance] $slew]
+}
+
+detailed_placement
 estimate_parasitics -placement
 report_corners 4_cts_before_repair
 

@@ -30,7 +30,7 @@ check-floorplan: floorplan_check
 # Bad inputs of the project's checks: those on the placed and global-route stages run in CI, those on the
 # routed layouts in make signoff.
 check-cases: ci-cases late-cases
-ci-cases: check_floorplan_cases check_spare_cases power-breakdown-fault
+ci-cases: check_floorplan_cases check_spare_cases power-breakdown-fault cell-cuts-fault
 late-cases:
 	$(MAKE) test-mode-sim-fault
 check-flow-cases: check_flow_cases
@@ -73,6 +73,7 @@ ci:
 	$(MAKE) ci-cases
 	$(MAKE) equivalence-place STAGE=$(CI_STAGE)
 	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/$(CI_STAGE).def --out $(CI_DIR)/early
+	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN)_100.toml --early $(RUN_DIR)/$(CI_STAGE).def --out $(CI_DIR)/early_100
 	$(MAKE) scan-sim scan-sim-fault STAGE=$(CI_STAGE)
 	$(MAKE) count-banned-fault compare-lef-fault
 	@echo "ci: every step passed"
@@ -112,6 +113,13 @@ $(SC_LEF): $(KIT_CELL_LEF) $(CELL_GDS) $(TECH_LEF) $(KLAYOUT_TECH) scripts/cell_
 	$(CELL_CUTS) --all --out $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@tail -1 $@.log
 
+# the cuts of the cells in use on both final layouts, which must all have a layout and a LEF
+.PHONY: cell-cuts-used
+cell-cuts-used: $(RUN_DIR)/6_final.def $(ECO_DIR)/6_final.def scripts/cell_cuts.py
+	@$(CELL_CUTS) --def $(RUN_DIR)/6_final.def --def $(ECO_DIR)/6_final.def > $(BUILD)/cell_cuts_used.log 2>&1 \
+	    || { cat $(BUILD)/cell_cuts_used.log; exit 1; }
+	@grep -v '^ ' $(BUILD)/cell_cuts_used.log
+
 # bad input for the cut list: a cell of the kit's LEF that has no layout must stop it
 cell-cuts-fault: scripts/cell_cuts.py
 	@mkdir -p $(BUILD)
@@ -122,9 +130,10 @@ cell-cuts-fault: scripts/cell_cuts.py
 	    && echo "cell-cuts-fault: caught" || { echo "cell-cuts-fault: failed for another reason"; exit 1; }
 
 # power by group and unit, from a sign-off run's power report and the variant's final netlist, e.g.
-# make power-breakdown POWER_VARIANT=eco after make signoff
+# make power-breakdown POWER_VARIANT=eco after make signoff (POWER_GRADE=lomnica_clu_100 for the 100 MHz grade)
+POWER_GRADE ?= $(DESIGN)
 POWER_VARIANT ?= base
-POWER_RUN = $(BUILD)/signoff/$(POWER_VARIANT)
+POWER_RUN = $(BUILD)/signoff/$(POWER_GRADE)/$(POWER_VARIANT)
 POWER_NETLIST = $(if $(filter eco,$(POWER_VARIANT)),$(ECO_DIR),$(RUN_DIR))/6_final.v
 MACRO_POWER := $(shell sed -n 's/^macro_mw\.\([a-z0-9_]*\) *= *\([0-9.]*\).*/--macro-mw \1=\2/p' signoff/$(DESIGN).limits.toml)
 .PHONY: power-breakdown power-breakdown-fault
@@ -150,20 +159,25 @@ power-breakdown-fault: scripts/power_breakdown.py
 
 # sign-off
 # Rebuilds the frozen design to GDS and its kit-update ECO with the hand-off views, runs the sign-off command
-# on both variants, then the project's own checks that the command does not make.
+# for both speed grades on both variants, then the project's own checks that the command does not make.
 .PHONY: signoff own-checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# The two variants are signed off side by side, seven cores each.
+# The two variants of a grade are signed off side by side, seven cores each, one grade after the other.
 SIGNOFF_CORES ?= 7
+GRADES := $(DESIGN) $(DESIGN)_100
+SIGNOFF_RUNS := $(foreach grade,$(GRADES),signoff-$(grade)-base signoff-$(grade)-eco)
 signoff: $(RUN_DIR)/6_final.gds eco handoff $(SRAM_MODEL_LIBS)
-	$(MAKE) -j2 signoff-base signoff-eco
+	$(MAKE) -j2 signoff-$(DESIGN)-base signoff-$(DESIGN)-eco
+	$(MAKE) -j2 signoff-$(DESIGN)_100-base signoff-$(DESIGN)_100-eco
 	$(MAKE) own-checks
 
-.PHONY: signoff-base signoff-eco
-signoff-base signoff-eco: signoff-%:
-	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml -D variant=$* -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD)/signoff/$* > $(BUILD)/signoff_$*.log 2>&1; status=$$?; cat $(BUILD)/signoff_$*.log; exit $$status
+# signoff-GRADE-VARIANT, e.g. signoff-lomnica_clu_100-eco, writes to build/signoff/GRADE/VARIANT
+.PHONY: $(SIGNOFF_RUNS)
+$(SIGNOFF_RUNS): signoff-%:
+	env -u SDC_TEST_FREE signoff run signoff/$(word 1,$(subst -, ,$*)).toml -D variant=$(word 2,$(subst -, ,$*)) \
+	    -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(subst -,/,$*) > $(BUILD)/signoff_$*.log 2>&1; \
+	    status=$$?; cat $(BUILD)/signoff_$*.log; exit $$status
 
 own-checks:
 	$(MAKE) clock-skew SKEW_STAGE=6_final
@@ -180,6 +194,9 @@ own-checks:
 	$(MAKE) decap-report DECAP_DEF=$(ECO_DIR)/6_final.def
 	$(MAKE) power-breakdown POWER_VARIANT=base
 	$(MAKE) power-breakdown POWER_VARIANT=eco
+	$(MAKE) power-breakdown POWER_GRADE=$(DESIGN)_100 POWER_VARIANT=base
+	$(MAKE) power-breakdown POWER_GRADE=$(DESIGN)_100 POWER_VARIANT=eco
+	$(MAKE) cell-cuts-used
 	$(MAKE) late-cases
 
 # decap and fill of a routed layout, e.g. make decap-report DECAP_DEF=build/lomnica_clu_eco/6_final.def

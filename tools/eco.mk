@@ -52,13 +52,15 @@ eco-picture: $(ECO_DIR)/6_final.png
 
 # hand-off views for the chip
 # The chip takes the kit-update ECO's database, so every view comes from it, named by corner as the kit
-# names its libraries. Shift mode has its own SDC and Liberty views (lomnica_clu_shift*), and so has the scan_en mode,
+# names its libraries. The 100 MHz grade has its own SDC and Liberty views (lomnica_clu_100*), as have shift mode
+# (lomnica_clu_shift*) and the scan_en mode,
 # which gives scan_en its setup and hold against both clocks (lomnica_clu_scan_en*).
 HANDOFF_DIR := $(ECO_DIR)/handoff
 CORNER_NAMES := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
-HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).sdc $(DESIGN)_shift.sdc $(DESIGN)_scan_en.sdc \
-    $(foreach pair,$(CORNER_NAMES),$(foreach name,$(word 2,$(subst :, ,$(pair))), \
-        $(DESIGN)_$(name).lib $(DESIGN)_shift_$(name).lib $(DESIGN)_scan_en_$(name).lib $(DESIGN)_$(name).spef))
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).sdc $(DESIGN)_100.sdc $(DESIGN)_shift.sdc \
+    $(DESIGN)_scan_en.sdc $(foreach pair,$(CORNER_NAMES),$(foreach name,$(word 2,$(subst :, ,$(pair))), \
+        $(DESIGN)_$(name).lib $(DESIGN)_100_$(name).lib $(DESIGN)_shift_$(name).lib $(DESIGN)_scan_en_$(name).lib \
+        $(DESIGN)_$(name).spef))
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(ECO_DIR)/6_final.gds
 	@mkdir -p $(@D)
@@ -78,20 +80,25 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(ECO_DIR)/6_final.lef $(RUN_DIR)/6_final.lef scri
 # Each SDC is read back on the ECO database and must give no warning.
 run_sdc_check = CHECK_SDC=$(abspath $(1)) CHECK_DB=$(abspath $(ECO_DIR)/6_final.odb) RUN_DIR=$(ECO_DIR) \
     REPORT_DIR=$(ECO_DIR)/reports $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/check_sdc.tcl > $(2) 2>&1
+# $(call handoff_sdc,NAME_SUFFIX,VIEW_SUFFIX)
 define handoff_sdc
-$(HANDOFF_DIR)/$(DESIGN)$(1).sdc: $(ECO_DIR)/6_final$(1)_view.sdc $(ECO_DIR)/6_final.odb scripts/check_sdc.tcl
+$(HANDOFF_DIR)/$(DESIGN)$(1).sdc: $(ECO_DIR)/6_final$(2)_view.sdc $(ECO_DIR)/6_final.odb scripts/check_sdc.tcl
 	@mkdir -p $$(@D) $(ECO_DIR)/logs
-	@$$(call run_sdc_check,$$<,$(ECO_DIR)/logs/check$(1)_sdc.log) \
-	    || { grep -E '^(FAIL|Error)' $(ECO_DIR)/logs/check$(1)_sdc.log; tail -3 $(ECO_DIR)/logs/check$(1)_sdc.log; exit 1; }
-	@grep '^check_sdc' $(ECO_DIR)/logs/check$(1)_sdc.log
+	@$$(call run_sdc_check,$$<,$(ECO_DIR)/logs/check$(2)_sdc.log) \
+	    || { grep -E '^(FAIL|Error)' $(ECO_DIR)/logs/check$(2)_sdc.log; tail -3 $(ECO_DIR)/logs/check$(2)_sdc.log; exit 1; }
+	@grep '^check_sdc' $(ECO_DIR)/logs/check$(2)_sdc.log
 	cp $$< $$@
 endef
-$(eval $(call handoff_sdc,))
-$(eval $(call handoff_sdc,_shift))
-$(eval $(call handoff_sdc,_scan_en))
+$(eval $(call handoff_sdc,,))
+$(eval $(call handoff_sdc,_100,_func100))
+$(eval $(call handoff_sdc,_shift,_shift))
+$(eval $(call handoff_sdc,_scan_en,_scan_en))
 
 define handoff_corner
 $(HANDOFF_DIR)/$(DESIGN)_$(2).lib: $(ECO_DIR)/6_final_$(1).lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF_DIR)/$(DESIGN)_100_$(2).lib: $(ECO_DIR)/6_final_func100_$(1).lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 $(HANDOFF_DIR)/$(DESIGN)_shift_$(2).lib: $(ECO_DIR)/6_final_shift_$(1).lib

@@ -50,21 +50,24 @@ route: $(RUN_DIR)/5_2_detail_route.odb
 finish: $(RUN_DIR)/6_final.odb
 
 # timing views, one laypnr session a corner and mode
-# The views are made from an SDC without set_driving_cell. func and shift are the sign-off's modes and hold
-# scan_en. The scan_en mode leaves it free, so that it gets setup and hold arcs, and serves the views alone.
+# The views are made from an SDC without set_driving_cell. func (80 MHz), func100 (100 MHz) and shift are the
+# sign-off's modes and hold scan_en. The scan_en mode leaves it free, so that it gets setup and hold arcs, and serves the views alone.
 # Functional mode writes 6_final_CORNER.lib and 6_final_view.sdc, every other mode
 # 6_final_MODE_CORNER.lib and 6_final_MODE_view.sdc. The frozen design's views are made in RUN_DIR, the
 # ECO's in its own folder (tools/eco.mk).
-VIEW_MODES := func shift scan_en
+VIEW_MODES := func func100 shift scan_en
 VIEW_CORNERS := slow typical fast
 view_name = 6_final$(if $(filter func,$(1)),,_$(1))
+# func100 is the functional SDC with clk at the 100 MHz grade's period; every other mode keeps 12.5 ns.
+view_source = constraints/$(if $(filter func100,$(1)),func,$(1)).sdc
+view_period = $(if $(filter func100,$(1)),10.0,12.5)
 
 # $(call timing_view,FOLDER,MODE,CORNER,LAYER_RC)
 define timing_view
 $(1)/$(call view_name,$(2))_$(3).lib: $(1)/6_final.odb $(1)/6_final_$(3).spef $(1)/view_$(2).sdc flow/timing_view.tcl \
     flow/corners.tcl $(4)
 	@mkdir -p $(1)/logs
-	env -u SDC_TEST_FREE RUN_DIR=$(1) REPORT_DIR=$(1)/reports CORNER=$(3) VIEW_MODE=$(2) \
+	env -u SDC_TEST_FREE RUN_DIR=$(1) REPORT_DIR=$(1)/reports CORNER=$(3) VIEW_MODE=$(2) CLK_PERIOD=$(call view_period,$(2)) \
 	    VIEW_SDC=$(abspath $(1)/view_$(2).sdc) LAYER_RC=$(4) \
 	    $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init flow/timing_view.tcl \
 	    > $(1)/logs/$(call view_name,$(2))_$(3)_view.log 2>&1 || { tail -20 $(1)/logs/$(call view_name,$(2))_$(3)_view.log; exit 1; }
@@ -72,7 +75,7 @@ endef
 
 # $(call view_sdc,FOLDER,MODE)
 define view_sdc
-$(1)/view_$(2).sdc: constraints/$(2).sdc
+$(1)/view_$(2).sdc: $(call view_source,$(2))
 	@mkdir -p $$(@D)
 	sed '/set_driving_cell/d' $$< > $$@
 $(1)/$(call view_name,$(2))_view.sdc: $(1)/$(call view_name,$(2))_typical.lib ;
@@ -133,23 +136,47 @@ clock_tree_report: $(RUN_DIR)/$(TREE_STAGE).odb $(BUILD)/kit_update/layer_rc.tcl
 	done; exit $$status
 clock-tree: clock_tree_report
 
-# worst slack on each SRAM port at each corner, timed with the SRAM timing model, e.g.
-# make sram-slack SLACK_DB=build/lomnica_clu_eco/6_final.odb; the database's own SPEF is read if it has one
+# worst slack on each SRAM port at each corner and at both speed grades' periods, timed with the SRAM timing
+# model, e.g. make sram-slack SLACK_DB=build/lomnica_clu_eco/6_final.odb; the database's own SPEF is read if it
+# has one
 SLACK_DB ?= $(RUN_DIR)/6_final.odb
 SLACK_REPORT_DIR ?= $(dir $(SLACK_DB))reports
+SLACK_PERIODS := 12.5 10.0
 sram_slack_report: $(SLACK_DB) $(SRAM_LIBS) scripts/sram_slack.tcl
 	@mkdir -p $(SLACK_REPORT_DIR)
-	@status=0; for corner in $(SKEW_CORNERS); do \
+	@status=0; for period in $(SLACK_PERIODS); do for corner in $(SKEW_CORNERS); do \
 	    spef=$(basename $(SLACK_DB))_$$corner.spef; [ -f $$spef ] || spef=; \
-	    env -u SDC_TEST_FREE CORNER=$$corner STAGE=$(abspath $(SLACK_DB)) SPEF_FILE=$$spef \
-	        SRAM_SLACK_REPORT=$(SLACK_REPORT_DIR)/sram_slack_$$corner.rpt \
-	        $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/sram_slack.tcl \
-	        > $(SLACK_REPORT_DIR)/sram_slack_$$corner.log 2>&1 || status=1; \
-	    cat $(SLACK_REPORT_DIR)/sram_slack_$$corner.rpt 2>/dev/null || { tail -5 $(SLACK_REPORT_DIR)/sram_slack_$$corner.log; status=1; }; \
-	done; exit $$status
+	    report=$(SLACK_REPORT_DIR)/sram_slack_$${period}_$$corner; \
+	    env -u SDC_TEST_FREE CLK_PERIOD=$$period CORNER=$$corner STAGE=$(abspath $(SLACK_DB)) SPEF_FILE=$$spef \
+	        SRAM_SLACK_REPORT=$$report.rpt \
+	        $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/sram_slack.tcl > $$report.log 2>&1 || status=1; \
+	    echo "clk at $$period ns"; cat $$report.rpt 2>/dev/null || { tail -5 $$report.log; status=1; }; \
+	done; done; exit $$status
 sram-slack: sram_slack_report
 
-.PHONY: cts global-route route finish final-picture clock-skew clock-tree clock_tree_report power-sources sram-slack sram_slack_report
+# slew at every clock pin at tt on the kit update's rules, registers, clock gates and macros, e.g.
+# make clock-pin-slew SLEW_DB=build/lomnica_clu_eco/6_final.odb; the bad input loads the macro port gates' clock
+# nets with about the wire of release 1.3's hookup and must fail
+SLEW_DB ?= $(RUN_DIR)/6_final.odb
+SLEW_RCX := $(BUILD)/kit_update/rules.openrcx.sky130A.nom.rcx
+run_clock_pin_slew = env -u SDC_TEST_FREE SLEW_DB=$(abspath $(SLEW_DB)) SLEW_RCX=$(abspath $(SLEW_RCX)) \
+    SLEW_REPORT=$(dir $(SLEW_DB))reports/clock_pin_slew$(1).rpt $(2) \
+    $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/clock_pin_slew.tcl > $(dir $(SLEW_DB))reports/clock_pin_slew$(1).log 2>&1
+clock-pin-slew: $(SLEW_DB) $(SLEW_RCX) scripts/clock_pin_slew.tcl
+	@mkdir -p $(dir $(SLEW_DB))reports
+	@$(call run_clock_pin_slew,,); status=$$?; \
+	    cat $(dir $(SLEW_DB))reports/clock_pin_slew.rpt 2>/dev/null || tail -5 $(dir $(SLEW_DB))reports/clock_pin_slew.log; \
+	    exit $$status
+clock-pin-slew-fault: $(SLEW_DB) $(SLEW_RCX) scripts/clock_pin_slew.tcl
+	@mkdir -p $(dir $(SLEW_DB))reports
+	@if $(call run_clock_pin_slew,_fault,SLEW_FAULT=gate_wire); then \
+	    echo "clock-pin-slew-fault: the check passed macro gates with a long wire"; exit 1; fi
+	@grep -q '^FAIL [0-9]* clock pins over' $(dir $(SLEW_DB))reports/clock_pin_slew_fault.rpt \
+	    || { echo "clock-pin-slew-fault: failed for another reason"; tail -5 $(dir $(SLEW_DB))reports/clock_pin_slew_fault.log; exit 1; }
+	@grep -E '^(bad input|FAIL)' $(dir $(SLEW_DB))reports/clock_pin_slew_fault.log
+
+.PHONY: cts global-route route finish final-picture clock-skew clock-tree clock_tree_report power-sources sram-slack sram_slack_report \
+    clock-pin-slew clock-pin-slew-fault
 clock-skew: clock_skew_report
 
 # feed points for sign-off's [power] sources, from a saved stage: make power-sources STAGE=6_final

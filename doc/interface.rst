@@ -416,11 +416,11 @@ are 0. ``apb_rdata`` is 0 on an error, and has no meaning after a write.
 
 The bridge captures the access at the end of the setup phase and passes it to the ``clk`` side by a four-phase request
 and acknowledge, each through a two-flop synchroniser. The ``clk`` side performs the access in one ``clk`` cycle (a map
-access takes port 0 for one cycle and returns its data two cycles later), holds the response and raises the
-acknowledge. The bridge then completes the APB access and drops its request. It starts the next request only after it
-has seen the acknowledge fall. The number of wait states is therefore not fixed. A register access ends between the
-2nd and the 12th cycle of its access phase, back-to-back accesses included. A map access can take longer while map
-port 0 is held (see Where requests meet).
+access is granted port 0 for one cycle, the map performs it one cycle later and a read returns its data three cycles
+after the grant), holds the response and raises the acknowledge. The bridge then completes the APB access and drops its
+request. It starts the next request only after it has seen the acknowledge fall. The number of wait states is therefore
+not fixed. A register access ends between the 2nd and the 12th cycle of its access phase, back-to-back accesses
+included. A map access can take longer while map port 0 is held (see Where requests meet).
 
 A write has taken effect on the ``clk`` side before its ``apb_ready``. Every use in a later ``clk`` cycle sees the new
 value.
@@ -502,11 +502,11 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - APB map write and a reader lookup of the same crystal in one cycle
-     - The write is held for every cycle in which port 1 reads that entry. Lookups sampled before the write use the old
-       entry, later ones the new. Which hits already in the block see which entry is free, but every hit accepted at its
-       link after the write's ``apb_ready`` uses the new entry. The write waits as long as that crystal is looked up in
-       consecutive cycles.
+   * - APB map write while the reader looks crystals up
+     - The map never performs the write on an edge on which it takes a lookup, of that crystal or any other, and the
+       reader leaves out one queue read to make room for it (see Map port 0 below). Lookups sampled before the write use
+       the old entry, later ones the new. Which hits already in the block see which entry is free, but every hit
+       accepted at its link after the write's ``apb_ready`` uses the new entry.
    * - Splitter and reader on one queue's port 1
      - The splitter takes the cycle and the reader reads one cycle later. Only the timing changes, never a cluster.
    * - APB and splitter on map port 0
@@ -535,6 +535,66 @@ Where requests meet
        merge is stored in B, never moved into B-1, because that marker has closed B-1.
    * - Distributor write and reader read on one queue
      - They never meet, because writes go only to open buckets and reads only to closed ones.
+
+Map port 0
+----------
+
+The map macro samples both of its ports on the rising edge of ``clk`` and leaves a write on port 0 and a read on port 1
+of one address on the same edge undefined. Port 1 takes the reader's lookups, and its address comes straight from the
+queue word that the reader read in the cycle before, so the crystal of a lookup is known only in the cycle at whose
+end port 1 samples it. Port 0 takes its request from a register beside the map. The register file grants port 0 in
+cycle t, the request register loads the grant at the end of t, and the macro samples it at the end of t+1. In cycle t
+the register file therefore knows whether the reader has a lookup due at the end of t+1 (the reader's queue read that
+the queue macro sampled at the start of t), but not its crystal.
+
+The rule is kept on that edge. An APB map write is granted in cycle t only when the splitter does not ask for port 0
+in t and no lookup is due at the end of t+1. When a lookup is due then and another one a cycle later, the reader leaves
+out its queue read of cycle t+1, so the write is granted in t+2 and performed at the end of t+3, an edge with no
+lookup. An APB map read is granted whenever the splitter leaves port 0 free, because two reads of one entry both
+return it. Take a write of crystal 517 that comes up for its grant in cycle t while port 1 looks up crystal 300, with
+517 next in the reader's queue:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 22 24 20
+
+   * - Cycle
+     - Port 1, sampled at the end
+     - Lookup of the next edge
+     - Register file
+     - Port 0, sampled at the end
+   * - t
+     - 300
+     - 517
+     - write held, reader told to leave out a read
+     - nothing
+   * - t+1
+     - 517, old entry
+     - another crystal
+     - write held
+     - nothing
+   * - t+2
+     - that crystal
+     - none (read left out)
+     - write granted
+     - nothing
+   * - t+3
+     - none
+     - the next crystal
+     - acknowledge raised at the end
+     - write of 517
+   * - t+4
+     - the next crystal, new entry if it is 517
+     -
+     -
+     -
+
+A write is therefore granted at most two cycles after it comes up, and later only while the splitter holds port 0.
+Each write that meets a lookup costs the reader one cycle. Up to release 1.3 port 0 was driven directly by the
+requester, the macro sampled a grant at the end of its own cycle, and a write waited only while port 1 looked up its
+own crystal. Release 1.4 adds the request register for the 100 MHz grade, which moves every granted APB access and
+every re-read of the splitter one cycle later. A map read returns its data three cycles after the grant instead of
+two, and a write is acknowledged one cycle after its grant, on the edge that performs it.
 
 Examples
 ========

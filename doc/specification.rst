@@ -271,12 +271,15 @@ offset max - offset min exceeds SPLIT.spread, or when its mask has an empty bin 
 bank with no flagged entry passes the splitter in the cycle it is first seen.
 
 For a flagged entry the splitter takes the lowest free entry f, one that is neither valid nor reserved by a split still
-in flight. With a gap the split point is the lowest empty bin g above the lowest occupied bin, and a hit goes to the
-new part when its bin is above g. Without a gap the split point is m = floor((offset min + offset max) / 2), and a hit
-goes to the new part when its offset is above m. The splitter re-reads the cluster's slots in slot order, one a cycle,
-through queue port 1 and map port 0, and rebuilds both parts. Both keep the original seed time and offsets relative to
-it, take the region of their first hit in slot order, and carry the split flag. Without a free entry the cluster
-leaves whole with its overflow flag set. Entries made by a split are not examined again.
+in flight. With a gap the split point is the lowest empty bin g above the lowest occupied bin, and a hit goes to the new
+part when its bin is above g. Without a gap the split point is m = floor((offset min + offset max) / 2), and a hit goes
+to the new part when its offset is above m. The splitter re-reads the cluster's slots in slot order, one a cycle,
+through queue port 1 and map port 0, and rebuilds both parts. A re-read hit reaches its part six cycles after its queue
+read: two for the queue, one in map port 0's request register, two for the map and one more register for the map data.
+The queue word's time and energy are held a cycle after they arrive, so that they meet the map entry. Both keep the
+original seed time and offsets relative to it, take the region of their first hit in slot order, and carry the split
+flag. Without a free entry the cluster leaves whole with its overflow flag set. Entries made by a split are not examined
+again.
 
 Two splits can be in flight. Once a split's reads are issued, the scan moves on to the next flagged entry or the next
 bank while the hits drain through the read pipeline, and each split's two parts are written back as soon as its last
@@ -327,19 +330,24 @@ a bucket that is closed or in use. An address belongs to one table entry, and th
 the splitter has released it at the end of its scan, when every re-read of the bucket has been issued. This is why
 B-1 stays open until a word of B+1 or a marker for B arrives.
 
-The map can meet itself. An APB write on port 0 and a reader lookup on port 1 of the same entry in one cycle is left
-undefined by the macro, so the port 0 arbiter in ``clu_regs`` holds the APB write for every cycle in which port 1
-reads that address. Lookups sampled before the write keep the old entry. The outcome at the ports is in the
-Lomnica-CLU interface, section Where requests meet.
+The map can meet itself. A write on port 0 and a read on port 1 of one address on the same edge is left undefined by
+the macro. Port 0 is driven from a request register inside each ``clu_map_ram``, beside the macro, so its pins and
+its clock gate see flops only, and the macro samples a grant of the port 0 arbiter in ``clu_regs`` one cycle after
+it. Port 1 samples a crystal that comes straight from the queue's read register, so in the grant cycle the crystal
+of the lookup on the write's edge is still inside the queue macro, and only the reader's stage a shows that a lookup
+is due there. The arbiter therefore grants an APB write only for an edge with no lookup, and when a lookup holds the
+write the reader leaves out one queue read to free an edge. Lookups sampled before the write keep the old entry. An
+assertion in ``clu_map_ram`` fails any edge on which port 0 writes and port 1 reads one address. The outcome at the
+ports is in the Lomnica-CLU interface, section Where requests meet.
 
-Every macro pin changes only just after a rising ``clk`` edge. Several pins are driven through logic from reset
-flops (the map port 0 arbiter, the splitter's and reader's valid flags), so an asynchronous assertion of the ``clk``
-reset just before an edge could switch an address multiplexer or a chip select inside the sampling window, and a
-kept map entry could be written wrongly. The ``clk`` reset is therefore asserted through its synchroniser as well as
-released, and every path from it to a macro pin is timed like any other. The flops that drive address or data pins
-carry no reset, and the flops behind the chip selects are reset, so no port is enabled during reset. An assertion
-beside each macro fails the run when one of its inputs changes in the low phase of ``clk``, which zero-delay
-simulation would otherwise pass. The map is not reset, and software loads it before it sets CTRL.enable.
+Every macro pin changes only just after a rising ``clk`` edge. Several pins are driven through logic from reset flops
+(map port 0's request register, the splitter's and reader's valid flags), so an asynchronous assertion of the ``clk``
+reset just before an edge could switch an address multiplexer or a chip select inside the sampling window, and a kept
+map entry could be written wrongly. The ``clk`` reset is therefore asserted through its synchroniser as well as
+released, and every path from it to a macro pin is timed like any other. The flops that drive address or data pins carry
+no reset, and the flops behind the chip selects are reset, so no port is enabled during reset. An assertion beside each
+macro fails the run when one of its inputs changes in the low phase of ``clk``, which zero-delay simulation would
+otherwise pass. The map is not reset, and software loads it before it sets CTRL.enable.
 
 Each port's clock reaches its macro through a clock gate of its own (``clu_macro_clock_gate`` on
 ``sky130_fd_sc_hd__sdlclkp_2``), enabled by the same select that drives the port's chip select, so a port that is
@@ -472,8 +480,9 @@ splits, in every run since run 023 (run 026 included).
 
 With buckets of that size the reader sets the rate. It reads one slot a cycle and starts the next bucket in the cycle
 of the current one's last read, so it loses a cycle only when the splitter takes its queue's port 1 or when the next
-bucket's row is not ready. The argument below says why neither happens often. Its cycle counts are estimates, and the
-workload run is what counts. Small buckets at the real pace are another matter, covered after it.
+bucket's row is not ready. The argument below says why neither happens often. It also leaves out a read for each APB
+map write that meets a lookup, which the workload does not make. The cycle counts are estimates, and the workload run
+is what counts. Small buckets at the real pace are another matter, covered after it.
 
 Rows and banks
 --------------
@@ -1112,6 +1121,16 @@ The two survivors in control logic change no cluster and no counter:
   every reachable state and the choice changes nothing.
 * ``pipe1_last`` in ``clu_splitter`` loaded in every cycle rather than only with a request. ``gather_last`` is read
   only together with the valid bit of a request, and in that cycle both versions load the same value.
+
+The map port 0 rule is checked by an assertion in ``clu_map_ram`` that fails any edge on which port 0 writes and
+port 1 reads one address, so every bench run checks it. The bench's map traffic rewrites entries with their own
+values and the macro model only warns, so a wrong rule would pass there unseen. A directed testbench
+(``tests/map_conflict_tb.sv``, ``make map-conflict-rtl``) therefore rewrites the entry of crystal 517 forty times over
+APB while link 0 alone sends buckets whose hits alternate between crystals 300 and 517 at one word a cycle, so that
+writes come up for their grant while port 1 looks up 300 and 517 is next. It counts those cycles and fails without
+them. Its bad input (``make map-conflict-rtl-fault``) is a copy of the RTL whose arbiter compares the write with the
+port 1 lookup of its grant cycle, as it did before the request register, and the run must fail on the assertion for
+crystal 517.
 
 The chip-select hold is checked on the RTL and on both final netlists. The bench run test_mode follows reset_pclk in
 one simulation, as the design file has it. It loads the map, enters test mode with the block idle and both resets

@@ -4,7 +4,7 @@
 // when its row is empty and holds no hit still in flight, or earlier, while the
 // row still works on its last bucket, if the row's bank is free to take that one.
 // The splitter has priority on each queue's read port, so a read that meets it
-// waits a cycle.
+// waits a cycle. A read also waits a cycle to free map port 1 for an APB map write.
 
 module clu_reader
   import clu_pkg::*;
@@ -30,6 +30,8 @@ module clu_reader
   output logic                      map_read_enable,
   output logic [9:0]                map_read_address,
   input  logic [15:0]               map_read_data,
+  output logic                      map_lookup_next,
+  input  logic                      map_write_waiting,
 
   output logic [1:0]                hit_valid,
   output logic                      hit_first,
@@ -59,12 +61,13 @@ module clu_reader
   logic [1:0] read_queue;
   logic       read_last;
   logic       issue;
+  logic       yield;
   logic       start;
   logic       skip;
 
   assign read_queue = read_bucket[1:0];
   assign read_last = ({1'b0, read_slot} + 6'd1) == read_count;
-  assign issue = reading && !splitter_read_enable[read_queue];
+  assign issue = reading && !splitter_read_enable[read_queue] && !yield;
 
   // A row that holds a single bucket and whose bank is free copies that bucket
   // out in the cycle after its last hit lands, and nothing else can load the bank
@@ -239,8 +242,22 @@ module clu_reader
   end
 
   // map port 1
+  // map_lookup_next announces the lookup of the next cycle, whose crystal is still in the
+  // queue macro, for the map port 0 arbiter.
   assign map_read_enable = b_valid;
   assign map_read_address = queue_word[QUEUE_CRYSTAL_LSB +: 10];
+  assign map_lookup_next = a_valid;
+
+  // An APB map write is granted only for an edge on which port 1 has no lookup. When a
+  // lookup holds a waiting write and the next cycle has one due as well, the queue read
+  // of the next cycle is left out, so the write can be granted two cycles on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      yield <= 1'b0;
+    end else begin
+      yield <= map_write_waiting && a_valid && issue;
+    end
+  end
 
   // hit to the rows
   assign hit_valid[0] = d_valid && !d_row;

@@ -1,8 +1,10 @@
 // Register file on clk, reached from the APB bridge by a four-phase request and
 // acknowledge. A synchronised request performs one register access in a single cycle,
 // or a map access through map port 0, and the response is held while acknowledge is
-// high. Map port 0 is shared with the splitter, which always wins, and an APB map write
-// also waits for a cycle in which the reader's port 1 lookup is on another address.
+// high. Map port 0 is shared with the splitter, which always wins. Its request goes
+// through a register beside the map, so the macro samples it one cycle after the grant,
+// and an APB map write also waits for a grant whose sampling edge has no port 1 lookup,
+// which the reader makes room for.
 
 module clu_regs
   import clu_pkg::*;
@@ -48,8 +50,8 @@ module clu_regs
   // map port 0
   input  logic        split_map_enable,
   input  logic [9:0]  split_map_address,
-  input  logic        map_port1_enable,
-  input  logic [9:0]  map_port1_address,
+  input  logic        map_lookup_next,
+  output logic        map_write_waiting,
   output logic        map_port0_enable,
   output logic        map_port0_write,
   output logic [9:0]  map_port0_address,
@@ -63,6 +65,7 @@ module clu_regs
   typedef enum logic [2:0] {
     IDLE,
     MAP_ISSUE,
+    MAP_SAMPLE,
     MAP_WAIT,
     MAP_READ,
     DONE
@@ -282,9 +285,12 @@ module clu_regs
     end
   end
 
-  // The macro leaves a write and a read of one address in the same cycle undefined,
-  // so the write waits while the reader looks that crystal up.
-  assign map_conflict = map_write && map_port1_enable && (map_port1_address == map_address);
+  // The macro leaves a write and a read of one address on the same edge undefined. A
+  // grant is sampled one edge later, on the edge that samples the reader's next lookup,
+  // whose crystal is still inside the queue macro during the grant cycle. So the write
+  // waits while any lookup is due on that edge.
+  assign map_conflict = map_write && map_lookup_next;
+  assign map_write_waiting = (state == MAP_ISSUE) && map_write;
   assign map_grant = (state == MAP_ISSUE) && !split_map_enable && !map_conflict;
 
   assign map_port0_enable = split_map_enable || map_grant;
@@ -314,12 +320,15 @@ module clu_regs
         end
         MAP_ISSUE: begin
           if (map_grant) begin
-            if (map_write) begin
-              state <= DONE;
-              acknowledge <= 1'b1;
-            end else begin
-              state <= MAP_WAIT;
-            end
+            state <= MAP_SAMPLE;
+          end
+        end
+        MAP_SAMPLE: begin
+          if (map_write) begin
+            state <= DONE;
+            acknowledge <= 1'b1;
+          end else begin
+            state <= MAP_WAIT;
           end
         end
         MAP_WAIT: begin
@@ -347,7 +356,7 @@ module clu_regs
     end else if (access && !map_space) begin
       response_rdata <= (register_hit && !request_write) ? register_data : 32'h0;
       response_error <= !register_hit;
-    end else if (state == MAP_ISSUE && map_grant && map_write) begin
+    end else if (state == MAP_SAMPLE && map_write) begin
       response_rdata <= 32'h0;
       response_error <= 1'b0;
     end else if (state == MAP_READ) begin

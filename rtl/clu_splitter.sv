@@ -275,11 +275,12 @@ module clu_splitter
   assign splitter_read_enable = request ? (QUEUES'(1) << bucket[1:0]) : '0;
   assign splitter_read_address = {bucket[5:2], slot};
 
-  // pipeline: queue read (2 cycles), map read (2 cycles), gather
+  // pipeline: queue read (2 cycles), map request register, map read (2 cycles), gather
   logic        pipe1_valid;
   logic        pipe2_valid;
   logic        pipe3_valid;
   logic        pipe4_valid;
+  logic        pipe5_valid;
   logic        gather_valid;
   logic [4:0]  pipe1_slot;
   logic [1:0]  pipe1_queue;
@@ -296,13 +297,15 @@ module clu_splitter
       pipe2_valid <= 1'b0;
       pipe3_valid <= 1'b0;
       pipe4_valid <= 1'b0;
+      pipe5_valid <= 1'b0;
       gather_valid <= 1'b0;
     end else begin
       pipe1_valid <= request;
       pipe2_valid <= pipe1_valid;
       pipe3_valid <= pipe2_valid;
       pipe4_valid <= pipe3_valid;
-      gather_valid <= pipe4_valid;
+      pipe5_valid <= pipe4_valid;
+      gather_valid <= pipe5_valid;
     end
   end
 
@@ -321,47 +324,61 @@ module clu_splitter
 
   // re-read hit, sorted into its part
   // The map is asked for the crystal straight from the queue's read register, as
-  // the reader does on the other map port.
+  // the reader does on the other map port. The request waits a cycle in the register
+  // beside the map, so the entry comes back three cycles later, and the word's time
+  // and energy are held a cycle here to meet it.
   logic [31:QUEUE_TOT_LSB] queue_word;
-  logic [8:0]              hit_time;
+  logic [4:0]              pipe3_slot;
+  logic [0:0]              pipe3_split;
+  logic                    pipe3_last;
+  logic [8:0]              pipe3_time;
+  logic [7:0]              pipe3_tot;
   logic signed [9:0]       hit_offset;
   logic                    hit_move;
 
   assign queue_word = queue_read_data[pipe2_queue*32 + QUEUE_TOT_LSB +: 32 - QUEUE_TOT_LSB];
-  assign hit_time = queue_word[QUEUE_TIME_LSB +: 9];
-  assign hit_offset = $signed({1'b0, hit_time}) - $signed({1'b0, seed_time[pipe2_split]});
-  assign hit_move = $signed({3'd0, hit_time}) >= move_time[pipe2_split];
 
   assign split_map_enable = pipe2_valid;
   assign split_map_address = queue_word[QUEUE_CRYSTAL_LSB +: 10];
 
-  logic [4:0]        pipe3_slot;
-  logic [0:0]        pipe3_split;
-  logic              pipe3_last;
-  logic signed [9:0] pipe3_offset;
-  logic [7:0]        pipe3_tot;
-  logic              pipe3_move;
+  always_ff @(posedge clk) begin
+    pipe3_slot <= pipe2_slot;
+    pipe3_split <= pipe2_split;
+    pipe3_last <= pipe2_last;
+    pipe3_time <= queue_word[QUEUE_TIME_LSB +: 9];
+    pipe3_tot <= queue_word[QUEUE_TOT_LSB +: 8];
+  end
+
+  assign hit_offset = $signed({1'b0, pipe3_time}) - $signed({1'b0, seed_time[pipe3_split]});
+  assign hit_move = $signed({3'd0, pipe3_time}) >= move_time[pipe3_split];
+
   logic [4:0]        pipe4_slot;
   logic [0:0]        pipe4_split;
   logic              pipe4_last;
   logic signed [9:0] pipe4_offset;
   logic [7:0]        pipe4_tot;
   logic              pipe4_move;
+  logic [4:0]        pipe5_slot;
+  logic [0:0]        pipe5_split;
+  logic              pipe5_last;
+  logic signed [9:0] pipe5_offset;
+  logic [7:0]        pipe5_tot;
+  logic              pipe5_move;
 
   always_ff @(posedge clk) begin
-    pipe3_slot <= pipe2_slot;
-    pipe3_split <= pipe2_split;
-    pipe3_last <= pipe2_last;
-    pipe3_offset <= hit_offset;
-    pipe3_tot <= queue_word[QUEUE_TOT_LSB +: 8];
-    pipe3_move <= hit_move;
-
     pipe4_slot <= pipe3_slot;
     pipe4_split <= pipe3_split;
     pipe4_last <= pipe3_last;
-    pipe4_offset <= pipe3_offset;
+    pipe4_offset <= hit_offset;
     pipe4_tot <= pipe3_tot;
-    pipe4_move <= pipe3_move;
+    pipe4_move <= hit_move;
+
+    pipe5_slot <= pipe4_slot;
+    pipe5_split <= pipe4_split;
+    pipe5_last <= pipe4_last;
+    pipe5_offset <= pipe4_offset;
+    pipe5_tot <= pipe4_tot;
+    pipe5_move <= pipe4_move;
   end
 
   // Map data is registered once more before it is added in, because the map
@@ -381,12 +398,12 @@ module clu_splitter
   assign unused_map_dead = map_port0_read_data[MAP_DEAD_BIT];
 
   always_ff @(posedge clk) begin
-    gather_slot <= pipe4_slot;
-    gather_split <= pipe4_split;
-    gather_last <= pipe4_last;
-    gather_offset <= pipe4_offset;
-    gather_tot <= pipe4_tot;
-    gather_move <= pipe4_move;
+    gather_slot <= pipe5_slot;
+    gather_split <= pipe5_split;
+    gather_last <= pipe5_last;
+    gather_offset <= pipe5_offset;
+    gather_tot <= pipe5_tot;
+    gather_move <= pipe5_move;
     gather_row <= map_port0_read_data[MAP_ROW_LSB +: 6];
     gather_column <= map_port0_read_data[MAP_COLUMN_LSB +: 6];
     gather_region <= map_port0_read_data[MAP_REGION_LSB +: 3];

@@ -105,6 +105,8 @@ module lomnica_clu
   logic        map_read_enable;
   logic [9:0]  map_read_address;
   logic [15:0] map_read_data;
+  logic        map_lookup_next;
+  logic        map_write_waiting;
   logic        split_map_enable;
   logic [9:0]  split_map_address;
   logic        map_port0_enable;
@@ -399,6 +401,8 @@ module lomnica_clu
     .map_read_enable       (map_read_enable),
     .map_read_address      (map_read_address),
     .map_read_data         (map_read_data),
+    .map_lookup_next       (map_lookup_next),
+    .map_write_waiting     (map_write_waiting),
     .hit_valid             (row_hit_valid),
     .hit_first             (hit_first),
     .hit_last              (hit_last),
@@ -697,8 +701,8 @@ module lomnica_clu
     .buckets_used         (buckets_used),
     .split_map_enable     (split_map_enable),
     .split_map_address    (split_map_address),
-    .map_port1_enable     (map_read_enable),
-    .map_port1_address    (map_read_address),
+    .map_lookup_next      (map_lookup_next),
+    .map_write_waiting    (map_write_waiting),
     .map_port0_enable     (map_port0_enable),
     .map_port0_write      (map_port0_write),
     .map_port0_address    (map_port0_address),

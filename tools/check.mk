@@ -308,3 +308,51 @@ test-mode-rtl-fault: $(RTL_FILES) $(TEST_MODE_RTL_BENCH)
 	    grep -q '^BENCH FAIL test_mode: chip select of [a-z_.]*\.u_queue0\.u_sram\.[a-z_]* on in test mode: csb0 0 ' $$log \
 	        || { echo "test-mode-rtl-fault: no chip select failure on u_queue0 csb0"; tail -5 $$log; exit 1; }; \
 	    echo "test-mode-rtl-fault: caught in $$(( $$(date +%s) - start )) s, $$(grep -m1 '^BENCH FAIL' $$log)"
+
+# map port conflict run of the RTL
+# The directed bench rewrites one map entry over APB while the reader looks that crystal and another up in
+# turn, so that writes come up for their grant between a lookup of the other crystal and one of their own.
+# It passes only on exit 0 with MAP CONFLICT PASS and no message from the map's conflict assertion.
+MAP_CONFLICT_DIR := $(CHECK_DIR)/map_conflict_rtl
+MAP_CONFLICT_FAULT_DIR := $(CHECK_DIR)/map_conflict_rtl_fault
+MAP_CONFLICT_MESSAGE := map port 0 write and port 1 read of address
+MAP_CONFLICT_TIMEOUT ?= 300
+.PHONY: map-conflict-rtl map-conflict-rtl-fault
+
+# $(call map_conflict_run,RTL_FILES,LOG) runs the bench into LOG, with the exit of poppy as its status
+map_conflict_run = timeout $(MAP_CONFLICT_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) $(CELL_DEFINES) \
+    $(CELL_MODELS) $(SRAM_MODELS) $(1) tests/map_conflict_tb.sv --top map_conflict_tb --seed $(SEED) > $(2) 2>&1
+
+map-conflict-rtl: $(RTL_FILES) tests/map_conflict_tb.sv
+	@mkdir -p $(MAP_CONFLICT_DIR)
+	@start=$$(date +%s); log=$(MAP_CONFLICT_DIR)/bench.log; \
+	    if $(call map_conflict_run,$(RTL_FILES),$$log) && grep -q '^MAP CONFLICT PASS' $$log \
+	        && ! grep -q '$(MAP_CONFLICT_MESSAGE)' $$log; then status=0; else status=1; fi; \
+	    grep -E '^(MAP CONFLICT|map conflict:|ERROR)' $$log | head -20; \
+	    echo "map-conflict-rtl: exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status
+
+# bad input for the map port conflict run
+# In a copy of the RTL the arbiter compares the write with the port 1 lookup of its grant cycle, one edge
+# before the edge that samples the write from the request register. The run must fail, and on the map's
+# conflict assertion for the written crystal, since the macro model only warns.
+map-conflict-rtl-fault: $(RTL_FILES) tests/map_conflict_tb.sv
+	@rm -rf $(MAP_CONFLICT_FAULT_DIR)
+	@mkdir -p $(MAP_CONFLICT_FAULT_DIR)/rtl
+	@cp $(RTL_FILES) $(MAP_CONFLICT_FAULT_DIR)/rtl/
+	@sed -i -e 's/^  assign map_conflict = map_write && map_lookup_next;$$/  assign map_conflict = map_write \&\& map_port1_enable \&\& (map_port1_address == map_address);/' \
+	    -e 's/^  input  logic        map_lookup_next,$$/&\n  input  logic        map_port1_enable,\n  input  logic [9:0]  map_port1_address,/' \
+	    $(MAP_CONFLICT_FAULT_DIR)/rtl/clu_regs.sv
+	@sed -i 's/^    \.map_lookup_next      (map_lookup_next),$$/&\n    .map_port1_enable     (map_read_enable),\n    .map_port1_address    (map_read_address),/' \
+	    $(MAP_CONFLICT_FAULT_DIR)/rtl/lomnica_clu.sv
+	@grep -q '^  assign map_conflict = map_write && map_port1_enable && (map_port1_address == map_address);$$' \
+	        $(MAP_CONFLICT_FAULT_DIR)/rtl/clu_regs.sv \
+	    && grep -q '^    \.map_port1_address    (map_read_address),$$' $(MAP_CONFLICT_FAULT_DIR)/rtl/lomnica_clu.sv \
+	    || { echo "map-conflict-rtl-fault: the arbiter's compare was not changed"; exit 1; }
+	@start=$$(date +%s); log=$(MAP_CONFLICT_FAULT_DIR)/bench.log; \
+	    if $(call map_conflict_run,$(addprefix $(MAP_CONFLICT_FAULT_DIR)/,$(RTL_FILES)),$$log); then \
+	        echo "map-conflict-rtl-fault: the run passed an early compare"; exit 1; fi; \
+	    grep -q '^ERROR: [^ ]*clu_map_ram\.sv:[0-9]*: $(MAP_CONFLICT_MESSAGE) 517 on one edge' $$log \
+	        || { echo "map-conflict-rtl-fault: no conflict assertion on crystal 517"; tail -5 $$log; exit 1; }; \
+	    echo "map-conflict-rtl-fault: caught in $$(( $$(date +%s) - start )) s," \
+	        "$$(grep -c '$(MAP_CONFLICT_MESSAGE)' $$log) assertion failures, the first:"; \
+	    grep -m1 -A1 '$(MAP_CONFLICT_MESSAGE)' $$log

@@ -4,6 +4,7 @@
     "rtl/clu_pkg.sv",
     "rtl/clu_sync.sv",
     "rtl/clu_reset_sync.sv",
+    "rtl/clu_reset_tree.sv",
     "rtl/clu_clock_gate.sv",
     "rtl/clu_macro_clock_gate.sv",
     "rtl/clu_fifo.sv",

@@ -428,12 +428,13 @@ value.
 Resets
 ======
 
-``presetn`` is asserted asynchronously. ``rst_n`` is sampled by ``clk``: the ``clk`` domain enters reset just after
-the second rising edge that finds ``rst_n`` low, so ``rst_n`` must stay low for at least three ``clk`` cycles with
-``clk`` running, and the ports keep working normally until then. Each reset is released two edges of its own clock
-after its pin rises. When ``test_mode`` is 1 both resets act at once, without the synchronisers. Below, cycle 1 after
-a release is the cycle that follows the first edge at which the logic is out of reset. No port accepts a transfer
-while the logic behind it is in reset.
+``presetn`` is asserted asynchronously. ``rst_n`` is sampled by ``clk`` and must stay low for at least three ``clk``
+cycles with ``clk`` running. The ports keep working normally up to the second rising edge that finds ``rst_n`` low.
+Just after it, ``hit0_ready`` to ``hit3_ready`` and ``cluster_valid`` are held low, and the ``clk`` domain enters
+reset one edge later, just after the third. The ``pclk`` domain is released two ``pclk`` edges after ``presetn``
+rises, and the ``clk`` domain three ``clk`` edges after ``rst_n`` rises. When ``test_mode`` is 1 both resets act at
+once, without the synchronisers. Below, cycle 1 after a release is the cycle that follows the first edge at which the
+logic is out of reset. No port accepts a transfer while the logic behind it is in reset.
 
 ``rst_n`` alone
 ---------------

@@ -62,7 +62,8 @@ A hit passes through the units below in this order. Every unit except the APB br
      - Register handshake across the clocks, registers, counters, map port 0 arbiter
 
 SRAMs, clock gates and synchronisers are reached only through the wrappers ``clu_queue_ram``, ``clu_map_ram``,
-``clu_clock_gate``, ``clu_macro_clock_gate``, ``clu_sync`` and ``clu_reset_sync``.
+``clu_clock_gate``, ``clu_macro_clock_gate``, ``clu_sync`` and ``clu_reset_sync``. ``clu_reset_tree`` carries the
+``clk`` reset from its synchroniser to the units (section Clocks, resets and modes).
 
 Time and buckets
 ================
@@ -416,11 +417,89 @@ the master's address and data.
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain, each through a two-flop ``clu_reset_sync``
 that ``test_mode`` bypasses so that the tester drives the resets directly. ``presetn`` is asserted asynchronously and
 released through its synchroniser. ``rst_n`` is sampled by its synchroniser for both edges (section Memories gives
-the reason), so the ``clk`` domain enters reset just after the second rising edge that finds ``rst_n`` low and
-leaves it after the second edge that finds it high. ``rst_n`` must therefore stay low for at least three ``clk``
-cycles with ``clk`` running. A ``clk`` reset clears the pipeline, bucket table, rows, banks, FIFOs, registers and
-counters and keeps the map. What each reset alone does at the ports is given in the Lomnica-CLU interface, section
-Resets.
+the reason), and ``rst_n`` must therefore stay low for at least three ``clk`` cycles with ``clk`` running. A ``clk``
+reset clears the pipeline, bucket table, rows, banks, FIFOs, registers and counters and keeps the map. What each reset
+alone does at the ports is given in the Lomnica-CLU interface, section Resets.
+
+The ``clk`` reset reaches the units through a tree of registers (``clu_reset_tree``, instance ``u_reset_tree``). The
+synchroniser's output feeds one leaf for each unit, or for each group of units that sit together on the floorplan,
+and each leaf drives only the reset pins of its own units. A single net from the synchroniser to all 1,270 reset pins
+of the domain would span the whole die (release 1.3 reached the maps through about 30 buffers in series), and with the
+tree each path is one cycle, either from the synchroniser to a leaf or from a leaf to its own units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Leaf (``u_reset_tree.``)
+     - Units
+     - Reset pins
+   * - ``leaf_links``
+     - ``u_link0`` to ``u_link3``
+     - 96
+   * - ``leaf_merge``
+     - ``u_merge``
+     - 19
+   * - ``leaf_distributor``
+     - ``u_distributor``
+     - 660
+   * - ``leaf_queue_a``
+     - ``u_queue0``, ``u_queue1`` (queue column A)
+     - 4
+   * - ``leaf_queue_b``
+     - ``u_queue2``, ``u_queue3`` (queue column B)
+     - 4
+   * - ``leaf_maps``
+     - ``u_map_lo``, ``u_map_hi``
+     - 4
+   * - ``leaf_reader``
+     - ``u_reader``
+     - 17
+   * - ``leaf_row0``, ``leaf_row1``
+     - ``u_row0``, ``u_row1``
+     - 18 each
+   * - ``leaf_bank0``, ``leaf_bank1``
+     - ``u_bank0``, ``u_bank1``
+     - 22 each
+   * - ``leaf_splitter``
+     - ``u_splitter``
+     - 30
+   * - ``leaf_averager``
+     - ``u_averager``
+     - 18
+   * - ``leaf_collector``
+     - ``u_collector``
+     - 17
+   * - ``leaf_regs``
+     - ``u_regs``, its request synchroniser included
+     - 321
+
+All leaves load on the same edge, so the whole domain enters and leaves reset together, one edge after the
+synchroniser. Like the synchroniser's stages, the leaves have no reset, and each leaf's output is bypassed to
+``rst_n`` while ``test_mode`` is 1. The link and cluster handshakes are closed by the synchroniser's output itself,
+one edge ahead of the units, because the interface lets the ports work normally only up to the second edge that finds
+``rst_n`` low. The units still run in that cycle, and of what they do only an APB map write can outlast the reset,
+which the interface already leaves free to take effect or not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rising ``clk`` edge after which
+     - ``rst_n`` falls
+     - ``rst_n`` rises
+   * - the synchroniser's output follows
+     - 2
+     - 2
+   * - ``hitN_ready`` and ``cluster_valid`` are held low
+     - 2
+     - with the units
+   * - the reset pins of every unit follow
+     - 3
+     - 3
+
+Edges are counted from the first that finds the new level of ``rst_n``. After the release the ports stay low until the
+units raise them.
 
 Both sides of the crossing wait for their synchronisers after a reset, and every synchroniser is reset with the
 domain that it feeds. The register file's request synchroniser is cleared by the ``clk`` reset, so it shows 0 in the
@@ -456,7 +535,9 @@ gated clocks change nothing in test mode.
 Leaving test mode takes an order that the integration notes give: ``scan_en`` to 0, both resets asserted while
 ``test_mode`` is still 1, at least three edges of each clock with ``scan_en`` at 0, then ``test_mode`` to 0 and the
 resets released. The two stages of the ``clk`` reset synchroniser have no reset and sit on a chain, so they need
-those edges to take the asserted reset before ``test_mode`` hands the ``clk`` domain's reset back to them. If
+those edges to take the asserted reset before ``test_mode`` hands the ``clk`` domain's reset back to them. The
+leaves of the reset tree sit on the chains too, but they load the synchroniser's output, which follows the pin in test
+mode, so they take the asserted reset at the first of those edges. If
 ``test_mode`` fell earlier, the ``clk`` domain could leave reset with chain data in it while the OR no longer holds
 the chip selects, and the map would be written.
 
@@ -957,10 +1038,14 @@ leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's 
    * - Queue read to row update
      - Five edges, R0 to R5, at one hit a cycle.
    * - Hit inputs
-     - 12.5 - 5.0 - 0.4 = 7.1 ns from pin to the skid register. ``hitN_ready`` comes from a flop and has 7.1 ns from
-       clock to pin.
+     - 12.5 - 5.0 - 0.4 = 7.1 ns from pin to the skid register. ``hitN_ready`` comes from a flop through an AND with
+       the ``clk`` reset synchroniser's output and has 7.1 ns from clock to pin.
    * - Cluster port
      - 12.5 - 5.6 - 0.4 = 6.5 ns from clock to pin, and from ``cluster_ready`` to its first register.
+       ``cluster_valid`` is gated by the reset synchroniser's output as well.
+   * - ``clk`` reset
+     - One cycle from the synchroniser to each leaf of the reset tree, and one cycle for recovery and removal from
+       each leaf to its own reset pins.
    * - APB
      - 40 - 18 - 1.0 = 21 ns from pin to register, 40 - 20 - 1.0 = 19 ns from clock to pin.
    * - Hold

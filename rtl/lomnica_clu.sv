@@ -45,8 +45,23 @@ module lomnica_clu
 );
 
   // resets
-  logic core_rst_n;
+  logic synced_rst_n;
   logic apb_rst_n;
+  logic links_rst_n;
+  logic merge_rst_n;
+  logic distributor_rst_n;
+  logic queue_a_rst_n;
+  logic queue_b_rst_n;
+  logic maps_rst_n;
+  logic reader_rst_n;
+  logic row0_rst_n;
+  logic row1_rst_n;
+  logic bank0_rst_n;
+  logic bank1_rst_n;
+  logic splitter_rst_n;
+  logic averager_rst_n;
+  logic collector_rst_n;
+  logic regs_rst_n;
 
   // settings and events
   logic                      enable;
@@ -171,6 +186,7 @@ module lomnica_clu
   logic        sort_first;
   logic        sort_last;
   logic [63:0] sort_data;
+  logic        collector_valid;
 
   // APB crossing
   logic        request;
@@ -196,7 +212,7 @@ module lomnica_clu
     .clk         (clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (core_rst_n)
+    .reset_out_n (synced_rst_n)
   );
 
   clu_reset_sync u_pclk_reset (
@@ -206,14 +222,41 @@ module lomnica_clu
     .reset_out_n (apb_rst_n)
   );
 
+  // clk reset leaves
+  // Every unit takes the clk reset from a leaf register of its own, and all leaves load the synchroniser's
+  // output on the same edge, so the whole domain enters and leaves reset one edge after it.
+  clu_reset_tree u_reset_tree (
+    .clk           (clk),
+    .reset_in_n    (rst_n),
+    .test_mode     (test_mode),
+    .synced_n      (synced_rst_n),
+    .links_n       (links_rst_n),
+    .merge_n       (merge_rst_n),
+    .distributor_n (distributor_rst_n),
+    .queue_a_n     (queue_a_rst_n),
+    .queue_b_n     (queue_b_rst_n),
+    .maps_n        (maps_rst_n),
+    .reader_n      (reader_rst_n),
+    .row0_n        (row0_rst_n),
+    .row1_n        (row1_rst_n),
+    .bank0_n       (bank0_rst_n),
+    .bank1_n       (bank1_rst_n),
+    .splitter_n    (splitter_rst_n),
+    .averager_n    (averager_rst_n),
+    .collector_n   (collector_rst_n),
+    .regs_n        (regs_rst_n)
+  );
+
   // link inputs
   assign hit_valid = {hit3_valid, hit2_valid, hit1_valid, hit0_valid};
   assign hit_data = {hit3_data, hit2_data, hit1_data, hit0_data};
-  assign {hit3_ready, hit2_ready, hit1_ready, hit0_ready} = hit_ready;
+  // The units enter reset one edge after the synchroniser, so its output closes the link and cluster handshakes
+  // itself. The ports then stop just after the second edge that finds rst_n low, one edge ahead of the units.
+  assign {hit3_ready, hit2_ready, hit1_ready, hit0_ready} = hit_ready & {LINKS{synced_rst_n}};
 
   clu_link_input u_link0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (links_rst_n),
     .enable         (enable),
     .link_enable    (link_setting[0]),
     .hit_valid      (hit_valid[0]),
@@ -232,7 +275,7 @@ module lomnica_clu
 
   clu_link_input u_link1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (links_rst_n),
     .enable         (enable),
     .link_enable    (link_setting[1]),
     .hit_valid      (hit_valid[1]),
@@ -251,7 +294,7 @@ module lomnica_clu
 
   clu_link_input u_link2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (links_rst_n),
     .enable         (enable),
     .link_enable    (link_setting[2]),
     .hit_valid      (hit_valid[2]),
@@ -270,7 +313,7 @@ module lomnica_clu
 
   clu_link_input u_link3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (links_rst_n),
     .enable         (enable),
     .link_enable    (link_setting[3]),
     .hit_valid      (hit_valid[3]),
@@ -290,7 +333,7 @@ module lomnica_clu
   // merge tree
   clu_merge_tree u_merge (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (merge_rst_n),
     .link_enable   (link_enable),
     .in_valid      (link_word_valid),
     .in_word       (link_word),
@@ -305,7 +348,7 @@ module lomnica_clu
   // distributor and bucket table
   clu_distributor u_distributor (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (distributor_rst_n),
     .window              (window),
     .word_valid          (merged_valid),
     .word                (merged_word),
@@ -331,7 +374,7 @@ module lomnica_clu
   // bucket queues
   clu_queue_ram u_queue0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (queue_a_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .write_enable  (queue_write_enable[0]),
@@ -344,7 +387,7 @@ module lomnica_clu
 
   clu_queue_ram u_queue1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (queue_a_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .write_enable  (queue_write_enable[1]),
@@ -357,7 +400,7 @@ module lomnica_clu
 
   clu_queue_ram u_queue2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (queue_b_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .write_enable  (queue_write_enable[2]),
@@ -370,7 +413,7 @@ module lomnica_clu
 
   clu_queue_ram u_queue3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (queue_b_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .write_enable  (queue_write_enable[3]),
@@ -384,7 +427,7 @@ module lomnica_clu
   // reader
   clu_reader u_reader (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (reader_rst_n),
     .scan_en               (scan_en),
     .bucket_valid          (bucket_valid),
     .bucket_number         (bucket_number),
@@ -419,7 +462,7 @@ module lomnica_clu
   // geometry map, low and high byte
   clu_map_ram u_map_lo (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (maps_rst_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .port0_enable     (map_port0_enable),
@@ -434,7 +477,7 @@ module lomnica_clu
 
   clu_map_ram u_map_hi (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (maps_rst_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .port0_enable     (map_port0_enable),
@@ -450,7 +493,7 @@ module lomnica_clu
   // clustering rows
   clu_row u_row0 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (row0_rst_n),
     .scan_en            (scan_en),
     .window             (window),
     .bin_shift          (bin_shift),
@@ -476,7 +519,7 @@ module lomnica_clu
 
   clu_row u_row1 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (row1_rst_n),
     .scan_en            (scan_en),
     .window             (window),
     .bin_shift          (bin_shift),
@@ -503,7 +546,7 @@ module lomnica_clu
   // result banks
   clu_result_bank u_bank0 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (bank0_rst_n),
     .scan_en               (scan_en),
     .split_spread          (split_spread),
     .load_valid            (copy_valid[0]),
@@ -541,7 +584,7 @@ module lomnica_clu
 
   clu_result_bank u_bank1 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (bank1_rst_n),
     .scan_en               (scan_en),
     .split_spread          (split_spread),
     .load_valid            (copy_valid[1]),
@@ -580,7 +623,7 @@ module lomnica_clu
   // splitter
   clu_splitter u_splitter (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (splitter_rst_n),
     .bin_shift             (bin_shift),
     .bank_split_pending    (bank_split_pending),
     .bank_bucket           (bank_bucket),
@@ -614,7 +657,7 @@ module lomnica_clu
   // averager
   clu_averager u_averager (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (averager_rst_n),
     .bank_average_pending (bank_average_pending),
     .bank_bucket          (bank_bucket),
     .bank_overflow        (bank_overflow),
@@ -634,18 +677,20 @@ module lomnica_clu
   // collector and output
   clu_collector u_collector (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (collector_rst_n),
     .scan_en         (scan_en),
     .sort_valid      (sort_valid),
     .sort_ready      (sort_ready),
     .sort_first      (sort_first),
     .sort_last       (sort_last),
     .sort_data       (sort_data),
-    .cluster_valid   (cluster_valid),
+    .cluster_valid   (collector_valid),
     .cluster_data    (cluster_data),
     .cluster_ready   (cluster_ready),
     .cluster_sent    (cluster_sent)
   );
+
+  assign cluster_valid = collector_valid && synced_rst_n;
 
   // APB bridge and registers
   clu_apb_bridge u_bridge (
@@ -671,7 +716,7 @@ module lomnica_clu
 
   clu_regs u_regs (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (regs_rst_n),
     .request              (request),
     .request_write        (request_write),
     .request_address      (request_address),

@@ -78,11 +78,16 @@ $(KIT_DIR)/%.flow.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib scripts/sram_timing_mod
 
 # synthesis
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(LIB_SLOW) $(SRAM_CELL_LIBS) $(SRAM_LEFS) $(SC_LEF)
-$(eval $(call stamp_rule,1_synth,$(SYNTH_INPUTS),$(RTL_FILES)))
+# Synthesis maps at the 80 MHz grade's period. At 10 ns it sized up paths all over the block for about 4,000 um2,
+# which took the starting utilization out of the floorplan check's band; the layout closes 10 ns with repair
+# where a path needs it.
+SYNTH_CLK_PERIOD ?= 12.5
+$(eval $(call stamp_rule,1_synth,$(SYNTH_INPUTS),$(RTL_FILES) synth_period=$(SYNTH_CLK_PERIOD)))
 
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	SRAM_LIBS="$(SRAM_CELL_LIBS)" SYNTH_DIR=$(RUN_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) SYNTH_THREADS=$(SYNTH_THREADS) \
+	    CLK_PERIOD=$(SYNTH_CLK_PERIOD) \
 	    $(GATESYN) --run-record $(REPORT_DIR)/synth_record.json tools/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 \
 	    || { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-041|FLOW-042" $(LOG_DIR)/1_synth.log || true

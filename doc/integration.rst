@@ -75,6 +75,224 @@ Until CTRL.enable is set every ``hitN_ready`` stays low. A ``clk`` reset alone r
 reset values and stops the links, so software must repeat the last two steps after it. A ``pclk`` reset alone leaves
 the core running.
 
+Clock crossings
+===============
+
+``clk`` and ``pclk`` have no phase relation, and five signals cross between them or come in from a pin through a
+two-flop synchroniser. The request's address, direction and write data, and the response's data and error, are held
+while the request or the acknowledge is high and are taken only after it has passed its synchroniser, so they need none
+of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 16 14 22
+
+   * - Signal
+     - First stage
+     - Cell
+     - Capturing clock
+     - Changes assumed
+   * - APB request
+     - ``u_regs.u_request_sync``
+     - ``sdfrtp_1``, D
+     - ``clk``
+     - 16.7 MHz
+   * - acknowledge
+     - ``u_bridge.u_acknowledge_sync``
+     - ``sdfrtp_1``, D
+     - ``pclk``
+     - 16.7 MHz
+   * - ``core_ready``
+     - ``u_bridge.u_core_ready_sync``
+     - ``sdfrtp_1``, D
+     - ``pclk``
+     - 1 kHz
+   * - ``rst_n``
+     - ``u_clk_reset``
+     - ``sdfxtp_1``, D
+     - ``clk``
+     - 1 kHz
+   * - ``presetn`` release
+     - ``u_pclk_reset``
+     - ``sdfrtp_1``, RESET_B
+     - ``pclk``
+     - 1 kHz
+
+The cells are those of the routed netlist, where every flop is a scan flop. The first stage of ``u_pclk_reset`` has
+its D tied high and ``presetn`` on its reset pin, so there the release against the ``pclk`` edge is what can leave it
+metastable. The assertion acts at once and needs no synchroniser.
+
+The request rises and falls once in every APB access, and an access takes at least three ``pclk`` cycles (the setup
+phase and two access cycles), so it changes at most twice in three ``pclk`` cycles. The acknowledge follows it. The
+other three change only with a reset. We take 1,000 changes a second for them, far more than any software does, and
+the MTBF goes down only in proportion if that is exceeded.
+
+We measure the flops by circuit simulation of the kit's transistor netlist of each cell with the kit's models, at tt
+(1.80 V, 25 C) and at ss (1.60 V, 100 C). CLK and the swept pin get 90 ps edges (20% to 80%), the scan enable is 0,
+and Q carries the second stage's D, the scan input that it also drives and the routed wire (8.3 fF on ``sdfrtp_1``
+and 13.1 fF on ``sdfxtp_1`` at tt). Bisection moves the data edge against the clock edge
+until the capture flips, and a sweep then steps it away from that balance point on a log scale, from 0.1 fs to
+100 ps. Where the flop regenerates (1 ps and closer), the clock-to-Q delay follows t_cq = t_0 - tau ln(dt) to within
+3 ps. The window T_w = 2 exp((t_0 - t_nom)/tau) is the range of offsets that would make the flop slower than its own
+clock-to-Q t_nom far from the window, if the regenerative line held all the way. The factor 2 counts the late side,
+which keeps the old value, as resolving like the early side. A data change then leaves the flop unresolved for more
+than t_r beyond t_nom with probability T_w f_clk exp(-t_r/tau), which gives::
+
+   MTBF = exp(t_r / tau) / (T_w * f_clk * f_data)
+
+Each data edge counts with half the rate. The time left to resolve is t_r = T - t_setup - t_cq - 0.5 ns, with T the
+capturing clock's period, t_setup the second stage's setup and t_cq the first stage's clock-to-Q from the cell's
+Liberty at the corner, and 0.5 ns for skew and wire between the two stages, which covers the whole ``clk`` tree's
+skew at ss in release 1.3 (0.49 ns). The Liberty clock-to-Q is about 100 ps longer than the simulated t_nom, because
+the kit's transistor netlist has no layout parasitics, so t_r is pessimistic by that much.
+
+.. list-table:: Flops at tt
+   :header-rows: 1
+   :widths: 22 12 12 14 14 14
+
+   * - Cell and pin
+     - Edge
+     - tau (ps)
+     - T_w (ps)
+     - t_nom (ps)
+     - Liberty t_cq (ps)
+   * - ``sdfrtp_1``, D
+     - rise
+     - 43.8
+     - 12.7
+     - 249
+     - 342
+   * - ``sdfrtp_1``, D
+     - fall
+     - 42.8
+     - 23.4
+     - 239
+     - 365
+   * - ``sdfxtp_1``, D
+     - rise
+     - 44.1
+     - 8.5
+     - 293
+     - 385
+   * - ``sdfxtp_1``, D
+     - fall
+     - 40.2
+     - 20.2
+     - 228
+     - 348
+   * - ``sdfrtp_1``, RESET_B
+     - rise
+     - 45.8
+     - 200
+     - 240
+     - 335
+
+At ss only the ``sdfxtp_1`` falling sweep has settled so far, with tau = 97 ps and T_w = 38 ps. In the other ss
+sweeps the balance point moves by some 0.1 ps from one run to the next, so they give no clean line below that. Until
+they do, the ss rows below use tau = 110 ps and T_w = 1 ns for every flop, which is above every ss figure measured.
+
+.. list-table:: MTBF of the crossings
+   :header-rows: 1
+   :widths: 18 10 10 10 12 10 10 20
+
+   * - Crossing
+     - Clock
+     - Corner
+     - t_r (ns)
+     - f_data
+     - tau (ps)
+     - T_w (ps)
+     - MTBF, 100 MHz / 80 MHz (years)
+   * - APB request
+     - ``clk``
+     - tt
+     - 8.82 / 11.52
+     - 16.7 MHz
+     - 42.8
+     - 23.4
+     - 1e78 / 1e103
+   * - APB request
+     - ``clk``
+     - ss
+     - 8.13 / 10.63
+     - 16.7 MHz
+     - 110
+     - 1000
+     - 1e18 / 1e28
+   * - acknowledge
+     - ``pclk``
+     - tt
+     - 39.02
+     - 16.7 MHz
+     - 43.8
+     - 12.7
+     - 1e376
+   * - acknowledge
+     - ``pclk``
+     - ss
+     - 38.12
+     - 16.7 MHz
+     - 110
+     - 1000
+     - 1e137
+   * - ``core_ready``
+     - ``pclk``
+     - tt
+     - 39.02
+     - 1 kHz
+     - 43.8
+     - 12.7
+     - 1e380
+   * - ``core_ready``
+     - ``pclk``
+     - ss
+     - 38.12
+     - 1 kHz
+     - 110
+     - 1000
+     - 1e142
+   * - ``rst_n``
+     - ``clk``
+     - tt
+     - 9.01 / 11.51
+     - 1 kHz
+     - 44.1
+     - 8.5
+     - 1e82 / 1e106
+   * - ``rst_n``
+     - ``clk``
+     - ss
+     - 8.39 / 10.89
+     - 1 kHz
+     - 110
+     - 1000
+     - 1e24 / 1e34
+   * - ``presetn`` release
+     - ``pclk``
+     - tt
+     - 39.03
+     - 1 kHz
+     - 45.8
+     - 200
+     - 1e362
+   * - ``presetn`` release
+     - ``pclk``
+     - ss
+     - 38.56
+     - 1 kHz
+     - 110
+     - 1000
+     - 1e143
+
+``pclk`` stays at 25 MHz in both grades, so its rows hold for both. The worst crossing is the APB request into the
+``clk`` side at ss and 100 MHz, at about 1e18 years, which is still far beyond any chip's life. A third flop would add
+a whole ``clk`` period to t_r and is not needed.
+
+The figures come from ``python3 scripts/metastability.py``, which writes its decks and waveforms to
+``build/metastability`` and prints both tables (``--corners`` picks the corners, ``--reuse`` keeps finished
+bisections and sweeps). It stops with an error when ngspice fails or a measurement is missing, and so it still does
+at ss for every sweep but the falling one of ``sdfxtp_1``. A run at tt takes about 20 minutes on three cores.
+
 Links
 =====
 

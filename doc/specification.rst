@@ -255,6 +255,11 @@ offset o = t - seed time adds o to the sum, updates the offset min and max and s
 bin(o) = clamp(floor(o / 2^k) + 4, 0, 7) and k is SPLIT.bin_shift. The row's slot table records which cell took each
 slot, or that none did.
 
+Each cell forms o once, with one subtractor, and the two limit compares, the bin and the sum all take that o. Up to
+release 1.3 the cell formed it four times, in three-operand sums for the compares and the sum, and the ripple chains
+from the seed time through those sums were the slowest paths of the row loop at 10 ns (run 033). Sharing the
+subtractor leaves synthesis one carry chain to make fast where four were, and it makes the rows smaller.
+
 Cells are never merged. A shower whose hits arrive in an unlucky order can therefore leave as two touching clusters
 (columns 5, 7 and 6 in that order give two), as the statement of work's first-match cells imply. The merged order is
 fixed, so the model predicts each such case, and the workload run reports how often it happens (242 touching pairs

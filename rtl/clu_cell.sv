@@ -75,12 +75,10 @@ module clu_cell
   logic               below_min;
   logic               above_max;
 
+  // One subtractor gives the offset to the limit compares, the bin and the sum.
   assign offset = $signed({1'b0, hit_time}) - $signed({1'b0, seed_time});
-
-  // The limit compares are written as three-operand sums so that synthesis builds
-  // one carry chain each instead of a subtractor followed by a comparator.
-  assign below_min = ($signed({2'b00, hit_time}) - $signed({2'b00, seed_time}) - offset_min) < 11'sd0;
-  assign above_max = (offset_max - $signed({2'b00, hit_time}) + $signed({2'b00, seed_time})) < 11'sd0;
+  assign below_min = offset < offset_min;
+  assign above_max = offset > offset_max;
 
   // occupancy bin, clamped to 0..7
   logic signed [9:0] shifted;
@@ -143,7 +141,7 @@ module clu_cell
       next_column_max = (hit_column > column_max) ? hit_column : column_max;
       next_count = count + 6'd1;
       next_energy = energy + {5'd0, hit_tot};
-      next_offset_sum = offset_sum + $signed({6'd0, hit_time}) - $signed({6'd0, seed_time});
+      next_offset_sum = offset_sum + 15'(offset);
       next_offset_min = below_min ? offset : offset_min;
       next_offset_max = above_max ? offset : offset_max;
       next_region = region;

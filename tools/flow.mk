@@ -78,10 +78,10 @@ $(KIT_DIR)/%.flow.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib scripts/sram_timing_mod
 
 # synthesis
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(LIB_SLOW) $(SRAM_CELL_LIBS) $(SRAM_LEFS) $(SC_LEF)
-# Synthesis maps at the 80 MHz grade's period. At 10 ns it sized up paths all over the block for about 4,000 um2,
-# which took the starting utilization out of the floorplan check's band; the layout closes 10 ns with repair
-# where a path needs it.
-SYNTH_CLK_PERIOD ?= 12.5
+# Synthesis maps at the layout's period. Mapped at 12.5 ns the netlist came to placement 2.4 ns short of 10 ns,
+# and the placement's repair left 1.3 ns; mapped at 10 ns it costs about 4,000 um2 more, which the revision's
+# savings in the cells pay for.
+SYNTH_CLK_PERIOD ?= $(CLK_PERIOD)
 $(eval $(call stamp_rule,1_synth,$(SYNTH_INPUTS),$(RTL_FILES) synth_period=$(SYNTH_CLK_PERIOD)))
 
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp

@@ -76,8 +76,12 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 # scan ports
 # Chains 0 to 7 are on clk and chain 8 on pclk. In this mode they carry only the scan enable and the last
 # flop of each chain, which also serves the function.
-set_input_delay {*}$core_clock -max 5.0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_clock -max 5.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# scan_en changes only in a scan test, whose capture runs at 80 MHz in both grades (the scan enable mode), so
+# it keeps the 7.5 ns inside the block that it has at 12.5 ns. This matters to the layout alone, which leaves
+# scan_en free.
+set_input_delay {*}$core_clock -max [expr {5.0 - (12.5 - $clk_period)}] [get_ports scan_en]
 set_output_delay {*}$core_clock -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$apb_clock -max 18.0 [get_ports {scan_in[8]}]

@@ -79,9 +79,12 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 # leaves for the macros
 # A leaf of the tree qualifies if a chain of buffers alone leads back to the clk port, with no clock gate
 # on the way. Each macro port's gate stands beside its clock pin behind a leaf buffer of its own, a copy of
-# the nearest such leaf fed from the same net, so the macro sees about the latency of a leaf. Hung on the
-# leaf itself, the macro's large clock pin slowed that leaf's registers to 159 ps of slew at tt (150 ps
-# allowed), and hung on the net above the leaf, the gate's own clock pin saw 0.23 ns.
+# the leaf that clocks most of the port's own registers (its write or request registers and its read
+# capture), fed from the same net, so the macro is clocked with the registers that it trades data with in
+# the half cycle. A port without such registers takes the nearest leaf. Hung on the leaf itself, the macro's
+# large clock pin slowed that leaf's registers to 159 ps of slew at tt (150 ps allowed), and hung on the net
+# above the leaf, the gate's own clock pin saw 0.23 ns. A nearest leaf at a shallower level of the tree left
+# a queue read 0.5 ns ahead of its capture register and failed read hold at ff.
 proc clock_port {net} {
     while {1} {
         set driver ""
@@ -114,18 +117,59 @@ foreach net [[block] getNets] {
     }
 }
 
+# registers of each macro port, by the wrapper's register names
+set port_registers {
+    clu_queue_ram {clk0 {sram_write_*} clk1 {read_data*}}
+    clu_map_ram {clk0 {request_* port0_read_data*} clk1 {port1_read_data*}}
+}
+
+proc port_leaf {macro pin} {
+    set wrapper [expr {[string match u_queue* $macro] ? "clu_queue_ram" : "clu_map_ram"}]
+    set prefix [string range $macro 0 [expr {[string last . $macro] - 1}]]
+    set counts {}
+    foreach pattern [dict get $::port_registers $wrapper $pin] {
+        foreach inst [[block] getInsts] {
+            if {![string match "$prefix.$pattern" [$inst getName]]} continue
+            set clock [$inst findITerm CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+            dict incr counts [[$clock getNet] getName]
+        }
+    }
+    set best ""
+    dict for {name count} $counts {
+        if {[string match clknet_leaf_*_clk $name] && ($best eq "" || $count > [dict get $counts $best])} {
+            set best $name
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    foreach iterm [[[block] findNet $best] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 foreach {gate iterm} $macro_gates {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    foreach {leaf location} $leaves {
-        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
+    set nearest [port_leaf [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    set kind "the port's registers'"
+    if {$nearest eq ""} {
+        set kind nearest
+        foreach {leaf location} $leaves {
+            set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $leaf
+                set best $distance
+            }
         }
     }
+    set location [$nearest getLocation]
+    set best [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
     set feed [[$nearest findITerm A] getNet]
     set name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
     set buffer [odb::dbInst_create [block] [$nearest getMaster] clkbuf_gate_$name]
@@ -138,8 +182,9 @@ foreach {gate iterm} $macro_gates {
     $gate setPlacementStatus PLACED
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s/%s: gate %s behind %s on %s, nearest leaf %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$gate getName] [[$nearest getMaster] getName] [$feed getName] [microns $best]]
+    puts [format "%s/%s: gate %s behind %s on %s, %s leaf %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$gate getName] [[$nearest getMaster] getName] [$feed getName] $kind \
+        [microns $best]]
 }
 
 detailed_placement

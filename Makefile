@@ -33,6 +33,7 @@ check-cases: ci-cases late-cases
 ci-cases: check_floorplan_cases check_spare_cases power-breakdown-fault cell-cuts-fault
 late-cases:
 	$(MAKE) test-mode-sim-fault
+	$(MAKE) clock-pin-slew-fault
 check-flow-cases: check_flow_cases
 ci-flow: ci_flow_checks
 utilization: utilization_report
@@ -183,6 +184,8 @@ $(SIGNOFF_RUNS): signoff-%:
 
 own-checks:
 	$(MAKE) clock-skew SKEW_STAGE=6_final
+	$(MAKE) clock-pin-slew
+	$(MAKE) clock-pin-slew SLEW_DB=$(ECO_DIR)/6_final.odb
 	$(MAKE) sram-slack
 	$(MAKE) sram-slack SLACK_DB=$(ECO_DIR)/6_final.odb
 	$(MAKE) scan-sim STAGE=6_final

@@ -52,7 +52,9 @@ global_route -start_incremental
 set held_port_nets [port_nets]
 set_dont_touch $held_port_nets
 repair_electrical -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -hold_margin 0.1
+# The kit-update ECO resizes no frozen cell and reads 12% more wire capacitance, which took 0.27 ns from a row
+# loop path of a trial at 10 ns, so setup keeps 0.2 ns in hand here.
+repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 

@@ -603,6 +603,103 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        revision can do the same for the builder's tree.
      - the tree report and the timing of the eco variant's extraction, run 032
 
+   * - 75
+     - A first plan for revision 1.4 kept set flops off the netlist to remove run 030's DRC cause. About 16 register
+       bits reset to 1 (the link setting, window, split spread and bin shift in ``u_regs``, and a few flags in
+       ``u_reader`` and ``u_distributor``), and the synthesis register policy keeps each register's name and
+       polarity so that the sign-off's register checks and the equivalence checker can pair them. A dont-use
+       would have left these bits with no legal cell or flipped them, and the final equivalence and the
+       sign-off's rtl check would have failed.
+     - serious
+     - No dont-use on set flops, and the register policy stays. The cause is fixed in the cells' abstract
+       (row 79).
+     - final equivalence on both netlists; the sign-off's rtl check
+   * - 76
+     - The revision's added area did not fit. The floorplan starts at 46.7% against the floorplan check's band of
+       46% plus or minus one point, and the die is 2,704,478 of the 2,704,500 um2 goal, so about 3,200 um2 of cell
+       area was left. A request register, the splitter's matching stage and a prefix subtractor in each of the
+       20 cells would have passed 47.0%, and the bay stood near its 75%.
+     - serious
+     - Each change's area is estimated at synthesis before layout (run 034), registers go beside the macros they
+       serve (map port 0's request register in the map wrapper's strip), and each cell shares one subtractor
+       among the four uses of hit time minus seed time, which makes the rows smaller.
+     - area per change at synthesis in run 034; the floorplan check (utilization band, bay at 75% or less)
+   * - 77
+     - With a request register on map port 0, a compare left on the grant cycle's port-1 address misses a
+       conflict: at cycle t an APB write to crystal 517 is granted while port 1 looks up crystal 300, the register
+       loads the write at t+1, the reader's next hit is crystal 517, and at t+2 both ports sample address 517,
+       which the macro leaves undefined. The locked bench rewrites map entries with their own values and the
+       macro model only warns, so the bench and the sign-off pass.
+     - serious
+     - An assertion in ``clu_map_ram`` fails any edge on which port 0 writes and port 1 reads one address, in
+       every bench run. The directed map conflict run passes, and its bad input, the compare one cycle early,
+       fails the assertion (78 times in its first run).
+     - every bench run; ``map-conflict-rtl`` and ``map-conflict-rtl-fault`` in CI
+   * - 78
+     - The row loop's budget was overstated. The lowest-match and lowest-free picks are already balanced trees,
+       so only the adders give time. The loop also ends at each cell's clock gate enable, whose clock pin is early
+       by the gate's delay, and with run 030's trunk the broadcast copies and the cells' gates shared only the
+       root, so OCV took 0.25 to 0.30 ns. The budget is about 6.6 to 7.3 ns (15 to 17 levels), not 8.1 ns.
+     - minor
+     - The specification gives the lower budget. Each row's R4 copies and its cells' gates hang on a branch
+       buffer of their own before the tree is built, which raised the common-path credit of the worst loop path
+       from 0.09 to 0.23 ns on a trial placement. The trunk is not a setup lever and stays out.
+     - path classes at 10 ns before and after, runs 033 and 034
+   * - 79
+     - Dropping set flops does not remove the DRC cause. In the kit's GDS the reset flops' ``RESET_B`` is a met1
+       pin over contact cuts that the LEF leaves out, like the set flops' ``SET_B``, and the revision reroutes
+       under a new tree.
+     - minor
+     - ``scripts/cell_cuts.py`` derives every contact cut of the kit's cells that the kit's LEF leaves out, from
+       the kit's GDS (46 cuts in 26 cells, one in each reset and set flop's pin), and every stage reads a run-time
+       cell LEF that declares them all as obstructions. The DRC stays the sign-off's.
+     - the sign-off's DRC on both variants; ``cell-cuts-fault`` in CI; ``cell-cuts-used`` on both final layouts
+   * - 80
+     - The exact compare of row 77 cannot be built. Port 1's address comes straight from the queue's read
+       register, so in the grant cycle the crystal that port 1 samples on the write's edge is still on the queue
+       macro's output pins, half a cycle and about 1,900 um from the arbiter.
+     - minor
+     - The arbiter grants an APB map write only for an edge with no lookup due, and the reader leaves out one
+       queue read for a write that has waited. A write is granted at most two cycles after it comes up while
+       the splitter leaves port 0 free. The workload has no APB write and keeps 0.9999 hits a cycle.
+     - ``map-conflict-rtl``; bench runs map_traffic and workload
+   * - 81
+     - With one leaf register per unit the ``clk`` reset reached the link and cluster handshakes one edge later,
+       and the bench run reset_clk failed (``hit_ready 0001`` open during the reset).
+     - minor
+     - The synchroniser's own output closes ``hitN_ready`` and ``cluster_valid`` after the second edge, as the
+       interface asks, and the units enter and leave reset after the third.
+     - bench run reset_clk
+   * - 82
+     - Mapped at 10 ns, release 1.3's RTL grew by about 4,000 um2 and started at 47.02%, outside the floorplan
+       check's band. Mapped at 12.5 ns it came to placement 2.4 ns short of 10 ns, the placement's repair left
+       1.3 ns, and the bay reached 75.0% after placement.
+     - minor
+     - Synthesis maps at 10 ns, and the shared subtractor of row 76 pays for the growth.
+     - the floorplan check in CI and in run 034
+   * - 83
+     - Fed from the net above the nearest leaf, a macro port gate took a shallower branch of the tree than its read
+       capture registers on one trial placement, and read hold into ``u_queue3`` failed by 0.137 ns at ff.
+     - minor
+     - Each macro port's gate stands behind a copy of the leaf that clocks most of the port's own registers, fed
+       from the same net.
+     - the sign-off's hold at ff; the SRAM slack report
+   * - 84
+     - The builder hangs a register clock gate high in the tree, by the depth of the registers behind it, where
+       the nets are long. ``u_bank0.u_table_gate`` stood 7 um from its driver but on a net of 430 um, and its clock
+       pin saw 160.7 ps at tt on the kit update's rules.
+     - minor
+     - Every register clock gate over 60 um from its driver, or over 0.18 ns of slew at ss on the estimate, gets
+       a buffer of its own beside it, and every clock pin is checked at tt on the update's rules by
+       ``scripts/clock_pin_slew.tcl``, whose bad input fails.
+     - ``clock-pin-slew`` on both final layouts; ``clock-pin-slew-fault``
+   * - 85
+     - Timed at the 100 MHz period, the crossing bounds of one core cycle failed the APB read of the register
+       file by 1.24 ns on release 1.3's layout, though the held word is taken two core cycles after its request.
+     - minor
+     - The bounds stay at 12.5 ns in both grades, within the two cycles at 100 MHz, with the reason beside them.
+     - the sign-off's exceptions and slack in both grades
+
 Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
 plan, which was given the statement of work and the specification. Rows 28 to 33 come from a second review of the
 plan, which worked cases by reading it and the statement of work. Rows 34 to 37 come from a review of the change that
@@ -616,4 +713,6 @@ and it supersedes row 48: the requirements keep an ECO's RTL change as a patch o
 the final netlist with the resynthesised patched RTL, so ``test_mode`` is compared, not held. Rows 58 to 62 were
 found while release 1.2 was built. Rows 63 to 67 come from a review of the planned layout revision 1.3, read
 against the statement of work, the plan, the released RTL, flow, constraints, sign-off configuration, the run record
-of release 1.2 and the kit's Liberty views. Rows 68 to 74 were found while revision 1.3 was built.
+of release 1.2 and the kit's Liberty views. Rows 68 to 74 were found while revision 1.3 was built. Rows 75 to 79
+come from a review of the plan for revision 1.4, read against the statement of work, the plan, the kit's GDS and
+LEF and the synthesis script, and rows 80 to 85 were found while revision 1.4 was built.

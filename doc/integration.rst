@@ -22,8 +22,8 @@ Clocks
      - Functional
      - Scan shift
    * - ``clk``
-     - core clock, phase-locked at twice the 40 MHz system reference
-     - 80 MHz
+     - core clock, phase-locked at twice the 40 MHz system reference, or at 100 MHz in the faster grade
+     - 80 or 100 MHz
      - 20 MHz
    * - ``pclk``
      - APB bus clock, with no phase relation to ``clk``
@@ -433,7 +433,11 @@ ff_n40C_1v95:
      - ECO database
    * - Liberty, functional
      - ``lomnica_clu_CORNER.lib``
-     - timing model in functional mode, with ``test_mode`` and ``scan_en`` held at 0
+     - timing model in functional mode at 80 MHz, with ``test_mode`` and ``scan_en`` held at 0
+     - ECO database and its SPEF of the corner
+   * - Liberty, functional at 100 MHz
+     - ``lomnica_clu_100_CORNER.lib``
+     - the same at the 100 MHz grade, with ``clk`` at 10.0 ns
      - ECO database and its SPEF of the corner
    * - Liberty, scan shift
      - ``lomnica_clu_shift_CORNER.lib``
@@ -446,7 +450,11 @@ ff_n40C_1v95:
      - ECO database and its SPEF of the corner
    * - SDC, functional
      - ``lomnica_clu.sdc``
-     - the ``func`` constraints as the functional Liberty views were made from them
+     - the ``func`` constraints of the 80 MHz grade as the functional Liberty views were made from them
+     - ECO database
+   * - SDC, functional at 100 MHz
+     - ``lomnica_clu_100.sdc``
+     - the ``func100`` constraints of the 100 MHz grade, which differ in the period of ``clk`` alone
      - ECO database
    * - SDC, scan shift
      - ``lomnica_clu_shift.sdc``
@@ -456,6 +464,10 @@ ff_n40C_1v95:
      - ``lomnica_clu_scan_en.sdc``
      - the ``scan_en`` constraints as the scan enable Liberty views were made from them
      - ECO database
+
+The block is signed off as two speed grades on the same layout, 80 MHz (``clk`` at 12.5 ns) and 100 MHz (10.0 ns).
+A chip that runs the core at 100 MHz loads the ``_100`` views and SDC; every other view serves both grades, since
+shift and the scan enable change run at the same speeds in both, and scan capture at 80 MHz.
 
 Each Liberty view is written in a session with only its own corner loaded, because with several corners loaded the
 fast view would take the slow clock-to-output delays. The views are made from the constraints without

@@ -1014,9 +1014,11 @@ global-route stage. CI builds the flow through global route to run them.
 Timing budgets
 ==============
 
-All setup figures are at ss, 1.60 V, 100 C with 5% OCV, and hold at ff, 1.95 V, -40 C as well. A full ``clk`` cycle
-leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's clock-to-output (about 0.65 ns), setup
-(0.25 ns) and OCV, which is about 25 levels of simple gates. The RTL is pipelined to that.
+All setup figures are at ss, 1.60 V, 100 C with 5% OCV, and hold at ff, 1.95 V, -40 C as well. The block is signed
+off at two periods of ``clk`` (section Release 1.4), and each budget below is given for both, 80 MHz first. A full
+``clk`` cycle leaves about 10.6 ns (8.1 ns at 10 ns) of logic and wire after the uncertainty (0.4 ns), a flop's
+clock-to-output (about 0.65 ns), setup (0.25 ns) and OCV, which is about 25 (19) levels of simple gates. The RTL was
+pipelined to the first and holds the second.
 
 .. list-table::
    :header-rows: 1
@@ -1027,7 +1029,8 @@ leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's 
    * - Half-cycle reads (R1, R3), setup
      - The falling edge at 6.25 ns plus 1.75 ns macro delay (0.38 to 0.53 ns typical at the load, three times in the
        SRAM timing model, plus 10%) gives data at 8.0 ns. Capture at 12.5 ns less 0.4 ns uncertainty and about 0.25
-       ns setup leaves about 3.85 ns for wire, hold padding and the clock's spread (estimate).
+       ns setup leaves about 3.85 ns for wire, hold padding and the clock's spread (estimate). At 10 ns the falling
+       edge is at 5.0 ns, data at 6.75 ns, and 2.6 ns are left.
    * - Half-cycle reads (R1, R3), hold
      - Read data may change at the macro's rising edge with no delay. The capture register's clock arrival less the
        macro's, plus the register's hold time and 50 ps uncertainty, must be covered by the read-data wire and any hold
@@ -1036,23 +1039,30 @@ leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's 
      - Setup 0.31 ns (three times 0.103 ns) and hold 0.044 ns (-0.056 ns typical plus 0.1 ns) at every corner.
    * - Macro addresses
      - A full cycle from the request registers to the macro's sampling edge. The longest is the map port 1 address from
-       column B's R1 through the 4:1 select to the maps, about 1,900 um of buffered wire.
+       column B's R1 through the 4:1 select to the maps, about 1,900 um of buffered wire. Map port 0 takes its
+       address, selects and clock gate enable from its request register beside the macro.
    * - Row loop (R4 to R5)
      - One cycle for box and window compares in every cell, the lowest-match and lowest-free picks and the update
-       adders. R4 has one copy per half row, so each copy drives five cells at CELLS_PER_ROW = 10.
+       adders. R4 has one copy per half row, so each copy drives five cells at CELLS_PER_ROW = 10. The loop also
+       ends at each cell's clock gate enable, whose clock pin is early by the gate's delay, and OCV falls on the
+       clock path that a copy and a cell do not share. At 10 ns that leaves about 6.6 to 7.3 ns (15 to 17 levels),
+       and the copies and the cells' gates share a branch of the tree so that OCV is taken below it alone.
    * - Queue read to row update
      - Five edges, R0 to R5, at one hit a cycle.
    * - Hit inputs
-     - 12.5 - 5.0 - 0.4 = 7.1 ns from pin to the skid register. ``hitN_ready`` comes from a flop through an AND with
-       the ``clk`` reset synchroniser's output and has 7.1 ns from clock to pin.
+     - 12.5 - 5.0 - 0.4 = 7.1 ns (10 - 5.0 - 0.4 = 4.6 ns) from pin to the skid register. ``hitN_ready`` comes from
+       a flop through an AND with the ``clk`` reset synchroniser's output and has as long from clock to pin.
    * - Cluster port
-     - 12.5 - 5.6 - 0.4 = 6.5 ns from clock to pin, and from ``cluster_ready`` to its first register.
+     - 12.5 - 5.6 - 0.4 = 6.5 ns (4.0 ns) from clock to pin, and from ``cluster_ready`` to its first register.
        ``cluster_valid`` is gated by the reset synchroniser's output as well.
    * - ``clk`` reset
      - One cycle from the synchroniser to each leaf of the reset tree, and one cycle for recovery and removal from
        each leaf to its own reset pins.
    * - APB
-     - 40 - 18 - 1.0 = 21 ns from pin to register, 40 - 20 - 1.0 = 19 ns from clock to pin.
+     - 40 - 18 - 1.0 = 21 ns from pin to register, 40 - 20 - 1.0 = 19 ns from clock to pin, in both grades.
+   * - Crossings
+     - 12.5 ns from a held word's launch to its capture in both grades. A held word is taken two core cycles after
+       its request at the earliest, 20 ns at 100 MHz.
    * - Hold
      - 50 ps uncertainty at ff_n40C_1v95.
    * - ``clk`` skew
@@ -1065,10 +1075,16 @@ leaves about 10.6 ns of logic and wire after the uncertainty (0.4 ns), a flop's 
 
 The clock tree starts at the ``clk`` pin at the bay centre. The farthest sinks are the maps, about 1,500 um west, and
 the tree builder balances the tree across the strip under its skew bound, with leaves of at most 50 um across. It
-works on the placement without spares, which go in at global route. Each macro clock pin is driven by its port's
-clock gate, which stands beside the macro in place of the clock buffer of earlier releases and is fed from the net
-that feeds the nearest leaf, so that the macro's large clock pin loads no leaf of registers. The capture registers
-stay on the tree's leaves, up to 0.3 ns after their macro at ss (run 023). A leaf of its own for each read port
+works on the placement without spares, which go in at global route. Before the tree is built, each row's R4 copies
+and its cells' clock gates are moved onto a branch buffer of their own, so that the row loop shares its clock path
+down to that branch. Each macro clock pin is driven by its port's clock gate, which stands beside the macro in place
+of the clock buffer of earlier releases, behind a copy of the leaf buffer that clocks most of the port's own
+registers (its write or request registers and its read capture), fed from the same net. The macro's large clock pin
+then loads no leaf of registers, the gate's own clock pin sees a short wire, and the macro is clocked with the
+registers that it trades data with. Every register clock gate over 60 um from its driver, or with over 0.18 ns of
+slew at ss on the placement's estimate, gets a buffer of its own beside it, because the builder hangs the gates high
+in the tree where the nets are long. Up to release 1.3 the capture registers stayed on the tree's leaves, up to 0.3
+ns after their macro at ss (run 023). A leaf of its own for each read port
 brought them within 0.1 ns (runs 019 and 024) but broke the clock slew limit or the 0.7 ns skew over the strip (runs
 020 and 024), so the tree stays as it is and hold repair pads the read-data nets where the model's rising-edge arc
 needs it.
@@ -1169,6 +1185,52 @@ Two further savings were weighed. Sizing down cells on paths with slack saved 0.
 the repair buffers that carry most of the combinational power sit on long nets. Clock gates for register groups
 that load in few cycles (the splitter, the register file and the link inputs, some 2 mW together) need their
 registers regrouped by enable in the RTL, and are left for a later revision (run 031).
+
+Release 1.4: the 100 MHz grade
+==============================
+
+The block gets a faster speed grade on the same layout. A system that runs the core at 100 MHz has two and a half
+cycles for each 25 ns bucket, where sparse buckets at 80 MHz take the block longer than its two cycles and hold
+every link back. The 100 MHz grade is a sign-off configuration of its own (``signoff/lomnica_clu_100.toml``), on
+the frozen design and its kit-update ECO, with modes ``func100`` (``clk`` at 10.0 ns, ``pclk`` at 40 ns, the same
+uncertainties and port budgets in nanoseconds) and ``shift``. Both grades read one SDC per mode, which takes the
+period from ``CLK_PERIOD`` (12.5 ns unless it is set), and both share every other setting in
+``signoff/common.toml``. The 80 MHz grade keeps its limits and its power goal, so a miss at 100 MHz would leave it
+standing. The crossing bounds stay at 12.5 ns in both grades, because a held word is taken two core cycles after
+its request at the earliest.
+
+The layout is closed at 10 ns and synthesis maps at 10 ns. Release 1.3's layouts timed at 10 ns (run 033) failed
+at 797 endpoints on the frozen design and 1,176 on the ECO, by up to 1.48 ns. Every RTL change of this revision
+answers a class of that record, and the RTL freeze was lifted for these alone.
+
+* Row loop (class C1). Each cell formed the hit's offset from the seed four times, in three-operand sums, and the
+  ripple chains from the seed time were the slowest paths. The cell now has one subtractor whose offset the limit
+  compares, the bin and the sum share (section Rows and cells). The loop still closes in one cycle.
+* Map port 0 (class C2). A request register in each ``clu_map_ram`` drives the port's pins and clock gate, so the
+  arbiter's grant reaches the macro a cycle later. The arbiter's rule holds on the edge that the macro samples, an
+  assertion beside the macro checks it in every run, and the splitter holds the queue word a cycle to meet the map
+  entry (section Memories).
+* Reset (class C3). The ``clk`` reset goes from its synchroniser through a tree of leaf registers, one per unit
+  (section Clocks, resets and modes).
+* The other register paths (class C4) and the ports (class C5) close by the layout's repair at 10 ns, with no
+  change to the RTL.
+
+Area binds. The outline is frozen, the floorplan check wants the starting utilization within 46% plus or minus one
+point, and the bay at 75% or less after placement. Mapped at 10 ns instead of 12.5 ns the block grows by about
+4,000 um2, which the shared subtractor pays for. Each change's area was taken at synthesis before layout (run 034).
+Map port 0's request register sits in its wrapper's strip along the macro face, outside the bay.
+
+The clock tree serves the loop and the slew limit (section Timing budgets). Each row's R4 copies and its cells'
+clock gates hang on one branch, each macro port gate stands behind a leaf copy of its own, and a register clock
+gate far from its driver gets a buffer beside it. Every clock pin, the gates' own included, is checked against the
+150 ps at tt on the kit update's rules by ``scripts/clock_pin_slew.tcl``. The trunk of run 030 is not a setup lever
+and stays out.
+
+Run 030's DRC fault came from contact cuts inside the cells that the kit's LEF leaves out, one in each reset and
+set flop's reset or set pin among them, where the router's own via could land beside a cut and merge with it.
+``scripts/cell_cuts.py`` derives every such cut of the kit's cells from the kit's GDS (46 in 26 cells) and every
+stage reads a run-time copy of the cell LEF that declares them as obstructions, so the router keeps its vias clear
+or lands them exactly on a cut. The set flops stay, since the register policy keeps each register's polarity.
 
 Verification
 ============

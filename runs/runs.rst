@@ -368,3 +368,13 @@ the sign-off deck's.
      - 0
      - 50.9%, 72.2%
      - the 100 MHz grade on release 1.3's layouts: 797 (base) and 1,176 (eco) failing endpoints, by class row loop, map port 0, reset recovery, other registers and ports
+   * - 034
+     - 35,944
+     - routed, eco and base, at 10 ns (trials b14a, ctsA to ctsD, L1 to L6)
+     - +0.327
+     - 0
+     - 0.062
+     - 0
+     - -
+     - 52.7%, 74.6%
+     - revision 1.4: the row loop's shared subtractor, map port 0's request register, the reset tree, row branches and gate buffers in the tree, the cell LEF with its cuts, synthesis at 10 ns at the longest effort; L6 is the release layout

@@ -135,6 +135,6 @@ What was not run
 The trials were timed by the flow and, where the table says so, by the sign-off's timing group alone. LVS, power and
 the function checks ran on the release layout only (run 035). The sign-off's DRC ran once on a trial, the kit-update
 database of L4, the first routed with the declared cuts on a new tree, and passed (3 of 3 items, 1,778 s). The
-function checks and the mutants ran on the RTL of commit 86652da, before the last changes to the flow: design 14 of
+function checks and the mutants ran on the release RTL, unchanged since commit fe622b2, before the release run: design 14 of
 14, bench 16 of 16, coverage 3 of 3, mutants 30 of 30 and 18 of 20 in control, with the two survivors of earlier
 releases.

@@ -25,7 +25,8 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 # Every stage reads a run-time copy of the kit's cell LEF that declares the contact cuts of the cell layouts
 # which the kit's LEF leaves out (scripts/cell_cuts.py, rule in the Makefile).
 KIT_CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-export SC_LEF := $(BUILD)/kit/sky130_fd_sc_hd_cuts.lef
+# The path is absolute, because the GDS merge reads LEF paths from the DEF's folder.
+export SC_LEF := $(abspath $(BUILD)/kit/sky130_fd_sc_hd_cuts.lef)
 export LIB_SLOW := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 # The layout reads the SRAM timing model (flow copy); synthesis and the equivalence reference take the

@@ -700,6 +700,18 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
      - The bounds stay at 12.5 ns in both grades, within the two cycles at 100 MHz, with the reason beside them.
      - the sign-off's exceptions and slack in both grades
 
+   * - 86
+     - With the request register the register file granted a map access one cycle after taking the request and
+       acknowledged a write one cycle after its grant, so each of the locked bench's 2,048 APB map accesses in its
+       test-mode run took about a cycle more. The run's phase came to 59,142 of its 60,000 cycles in the RTL, and at
+       gate level, where the scan pulses of the test scramble the bridge and register file, it passed its watchdog
+       (the sign-off's gatesim, final netlists, four seeds of four).
+     - serious
+     - A map access is granted in the cycle that takes the request when port 0 is free, from the bridge's held
+       words, and a write is acknowledged on its grant's edge, one edge before the request register performs it.
+       The phase takes 52,649 cycles in the RTL, and a map read is as fast after its request as in release 1.3.
+     - the sign-off's gatesim on both final netlists; bench run reset_pclk then test_mode
+
 Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
 plan, which was given the statement of work and the specification. Rows 28 to 33 come from a second review of the
 plan, which worked cases by reading it and the statement of work. Rows 34 to 37 come from a review of the change that
@@ -715,4 +727,4 @@ found while release 1.2 was built. Rows 63 to 67 come from a review of the plann
 against the statement of work, the plan, the released RTL, flow, constraints, sign-off configuration, the run record
 of release 1.2 and the kit's Liberty views. Rows 68 to 74 were found while revision 1.3 was built. Rows 75 to 79
 come from a review of the plan for revision 1.4, read against the statement of work, the plan, the kit's GDS and
-LEF and the synthesis script, and rows 80 to 85 were found while revision 1.4 was built.
+LEF and the synthesis script, and rows 80 to 86 were found while revision 1.4 was built.

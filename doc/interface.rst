@@ -416,8 +416,9 @@ are 0. ``apb_rdata`` is 0 on an error, and has no meaning after a write.
 
 The bridge captures the access at the end of the setup phase and passes it to the ``clk`` side by a four-phase request
 and acknowledge, each through a two-flop synchroniser. The ``clk`` side performs the access in one ``clk`` cycle (a map
-access is granted port 0 for one cycle, the map performs it one cycle later and a read returns its data three cycles
-after the grant), holds the response and raises the acknowledge. The bridge then completes the APB access and drops its
+access is granted port 0 for one cycle, in the cycle that takes the request if port 0 is free, the map performs it one
+cycle later, a write is acknowledged on its grant's edge and a read returns its data three cycles after the grant),
+holds the response and raises the acknowledge. The bridge then completes the APB access and drops its
 request. It starts the next request only after it has seen the acknowledge fall. The number of wait states is therefore
 not fixed. A register access ends between the 2nd and the 12th cycle of its access phase, back-to-back accesses
 included. A map access can take longer while map port 0 is held (see Where requests meet).
@@ -593,9 +594,12 @@ return it. Take a write of crystal 517 that comes up for its grant in cycle t wh
 A write is therefore granted at most two cycles after it comes up, and later only while the splitter holds port 0.
 Each write that meets a lookup costs the reader one cycle. Up to release 1.3 port 0 was driven directly by the
 requester, the macro sampled a grant at the end of its own cycle, and a write waited only while port 1 looked up its
-own crystal. Release 1.4 adds the request register for the 100 MHz grade, which moves every granted APB access and
-every re-read of the splitter one cycle later. A map read returns its data three cycles after the grant instead of
-two, and a write is acknowledged one cycle after its grant, on the edge that performs it.
+own crystal. Release 1.4 adds the request register for the 100 MHz grade, which moves every re-read of the splitter
+one cycle later. An APB access keeps its length: the register file grants a map access in the cycle that takes the
+request when port 0 is free, a cycle sooner than before, so a map read returns its data three cycles after the grant
+and as soon after the request as in release 1.3, and a write is acknowledged on its grant's edge, one edge before the
+map performs it and one cycle sooner after the request than in release 1.3. The acknowledge reaches ``apb_ready``
+through the bridge's synchroniser, so the write has taken effect before ``apb_ready`` as before.
 
 Examples
 ========

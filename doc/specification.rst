@@ -1207,7 +1207,10 @@ answers a class of that record, and the RTL freeze was lifted for these alone.
   ripple chains from the seed time were the slowest paths. The cell now has one subtractor whose offset the limit
   compares, the bin and the sum share (section Rows and cells). The loop still closes in one cycle.
 * Map port 0 (class C2). A request register in each ``clu_map_ram`` drives the port's pins and clock gate, so the
-  arbiter's grant reaches the macro a cycle later. The arbiter's rule holds on the edge that the macro samples, an
+  arbiter's grant reaches the macro a cycle later. To keep the APB access as long as before, the arbiter grants a
+  map access in the cycle that takes the request when port 0 is free and acknowledges a write on its grant's edge.
+  Without that, the locked bench's test-mode run, whose 2,048 map accesses fill most of its 60,000-cycle phase, ran
+  past its watchdog at gate level. The arbiter's rule holds on the edge that the macro samples, an
   assertion beside the macro checks it in every run, and the splitter holds the queue word a cycle to meet the map
   entry (section Memories).
 * Reset (class C3). The ``clk`` reset goes from its synchroniser through a tree of leaf registers, one per unit

@@ -92,8 +92,12 @@ module clu_regs
   logic          map_write;
   logic [9:0]    map_address;
   logic [15:0]   map_data;
+  logic          grant_write;
+  logic [9:0]    grant_address;
   logic          map_conflict;
+  logic          direct_grant;
   logic          map_grant;
+  logic          map_write_done;
   logic          unused_request_bits;
 
   // request synchroniser
@@ -289,13 +293,21 @@ module clu_regs
   // grant is sampled one edge later, on the edge that samples the reader's next lookup,
   // whose crystal is still inside the queue macro during the grant cycle. So the write
   // waits while any lookup is due on that edge.
-  assign map_conflict = map_write && map_lookup_next;
+  // An access is granted in its first cycle when port 0 is free, from the bridge's held
+  // words, which are stable while request is high, and otherwise from the clk registers
+  // in MAP_ISSUE. A write is acknowledged on its grant's edge; map_data holds its data
+  // until the next access, long after the request register has performed it.
+  assign grant_write = (state == IDLE) ? request_write : map_write;
+  assign grant_address = (state == IDLE) ? word : map_address;
+  assign map_conflict = grant_write && map_lookup_next;
   assign map_write_waiting = (state == MAP_ISSUE) && map_write;
-  assign map_grant = (state == MAP_ISSUE) && !split_map_enable && !map_conflict;
+  assign direct_grant = access && map_space && !split_map_enable && !map_conflict;
+  assign map_grant = direct_grant || ((state == MAP_ISSUE) && !split_map_enable && !map_conflict);
+  assign map_write_done = map_grant && grant_write;
 
   assign map_port0_enable = split_map_enable || map_grant;
-  assign map_port0_write = !split_map_enable && map_grant && map_write;
-  assign map_port0_address = split_map_enable ? split_map_address : map_address;
+  assign map_port0_write = !split_map_enable && map_write_done;
+  assign map_port0_address = split_map_enable ? split_map_address : grant_address;
   assign map_port0_write_data = map_data;
 
   // access sequence
@@ -310,7 +322,12 @@ module clu_regs
             state <= DONE;
             acknowledge <= 1'b1;
           end else if (access) begin
-            if (map_space) begin
+            if (map_write_done) begin
+              state <= DONE;
+              acknowledge <= 1'b1;
+            end else if (direct_grant) begin
+              state <= MAP_SAMPLE;
+            end else if (map_space) begin
               state <= MAP_ISSUE;
             end else begin
               state <= DONE;
@@ -319,17 +336,15 @@ module clu_regs
           end
         end
         MAP_ISSUE: begin
-          if (map_grant) begin
+          if (map_write_done) begin
+            state <= DONE;
+            acknowledge <= 1'b1;
+          end else if (map_grant) begin
             state <= MAP_SAMPLE;
           end
         end
         MAP_SAMPLE: begin
-          if (map_write) begin
-            state <= DONE;
-            acknowledge <= 1'b1;
-          end else begin
-            state <= MAP_WAIT;
-          end
+          state <= MAP_WAIT;
         end
         MAP_WAIT: begin
           state <= MAP_READ;
@@ -356,7 +371,7 @@ module clu_regs
     end else if (access && !map_space) begin
       response_rdata <= (register_hit && !request_write) ? register_data : 32'h0;
       response_error <= !register_hit;
-    end else if (state == MAP_SAMPLE && map_write) begin
+    end else if (map_write_done) begin
       response_rdata <= 32'h0;
       response_error <= 1'b0;
     end else if (state == MAP_READ) begin

@@ -339,12 +339,12 @@ map-conflict-rtl-fault: $(RTL_FILES) tests/map_conflict_tb.sv
 	@rm -rf $(MAP_CONFLICT_FAULT_DIR)
 	@mkdir -p $(MAP_CONFLICT_FAULT_DIR)/rtl
 	@cp $(RTL_FILES) $(MAP_CONFLICT_FAULT_DIR)/rtl/
-	@sed -i -e 's/^  assign map_conflict = map_write && map_lookup_next;$$/  assign map_conflict = map_write \&\& map_port1_enable \&\& (map_port1_address == map_address);/' \
+	@sed -i -e 's/^  assign map_conflict = grant_write && map_lookup_next;$$/  assign map_conflict = grant_write \&\& map_port1_enable \&\& (map_port1_address == grant_address);/' \
 	    -e 's/^  input  logic        map_lookup_next,$$/&\n  input  logic        map_port1_enable,\n  input  logic [9:0]  map_port1_address,/' \
 	    $(MAP_CONFLICT_FAULT_DIR)/rtl/clu_regs.sv
 	@sed -i 's/^    \.map_lookup_next      (map_lookup_next),$$/&\n    .map_port1_enable     (map_read_enable),\n    .map_port1_address    (map_read_address),/' \
 	    $(MAP_CONFLICT_FAULT_DIR)/rtl/lomnica_clu.sv
-	@grep -q '^  assign map_conflict = map_write && map_port1_enable && (map_port1_address == map_address);$$' \
+	@grep -q '^  assign map_conflict = grant_write && map_port1_enable && (map_port1_address == grant_address);$$' \
 	        $(MAP_CONFLICT_FAULT_DIR)/rtl/clu_regs.sv \
 	    && grep -q '^    \.map_port1_address    (map_read_address),$$' $(MAP_CONFLICT_FAULT_DIR)/rtl/lomnica_clu.sv \
 	    || { echo "map-conflict-rtl-fault: the arbiter's compare was not changed"; exit 1; }

@@ -166,14 +166,13 @@ power-breakdown-fault: scripts/power_breakdown.py
 .PHONY: signoff own-checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# The two variants of a grade are signed off side by side, seven cores each, one grade after the other.
-SIGNOFF_CORES ?= 7
+# The four runs, two grades on two variants, go side by side, four cores each. make -k lets a failing run leave
+# the others to finish, and the own checks run in any case.
+SIGNOFF_CORES ?= 4
 GRADES := $(DESIGN) $(DESIGN)_100
 SIGNOFF_RUNS := $(foreach grade,$(GRADES),signoff-$(grade)-base signoff-$(grade)-eco)
 signoff: $(RUN_DIR)/6_final.gds eco handoff $(SRAM_MODEL_LIBS)
-	$(MAKE) -j2 signoff-$(DESIGN)-base signoff-$(DESIGN)-eco
-	$(MAKE) -j2 signoff-$(DESIGN)_100-base signoff-$(DESIGN)_100-eco
-	$(MAKE) own-checks
+	status=0; $(MAKE) -k -j4 $(SIGNOFF_RUNS) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 # signoff-GRADE-VARIANT, e.g. signoff-lomnica_clu_100-eco, writes to build/signoff/GRADE/VARIANT
 .PHONY: $(SIGNOFF_RUNS)

@@ -195,13 +195,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# register clock gates on slow nets
+# register clock gates far from their driver
 # The builder hangs a clock gate high in the tree, by the depth of the registers behind it, where the nets
-# are long. A gate with over 0.18 ns of slew at ss on the estimate gets a buffer of its own beside it, so that
-# its clock pin keeps within the 150 ps of slew at tt. The buffer is a copy of the gate's driver and is fed
-# from the driver's own input, so the gate keeps about its place in the tree: a buffer added below the driver
-# made the gate's registers later by its delay, which the tree does not balance, and took the skew over the
-# strip to 0.72 ns at ss on the kit-update database (0.7 ns allowed).
+# are long. A gate more than 60 um from its driver, or with over 0.18 ns of slew at ss on the estimate, gets a
+# buffer of its own beside it, so that its clock pin keeps within the 150 ps of slew at tt; the repair below
+# absorbs the buffer's delay.
 foreach gate [[block] getInsts] {
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} continue
     set clock [$gate findITerm CLK]
@@ -218,19 +216,12 @@ foreach gate [[block] getInsts] {
     lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
-    if {$slew <= 0.18} continue
+    if {$distance <= [dbu 60] && $slew <= 0.18} continue
     set name [string map {. _ \\ "" [ _ ] _} [$gate getName]]
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-    set source $net
-    set driver_input [[$driver getInst] findITerm A]
-    if {$driver_input ne "NULL" && [$driver_input getNet] ne "NULL"} {
-        set master [[$driver getInst] getMaster]
-        set source [$driver_input getNet]
-    }
-    set buffer [odb::dbInst_create [block] $master clkbuf_gate_$name]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] clkbuf_gate_$name]
     set feed [odb::dbNet_create [block] clknet_gate_$name]
     $feed setSigType CLOCK
-    [$buffer findITerm A] connect $source
+    [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $feed
     $clock disconnect
     $clock connect $feed

@@ -127,14 +127,39 @@ ff), and the sign-off's timing group where it was run.
      - setup repair at global route keeps 0.2 ns in hand
      - +0.327
      - +0.062
-     - the ECO at +0.093 by its own extraction, where L5's was -0.109; the release layout (run 035)
+     - the ECO at +0.093 by its own extraction, where L5's was -0.109. ``make signoff`` of the 80 MHz grade: 28 of
+       29 checks on base and 29 of 30 on eco, every other check passed; gatesim failed its test-mode run on both
+       final netlists (below), and the skew over the strip came to 0.680 / 0.719 ns at ss
+   * - L7
+     - a buffer only for register gates with over 0.18 ns of slew at ss on the estimate
+     - +0.638
+     - -0.005
+     - skew 0.682 / 0.720 ns by the sign-off's timing group
+   * - L8
+     - the gate's buffer a copy of its driver, fed from the driver's input
+     - +0.092
+     - +0.102
+     - skew 0.715 / 0.776 ns: a lightly loaded copy of a heavily loaded driver ran 0.2 ns ahead (the reader's
+       registers at 3.82 ns against 4.29 ns for the median); L6's form stands
+
+The gate-level fault
+--------------------
+
+The sign-off's gatesim ran the locked bench's test-mode run (``+test=reset_pclk +then=test_mode``) past its
+watchdog on both final netlists of L6, with every seed, while the RTL and the synthesized netlist passed. A copy of
+the bench with a monitor, built on the sign-off's flattened netlist, showed the block idle after test mode and the
+register file busy with the map readback until the watchdog: the phase's 2,048 APB map accesses had each taken about
+a cycle more since map port 0 gained its request register, the RTL run used 59,142 of the phase's 60,000 cycles, and
+at gate level the scan pulses inside test mode cost the bridge and register file some 1,700 cycles more. The
+register file now grants a map access in the cycle that takes the request when port 0 is free, and acknowledges a
+write on its grant's edge, and the RTL run takes 52,649 cycles (design review, row 86).
 
 What was not run
 ----------------
 
-The trials were timed by the flow and, where the table says so, by the sign-off's timing group alone. LVS, power and
-the function checks ran on the release layout only (run 035). The sign-off's DRC ran once on a trial, the kit-update
-database of L4, the first routed with the declared cuts on a new tree, and passed (3 of 3 items, 1,778 s). The
-function checks and the mutants ran on the release RTL, unchanged since commit fe622b2, before the release run: design 14 of
-14, bench 16 of 16, coverage 3 of 3, mutants 30 of 30 and 18 of 20 in control, with the two survivors of earlier
-releases.
+The trials were timed by the flow and, where the table says so, by the sign-off's timing group alone. The whole
+sign-off ran on L6 for the 80 MHz grade only. The sign-off's DRC ran once more on a trial, the kit-update database of
+L4, the first routed with the declared cuts on a new tree, and passed (3 of 3 items, 1,778 s). The function checks
+and the mutants ran on the RTL of commit fe622b2: design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 30 of 30
+and 18 of 20 in control, with the two survivors of earlier releases. The release RTL differs from it in the register
+file's map grant (row 86), and run 035 gives its checks.

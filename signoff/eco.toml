@@ -24,5 +24,5 @@ rcx = "build/kit_update/rules.openrcx.sky130A.min.rcx"
 [frozen]
 start = "build/lomnica_clu/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["hold*"]
-reason = "the frozen design's hold cells (hold*) are dlygate and dlymetal instances, which become clkdlybuf4s25_1 or clkdlybuf4s50_1; these are up to one site wider than dlygate4sd1_1 and dlygate4sd2_1, so the legalizer moves those that have no free site beside them (98 moves in layout revision 1.4). The ECO's repair holds every other frozen cell at its size and place, and on revision 1.4 no port buffer or repair buffer built from a delay cell had to move. The ECO also takes out 491 of the frozen layout's 38,847 decaps (decap_*), whose sites its new and moved cells took; this check does not compare decaps, as it does not compare fill, and refuses an entry that matches no change, so decap_* is not listed"
+except = ["hold*", "input*", "load_slew*"]
+reason = "the frozen design's hold cells (hold*) are dlygate and dlymetal instances, which become clkdlybuf4s25_1 or clkdlybuf4s50_1; these are up to one site wider than dlygate4sd1_1 and dlygate4sd2_1, so the legalizer moves those that have no free site beside them (138 moves in layout revision 1.4). A port buffer of the hit inputs that hold repair turned into a delay cell (input*) and a slew repair buffer built from one (load_slew*) move for the same reason, one of each in revision 1.4. The ECO's repair holds every other frozen cell at its size and place. The ECO also takes out 348 of the frozen layout's 39,709 decaps (decap_*), whose sites its new and moved cells took; this check does not compare decaps, as it does not compare fill, and refuses an entry that matches no change, so decap_* is not listed"

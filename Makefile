@@ -181,27 +181,31 @@ $(SIGNOFF_RUNS): signoff-%:
 	    -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(subst -,/,$*) > $(BUILD)/signoff_$*.log 2>&1; \
 	    status=$$?; cat $(BUILD)/signoff_$*.log; exit $$status
 
+# Each own check runs whatever an earlier one gave; the target fails at the end if any did, and names them.
+OWN_CHECKS := 'clock-skew SKEW_STAGE=6_final' \
+    'clock-pin-slew' \
+    'clock-pin-slew SLEW_DB=$(ECO_DIR)/6_final.odb' \
+    'sram-slack' \
+    'sram-slack SLACK_DB=$(ECO_DIR)/6_final.odb' \
+    'scan-sim STAGE=6_final' \
+    'test-mode-sim' \
+    'four-state' \
+    'check-floorplan' \
+    'handoff-sdc-fault' \
+    'equivalence-final' \
+    'equivalence-final-fault' \
+    'decap-report' \
+    'decap-report DECAP_DEF=$(ECO_DIR)/6_final.def' \
+    'power-breakdown POWER_VARIANT=base' \
+    'power-breakdown POWER_VARIANT=eco' \
+    'power-breakdown POWER_GRADE=$(DESIGN)_100 POWER_VARIANT=base' \
+    'power-breakdown POWER_GRADE=$(DESIGN)_100 POWER_VARIANT=eco' \
+    'cell-cuts-used' \
+    'late-cases'
 own-checks:
-	$(MAKE) clock-skew SKEW_STAGE=6_final
-	$(MAKE) clock-pin-slew
-	$(MAKE) clock-pin-slew SLEW_DB=$(ECO_DIR)/6_final.odb
-	$(MAKE) sram-slack
-	$(MAKE) sram-slack SLACK_DB=$(ECO_DIR)/6_final.odb
-	$(MAKE) scan-sim STAGE=6_final
-	$(MAKE) test-mode-sim
-	$(MAKE) four-state
-	$(MAKE) check-floorplan
-	$(MAKE) handoff-sdc-fault
-	$(MAKE) equivalence-final
-	$(MAKE) equivalence-final-fault
-	$(MAKE) decap-report
-	$(MAKE) decap-report DECAP_DEF=$(ECO_DIR)/6_final.def
-	$(MAKE) power-breakdown POWER_VARIANT=base
-	$(MAKE) power-breakdown POWER_VARIANT=eco
-	$(MAKE) power-breakdown POWER_GRADE=$(DESIGN)_100 POWER_VARIANT=base
-	$(MAKE) power-breakdown POWER_GRADE=$(DESIGN)_100 POWER_VARIANT=eco
-	$(MAKE) cell-cuts-used
-	$(MAKE) late-cases
+	@failed=; for check in $(OWN_CHECKS); do echo "own check: $$check"; \
+	    $(MAKE) $$check || failed="$$failed [$$check]"; done; \
+	    if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: every one passed"
 
 # decap and fill of a routed layout, e.g. make decap-report DECAP_DEF=build/lomnica_clu_eco/6_final.def
 DECAP_DEF ?= $(RUN_DIR)/6_final.def

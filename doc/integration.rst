@@ -330,14 +330,16 @@ exact positions are in the block's LEF. The block has no ring and uses nothing a
 The static IR drops of the levels add, and the limit of 2% per rail (32 mV at 1.60 V, ss, 100 C) holds for their sum
 at the cells. The block takes half. Its own drop, from the ends of its met5 straps to every cell and macro, is held to
 16 mV (1%), and the chip grid must keep its drop from the supply to the strap ends within the other 16 mV. The
-sign-off measures the block's drop at ss on the routed layout of the kit-update database and finds 9.0 mV (0.56%,
-run 032).
+sign-off measures the block's drop at ss on the routed layout of the kit-update database at 80 MHz and finds 9.1 mV
+(0.57%, run 035). At 100 MHz the sign-off has not measured it (its workload runs at 12.5 ns); scaled with the power,
+it comes to about 10.3 mV.
 Its load is the logic's power from the workload and the macros' Liberty power plus 8 mW for each queue and 3 mW for
-each map, 77.7 mW in all (44.8 mW in the macros). It uses the kit's resistances at nominal temperature. At 100 C
+each map, 79.4 mW in all at 80 MHz (44.9 mW in the macros), and about 89.7 mW at 100 MHz by scaling every part but
+the leakage and the macros' fixed allowance (an estimate). It uses the kit's resistances at nominal temperature. At 100 C
 met5's resistance is about 1.24 times higher, so the hot figure is about 1.24 times the met5 part, at most 11.2 mV.
 
-Since release 1.1 the block holds its own decoupling capacitance: 40,308 decap cells in 93% of the free sites of the
-kit-update database (40,538 in the frozen design, run 032), about 1.45 nF between ``VPWR`` and ``VGND`` by an estimate from the
+Since release 1.1 the block holds its own decoupling capacitance: 39,361 decap cells in the free sites of the
+kit-update database (39,709 in the frozen design, run 035), about 1.45 nF between ``VPWR`` and ``VGND`` by an estimate from the
 cells' transistor sizes (the Lomnica-CLU specification, section Decoupling and spare cells, run 027). Dynamic drop is not
 analysed, in the block or for the chip, so the chip must plan its own decoupling for the switching of the block and
 its SRAMs without counting on a figure from us.

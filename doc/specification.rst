@@ -1090,11 +1090,13 @@ brought them within 0.1 ns (runs 019 and 024) but broke the clock slew limit or 
 needs it.
 
 The leaves were sized for the kit's rules, and the kit-update ECO resizes no clock cell, so they are read again on
-the update's rules: on the ECO's extraction the worst register clock pin is at 121 ps at tt and the worst macro clock
-pin at 139 ps, within the 150 ps. The clock gates' own clock pins are slower: the SRAM port gates take their clock
-through up to 180 um of wire from the leaf feed and see up to 0.23 ns at tt there, and the register groups' gates,
-which the builder treats as sinks, up to about 0.26 ns by the tree report's estimate (run 032). The 150 ps bar of
-the sign-off bounds the registers' clock pins, and the gates are within the 0.75 ns of every other pin.
+the update's rules. In release 1.4 the worst register clock pin is at 106 ps at tt on the ECO's extraction by the
+sign-off, and the project's own check reads every clock pin, the gates' own included, on the update's rules
+(``scripts/clock_pin_slew.tcl``, run 035). The row branches and the buffers beside the register gates are edits
+that the tree builder does not balance, and the skew over the strip came to 0.742 ns at ss on the kit-update
+database and 0.714 ns on the frozen design (0.454 and 0.425 ns in release 1.3), over the 0.7 ns of the budget. A
+copy of each gate's driver fed from the driver's input balanced the gates better but ran the reader 0.2 ns early
+(0.78 ns), and buffering only the gates on slow nets gave 0.72 ns (run 034), so the skew is open (run 035).
 
 A trunk laid out from the floorplan was built as well (run 030): a root beside the pin, a hub in the middle of the
 bay, a row hub for each of the strips above and below the macros and the channel between them, a tap for each macro
@@ -1234,6 +1236,13 @@ set flop's reset or set pin among them, where the router's own via could land be
 ``scripts/cell_cuts.py`` derives every such cut of the kit's cells from the kit's GDS (46 in 26 cells) and every
 stage reads a run-time copy of the cell LEF that declares them as obstructions, so the router keeps its vias clear
 or lands them exactly on a cut. The set flops stay, since the register policy keeps each register's polarity.
+
+Release 1.4 (run 035) signs off the 80 MHz grade on both variants. At 10 ns no endpoint fails on either variant
+(+0.584 ns on the ECO, +0.682 ns on the frozen design, both in the row loop's offset sum), and every check of the
+100 MHz grade passed but its power and drop, which stay open because the locked workload runs the bench at 12.5 ns
+while the grade signs off at 10 ns. Two targets of the revision are missed: the skew over the strip (0.742 ns
+against 0.7 ns, section Timing budgets) and the starting utilization, which the register file's change of the
+design review's row 86 moved to 47.00%, at the edge of the floorplan check's band.
 
 Verification
 ============

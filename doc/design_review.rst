@@ -712,6 +712,38 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        The phase takes 52,649 cycles in the RTL, and a map read is as fast after its request as in release 1.3.
      - the sign-off's gatesim on both final netlists; bench run reset_pclk then test_mode
 
+   * - 87
+     - The row branches and the buffers beside the register clock gates are edits that the tree builder does not
+       balance. The skew over the strip came to 0.742 ns at ss on the release's kit-update database and 0.714 ns on
+       the frozen design, over the 0.7 ns budget (0.454 and 0.425 ns in release 1.3).
+     - serious
+     - None in release 1.4; the project's own skew check fails, and the README lists it. Two other forms of the gate
+       buffers were tried (runs 034 and 035); building the branches and gate buffers before the tree, so that the
+       builder balances them, is left for a later revision.
+     - the sign-off's skew figure; ``make clock-skew``
+   * - 88
+     - The register file's change of row 86 moved the synthesis draw, and the release netlist starts at 47.00%, at
+       the edge of the floorplan check's band of 45 to 47%, which the check fails, in CI as well.
+     - minor
+     - None in release 1.4, whose sign-off does not depend on the figure; the README lists it. A later revision needs
+       some 500 um2 of cell area back before layout.
+     - the floorplan check in CI and in ``make signoff``
+   * - 89
+     - The locked limits of the 100 MHz grade set ``power.workload`` to ``test=workload``, which runs the bench's
+       ``clk`` at its own 12.5 ns. The sign-off times power in mode ``func100`` at 10 ns and asks for that period in
+       ``power.workload``, and a configuration that includes the limits may not set the key again.
+     - serious
+     - The grade's power and drop stand in ``signoff/pending``, and its power is recorded as an estimate. The lock
+       must give the workload its period (``+period_ns=10.0``).
+     - the sign-off's power and ir checks of ``lomnica_clu_100``
+   * - 90
+     - Every stage's stamp holds the period, so a ``make`` of any report target with ``CLK_PERIOD`` set in the
+       environment rebuilds the whole flow at that period in place, quietly. A tree report run so rebuilt a release
+       clone's frozen design at 12.5 ns while its sign-off ran, and the run had to be repeated.
+     - minor
+     - None in the flow; reports that take a period are run through ``make layout-script``, which rebuilds nothing.
+     - run 035
+
 Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
 plan, which was given the statement of work and the specification. Rows 28 to 33 come from a second review of the
 plan, which worked cases by reading it and the statement of work. Rows 34 to 37 come from a review of the change that
@@ -727,4 +759,4 @@ found while release 1.2 was built. Rows 63 to 67 come from a review of the plann
 against the statement of work, the plan, the released RTL, flow, constraints, sign-off configuration, the run record
 of release 1.2 and the kit's Liberty views. Rows 68 to 74 were found while revision 1.3 was built. Rows 75 to 79
 come from a review of the plan for revision 1.4, read against the statement of work, the plan, the kit's GDS and
-LEF and the synthesis script, and rows 80 to 86 were found while revision 1.4 was built.
+LEF and the synthesis script, and rows 80 to 90 were found while revision 1.4 was built.

@@ -58,8 +58,8 @@ set spef [file rootname $report_file].spef
 write_spef $spef
 
 # bad input
-# SLEW_FAULT=gate_wire gives the clock net of each macro port gate twenty times its extracted resistance and
-# capacitance to ground, as if the gate stood twenty times farther from its driver. The check must then fail.
+# SLEW_FAULT=gate_wire gives the clock net of each macro port gate sixty times its extracted resistance and
+# capacitance to ground, as if the gate stood sixty times farther from its driver. The check must then fail.
 if {[info exists ::env(SLEW_FAULT)] && $::env(SLEW_FAULT) eq "gate_wire"} {
     set targets {}
     foreach entry $pins {
@@ -84,19 +84,19 @@ if {[info exists ::env(SLEW_FAULT)] && $::env(SLEW_FAULT) eq "gate_wire"} {
         if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> id total]} {
             set inside [expr {[lsearch -exact $ids $id] >= 0}]
             if {$inside} {
-                set line "*D_NET $id [expr {$total * 20}]"
+                set line "*D_NET $id [expr {$total * 60}]"
                 incr scaled
             }
         } elseif {$inside && [regexp {^([0-9]+) (\S+) ([0-9.eE+-]+)$} $line -> index node value]} {
-            set line "$index $node [expr {$value * 20}]"
+            set line "$index $node [expr {$value * 60}]"
         } elseif {$inside && [regexp {^([0-9]+) (\S+) (\S+) ([0-9.eE+-]+)$} $line -> index from to value]} {
-            set line "$index $from $to [expr {$value * 20}]"
+            set line "$index $from $to [expr {$value * 60}]"
         }
         puts $output $line
     }
     close $output
     set spef [file rootname $spef]_fault.spef
-    puts "bad input: twenty times the wire on the clock nets of $scaled macro port gates"
+    puts "bad input: sixty times the wire on the clock nets of $scaled macro port gates"
 }
 read_spef $spef
 

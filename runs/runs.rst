@@ -378,3 +378,13 @@ the sign-off deck's.
      - -
      - 52.7%, 74.6%
      - revision 1.4: the row loop's shared subtractor, map port 0's request register, the reset tree, row branches and gate buffers in the tree, the cell LEF with its cuts, synthesis at 10 ns at the longest effort; L6 is the release layout
+   * - 035
+     - 36,085
+     - release run, both grades on eco and base
+     - +0.584
+     - 0
+     - 0.097
+     - 0
+     - 0
+     - 47.00%, 74.5%
+     - release 1.4: 80 MHz signed off on both variants, 79.42 / 78.45 mW; at 100 MHz no failing endpoint (+0.584 / +0.682 ns at 10 ns), power and drop pending on the locked workload's period; skew 0.742 / 0.714 ns and 47.00% at the floorplan missed

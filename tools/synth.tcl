@@ -36,8 +36,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 # The inner stages guide the equivalence checker. The longest effort builds at high and medium too and keeps the
-# best; at 10 ns it gave 1,000 um2 less than high, which the floorplan check's utilization band needs.
-synthesize -effort max -stages $out/synth_stages
+# best; at 10 ns it gave 1,000 um2 less than high, which the floorplan check's utilization band needs. Four tries
+# build it from four seeds and keep the one that the estimate rates best: after the register file change of
+# design review row 86 one build started at 47.00%, over the band, and the four gave 164 um2 less (46.99%).
+# -goal area gave the same netlist as the default goal.
+synthesize -effort max -tries 4 -stages $out/synth_stages
 
 report_results > $reports/synth_results.rpt
 report_cell_usage > $reports/synth_cells.rpt

@@ -65,6 +65,34 @@ foreach row [lsort -unique [lmap inst [[block] getInsts] {
     $buffer setPlacementStatus PLACED
     puts [format "%s: branch buffer over %d clock pins" $row [llength $sinks]]
 }
+
+# register clock gates
+# Every register clock gate gets a buffer of its own beside it before the tree is built. The builder hangs a
+# gate high in the tree, by the depth of the registers behind it, where the nets are long, and the buffer keeps
+# the gate's own clock pin within the 150 ps of slew at tt. Built before the tree, the buffer is part of the
+# design's own clock path, which the builder balances against the rest of the tree. Added after the tree, as
+# in release 1.4 for the gates far from their drivers, it made the registers behind them late by its delay,
+# and the skew went over 0.7 ns.
+set gate_buffers 0
+foreach gate [[block] getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} continue
+    set clock [$gate findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL"} continue
+    set name [string map {. _ \\ "" [ _ ] _} [$gate getName]]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clkbuf_gate_$name]
+    set feed [odb::dbNet_create [block] clknet_gate_$name]
+    $feed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $feed
+    $clock disconnect
+    $clock connect $feed
+    set location [$gate getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    incr gate_buffers
+}
+puts "register clock gates: $gate_buffers buffers of their own"
 detailed_placement
 
 # the tree
@@ -78,13 +106,14 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 
 # leaves for the macros
 # A leaf of the tree qualifies if a chain of buffers alone leads back to the clk port, with no clock gate
-# on the way. Each macro port's gate stands beside its clock pin behind a leaf buffer of its own, a copy of
-# the leaf that clocks most of the port's own registers (its write or request registers and its read
-# capture), fed from the same net, so the macro is clocked with the registers that it trades data with in
-# the half cycle. A port without such registers takes the nearest leaf. Hung on the leaf itself, the macro's
-# large clock pin slowed that leaf's registers to 159 ps of slew at tt (150 ps allowed), and hung on the net
-# above the leaf, the gate's own clock pin saw 0.23 ns. A nearest leaf at a shallower level of the tree left
-# a queue read 0.5 ns ahead of its capture register and failed read hold at ff.
+# on the way. Each macro port's gate stands beside its clock pin behind a buffer of its own, which a copy of
+# a buffer two levels above the leaf that clocks most of the port's own registers (its write or request
+# registers and its read capture) drives, so the macro is clocked with the registers that it trades data with
+# in the half cycle. A port without such registers takes the nearest leaf. Hung on the leaf itself, the
+# macro's large clock pin slowed that leaf's registers to 159 ps of slew at tt (150 ps allowed), and hung on
+# the net above the leaf, the gate's own clock pin saw 0.23 ns. A nearest leaf at a shallower level of the
+# tree left a queue read 0.5 ns ahead of its capture register and failed read hold at ff, where the repair
+# below now holds each read at the 0.1 ns margin or near it (the SRAM slack report).
 proc clock_port {net} {
     while {1} {
         set driver ""
@@ -170,21 +199,46 @@ foreach {gate iterm} $macro_gates {
     }
     set location [$nearest getLocation]
     set best [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    # The gate takes its clock from two levels above the leaf: a copy of the leaf's grandparent in the tree
+    # stands beside that buffer, on its input net, and drives a buffer beside the gate. The copy, the buffer and
+    # the gate then take about the time of the grandparent, the parent and the leaf, and the macro is clocked
+    # with its registers. Fed from the leaf's own input net, the gate and a buffer put the macro pins some 0.3
+    # to 0.5 ns after their registers at ss and last among the sinks of clk; a copy on a higher net beside the
+    # macro slowed that net's other branches, and a lone copy beside the higher buffer left 0.3 ns of slew on
+    # the gate's clock pin at tt.
     set feed [[$nearest findITerm A] getNet]
+    set source $nearest
+    foreach level {parent grandparent} {
+        set driver ""
+        foreach load [$feed getITerms] {
+            if {[$load isOutputSignal]} {
+                set driver [$load getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} break
+        set source $driver
+        set feed [[$driver findITerm A] getNet]
+    }
     set name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-    set buffer [odb::dbInst_create [block] [$nearest getMaster] clkbuf_gate_$name]
+    set copy [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clkbuf_gate_${name}_copy]
+    set long [odb::dbNet_create [block] clknet_gate_${name}_copy]
+    $long setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy findITerm X] connect $long
+    $copy setLocation {*}[$source getLocation]
+    $copy setPlacementStatus PLACED
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clkbuf_gate_$name]
     set net [odb::dbNet_create [block] clknet_gate_$name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect $long
     [$buffer findITerm X] connect $net
     [$gate findITerm CLK] connect $net
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s/%s: gate %s behind %s on %s, %s leaf %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$gate getName] [[$nearest getMaster] getName] [$feed getName] $kind \
-        [microns $best]]
+    puts [format "%s/%s: gate %s behind a copy of %s on %s, %s leaf %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$gate getName] [$source getName] [$feed getName] $kind [microns $best]]
 }
 
 detailed_placement
@@ -194,42 +248,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-
-# register clock gates far from their driver
-# The builder hangs a clock gate high in the tree, by the depth of the registers behind it, where the nets
-# are long. A gate more than 60 um from its driver, or with over 0.18 ns of slew at ss on the estimate, gets a
-# buffer of its own beside it, so that its clock pin keeps within the 150 ps of slew at tt; the repair below
-# absorbs the buffer's delay.
-foreach gate [[block] getInsts] {
-    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} continue
-    set clock [$gate findITerm CLK]
-    set net [$clock getNet]
-    if {[string match clknet_gate_* [$net getName]]} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq ""} continue
-    lassign [$clock getAvgXY] found x y
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
-    if {$distance <= [dbu 60] && $slew <= 0.18} continue
-    set name [string map {. _ \\ "" [ _ ] _} [$gate getName]]
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] clkbuf_gate_$name]
-    set feed [odb::dbNet_create [block] clknet_gate_$name]
-    $feed setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $feed
-    $clock disconnect
-    $clock connect $feed
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "%s: buffer of its own, %.1f um from its driver, %.3f ns of slew" [$gate getName] \
-        [microns $distance] $slew]
-}
 
 detailed_placement
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of a flat Verilog netlist with one gate of a kind swapped for another, as a bad input."""
+"""Copy of a flat Verilog netlist with one gate of a kind swapped for another, or with the buffer that drives an
+output port made an inverter, as a bad input."""
 
 import argparse
 import re
@@ -76,17 +77,50 @@ def macro_pins(index, instances, loads):
     return reached
 
 
+# buffers and the inverter of the same drive that replaces each, output X becoming Y
+INVERTERS = {"buf": "inv", "clkbuf": "clkinv"}
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf)_(\d+)$")
+
+
+def invert_port(text, instances, port, copy):
+    """Copy with the buffer that drives PORT swapped for an inverter, so the port always carries the complement."""
+    for cell, name, start, pins in instances:
+        if pins.get("X") != [port]:
+            continue
+        match = BUFFER.match(cell)
+        if not match:
+            print(f"{port} is driven by {name}, a {cell}, which is no buffer")
+            return 1
+        inverter = f"sky130_fd_sc_hd__{INVERTERS[match.group(1)]}_{match.group(2)}"
+        end = text.index(";", start)
+        statement = text[start:end]
+        changed = re.sub(r"\.X\(", ".Y(", inverter + statement[len(cell):], count=1)
+        with open(copy, "w") as out:
+            out.write(text[:start] + changed + text[end:])
+        print(f"changed {name} from {cell} to {inverter}; it drives {port}")
+        return 0
+    print(f"no buffer drives {port}")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("copy")
-    parser.add_argument("--cell", required=True, help="kind of gate to change, such as sky130_fd_sc_hd__nand2_1")
-    parser.add_argument("--to", required=True, help="kind that it becomes, with the same pins")
+    parser.add_argument("--cell", help="kind of gate to change, such as sky130_fd_sc_hd__nand2_1")
+    parser.add_argument("--to", help="kind that it becomes, with the same pins")
+    parser.add_argument("--invert-port", metavar="PORT",
+                        help="make the buffer that drives this output port an inverter of the same drive")
     args = parser.parse_args()
+    if bool(args.invert_port) == bool(args.cell and args.to):
+        parser.error("give either --cell and --to, or --invert-port")
 
     with open(args.netlist) as source:
         text = source.read()
     instances, loads = read_netlist(text)
+
+    if args.invert_port:
+        return invert_port(text, instances, args.invert_port, args.copy)
 
     # The first gate whose change shows at macro pins in the same cycle, with no register between, so that
     # the changed value meets a compare point while every register keeps its partner.

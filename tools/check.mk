@@ -151,12 +151,15 @@ VARIANT ?= base eco
 ECO_DIR ?= $(BUILD)/$(DESIGN)_eco
 FINAL_TARGETS := equivalence-final-base equivalence-final-eco
 FINAL_FAULT_TARGETS := equivalence-final-fault-base equivalence-final-fault-eco
-.PHONY: $(FINAL_TARGETS) $(FINAL_FAULT_TARGETS)
+PORT_FAULT_TARGETS := equivalence-final-fault-port-base equivalence-final-fault-port-eco
+.PHONY: $(FINAL_TARGETS) $(FINAL_FAULT_TARGETS) $(PORT_FAULT_TARGETS) equivalence-final-fault-port
 
-equivalence-final-base equivalence-final-fault-base: FINAL_DIR := $(RUN_DIR)
-equivalence-final-eco equivalence-final-fault-eco: FINAL_DIR := $(ECO_DIR)
-equivalence-final-base equivalence-final-fault-base: $(CHECK_DIR)/functional/6_final.v
-equivalence-final-eco equivalence-final-fault-eco: $(ECO_DIR)/checks/functional/6_final.v
+equivalence-final-base equivalence-final-fault-base equivalence-final-fault-port-base: FINAL_DIR := $(RUN_DIR)
+equivalence-final-eco equivalence-final-fault-eco equivalence-final-fault-port-eco: FINAL_DIR := $(ECO_DIR)
+equivalence-final-base equivalence-final-fault-base equivalence-final-fault-port-base: \
+    $(CHECK_DIR)/functional/6_final.v
+equivalence-final-eco equivalence-final-fault-eco equivalence-final-fault-port-eco: \
+    $(ECO_DIR)/checks/functional/6_final.v
 
 $(ECO_DIR)/checks/functional/%.v: $(ECO_DIR)/%.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -195,6 +198,22 @@ $(FINAL_FAULT_TARGETS): equivalence-final-fault-%: $(CHECK_DIR)/reference/ref.v 
 	$(call equivalence_job,$(FINAL_DIR)/checks/equivalence_final_fault,$(FINAL_DIR)/checks/equivalence_final_fault/changed_gate.v)
 	@cd $$(realpath $(FINAL_DIR)/checks/equivalence_final_fault) || exit 1; \
 	    $(call counted_run,changed gate in the $* final netlist); \
+	    test $$status -eq 1 && test $$counted -ne 0
+
+# second bad input for the final check
+# The buffer that drives cluster_valid becomes an inverter of the same drive, so the port carries the complement
+# in every cycle, and the checker must answer not equivalent (exit 1). It is added beside the changed NAND2, which
+# stays, because that one can end without an answer.
+equivalence-final-fault-port: $(addprefix equivalence-final-fault-port-,$(VARIANT))
+
+$(PORT_FAULT_TARGETS): equivalence-final-fault-port-%: $(CHECK_DIR)/reference/ref.v scripts/change_gate.py \
+    tools/equivalence_summary.py
+	@mkdir -p $(FINAL_DIR)/checks/equivalence_final_fault_port
+	@python3 scripts/change_gate.py $(FINAL_DIR)/checks/functional/6_final.v \
+	    $(FINAL_DIR)/checks/equivalence_final_fault_port/inverted_port.v --invert-port cluster_valid
+	$(call equivalence_job,$(FINAL_DIR)/checks/equivalence_final_fault_port,$(FINAL_DIR)/checks/equivalence_final_fault_port/inverted_port.v)
+	@cd $$(realpath $(FINAL_DIR)/checks/equivalence_final_fault_port) || exit 1; \
+	    $(call counted_run,inverted cluster_valid in the $* final netlist); \
 	    test $$status -eq 1 && test $$counted -ne 0
 
 # test mode on the final netlists

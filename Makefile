@@ -195,6 +195,7 @@ OWN_CHECKS := 'clock-skew SKEW_STAGE=6_final' \
     'handoff-sdc-fault' \
     'equivalence-final' \
     'equivalence-final-fault' \
+    'equivalence-final-fault-port' \
     'decap-report' \
     'decap-report DECAP_DEF=$(ECO_DIR)/6_final.def' \
     'power-breakdown POWER_VARIANT=base' \

@@ -4,6 +4,72 @@ source [file join [file dirname [info script]] load.tcl]
 
 load_stage 3_3_scan_stitch
 
+# port buffers
+# Timing-driven global placement repairs on its own and can take out a buffer that buffer_ports put behind a
+# port: run 036 lost the one behind hit3_data[23], and the port met an a22o and the skid register directly.
+# Each switching port whose net meets anything but one buffer or delay cell gets a buffer of its own beside its
+# pin, as buffer_ports would give it. The clock ports, the inputs held by case analysis, the scan ports and the
+# ports that meet nothing (the two low APB address bits and the unused write data bits) are left as they are.
+proc port_buffer_missing {bterm} {
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+        return 0
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        if {[llength $iterms] != 1} {
+            return 1
+        }
+        set cell [[[lindex $iterms 0] getInst] getMaster]
+    } else {
+        if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+            return 1
+        }
+        set cell [[[lindex $iterms 0] getInst] getMaster]
+    }
+    return [expr {![regexp {__(buf|clkbuf|dlygate[0-9a-z]+|clkdlybuf[0-9a-z]+)_[0-9]+$} [$cell getName]]}]
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers 0
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || $name in $clock_ports} continue
+    if {$name in {test_mode scan_en} || [string match scan_* $name]} continue
+    if {[$bterm getIoType] ni {INPUT OUTPUT} || ![port_buffer_missing $bterm]} continue
+    set safe [string map {\[ _ \] _} $name]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] port_buffer_$safe]
+    set inner [odb::dbNet_create [block] port_net_$safe]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    }
+    set box [$bterm getBBox]
+    set core [[block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "port buffer: $name met logic, buffer [$buffer getName] put beside its pin"
+    incr port_buffers
+}
+puts "port buffers added: $port_buffers"
+
 estimate_parasitics -placement
 set held_port_nets [port_nets]
 set_dont_touch $held_port_nets

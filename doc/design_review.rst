@@ -717,16 +717,18 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        balance. The skew over the strip came to 0.742 ns at ss on the release's kit-update database and 0.714 ns on
        the frozen design, over the 0.7 ns budget (0.454 and 0.425 ns in release 1.3).
      - serious
-     - None in release 1.4; the project's own skew check fails, and the README lists it. Two other forms of the gate
-       buffers were tried (runs 034 and 035); building the branches and gate buffers before the tree, so that the
-       builder balances them, is left for a later revision.
+     - Run 036: every register clock gate gets its buffer before the tree is built, so that the builder balances
+       the gate and its buffer as the design's own clock path, as it does the row branches. The registers behind
+       the far gates had been the latest sinks of ``clk``, 0.29 ns late by the buffer added after the tree. Row 91
+       gives the macro pins' share. Two other forms of the gate buffers had been tried first (runs 034 and 035).
      - the sign-off's skew figure; ``make clock-skew``
    * - 88
      - The register file's change of row 86 moved the synthesis draw, and the release netlist starts at 47.00%, at
        the edge of the floorplan check's band of 45 to 47%, which the check fails, in CI as well.
      - minor
-     - None in release 1.4, whose sign-off does not depend on the figure; the README lists it. A later revision needs
-       some 500 um2 of cell area back before layout.
+     - Run 036: synthesis builds in four tries from four seeds and keeps the one that its estimate rates best,
+       which starts at 46.99%, 164 um2 below the edge. Mapping for area gave the same netlist. The margin is thin:
+       a change of the RTL draws the netlist anew, and the floorplan check must be read again after each.
      - the floorplan check in CI and in ``make signoff``
    * - 89
      - The locked limits of the 100 MHz grade set ``power.workload`` to ``test=workload``, which runs the bench's
@@ -743,6 +745,42 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
      - minor
      - None in the flow; reports that take a period are run through ``make layout-script``, which rebuilds nothing.
      - run 035
+   * - 91
+     - With the register gates' buffers built before the tree, the macro clock pins became the latest sinks of
+       ``clk``, 0.3 to 0.5 ns after their own registers at ss (0.975 ns of skew over the strip on the four-try
+       netlist). Each port gate hung behind a copy of its registers' leaf, on the net that feeds the leaf, so the
+       gate and the copy added two cell delays where the registers have one.
+     - serious
+     - Each port gate's buffer is driven by a copy of the buffer two levels above that leaf, beside that buffer and
+       on its input net, so the copy, the buffer and the gate stand for the two levels and the leaf. The skew at
+       ss came to 0.493 ns on that netlist, with the gates' clock pins at 36 ps and the macro pins at 91 ps of slew
+       at tt. The macros are now clocked 0.1 to 0.4 ns ahead of their capture registers at ss; the repair holds
+       read hold at ff at 0.084 ns or more. Feeding the copy one level up beside the macro slowed that net's other
+       branches (0.948 ns), a copy one level up beside that buffer left 0.3 ns of slew on the gate's clock pin,
+       and the gate beside that buffer with a buffer at the macro reached 0.802 ns.
+     - ``make clock-skew``, ``make clock-pin-slew``, ``make sram-slack``; run 036
+
+   * - 92
+     - Timing-driven global placement repairs on its own, and on the four-try netlist it took out the buffer that
+       ``buffer_ports`` had put behind ``hit3_data[23]``, so the port met an a22o and the skid register directly.
+       The later stages hold only the port nets that still end on one buffer, and the sign-off's electrical check
+       failed the port on the frozen design (run 036, first build).
+     - serious
+     - Detailed placement gives every switching port whose net meets anything but one buffer or delay cell a
+       buffer of its own beside its pin, before the stages that hold the port nets; seven ports got one on that
+       netlist. The clock, case-analysis, scan and unconnected ports are left as they are.
+     - the sign-off's electrical check (``port_buffers``); the detailed placement log
+   * - 93
+     - The ECO's frozen check lists the moved cells by name patterns, which hang on the names that the repair
+       gave. On the four-try netlist 11 delay cells named ``rebuffer*`` became clkdlybuf4s25_1 and moved, and no
+       ``load_slew*`` cell moved, so the check failed twice: on changes that no entry allows, and on an entry that
+       matches no change.
+     - minor
+     - The exceptions are ``hold*``, ``input*`` and ``rebuffer*``, and the reason gives the counts of the run and
+       that every moved cell is a clkdlybuf4s25_1. A layout whose repair names its delay cells otherwise needs
+       the list read again.
+     - the sign-off's frozen check on both grades
+
 
 Row 15 is a change to the plan made during layout. Rows 16 to 27 were found by an independent review of the changed
 plan, which was given the statement of work and the specification. Rows 28 to 33 come from a second review of the
@@ -759,4 +797,4 @@ found while release 1.2 was built. Rows 63 to 67 come from a review of the plann
 against the statement of work, the plan, the released RTL, flow, constraints, sign-off configuration, the run record
 of release 1.2 and the kit's Liberty views. Rows 68 to 74 were found while revision 1.3 was built. Rows 75 to 79
 come from a review of the plan for revision 1.4, read against the statement of work, the plan, the kit's GDS and
-LEF and the synthesis script, and rows 80 to 90 were found while revision 1.4 was built.
+LEF and the synthesis script, and rows 80 to 93 were found while revision 1.4 was built.

@@ -107,9 +107,9 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 # leaves for the macros
 # A leaf of the tree qualifies if a chain of buffers alone leads back to the clk port, with no clock gate
 # on the way. Each macro port's gate stands beside its clock pin behind a buffer of its own, which a copy of
-# a buffer two levels above the leaf that clocks most of the port's own registers (its write or request
-# registers and its read capture) drives, so the macro is clocked with the registers that it trades data with
-# in the half cycle. A port without such registers takes the nearest leaf. Hung on the leaf itself, the
+# a buffer up to two levels above the leaf that clocks most of the port's own registers (its write or request
+# registers and its read capture) drives, at the level that brings the macro nearest those registers' clock,
+# so the macro is clocked with the registers that it trades data with in the half cycle. A port without such registers takes the nearest leaf. Hung on the leaf itself, the
 # macro's large clock pin slowed that leaf's registers to 159 ps of slew at tt (150 ps allowed), and hung on
 # the net above the leaf, the gate's own clock pin saw 0.23 ns. A nearest leaf at a shallower level of the
 # tree left a queue read 0.5 ns ahead of its capture register and failed read hold at ff, where the repair
@@ -181,6 +181,7 @@ proc port_leaf {macro pin} {
     return ""
 }
 
+set macro_feeds {}
 foreach {gate iterm} $macro_gates {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -208,6 +209,7 @@ foreach {gate iterm} $macro_gates {
     # the gate's clock pin at tt.
     set feed [[$nearest findITerm A] getNet]
     set source $nearest
+    set candidates [list $nearest]
     foreach level {parent grandparent} {
         set driver ""
         foreach load [$feed getITerms] {
@@ -218,6 +220,7 @@ foreach {gate iterm} $macro_gates {
         if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} break
         set source $driver
         set feed [[$driver findITerm A] getNet]
+        lappend candidates $driver
     }
     set name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
     set copy [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clkbuf_gate_${name}_copy]
@@ -239,6 +242,40 @@ foreach {gate iterm} $macro_gates {
     $buffer setPlacementStatus PLACED
     puts [format "%s/%s: gate %s behind a copy of %s on %s, %s leaf %.1f um away" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$gate getName] [$source getName] [$feed getName] $kind [microns $best]]
+    lappend macro_feeds $iterm $copy $nearest $source $candidates
+}
+
+# level of each copy
+# The levels above a leaf take from 0.25 to 0.6 ns each, so a fixed two levels can leave a macro well ahead of
+# its registers or behind them. With the copies in place, each macro pin's arrival is read on the placement's
+# estimate, and its copy moves to the level whose input, plus the delay that the copy, the buffer and the gate
+# take, comes nearest the arrival at the registers' leaf output.
+detailed_placement
+estimate_parasitics -placement
+foreach {iterm copy leaf source candidates} $macro_feeds {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set macro_at [get_property $pin arrival_max_rise]
+    set source_in [get_property [get_pins [$source getName]/A] arrival_max_rise]
+    set structure [expr {$macro_at - $source_in}]
+    set target [get_property [get_pins [$leaf getName]/X] arrival_max_rise]
+    set chosen $source
+    set error [expr {abs($macro_at - $target)}]
+    foreach candidate $candidates {
+        set input [get_property [get_pins [$candidate getName]/A] arrival_max_rise]
+        set guess [expr {abs($input + $structure - $target)}]
+        if {$guess < $error - 0.05} {
+            set chosen $candidate
+            set error $guess
+        }
+    }
+    puts [format "%s: macro at %.3f, leaf out %.3f, copy of %s moves to %s (%.3f off)" [get_full_name $pin] \
+        $macro_at $target [$source getName] [$chosen getName] $error]
+    if {$chosen ne $source} {
+        [$copy findITerm A] disconnect
+        [$copy findITerm A] connect [[$chosen findITerm A] getNet]
+        $copy setLocation {*}[$chosen getLocation]
+        $copy setPlacementStatus PLACED
+    }
 }
 
 detailed_placement

@@ -1077,26 +1077,30 @@ The clock tree starts at the ``clk`` pin at the bay centre. The farthest sinks a
 the tree builder balances the tree across the strip under its skew bound, with leaves of at most 50 um across. It
 works on the placement without spares, which go in at global route. Before the tree is built, each row's R4 copies
 and its cells' clock gates are moved onto a branch buffer of their own, so that the row loop shares its clock path
-down to that branch. Each macro clock pin is driven by its port's clock gate, which stands beside the macro in place
-of the clock buffer of earlier releases, behind a copy of the leaf buffer that clocks most of the port's own
-registers (its write or request registers and its read capture), fed from the same net. The macro's large clock pin
-then loads no leaf of registers, the gate's own clock pin sees a short wire, and the macro is clocked with the
-registers that it trades data with. Every register clock gate over 60 um from its driver, or with over 0.18 ns of
-slew at ss on the placement's estimate, gets a buffer of its own beside it, because the builder hangs the gates high
-in the tree where the nets are long. Up to release 1.3 the capture registers stayed on the tree's leaves, up to 0.3
-ns after their macro at ss (run 023). A leaf of its own for each read port
+down to that branch, and every register clock gate gets a buffer of its own beside it, because the builder hangs the
+gates high in the tree where the nets are long. Built first, the branches and the gate buffers are part of the
+design's own clock path, which the builder balances against the rest of the tree. Each macro clock pin is driven by
+its port's clock gate, which stands beside the macro in place of the clock buffer of earlier releases, behind a
+buffer of its own. A copy of a buffer up to two levels above the leaf that clocks most of the port's own registers
+(its write or request registers and its read capture) stands beside that buffer, on its input net, and drives the
+gate's buffer. The level is the one whose arrival, with the delay of the copy, the buffer and the gate on the
+placement's estimate, comes nearest the arrival at the leaf's output, since the levels above a leaf take from 0.25
+to 0.6 ns each. The macro's
+large clock pin then loads no leaf of registers, the gate's own clock pin sees a short wire, and the macro is clocked
+with the registers that it trades data with, where hold repair pads the read-data nets as the model's rising-edge
+arc needs (run 036). Up to release 1.3 the capture registers
+stayed on the tree's leaves, up to 0.3 ns after their macro at ss (run 023). A leaf of its own for each read port
 brought them within 0.1 ns (runs 019 and 024) but broke the clock slew limit or the 0.7 ns skew over the strip (runs
-020 and 024), so the tree stays as it is and hold repair pads the read-data nets where the model's rising-edge arc
-needs it.
+020 and 024).
 
 The leaves were sized for the kit's rules, and the kit-update ECO resizes no clock cell, so they are read again on
-the update's rules. In release 1.4 the worst register clock pin is at 106 ps at tt on the ECO's extraction by the
-sign-off, and the project's own check reads every clock pin, the gates' own included, on the update's rules
-(``scripts/clock_pin_slew.tcl``, run 035). The row branches and the buffers beside the register gates are edits
-that the tree builder does not balance, and the skew over the strip came to 0.742 ns at ss on the kit-update
-database and 0.714 ns on the frozen design (0.454 and 0.425 ns in release 1.3), over the 0.7 ns of the budget. A
-copy of each gate's driver fed from the driver's input balanced the gates better but ran the reader 0.2 ns early
-(0.78 ns), and buffering only the gates on slow nets gave 0.72 ns (run 034), so the skew is open (run 035).
+the update's rules: the project's own check reads every clock pin, the gates' own included, on the update's rules
+(``scripts/clock_pin_slew.tcl``). In release 1.4 as first signed off (run 035), the row branches were built before
+the tree but the gate buffers after it, for the gates far from their drivers, and the macro gates hung on the net
+that feeds their registers' leaf, so both the registers behind those gates and the macro pins came late, and the
+skew over the strip came to 0.742 ns at ss on the kit-update database and 0.714 ns on the frozen design (0.454 and
+0.425 ns in release 1.3), over the 0.7 ns of the budget. Run 036 builds the gate buffers before the tree and feeds
+the macro gates as above (design review, rows 87 and 91).
 
 A trunk laid out from the floorplan was built as well (run 030): a root beside the pin, a hub in the middle of the
 bay, a row hub for each of the strips above and below the macros and the channel between them, a tap for each macro
@@ -1223,11 +1227,14 @@ answers a class of that record, and the RTL freeze was lifted for these alone.
 Area binds. The outline is frozen, the floorplan check wants the starting utilization within 46% plus or minus one
 point, and the bay at 75% or less after placement. Mapped at 10 ns instead of 12.5 ns the block grows by about
 4,000 um2, which the shared subtractor pays for. Each change's area was taken at synthesis before layout (run 034).
+Synthesis builds in four tries and keeps the best by its estimate, which starts at 46.99%, 164 um2 below the band's
+edge (run 036).
 Map port 0's request register sits in its wrapper's strip along the macro face, outside the bay.
 
 The clock tree serves the loop and the slew limit (section Timing budgets). Each row's R4 copies and its cells'
-clock gates hang on one branch, each macro port gate stands behind a leaf copy of its own, and a register clock
-gate far from its driver gets a buffer beside it. Every clock pin, the gates' own included, is checked against the
+clock gates hang on one branch, and every register clock gate has a buffer beside it, all built before the tree so
+that the builder balances them. Each macro port gate stands behind a buffer of its own, driven by a copy of the
+buffer two levels above its registers' leaf, so that the macro is clocked with its registers (run 036). Every clock pin, the gates' own included, is checked against the
 150 ps at tt on the kit update's rules by ``scripts/clock_pin_slew.tcl``. The trunk of run 030 is not a setup lever
 and stays out.
 
@@ -1237,12 +1244,15 @@ set flop's reset or set pin among them, where the router's own via could land be
 stage reads a run-time copy of the cell LEF that declares them as obstructions, so the router keeps its vias clear
 or lands them exactly on a cut. The set flops stay, since the register policy keeps each register's polarity.
 
-Release 1.4 (run 035) signs off the 80 MHz grade on both variants. At 10 ns no endpoint fails on either variant
-(+0.584 ns on the ECO, +0.682 ns on the frozen design, both in the row loop's offset sum), and every check of the
-100 MHz grade passed but its power and drop, which stay open because the locked workload runs the bench at 12.5 ns
-while the grade signs off at 10 ns. Two targets of the revision are missed: the skew over the strip (0.742 ns
-against 0.7 ns, section Timing budgets) and the starting utilization, which the register file's change of the
-design review's row 86 moved to 47.00%, at the edge of the floorplan check's band.
+Release 1.4 was first signed off in run 035, which met every target but the skew over the strip (0.742 ns against
+0.7 ns) and the starting utilization (47.00%, at the edge of the floorplan check's band, after the register file's
+change of the design review's row 86). Run 036 signs it off again: synthesis in four tries starts at 46.99%, the tree
+as described in section Timing budgets gives 0.470 ns of skew at ss on the ECO and 0.420 ns on the frozen design by
+the sign-off (0.437 ns over every sink, the macro pins included, by the project's own check), and both variants of
+the 80 MHz grade pass at the release bars. At 10 ns no endpoint fails on either variant (+0.427 ns on the ECO and
++0.584 ns on the frozen design, both on the recovery of a register file counter from the reset tree's leaf), and
+every check of the 100 MHz grade passed but its power and drop, which stay open because the locked workload runs the
+bench at 12.5 ns while the grade signs off at 10 ns.
 
 Verification
 ============

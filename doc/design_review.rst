@@ -751,15 +751,16 @@ that covers it. Bench runs are the testbench's ``+test=`` names.
        netlist). Each port gate hung behind a copy of its registers' leaf, on the net that feeds the leaf, so the
        gate and the copy added two cell delays where the registers have one.
      - serious
-     - Each port gate's buffer is driven by a copy of the buffer two levels above that leaf, beside that buffer and
-       on its input net, so the copy, the buffer and the gate stand for the two levels and the leaf. The skew at
-       ss came to 0.493 ns on that netlist, with the gates' clock pins at 36 ps and the macro pins at 91 ps of slew
-       at tt. The macros are now clocked 0.1 to 0.4 ns ahead of their capture registers at ss; the repair holds
-       read hold at ff at 0.084 ns or more. Feeding the copy one level up beside the macro slowed that net's other
-       branches (0.948 ns), a copy one level up beside that buffer left 0.3 ns of slew on the gate's clock pin,
-       and the gate beside that buffer with a buffer at the macro reached 0.802 ns.
+     - Each port gate's buffer is driven by a copy of a buffer up to two levels above that leaf, beside that buffer
+       and on its input net, at the level whose arrival, with the copy, the buffer and the gate on the placement's
+       estimate, comes nearest the leaf's output. Two fixed levels gave 0.493 ns, but 0.733 ns once the port
+       buffers of row 92 moved the placement, with two queue ports 0.35 ns ahead of their registers, since the
+       levels take from 0.25 to 0.6 ns each; the choice by arrival gave 0.437 ns at ss on the release, with the
+       gates' clock pins at 36 ps and the macro pins at 91 ps of slew at tt. Feeding the copy one level up beside
+       the macro slowed that net's other branches (0.948 ns), a lone copy one level up beside that buffer left 0.3
+       ns of slew on the gate's clock pin, and the gate beside that buffer with a buffer at the macro reached 0.802
+       ns (run 036, trials A to I).
      - ``make clock-skew``, ``make clock-pin-slew``, ``make sram-slack``; run 036
-
    * - 92
      - Timing-driven global placement repairs on its own, and on the four-try netlist it took out the buffer that
        ``buffer_ports`` had put behind ``hit3_data[23]``, so the port met an a22o and the skid register directly.

@@ -388,3 +388,13 @@ the sign-off deck's.
      - 0
      - 47.00%, 74.5%
      - release 1.4: 80 MHz signed off on both variants, 79.42 / 78.45 mW; at 100 MHz no failing endpoint (+0.584 / +0.682 ns at 10 ns), power and drop pending on the locked workload's period; skew 0.742 / 0.714 ns and 47.00% at the floorplan missed
+   * - 036
+     - 35,823
+     - release run, both grades on eco and base (trials A to I before it)
+     - +0.427
+     - 0
+     - 0.085
+     - 0
+     - 0
+     - 51.9%, 73.9%
+     - release 1.4 signed off again: synthesis in four tries, register gate buffers before the tree, each macro gate fed from the level that matches its registers, port buffers restored after global placement; 46.99% at the floorplan; skew 0.470 / 0.420 ns (sign-off) and 0.437 ns over every sink (own check); 80 MHz signed off on both variants, 79.59 / 78.63 mW; 100 MHz power and drop pending on the locked workload's period

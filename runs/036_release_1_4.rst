@@ -1,5 +1,5 @@
 Run 036: release 1.4, second sign-off
-====================================
+=====================================
 
 Release 1.4 as first signed off (run 035, commit cc190a0) missed two targets of the revision: the skew over the strip
 (0.742 / 0.714 ns at ss against 0.7 ns) and the starting utilization (47.00%, outside the floorplan check's band of 45

@@ -211,7 +211,8 @@ merge no longer waits for it. It can be enabled again while it is in step with t
 sending words for every bucket.
 
 The block does not time a silence. While an enabled link is silent the merge waits for it, so no other link's words
-get ahead of it inside the block, and its words are checked as above when it comes back. A front end may also pause
+get ahead of it inside the block, and its words are checked as above when it comes back. Words that the silent link
+can no longer come before may pass or wait, which one is free. A front end may also pause
 every link at once, and their bucket fields then stay in step. But a link that was silent for more than 31 buckets
 (62 ``clk`` cycles) after it had started, while the others kept time, comes back with a bucket that cannot be placed
 modulo 64. After such a silence, and before it enables a lost link again, software must restart all links together
@@ -233,10 +234,12 @@ timing.
 
 STATUS.link_silent[n] is set once ``hitN_valid`` has been low for 256 consecutive ``clk`` cycles, and is clear again
 from the cycle after a cycle in which ``hitN_valid`` is high. It runs whatever the enables, and is 0 during a ``clk``
-reset. A link that offers words which are not taken is not silent.
+reset, and its count starts again when the reset ends. A link that offers words which are not taken is not silent.
 
 The clusters depend only on the lists of words accepted on the enabled links, the settings and the map, never on when
 the words arrived, as long as the settings and the map are not written while hits flow (see Where requests meet).
+A hit that follows its own link's marker of the same bucket, which only a corrupted bucket field gives, is stored in
+that bucket or moved back into the one before, which one is free.
 Within a bucket the hits count as link 0's, then link 1's, 2's and 3's, each in its own order.
 
 With every link offering a word in every cycle, buckets of 8 to 32 hits and the output always ready, the block takes
@@ -358,7 +361,7 @@ returns 0 and ends with ``apb_slverr`` = 1. Writes to STATUS and ID are ignored 
 
 A hit is matched to a cluster when its map position lies within one row and one column of the cluster's box and its
 time within WINDOW of the cluster's seed time. A hit moves back into the previous bucket when its time plus 250 lies
-within WINDOW of that bucket's latest own hit, and that bucket is still open and holds fewer than 32 hits.
+at most WINDOW after that bucket's latest own hit, and that bucket is still open and holds fewer than 32 hits.
 SPLIT.spread and SPLIT.bin_shift set when a cluster is split (an offset spread above SPLIT.spread, or a gap in the
 offsets binned by 2 to the power bin_shift). A crystal whose map entry has the dead bit set is dropped.
 
@@ -415,7 +418,8 @@ phase, and ``apb_slverr`` and ``apb_rdata`` are valid only in that cycle. Outsid
 are 0. ``apb_rdata`` is 0 on an error, and has no meaning after a write.
 
 The bridge captures the access at the end of the setup phase and passes it to the ``clk`` side by a four-phase request
-and acknowledge, each through a two-flop synchroniser. The ``clk`` side performs the access in one ``clk`` cycle (a map
+and acknowledge, each through a two-flop synchroniser. It raises the request at the next ``pclk`` edge at which it
+sees the acknowledge low. The ``clk`` side performs the access in one ``clk`` cycle (a map
 access is granted port 0 for one cycle, in the cycle that takes the request if port 0 is free, the map performs it one
 cycle later, a write is acknowledged on its grant's edge and a read returns its data three cycles after the grant),
 holds the response and raises the acknowledge. The bridge then completes the APB access and drops its

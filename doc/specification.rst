@@ -155,7 +155,9 @@ a bucket the merged order is therefore link 0's hits, then link 1's, link 2's an
 a marker never overtakes a hit of its own bucket. Every later step (the late-hit rule, slot order, first-match in the
 cells) is a function of the merged hits, so with the settings and the map left alone the clusters depend only on the
 four links' word lists. The reference model relies on this and keeps every marker, which changes nothing but the
-cycle in which a bucket closes. A map write while hits flow is the exception: a split's parts take the map entry at
+cycle in which a bucket closes. There are two exceptions. A hit that follows its own link's marker of the same bucket,
+which only a corrupted bucket field gives, is stored in that bucket or moved back into the one before, which one is
+free. A map write while hits flow is the other: a split's parts take the map entry at
 the splitter's re-read, so when the write lands can change them (Lomnica-CLU interface, section Where requests
 meet).
 
@@ -181,7 +183,7 @@ Hits of one bucket arrive unsorted in time, and a pulse near the end of bucket B
 stamped with B. We handle this as the RICH paper's data distributor does with its previous-biggest register
 (section 4). For a hit of B at time t, latest(B-1) is the largest time among the hits stored in B-1 under B-1's own
 number. It is final when the first word of B arrives, because merged words are in bucket order. If latest(B-1) exists,
-(t + 250) - latest(B-1) is within WINDOW and B-1 holds fewer than 32 hits, the hit is stored in B-1 with time t + 250.
+(t + 250) - latest(B-1) is at most WINDOW and B-1 holds fewer than 32 hits, the hit is stored in B-1 with time t + 250.
 A moved hit never changes latest(B-1), so the result does not depend on the order of the hits within B. Otherwise the
 hit goes into B, or is dropped and sets B's overflow flag when B already holds 32. A worked case is in the Lomnica-CLU
 interface, section Examples.

@@ -71,6 +71,7 @@ ci:
 	env -u SDC_TEST_FREE signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 	$(MAKE) test-mode-rtl test-mode-rtl-fault
 	$(MAKE) map-conflict-rtl map-conflict-rtl-fault
+	$(MAKE) presetn-drop-rtl presetn-drop-rtl-fault
 	$(MAKE) ci-flow
 	$(MAKE) $(RUN_DIR)/$(CI_STAGE).def $(SRAM_ANTENNA_LEFS) $(SRAM_MODEL_LIBS)
 	$(MAKE) ci-cases

@@ -489,9 +489,11 @@ the rise is performed normally.
 
 While the ``pclk`` domain is in reset, ``apb_ready`` and ``apb_slverr`` are 0, no access completes, and the core keeps
 running, so hits, clusters, registers and counters are unaffected. The bridge drops its request. A write in flight
-either takes effect with the address and data given by the master or does not, which one is free. The held address,
-direction and data have no reset, so the ``clk`` side never sees a changed word behind a request that it has already
-seen, and a request that it sees after the reset carries the access that the master issued.
+either takes effect with the address and data given by the master or does not, which one is free. The register file
+ends the access that it holds as soon as it sees the request fall, in whatever step it is, and drops or withholds its
+acknowledge, so every access after the reset ends with its own response. The held address, direction and data have no
+reset, so the ``clk`` side never sees a changed word behind a request that it has already seen, and a request that it
+sees after the reset carries the access that the master issued.
 
 After the release the bridge decides nothing in ``pclk`` cycles 1 and 2, because its synchronisers start again from 0.
 It can capture a setup phase in that time, but ``apb_ready`` and ``apb_slverr`` stay 0. From cycle 3 on it raises its

@@ -1308,6 +1308,18 @@ them. Its bad input (``make map-conflict-rtl-fault``) is a copy of the RTL whose
 port 1 lookup of its grant cycle, as it did before the request register, and the run must fail on the assertion for
 crystal 517.
 
+A second directed testbench (``tests/presetn_drop_tb.sv``, ``make presetn-drop-rtl``) cuts APB accesses with
+``presetn`` pulses while the splitter holds map port 0. All four links send buckets of 28 to 32 hits at full rate, in
+one or two showers of two pulses each, with WINDOW at 60, SPLIT.spread at 0 and bin_shift at 7, so that three clusters
+in four are split and port 0 is held in some 85% of the cycles. Each of 400 trials starts a map read, a map write or a
+register read, holds ``presetn`` low for 1 to 6 ``pclk`` cycles from 10 to 24 ``clk`` cycles after its setup phase,
+and starts the next access 0 to 2 ``pclk`` cycles after the release. That access reads ID, SPLIT or a map entry, or
+writes a map entry or WINDOW and reads it back, and it must end with its own response. The entry of a dropped write
+may read either value. The run fails when fewer than 120 trials caught the register file waiting for port 0, or none
+for one of the widths. Its bad input (``make presetn-drop-rtl-fault``) is a copy of the RTL whose register file
+returns to idle on a fallen request only from its done state, so that a cut access runs on and its acknowledge
+completes the next access, and the run must fail on a response that belongs to another access.
+
 The chip-select hold is checked on the RTL and on both final netlists. The bench run test_mode follows reset_pclk in
 one simulation, as the design file has it. It loads the map, enters test mode with the block idle and both resets
 held, runs the links and APB with ``scan_en`` pulsing, and leaves test mode in the required order, after which the

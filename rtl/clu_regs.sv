@@ -311,8 +311,14 @@ module clu_regs
   assign map_port0_write_data = map_data;
 
   // access sequence
+  // Every state returns to idle when the request falls. Before the acknowledge that happens only at a pclk
+  // reset, and the access then ends without one, because the bridge raises its next request as soon as it
+  // sees acknowledge low and a late acknowledge of the old access would complete the new one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      state <= IDLE;
+      acknowledge <= 1'b0;
+    end else if (!request_seen) begin
       state <= IDLE;
       acknowledge <= 1'b0;
     end else begin
@@ -354,10 +360,6 @@ module clu_regs
           acknowledge <= 1'b1;
         end
         default: begin
-          if (!request_seen) begin
-            state <= IDLE;
-            acknowledge <= 1'b0;
-          end
         end
       endcase
     end

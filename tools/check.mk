@@ -375,3 +375,46 @@ map-conflict-rtl-fault: $(RTL_FILES) tests/map_conflict_tb.sv
 	    echo "map-conflict-rtl-fault: caught in $$(( $$(date +%s) - start )) s," \
 	        "$$(grep -c '$(MAP_CONFLICT_MESSAGE)' $$log) assertion failures, the first:"; \
 	    grep -m1 -A1 '$(MAP_CONFLICT_MESSAGE)' $$log
+
+# presetn pulse run of the RTL
+# The directed bench cuts APB accesses that wait for map port 0 behind the splitter with presetn pulses of
+# one to six pclk cycles and checks the access that follows each release. It passes only on exit 0 with
+# PRESETN DROP PASS and no failure line.
+PRESETN_DROP_DIR := $(CHECK_DIR)/presetn_drop_rtl
+PRESETN_DROP_FAULT_DIR := $(CHECK_DIR)/presetn_drop_rtl_fault
+PRESETN_DROP_TIMEOUT ?= 120
+.PHONY: presetn-drop-rtl presetn-drop-rtl-fault
+
+# $(call presetn_drop_run,RTL_FILES,LOG) runs the bench into LOG, with the exit of poppy as its status
+presetn_drop_run = timeout $(PRESETN_DROP_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) $(CELL_DEFINES) \
+    $(CELL_MODELS) $(SRAM_MODELS) $(1) tests/presetn_drop_tb.sv --top presetn_drop_tb --seed $(SEED) > $(2) 2>&1
+
+presetn-drop-rtl: $(RTL_FILES) tests/presetn_drop_tb.sv
+	@mkdir -p $(PRESETN_DROP_DIR)
+	@start=$$(date +%s); log=$(PRESETN_DROP_DIR)/bench.log; \
+	    if $(call presetn_drop_run,$(RTL_FILES),$$log) && grep -q '^PRESETN DROP PASS' $$log \
+	        && ! grep -q '^PRESETN DROP FAIL' $$log; then status=0; else status=1; fi; \
+	    grep -E '^(PRESETN DROP|presetn drop:|ERROR)' $$log | head -20; \
+	    echo "presetn-drop-rtl: exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status
+
+# bad input for the presetn pulse run
+# In a copy of the RTL the register file leaves only its done state when the request falls, so an access
+# cut while it waits for port 0 runs on and its acknowledge completes the next request. The run must fail
+# on a response that belongs to another access.
+presetn-drop-rtl-fault: $(RTL_FILES) tests/presetn_drop_tb.sv
+	@rm -rf $(PRESETN_DROP_FAULT_DIR)
+	@mkdir -p $(PRESETN_DROP_FAULT_DIR)/rtl
+	@cp $(RTL_FILES) $(PRESETN_DROP_FAULT_DIR)/rtl/
+	@sed -i 's/^    end else if (!request_seen) begin$$/    end else if (!request_seen \&\& state == DONE) begin/' \
+	    $(PRESETN_DROP_FAULT_DIR)/rtl/clu_regs.sv
+	@grep -q '^    end else if (!request_seen && state == DONE) begin$$' $(PRESETN_DROP_FAULT_DIR)/rtl/clu_regs.sv \
+	    || { echo "presetn-drop-rtl-fault: the register file's return to idle was not changed"; exit 1; }
+	@start=$$(date +%s); log=$(PRESETN_DROP_FAULT_DIR)/bench.log; \
+	    if $(call presetn_drop_run,$(addprefix $(PRESETN_DROP_FAULT_DIR)/,$(RTL_FILES)),$$log) \
+	        && grep -q '^PRESETN DROP PASS' $$log; then \
+	        echo "presetn-drop-rtl-fault: the run passed a late acknowledge"; exit 1; fi; \
+	    grep -q '^PRESETN DROP FAIL .* reads [0-9a-f]* with slverr 0, not ' $$log \
+	        || { echo "presetn-drop-rtl-fault: no wrong response"; tail -5 $$log; exit 1; }; \
+	    echo "presetn-drop-rtl-fault: caught in $$(( $$(date +%s) - start )) s," \
+	        "$$(grep -c '^PRESETN DROP FAIL' $$log) failures, the first:"; \
+	    grep -m1 '^PRESETN DROP FAIL' $$log

@@ -206,9 +206,14 @@ comes n buckets after its last one becomes lost for n mod 64 from 32 to 62, rejo
 taken as in step for 0, 1 and 63 (for 63 once the rest of that bucket has been dropped).
 
 A link whose CTRL.link_enable bit is clear still takes its words (while CTRL.enable is 1) and checks them by the same
-rules, so its last bucket, gap and lost state follow the link. It discards every word and counts nothing, and the
-merge no longer waits for it. It can be enabled again while it is in step with the others, that is, while it has kept
-sending words for every bucket.
+rules, so its last bucket, gap and lost state follow the link. It discards every word that it takes and counts nothing,
+and the merge no longer waits for it. It can be enabled again while it is in step with the others, that is, while it
+has kept sending words for every bucket.
+
+The bit in force in the cycle in which a word is taken decides whether the word is counted and passed on, however long
+it then waits inside the block. A word taken while the bit was set is still checked, counted and passed on as above if
+the bit clears before the word has left the link input, and the merge waits for it. A word taken while the bit was
+clear is never counted or passed on, even if the bit is set again meanwhile.
 
 The block does not time a silence. While an enabled link is silent the merge waits for it, so no other link's words
 get ahead of it inside the block, and its words are checked as above when it comes back. Words that the silent link
@@ -537,7 +542,8 @@ Where requests meet
      - ``hitN_ready`` is low by the write's ``apb_ready``. Every closed bucket still leaves, but the newest one or two
        buckets stay open until words of later buckets arrive.
    * - Change of CTRL.link_enable while hits flow
-     - The merge follows the new set from the next cycle. A disabled input still takes part while it holds a word.
+     - The merge follows the new set from the next cycle. A disabled input still takes part while it, or its link
+       input, holds a word taken while the link was enabled (see Hit links).
        A link enabled while behind the others has its words dropped as stale until it catches up, and a link ahead of
        them waits for them. A hit of bucket B that a newly enabled link delivers after the marker of B has passed the
        merge is stored in B, never moved into B-1, because that marker has closed B-1.

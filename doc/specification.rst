@@ -113,11 +113,20 @@ the numbered checks of the Lomnica-CLU interface, section Hit links. The word's 
 and with their increments, which are taken from the flops, so the checks add only a few gate levels in front of the
 skid control, and ``hitN_ready`` still comes straight from a flop.
 
+A word is counted and passed on by the CTRL.link_enable bit in force when it was taken, so each input keeps the bit
+of the newest word that it took (``taken_enabled``), which costs one flop. That one flop covers both registers behind
+the port, because the skid fills only behind a word in the main register that waits to pass, and such a word was taken
+enabled. The main register's word therefore counts as enabled while the skid is full, and as ``taken_enabled`` says
+otherwise. While the input's output register, or its main register with a word taken enabled, is full, the input
+raises ``holding``, and the tree waits for the link as for an enabled one. This matters for one cycle when the bit
+clears on the very edge that takes a word into an empty input. The word then sits in the main register with the
+output register empty, and without ``holding`` the node could pass a later word of the other link ahead of it.
+
 A lost link must leave the merge tree as a disabled one does, but must go on counting its words while its
 CTRL.link_enable bit is set. So each link input gets the bit as written, and the tree gets the enables from the
-register file with the lost links cleared. The lost flags reach the register file through one register, like the
-counter events, so the tree stops waiting for a lost link two cycles after the word that lost it, which changes only
-the timing.
+register file with the lost links cleared, together with each input's ``holding``, which a lost link never raises for
+its main register. The lost flags reach the register file through one register, like the counter events, so the tree
+stops waiting for a lost link two cycles after the word that lost it, which changes only the timing.
 
 Merge tree
 ==========
@@ -127,8 +136,9 @@ four, and a third FIFO of depth four sits between the root and the distributor. 
 the RICH paper cited above, section 3.2, with a fixed tie rule added.
 
 Each word gets the key 2 x bucket for a hit and 2 x bucket + 1 for a marker, seven bits compared modulo 128 (a is
-before b when (a - b) mod 128 is 64 or more). A node input takes part if its link is enabled or if it still holds a
-word. With one input taking part, words pass through. With two, the node decides only when both hold a word:
+before b when (a - b) mod 128 is 64 or more). A node input takes part if its link is enabled, if it still holds a
+word, or if its link input still holds a word taken enabled (``holding``). With one input taking part, words pass
+through. With two, the node decides only when both hold a word:
 
 * two markers with equal keys leave as one marker,
 * a marker for bucket b on input 1 facing a hit of bucket b+1 on input 0 is dropped in the cycle that the hit leaves,
@@ -1319,6 +1329,16 @@ may read either value. The run fails when fewer than 120 trials caught the regis
 for one of the widths. Its bad input (``make presetn-drop-rtl-fault``) is a copy of the RTL whose register file
 returns to idle on a fallen request only from its done state, so that a cut access runs on and its acknowledge
 completes the next access, and the run must fail on a response that belongs to another access.
+
+A directed testbench checks the link enables where the bench cannot steer their timing. It
+(``tests/link_disable_tb.sv``, ``make link-disable-rtl``) disables each link in turn while its input holds three words
+behind a hit that waits in the merge for a silent partner, the last of them a hit of the next bucket, and requires
+that hit's cluster. Links 0 and 2 are also disabled while a format error and a jump of five buckets wait in
+their skid registers, and both must be counted. Link 2 is enabled again while a hit that it took disabled waits, and
+that hit must stay out. Finally link 2 takes a hit from an empty input in 160 runs spread over the latency of the
+write that disables it, so that a few take it on the edge on which the bit clears, and the merge must wait for the hit
+in the main register. Its bad input (``make link-disable-rtl-fault``) judges the main register's word by the bit of
+the moment, and the run must fail on the missing cluster of link 2's held hit.
 
 The chip-select hold is checked on the RTL and on both final netlists. The bench run test_mode follows reset_pclk in
 one simulation, as the design file has it. It loads the map, enters test mode with the block idle and both resets

@@ -3,8 +3,10 @@
 // is dropped and held as a gap, and the next word rejoins the link if it is in step
 // with it. A jump backwards that the next word confirms marks the link lost until
 // reset. A disabled link still takes its words and follows its bucket, but passes
-// none on. A held marker is overwritten by the link's next word only while it is
-// less than 16 buckets ahead of the newest bucket that the merge has passed on.
+// none on. A word's fate and counts follow the enable in force when it was taken,
+// however long it then waits. A held marker is overwritten by the link's next word
+// only while it is less than 16 buckets ahead of the newest bucket that the merge
+// has passed on.
 
 module clu_link_input
   import clu_pkg::*;
@@ -26,6 +28,7 @@ module clu_link_input
 
   output logic                       format_error,
   output logic                       sequence_error,
+  output logic                       holding,
   output logic                       silent,
   output logic                       lost
 );
@@ -36,6 +39,8 @@ module clu_link_input
   logic        skid_valid;
   logic [31:0] skid_data;
   logic        ready_q;
+  logic        taken_enabled;
+  logic        main_enabled;
 
   // sequence state
   logic        started;
@@ -80,7 +85,12 @@ module clu_link_input
   assign accept = !lost && (in_sequence || (follows_gap && gap_ahead));
   assign lose = !lost && !in_sequence && follows_gap && !gap_ahead;
 
-  assign pass = link_enable && !is_format_error && accept;
+  // enable at the take
+  // taken_enabled is the bit of the newest word taken. A full skid sits only behind
+  // a word that passes, so the word in the main register then was taken enabled.
+  assign main_enabled = skid_valid || taken_enabled;
+
+  assign pass = main_enabled && !is_format_error && accept;
   assign drop = !pass;
   // A marker that the merge has not taken yet is overwritten by the next word,
   // which says the same and more, so a marker costs the merge no cycle when
@@ -120,6 +130,9 @@ module clu_link_input
     end
     if (!main_free && incoming) begin
       skid_data <= hit_data;
+    end
+    if (incoming) begin
+      taken_enabled <= link_enable;
     end
   end
 
@@ -161,8 +174,8 @@ module clu_link_input
       format_error <= 1'b0;
       sequence_error <= 1'b0;
     end else begin
-      format_error <= advance && link_enable && is_format_error;
-      sequence_error <= advance && link_enable && !is_format_error && !accept;
+      format_error <= advance && main_enabled && is_format_error;
+      sequence_error <= advance && main_enabled && !is_format_error && !accept;
     end
   end
 
@@ -186,6 +199,9 @@ module clu_link_input
                main_data[HIT_TOT_LSB +: 8]};
     end
   end
+
+  // The merge waits for a disabled link while a word that it took enabled is still here.
+  assign holding = word_valid || (main_valid && taken_enabled && !lost);
 
   // silence counter
   always_ff @(posedge clk or negedge rst_n) begin

@@ -91,6 +91,7 @@ module lomnica_clu
   logic [LINKS-1:0]                 link_word_valid;
   logic [LINKS*LINK_WORD_WIDTH-1:0] link_word;
   logic [LINKS-1:0]                 link_word_ready;
+  logic [LINKS-1:0]                 link_holding;
   logic                             merged_valid;
   logic [LINK_WORD_WIDTH-1:0]       merged_word;
   logic                             merged_ready;
@@ -269,6 +270,7 @@ module lomnica_clu
     .newest_bucket  (merge_newest_bucket),
     .format_error   (format_error[0]),
     .sequence_error (sequence_error[0]),
+    .holding        (link_holding[0]),
     .silent         (link_silent[0]),
     .lost           (link_lost[0])
   );
@@ -288,6 +290,7 @@ module lomnica_clu
     .newest_bucket  (merge_newest_bucket),
     .format_error   (format_error[1]),
     .sequence_error (sequence_error[1]),
+    .holding        (link_holding[1]),
     .silent         (link_silent[1]),
     .lost           (link_lost[1])
   );
@@ -307,6 +310,7 @@ module lomnica_clu
     .newest_bucket  (merge_newest_bucket),
     .format_error   (format_error[2]),
     .sequence_error (sequence_error[2]),
+    .holding        (link_holding[2]),
     .silent         (link_silent[2]),
     .lost           (link_lost[2])
   );
@@ -326,15 +330,17 @@ module lomnica_clu
     .newest_bucket  (merge_newest_bucket),
     .format_error   (format_error[3]),
     .sequence_error (sequence_error[3]),
+    .holding        (link_holding[3]),
     .silent         (link_silent[3]),
     .lost           (link_lost[3])
   );
 
   // merge tree
+  // The merge waits for a link while it is enabled and while its input holds a word taken when it was.
   clu_merge_tree u_merge (
     .clk           (clk),
     .rst_n         (merge_rst_n),
-    .link_enable   (link_enable),
+    .link_enable   (link_enable | link_holding),
     .in_valid      (link_word_valid),
     .in_word       (link_word),
     .in_ready      (link_word_ready),

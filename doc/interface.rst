@@ -227,10 +227,12 @@ A link that is still silent can be disabled first, so that the others go on, and
 
 Links that carry hits can be held back while a link that sends only markers is not, for example when the output is
 held or when small buckets take the block longer than the pace. The block keeps them within reach of each other. A
-link input overwrites a marker that the merge has not taken with the link's next word only while that marker is less
-than 16 buckets ahead of the newest bucket that the merge has passed on. Past that, the link waits and its
-``hitN_ready`` falls, so no link gets more than about 17 buckets ahead of another inside the block, and the modulo-64
-compares stay sound however long the others are held.
+marker that the merge has not passed on is overwritten by a later word of its own stream, in a link input or in a
+merge FIFO, only while it is less than 16 buckets ahead of the newest bucket that the merge has passed on. Past that,
+later words queue behind it until the link input is full and ``hitN_ready`` falls. No word inside the block is then
+more than 26 buckets ahead of that newest bucket, and no link takes a word more than 23 buckets ahead of the newest
+word taken on another link that the merge waits for, so the modulo-64 compares stay sound however long the others are
+held.
 
 A merged word whose bucket lies 32 or more buckets behind the newest bucket seen (modulo 64) is stale. It is dropped,
 and a stale hit is counted in STALE_WORDS. This catches a stray old word and the words of a link that lags the others.

@@ -152,11 +152,25 @@ the order is a, b. The root follows the same rules, with links 0 and 1 on its in
 
 A marker only says that its stream has finished a bucket, and any later word of the same stream says as much, so
 markers are also dropped on the way once a later word has caught up with them. A link input overwrites a marker that
-the node has not taken yet with the link's next word. A word that enters one of the three FIFOs overwrites a marker at
-the FIFO's tail when its key is not below the marker's. The tree follows the newest bucket B of the distributor from
-the words that it hands over, and a FIFO never overwrites a marker that is stale against B. The link inputs have no
-such guard, so the distributor counts only stale hits in STALE_WORDS and drops stale markers without a count. While
-the tree is backed up, markers cost the root and the distributor no cycle.
+the node has not taken yet with the link's next word, and a word that enters one of the three FIFOs overwrites a marker
+at the FIFO's tail when its key is not below the marker's. While the tree is backed up, markers cost the root and the
+distributor no cycle.
+
+The overwriting has to stop somewhere, or a link that sends only markers would run ahead of links whose hits are held
+until the modulo-64 compares fail. The tree follows the newest bucket B of the distributor from the words that it hands
+over, and the link inputs and the FIFOs overwrite a marker only while it is less than 16 buckets ahead of B. Past that,
+words queue behind it. A word that replaces a marker is the next word of its stream, so it is at most 16 buckets ahead
+of B, and any other word is at most one bucket ahead of the word in front of it in its stream. Behind the head of the
+output FIFO a link's words can fill 3 more entries of that FIFO, 4 of a level FIFO and the output, main and skid
+registers of their link input, 10 places in all, so no word inside the block is more than 16 + 10 = 26 buckets ahead of
+B. That takes a marker at the head of the output FIFO that climbed to 16 while the distributor could not take it, as
+when the bucket table is full. Links drift furthest apart when the root waits for a silent link, and the output FIFO
+then drains. A link that the merge waits for has taken a word of B - 1 at least (its marker of B - 1 is dropped as a
+hit of B leaves), and the other node's links can fill their level FIFO behind a marker 16 ahead of B and then their
+inputs, 6 places more, so no link takes a word more than 1 + 16 + 6 = 23 buckets ahead of another. Both figures stay
+below 32, so no word reaches the distributor stale however long the output is held, and every pair of keys that a node
+or FIFO compares lies less than 64 apart. The distributor counts only stale hits in STALE_WORDS and drops stale markers
+without a count, because the nodes drop markers by timing.
 
 Which markers are dropped depends on timing, but the place of a hit does not. A hit on input 1 leaves only when input 0
 shows a later key, after every hit of input 0 in the same or an earlier bucket. A hit on input 0 leaves when input 1
@@ -1330,15 +1344,25 @@ for one of the widths. Its bad input (``make presetn-drop-rtl-fault``) is a copy
 returns to idle on a fallen request only from its done state, so that a cut access runs on and its acknowledge
 completes the next access, and the run must fail on a response that belongs to another access.
 
-A directed testbench checks the link enables where the bench cannot steer their timing. It
-(``tests/link_disable_tb.sv``, ``make link-disable-rtl``) disables each link in turn while its input holds three words
-behind a hit that waits in the merge for a silent partner, the last of them a hit of the next bucket, and requires
-that hit's cluster. Links 0 and 2 are also disabled while a format error and a jump of five buckets wait in
+Two more directed testbenches check the front end where the bench cannot steer its timing. The link enable testbench
+(``tests/link_disable_tb.sv``, ``make link-disable-rtl``) disables each link in turn while its input holds three
+words behind a hit that waits in the merge for a silent partner, the last of them a hit of the next bucket, and
+requires that hit's cluster. Links 0 and 2 are also disabled while a format error and a jump of five buckets wait in
 their skid registers, and both must be counted. Link 2 is enabled again while a hit that it took disabled waits, and
 that hit must stay out. Finally link 2 takes a hit from an empty input in 160 runs spread over the latency of the
 write that disables it, so that a few take it on the edge on which the bit clears, and the merge must wait for the hit
 in the main register. Its bad input (``make link-disable-rtl-fault``) judges the main register's word by the bit of
 the moment, and the run must fail on the missing cluster of link 2's held hit.
+
+The marker lead testbench (``tests/marker_lead_tb.sv``, ``make marker-lead-rtl``) holds the output while 70 or 62
+buckets of one hit each fill the bucket table, 31 to 45 buckets of markers on every link follow and then 10 buckets of
+hits, and releases the output 3,000 cycles later. It also sends hits one bucket at a time until the table is full, so
+that a marker waits at the head of the output FIFO, and lets links 0 and 1 run on with markers while link 3 is silent
+after its marker of a bucket was dropped against link 2's hit of the next. Every cluster, STALE_WORDS and HITS are
+checked, and in every cycle the bench measures the lead of each word in the link inputs and FIFOs over B and of each
+link's newest word over the others'. The runs must reach the figures derived in the section Merge tree, 26 and 23,
+and never pass them. Its bad input (``make marker-lead-rtl-fault``) lets the FIFOs overwrite a marker up to 32
+buckets ahead of B, and the run must fail on the ten hits of the first case that then reach the distributor stale.
 
 The chip-select hold is checked on the RTL and on both final netlists. The bench run test_mode follows reset_pclk in
 one simulation, as the design file has it. It loads the map, enters test mode with the block idle and both resets

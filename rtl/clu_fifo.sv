@@ -2,9 +2,11 @@
 // a flop. With MARKER_SKIP it holds link words, and a pushed word whose key is not
 // below the tail's (in_later, worked out by the writer against tail_key)
 // overwrites a marker at the tail. A marker then never waits behind another word,
-// so it costs the reader of the FIFO no cycle while the FIFO is backed up. A
-// marker that the distributor would count as stale (32 or more buckets behind its
-// newest bucket) is never overwritten, so that count does not depend on timing.
+// so it costs the reader of the FIFO no cycle while the FIFO is backed up. As in
+// the link inputs, a tail marker is overwritten only while it is less than 16
+// buckets ahead of the distributor's newest bucket. Later words then queue behind
+// it and hold the tree back, so no marker climbs to where the distributor would
+// take it as stale, however long the output is held.
 
 module clu_fifo #(
   parameter int WIDTH = 33,
@@ -56,7 +58,7 @@ module clu_fifo #(
     end
 
     assign tail_key = {tail[WIDTH-2 -: 6], tail[WIDTH-1]};
-    assign fresh = newest_valid && (6'(tail[WIDTH-2 -: 6] - newest_bucket) < 6'd32);
+    assign fresh = newest_valid && (6'(tail[WIDTH-2 -: 6] - newest_bucket) < 6'd16);
 
     // A tail in entry 0 that leaves in this cycle is not overwritten, since the
     // word then lands behind it as usual.

@@ -2,9 +2,9 @@
 // enters a FIFO overwrites a marker at its tail when its key is not below the
 // marker's, so markers cost the root and the distributor nothing while the tree
 // is backed up. The keys are compared on both inputs of the node in front, in
-// parallel with its choice. The tree follows the distributor's newest bucket, so
-// that the FIFOs never drop a marker that it would count as stale, and gives it
-// to the link inputs, which bound their own marker overwrite by it.
+// parallel with its choice. The tree follows the distributor's newest bucket, and
+// the FIFOs and the link inputs overwrite a marker only while it is less than 16
+// buckets ahead of it.
 
 module clu_merge_tree
   import clu_pkg::*;

@@ -418,3 +418,92 @@ presetn-drop-rtl-fault: $(RTL_FILES) tests/presetn_drop_tb.sv
 	    echo "presetn-drop-rtl-fault: caught in $$(( $$(date +%s) - start )) s," \
 	        "$$(grep -c '^PRESETN DROP FAIL' $$log) failures, the first:"; \
 	    grep -m1 '^PRESETN DROP FAIL' $$log
+
+# link enable run of the RTL
+# The directed bench disables links while words that they took enabled wait in their inputs, on each link, with
+# format and sequence errors among the words, and on the very edge of a take, and enables one again while a word
+# that it took disabled waits. It checks every cluster and the counters, and passes only on exit 0 with LINK
+# DISABLE PASS and no LINK DISABLE FAIL.
+LINK_DISABLE_DIR := $(CHECK_DIR)/link_disable_rtl
+LINK_DISABLE_FAULT_DIR := $(CHECK_DIR)/link_disable_rtl_fault
+LINK_DISABLE_TIMEOUT ?= 300
+.PHONY: link-disable-rtl link-disable-rtl-fault
+
+# $(call link_disable_run,RTL_FILES,LOG) runs the bench into LOG, with the exit of poppy as its status
+link_disable_run = timeout $(LINK_DISABLE_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) $(CELL_DEFINES) \
+    $(CELL_MODELS) $(SRAM_MODELS) $(1) tests/link_disable_tb.sv --top link_disable_tb --seed $(SEED) > $(2) 2>&1
+
+link-disable-rtl: $(RTL_FILES) tests/link_disable_tb.sv
+	@mkdir -p $(LINK_DISABLE_DIR)
+	@start=$$(date +%s); log=$(LINK_DISABLE_DIR)/bench.log; \
+	    if $(call link_disable_run,$(RTL_FILES),$$log) && grep -q '^LINK DISABLE PASS' $$log \
+	        && ! grep -q '^LINK DISABLE FAIL' $$log; then status=0; else status=1; fi; \
+	    grep -E '^(LINK DISABLE|link [0-9] |errors of|disable on|ERROR)' $$log | head -20; \
+	    echo "link-disable-rtl: exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status
+
+# bad input for the link enable run
+# In a copy of the RTL the link inputs judge the word in the main register by the enable of the moment, not by
+# the one in force when it was taken. The run must fail, and on the missing cluster of link 2's held hit.
+link-disable-rtl-fault: $(RTL_FILES) tests/link_disable_tb.sv
+	@rm -rf $(LINK_DISABLE_FAULT_DIR)
+	@mkdir -p $(LINK_DISABLE_FAULT_DIR)/rtl
+	@cp $(RTL_FILES) $(LINK_DISABLE_FAULT_DIR)/rtl/
+	@sed -i 's/^  assign main_enabled = skid_valid || taken_enabled;$$/  assign main_enabled = link_enable;/' \
+	    $(LINK_DISABLE_FAULT_DIR)/rtl/clu_link_input.sv
+	@grep -q '^  assign main_enabled = link_enable;$$' $(LINK_DISABLE_FAULT_DIR)/rtl/clu_link_input.sv \
+	    || { echo "link-disable-rtl-fault: the enable of the main register was not changed"; exit 1; }
+	@start=$$(date +%s); log=$(LINK_DISABLE_FAULT_DIR)/bench.log; \
+	    if $(call link_disable_run,$(addprefix $(LINK_DISABLE_FAULT_DIR)/,$(RTL_FILES)),$$log) \
+	        && grep -q '^LINK DISABLE PASS' $$log; then \
+	        echo "link-disable-rtl-fault: the run passed words judged by the enable of the moment"; exit 1; fi; \
+	    grep -q '^LINK DISABLE FAIL link 2 disabled while held: cluster 4 missing, expected {bucket 4, time 50,' $$log \
+	        || { echo "link-disable-rtl-fault: no missing cluster of link 2's held hit"; tail -5 $$log; exit 1; }; \
+	    echo "link-disable-rtl-fault: caught in $$(( $$(date +%s) - start )) s," \
+	        "$$(grep -c '^LINK DISABLE FAIL' $$log) failures, among them:"; \
+	    grep -m1 '^LINK DISABLE FAIL link 2 disabled while held: cluster 4' $$log
+
+# marker lead run of the RTL
+# The directed bench holds the output while runs of markers follow buckets of hits that fill the bucket table,
+# and lets links 0 and 1 run on with markers while link 3 is silent. It checks every cluster, STALE_WORDS and
+# HITS, and the greatest lead of a word inside the block over the newest bucket passed on and of one link over
+# another, which must reach the interface's figures and never pass them. It passes only on exit 0 with MARKER
+# LEAD PASS and no MARKER LEAD FAIL.
+MARKER_LEAD_DIR := $(CHECK_DIR)/marker_lead_rtl
+MARKER_LEAD_FAULT_DIR := $(CHECK_DIR)/marker_lead_rtl_fault
+MARKER_LEAD_TIMEOUT ?= 300
+.PHONY: marker-lead-rtl marker-lead-rtl-fault
+
+# $(call marker_lead_run,RTL_FILES,LOG) runs the bench into LOG, with the exit of poppy as its status
+marker_lead_run = timeout $(MARKER_LEAD_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) $(CELL_DEFINES) \
+    $(CELL_MODELS) $(SRAM_MODELS) $(1) tests/marker_lead_tb.sv --top marker_lead_tb --seed $(SEED) > $(2) 2>&1
+
+marker-lead-rtl: $(RTL_FILES) tests/marker_lead_tb.sv
+	@mkdir -p $(MARKER_LEAD_DIR)
+	@start=$$(date +%s); log=$(MARKER_LEAD_DIR)/bench.log; \
+	    if $(call marker_lead_run,$(RTL_FILES),$$log) && grep -q '^MARKER LEAD PASS' $$log \
+	        && ! grep -q '^MARKER LEAD FAIL' $$log; then status=0; else status=1; fi; \
+	    grep -E '^(MARKER LEAD|[0-9]+ buckets held|table full|link 3 silent|ERROR)' $$log | head -20; \
+	    echo "marker-lead-rtl: exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status
+
+# bad input for the marker lead run
+# In a copy of the RTL the merge FIFOs overwrite a tail marker while it is less than 32 buckets ahead of the
+# newest bucket, as the link inputs' bound did not hold them. The run must fail, and on the ten stale hits of
+# the report's case.
+marker-lead-rtl-fault: $(RTL_FILES) tests/marker_lead_tb.sv
+	@rm -rf $(MARKER_LEAD_FAULT_DIR)
+	@mkdir -p $(MARKER_LEAD_FAULT_DIR)/rtl
+	@cp $(RTL_FILES) $(MARKER_LEAD_FAULT_DIR)/rtl/
+	@sed -i "s/^\(    assign fresh = newest_valid && (6'(tail\[WIDTH-2 -: 6\] - newest_bucket) < \)6'd16);$$/\16'd32);/" \
+	    $(MARKER_LEAD_FAULT_DIR)/rtl/clu_fifo.sv
+	@grep -q "^    assign fresh = newest_valid && (6'(tail\[WIDTH-2 -: 6\] - newest_bucket) < 6'd32);$$" \
+	        $(MARKER_LEAD_FAULT_DIR)/rtl/clu_fifo.sv \
+	    || { echo "marker-lead-rtl-fault: the FIFOs' overwrite bound was not changed"; exit 1; }
+	@start=$$(date +%s); log=$(MARKER_LEAD_FAULT_DIR)/bench.log; \
+	    if $(call marker_lead_run,$(addprefix $(MARKER_LEAD_FAULT_DIR)/,$(RTL_FILES)),$$log) \
+	        && grep -q '^MARKER LEAD PASS' $$log; then \
+	        echo "marker-lead-rtl-fault: the run passed markers that run 32 buckets ahead"; exit 1; fi; \
+	    grep -q '^MARKER LEAD FAIL 70 buckets held and 31 empty: STALE_WORDS reads 10, expected 0$$' $$log \
+	        || { echo "marker-lead-rtl-fault: no ten stale hits in the report's case"; tail -5 $$log; exit 1; }; \
+	    echo "marker-lead-rtl-fault: caught in $$(( $$(date +%s) - start )) s," \
+	        "$$(grep -c '^MARKER LEAD FAIL' $$log) failures, among them:"; \
+	    grep -m1 '^MARKER LEAD FAIL 70 buckets held and 31 empty: STALE_WORDS' $$log

@@ -507,3 +507,62 @@ marker-lead-rtl-fault: $(RTL_FILES) tests/marker_lead_tb.sv
 	    echo "marker-lead-rtl-fault: caught in $$(( $$(date +%s) - start )) s," \
 	        "$$(grep -c '^MARKER LEAD FAIL' $$log) failures, among them:"; \
 	    grep -m1 '^MARKER LEAD FAIL 70 buckets held and 31 empty: STALE_WORDS' $$log
+
+# small-bucket rate run of the RTL
+# The directed bench streams 400 buckets of two single-hit clusters, then after a clk reset 400 buckets of four
+# clusters that each split 2 + 2, with every link offering every word and the output always ready. It checks
+# every cluster and fails when the middle 200 buckets take longer than 10 cycles for four buckets or 20 cycles
+# for one. It passes only on exit 0 with SMALL BUCKET PASS.
+SMALL_BUCKET_DIR := $(CHECK_DIR)/small_bucket_rate_rtl
+SMALL_BUCKET_FAULT_DIR := $(CHECK_DIR)/small_bucket_rate_rtl_fault
+SMALL_BUCKET_TIMEOUT ?= 300
+.PHONY: small-bucket-rate-rtl small-bucket-rate-rtl-fault
+
+# $(call small_bucket_run,RTL_FILES,LOG) runs the bench into LOG, with the exit of poppy as its status
+small_bucket_run = timeout $(SMALL_BUCKET_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) $(CELL_DEFINES) \
+    $(CELL_MODELS) $(SRAM_MODELS) $(1) tests/small_bucket_rate_tb.sv --top small_bucket_rate_tb --seed $(SEED) \
+    > $(2) 2>&1
+
+small-bucket-rate-rtl: $(RTL_FILES) tests/small_bucket_rate_tb.sv
+	@mkdir -p $(SMALL_BUCKET_DIR)
+	@start=$$(date +%s); log=$(SMALL_BUCKET_DIR)/bench.log; \
+	    if $(call small_bucket_run,$(RTL_FILES),$$log) && grep -q '^SMALL BUCKET PASS' $$log \
+	        && ! grep -q '^SMALL BUCKET FAIL' $$log; then status=0; else status=1; fi; \
+	    grep -E '^(SMALL BUCKET|small bucket|ERROR)' $$log | head -20; \
+	    echo "small-bucket-rate-rtl: exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status
+
+# bad input for the small-bucket rate run
+# A copy of the RTL goes back to the bank turn and split records of release 1.4: the averager waits for the
+# splitter to pass a bank, the reader waits for a bank to be free, a bank's scan ends in a cycle of its own
+# after its last read, and a split record is taken again only once its split is written back. Both phases
+# must fail on their rate.
+small-bucket-rate-rtl-fault: $(RTL_FILES) tests/small_bucket_rate_tb.sv
+	@rm -rf $(SMALL_BUCKET_FAULT_DIR)
+	@mkdir -p $(SMALL_BUCKET_FAULT_DIR)/rtl
+	@cp $(RTL_FILES) $(SMALL_BUCKET_FAULT_DIR)/rtl/
+	@sed -i 's/^  assign start = (state == AVERAGE_IDLE) && (pending || guess) && /  assign start = (state == AVERAGE_IDLE) \&\& pending \&\& /' \
+	    $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_averager.sv
+	@sed -i 's/^                   | (row_alone & (bank_free | bank_last_read) & /                   | (row_alone \& bank_free \& /' \
+	    $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_reader.sv
+	@sed -i -e 's/^  assign read_done = request && (slot_left == .0) && (examine == .0);$$/  assign read_done = 1'"'"'b0;/' \
+	    -e 's/&& !split_busy\[allocate\];$$/\&\& !split_busy[allocate]\n                    \&\& !((tail_in_flight || write_move) \&\& (tail_split == allocate));/' \
+	    $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_splitter.sv
+	@grep -q '^  assign start = (state == AVERAGE_IDLE) && pending && ' $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_averager.sv \
+	    && grep -q '^                   | (row_alone & bank_free & ~row_copy & row_rested);$$' \
+	        $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_reader.sv \
+	    && grep -q "^  assign read_done = 1'b0;$$" $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_splitter.sv \
+	    && grep -q '^                    && !((tail_in_flight || write_move) && (tail_split == allocate));$$' \
+	        $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_splitter.sv \
+	    || { echo "small-bucket-rate-rtl-fault: the copy was not changed"; exit 1; }
+	@start=$$(date +%s); log=$(SMALL_BUCKET_FAULT_DIR)/bench.log; \
+	    if $(call small_bucket_run,$(addprefix $(SMALL_BUCKET_FAULT_DIR)/,$(RTL_FILES)),$$log) \
+	        && grep -q '^SMALL BUCKET PASS' $$log; then \
+	        echo "small-bucket-rate-rtl-fault: the run passed release 1.4's bank turn and split records"; exit 1; fi; \
+	    for phase in 'two singles:.* above 500' 'four splits:.* above 4000'; do \
+	        grep -q "^SMALL BUCKET FAIL $$phase$$" $$log \
+	            || { echo "small-bucket-rate-rtl-fault: no rate failure for $$phase"; tail -5 $$log; exit 1; }; \
+	    done; \
+	    if grep '^SMALL BUCKET FAIL' $$log | grep -qv 'cycles for buckets'; then \
+	        echo "small-bucket-rate-rtl-fault: a failure other than the rate"; grep '^SMALL BUCKET FAIL' $$log | head -5; \
+	        exit 1; fi; \
+	    echo "small-bucket-rate-rtl-fault: caught in $$(( $$(date +%s) - start )) s:"; grep '^SMALL BUCKET FAIL' $$log

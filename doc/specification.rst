@@ -233,9 +233,10 @@ bucket since reset goes to row n mod 2. The reader reads one slot a cycle and ta
 last read of the current one, because a single idle cycle per bucket would cost 1/17 of the rate at 16 hits a bucket.
 
 A bucket can start on its row when the row is empty, or while the row still holds its previous bucket alone, provided
-the row's bank is free and a cycle has passed since the row's last read. The row then copies its old bucket into the
-bank in the cycle after the last hit lands, which is always before the new bucket's first hit reaches it. So a row
-holds up the reader only while its bank is still busy with the bucket before.
+the row's bank is free or in the cycle of its last averager read, and a cycle has passed since the row's last read. The
+row then copies its old bucket into the bank once the last hit has landed and the bank is free, which is always before
+the new bucket's first hit reaches it. So a row holds up the reader only while its bank is still busy with the bucket
+before.
 
 .. list-table::
    :header-rows: 1
@@ -308,21 +309,26 @@ part when its bin is above g. Without a gap the split point is m = floor((offset
 to the new part when its offset is above m. The splitter re-reads the cluster's slots in slot order, one a cycle,
 through queue port 1 and map port 0, and rebuilds both parts. A re-read hit reaches its part six cycles after its queue
 read: two for the queue, one in map port 0's request register, two for the map and one more register for the map data.
-The queue word's time and energy are held a cycle after they arrive, so that they meet the map entry. Both keep the
-original seed time and offsets relative to it, take the region of their first hit in slot order, and carry the split
-flag. Without a free entry the cluster leaves whole with its overflow flag set. Entries made by a split are not examined
-again.
+The queue word's time and energy are held a cycle after they arrive, so that they meet the map entry. Both parts are
+written with seed time 0 and the sum of their hit times in place of the sum of offsets, which gives the averager the
+same total. They take the region of their first hit in slot order and carry the split flag. Without a free entry the
+cluster leaves whole with its overflow flag set. Entries made by a split are not examined again.
 
-Two splits can be in flight. Once a split's reads are issued, the scan moves on to the next flagged entry or the next
-bank while the hits drain through the read pipeline, and each split's two parts are written back as soon as its last
-hit is in. The bucket is released in the table at the end of its bank's scan, because every queue word of it has been
-read by then. The bank goes on to the averager when its splits are written back as well, and banks leave the splitter
-in bucket order.
+Once a split's reads are issued, the scan moves on to the next flagged entry, or in the next cycle to the first one of
+the next bank, while the hits drain through the read pipeline. A split holds one of two records from its scan until
+its first hit reaches its part, seven cycles later. From then on the tail names it until its parts are written back,
+the staying part in the cycle after its last hit and the moving part in the cycle after that. Hits come back in split
+order, and the next split's first hit lands no earlier than the second of these writes, so one set of parts serves
+every split. The bucket is released in the table with the last read of its bank's scan, because every queue word of it
+has been read by then. The bank goes on to the averager when its splits are written back as well, and banks leave the
+splitter in bucket order.
 
 The averager sets each cluster's time to the round-half-up mean of its hit times,
 floor((2 x (count x seed time + sum) + count) / (2 x count)), with a 32-entry reciprocal table and a multiplier that
 are exact for every count from 1 to 32. It reads one valid entry a cycle into a six-stage pipeline, which stalls as a
-whole while the collector refuses the word at its end.
+whole while the collector refuses the word at its end. It reads a bank's first entry in the cycle in which the splitter
+first looks at the bank, and drops that read a cycle later unless the splitter has passed the bank, so a bank without
+a flagged entry loses no cycle in the splitter.
 
 The collector has two insertion-sort buffers of CELLS_PER_ROW entries, which together are the block's output FIFO. One
 bucket's clusters are inserted into one buffer while the other buffer drains through the output register, and a
@@ -605,7 +611,7 @@ its bank is free. A row therefore stops the reader only when its bank is still w
 Bank i receives every second bucket, about 32 cycles apart at 16 hits a bucket and at least 16 cycles apart in the
 workload. Its work is the splitter's pass and the averager's read. A bank without a flagged entry passes the splitter
 at once. A flagged entry costs a cycle of scan and one re-read a hit, and since the scan goes on while a split's hits
-drain through the read pipeline, two splits overlap. The averager then reads one entry a cycle and frees the bank with
+drain through the read pipeline, splits overlap. The averager then reads one entry a cycle and frees the bank with
 its last read. The workload has about six clusters and 0.44 splits a bucket, so a bank with one split of eight hits is
 free after about 1 + 8 + 6 cycles plus a few cycles of pipeline, well inside its 32.
 
@@ -634,7 +640,7 @@ the block takes fewer hits a cycle, ``hitN_ready`` falls and the links hold the 
      - hits, plus floor(L / 2) for each run of L buckets empty on every link, at most one a cycle
      - buckets of 6 hits, each followed by two empty buckets: 7 cycles for 6 hits (0.86)
    * - Result banks
-     - 3h >= 6 + c, for buckets of h hits and c clusters
+     - 3h >= 6 + max(c, 2), for buckets of h hits and c clusters
      - h = 2 with two single-hit clusters: 0.80
    * - Split load
      - flagged entries plus their hits at most h in each bucket
@@ -656,14 +662,19 @@ links queue what is not taken. The run reports ``FIGURE sparse_hits_per_cycle``,
 two thirds of the run, and fails when the links end more than 40 cycles behind the pace or a cluster differs from the
 model. It measures 0.9991 (3,200 hits in 3,203 cycles, run 026), and the links end 2 cycles behind the pace.
 
-A row can start bucket n+2 only when its bank has finished bucket n-2, which takes h reads, six cycles of pipeline and
-copy, and c averager reads without a split. The start cycles s therefore obey s(n+2) >= s(n-2) + h + 6 + c, while
-the reader needs 4h cycles for buckets n-2 to n+1. The reader waits whenever 4h < h + 6 + c.
+A row can start bucket n+2 in the cycle of its bank's last averager read of bucket n-2, because the bank takes bucket
+n in the next cycle and bucket n+2's first hit reaches the row five cycles after its start. Bucket n-2 takes h reads,
+six cycles of pipeline and copy, and c averager reads without a split, the first of them in the cycle in which the
+splitter passes the bank. A bank of a single cluster is freed a cycle after that read, once the pass is known. The
+start cycles s therefore obey s(n+2) >= s(n-2) + h + 6 + max(c, 2), while the reader needs 4h cycles for buckets n-2
+to n+1. The reader waits whenever 4h < h + 6 + max(c, 2).
 
-A flagged entry costs its bank a cycle of scan and a re-read for each of its hits, so the splitter keeps pace only
-while these add up to no more than the bucket's hits. Each re-read that falls in the queue the reader is working in
-also costs the reader a cycle (section Memories). The workload's buckets hide both losses. At the real pace they show,
-but the rate that the links offer there is far below one hit a cycle (about 0.38 in the real_rate run).
+A flagged entry costs its bank a cycle of scan and a re-read for each of its hits, so the splitter keeps pace only while
+these add up to no more than the bucket's hits. The record that a split takes at its scan is free again eight cycles
+later, so where two splits in a row have fewer than six hits together, the next split waits for it. Each re-read that
+falls in the queue the reader is working in also costs the reader a cycle (section Memories). The workload's buckets
+hide both losses. At the real pace they show, but the rate that the links offer there is far below one hit a cycle
+(about 0.38 in the real_rate run).
 
 Occupancy at the real rate
 --------------------------
@@ -1363,6 +1374,18 @@ checked, and in every cycle the bench measures the lead of each word in the link
 link's newest word over the others'. The runs must reach the figures derived in the section Merge tree, 26 and 23,
 and never pass them. Its bad input (``make marker-lead-rtl-fault``) lets the FIFOs overwrite a marker up to 32
 buckets ahead of B, and the run must fail on the ten hits of the first case that then reach the distributor stale.
+
+The two examples of the result banks and the split load in section Small buckets at the real pace are checked by a
+directed testbench (``tests/small_bucket_rate_tb.sv``, ``make small-bucket-rate-rtl``), since no run of the bench
+measures them. With every link offering all its words at once and the output always ready, it sends 400 buckets of
+two hits on crystals four rows apart, and after a ``clk`` reset 400 buckets of four clusters of four hits on one
+crystal each, two at fine time 100 and two at 120, which split 2 + 2 at the empty bin 5. It checks every cluster
+against the values that it works out itself and fails when buckets 100 to 300 take more than 500 cycles at the output
+in the first phase (0.80 hits a cycle) or more than 4,000 in the second (20 cycles a bucket). Its bad input
+(``make small-bucket-rate-rtl-fault``) is a copy of the RTL with the bank turn and the split records of release 1.4:
+the averager waits for the splitter's pass, the reader for a free bank, a bank's scan ends in a cycle of its own after
+its last read, and a split's record is taken again only once its parts are written back. Both phases must fail on
+their rate, and they take 600 and 5,200 cycles.
 
 The chip-select hold is checked on the RTL and on both final netlists. The bench run test_mode follows reset_pclk in
 one simulation, as the design file has it. It loads the map, enters test mode with the block idle and both resets

@@ -5,7 +5,9 @@
 // multiply by ceil(2^19 / count) from a table and a shift by 19, which is exact for
 // every count from 1 to 32 and every T below 2^14. The pipeline holds as a whole
 // while the collector refuses the word at its end, so a bank is read and freed
-// without waiting for a sort buffer.
+// without waiting for a sort buffer. The first entry is read while the splitter
+// first looks at the bank, and that read is dropped a cycle later unless the
+// splitter passed the bank.
 
 module clu_averager
   import clu_pkg::*;
@@ -14,6 +16,8 @@ module clu_averager
   input  logic                          rst_n,
 
   // both result banks, bank b at [b]
+  input  logic [1:0]                    bank_split_pending,
+  input  logic [1:0]                    bank_split_look,
   input  logic [1:0]                    bank_average_pending,
   input  logic [2*8-1:0]                bank_bucket,
   input  logic [1:0]                    bank_overflow,
@@ -23,6 +27,7 @@ module clu_averager
   input  logic [1:0]                    bank_read_overflow,
   output logic [CELL_INDEX_WIDTH-1:0]   read_index,
   output logic [1:0]                    bank_average_finish,
+  output logic [1:0]                    bank_average_last,
 
   // to the collector
   output logic                          sort_valid,
@@ -87,26 +92,55 @@ module clu_averager
 
   // entry order
   // The first entry is read in the cycle the bank starts, straight from its
-  // valid bits.
-  logic [CELLS_PER_ROW-1:0] remaining;
-  logic [CELLS_PER_ROW-1:0] unread;
-  logic [CELLS_PER_ROW-1:0] left;
-  logic                     start;
-  logic                     skip;
-  logic                     issue;
-  logic                     last;
+  // valid bits. A start on a bank still in its split phase is a guess, which
+  // the next cycle keeps if the bank has moved on to the averager and drops
+  // otherwise. A guessed single entry finishes the bank in that next cycle.
+  logic [CELLS_PER_ROW-1:0]    remaining;
+  logic [CELLS_PER_ROW-1:0]    unread;
+  logic [CELLS_PER_ROW-1:0]    left;
+  logic                        pending;
+  logic                        guess;
+  logic                        start;
+  logic                        skip;
+  logic                        drop;
+  logic                        issue;
+  logic                        last;
+  logic                        finish;
 
+  assign pending = bank_average_pending[bank_select];
+  assign guess = bank_split_pending[bank_select] && bank_split_look[bank_select];
   assign unread = (state == AVERAGE_IDLE) ? entry_valid : remaining;
   assign read_index = CELL_INDEX_WIDTH'(first_one(32'(unread)));
   assign left = unread & ~(CELLS_PER_ROW'(1) << read_index);
-  assign start = (state == AVERAGE_IDLE) && bank_average_pending[bank_select] && (entry_valid != '0) && !hold;
-  assign skip = (state == AVERAGE_IDLE) && bank_average_pending[bank_select] && (entry_valid == '0);
-  assign issue = start || ((state == AVERAGE_ISSUE) && !hold);
+  assign start = (state == AVERAGE_IDLE) && (pending || guess) && (entry_valid != '0) && !hold;
+  assign skip = (state == AVERAGE_IDLE) && pending && (entry_valid == '0);
+  assign drop = (state == AVERAGE_ISSUE) && !pending;
+  assign issue = start || ((state == AVERAGE_ISSUE) && pending && (remaining != '0) && !hold);
   assign last = (left == '0);
+  assign finish = skip || (issue && last && pending) || ((state == AVERAGE_ISSUE) && pending && (remaining == '0));
 
   always_comb begin
     bank_average_finish = '0;
-    bank_average_finish[bank_select] = skip || (issue && last);
+    bank_average_finish[bank_select] = finish;
+  end
+
+  // last read of a bank, on which the reader may start the row's next bucket
+  // A bank read only from the idle state is left out, which costs the reader no
+  // more than a cycle.
+  logic at_most_one;
+
+  always_comb begin
+    at_most_one = 1'b1;
+    for (int i = 0; i < CELLS_PER_ROW; i++) begin
+      if (remaining[i] && ((remaining & ((CELLS_PER_ROW'(1) << i) - 1'b1)) != '0)) begin
+        at_most_one = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    bank_average_last = '0;
+    bank_average_last[bank_select] = (state == AVERAGE_ISSUE) && pending && at_most_one && !hold;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -119,11 +153,11 @@ module clu_averager
         remaining <= left;
       end
 
-      if (skip || (issue && last)) begin
+      if (finish) begin
         bank_select <= !bank_select;
       end
 
-      if (issue && last) begin
+      if (finish || drop) begin
         state <= AVERAGE_IDLE;
       end else if (start) begin
         state <= AVERAGE_ISSUE;
@@ -142,6 +176,8 @@ module clu_averager
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else if (drop) begin
       read_valid <= 1'b0;
     end else if (!hold) begin
       read_valid <= issue;
@@ -188,7 +224,7 @@ module clu_averager
     if (!rst_n) begin
       split_valid <= 1'b0;
     end else if (!hold) begin
-      split_valid <= read_valid;
+      split_valid <= read_valid && !drop;
     end
   end
 

@@ -43,6 +43,7 @@ module clu_reader
   output logic                      hit_queue_overflow,
   input  logic [1:0]                row_empty,
   input  logic [1:0]                bank_free,
+  input  logic [1:0]                bank_last_read,
   input  logic [1:0]                row_copy
 );
 
@@ -73,8 +74,11 @@ module clu_reader
   // out in the cycle after its last hit lands, and nothing else can load the bank
   // in the meantime. A new bucket's first read three cycles after the old
   // bucket's last one therefore reaches the row just after the copy, and the row
-  // counts as ready for it once it has rested a cycle from its last read.
-  assign row_ready = (row_empty & ~row_claimed) | (row_alone & bank_free & ~row_copy & row_rested);
+  // counts as ready for it once it has rested a cycle from its last read. A bank
+  // whose last entry the averager reads in this cycle is free from the next one,
+  // still in time for the copy.
+  assign row_ready = (row_empty & ~row_claimed)
+                   | (row_alone & (bank_free | bank_last_read) & ~row_copy & row_rested);
 
   // A new bucket can start in the cycle that the last slot of the current one is
   // read, so back-to-back buckets have no bubble.

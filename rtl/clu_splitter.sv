@@ -2,12 +2,12 @@
 // entries in index order. The slots of a flagged entry are re-read one a cycle
 // through queue port 1 and map port 0, which the splitter gets whenever it asks,
 // and each hit goes either to the part that stays in the entry or to the part
-// that moves to the lowest free entry. Two splits can be in flight: the scan
-// moves on to the next flagged entry, or the next bank, while the hits of the
-// last split still drain through the read pipeline, and each split's parts are
-// written back as soon as its last hit is in. A bucket is released once its scan
-// is over, since its queue words have all been read by then, and its bank passes
-// to the averager once its splits are written back as well.
+// that moves to the lowest free entry. The scan moves on to the next flagged
+// entry, or the next bank, as soon as a split's reads are issued, and each
+// split's parts are written back as soon as its last hit is in. A bucket is
+// released once its scan is over, since its queue words have all been read by
+// then, and its bank passes to the averager once its splits are written back as
+// well.
 
 module clu_splitter
   import clu_pkg::*;
@@ -25,6 +25,7 @@ module clu_splitter
   input  logic [2*32*SLOT_ENTRY_WIDTH-1:0]       bank_slots,
   input  logic [2*CELL_STATE_WIDTH-1:0]          bank_read_state,
   output logic [1:0]                             bank_split_finish,
+  output logic [1:0]                             bank_split_look,
   output logic [CELL_INDEX_WIDTH-1:0]            read_index,
   output logic [1:0]                             bank_write_valid,
   output logic [CELL_INDEX_WIDTH-1:0]            write_index,
@@ -89,34 +90,51 @@ module clu_splitter
   assign entry_state = bank_read_state[bank_select*CELL_STATE_WIDTH +: CELL_STATE_WIDTH];
 
   // splits in flight
+  // A split's record serves its reads and is free again once its first hit is
+  // back. From then on the tail names the split whose hits come in, until its
+  // parts are written back. Hits come back in split order and the parts are
+  // written before the next split's first hit lands, so one set of parts serves
+  // every split.
   logic [SPLITS-1:0]           split_busy;
   logic [SPLITS-1:0]           split_bank;
   logic [CELL_INDEX_WIDTH-1:0] stay_index [SPLITS];
   logic [CELL_INDEX_WIDTH-1:0] move_index [SPLITS];
-  logic [8:0]                  seed_time [SPLITS];
   logic signed [11:0]          move_time [SPLITS];
   logic                        allocate;
   logic [1:0]                  in_flight;
   logic [CELLS_PER_ROW-1:0]    reserved;
 
+  logic [0:0]                  tail_split;
+  logic                        tail_bank;
+  logic [CELL_INDEX_WIDTH-1:0] tail_stay_index;
+  logic [CELL_INDEX_WIDTH-1:0] tail_move_index;
+  logic                        tail_in_flight;
+  logic                        gather_valid;
+  logic                        gather_first;
+  logic                        write_stay;
+  logic                        write_move;
+
   // An entry that a split in flight will fill counts as taken, so the next split
   // of the bank picks another one. A split no longer holds its bank back in the
   // cycle its moving part is written.
-  logic       write_move;
-  logic [0:0] move_split;
+  assign tail_in_flight = (gather_valid && !gather_first) || write_stay;
 
   always_comb begin
     in_flight = '0;
     reserved = '0;
     for (int d = 0; d < SPLITS; d++) begin
       if (split_busy[d]) begin
-        if (!(write_move && (move_split == 1'(d)))) begin
-          in_flight[split_bank[d]] = 1'b1;
-        end
+        in_flight[split_bank[d]] = 1'b1;
         if (split_bank[d] == bank_select) begin
           reserved[move_index[d]] = 1'b1;
         end
       end
+    end
+    if (tail_in_flight) begin
+      in_flight[tail_bank] = 1'b1;
+    end
+    if ((tail_in_flight || write_move) && (tail_bank == bank_select)) begin
+      reserved[tail_move_index] = 1'b1;
     end
   end
 
@@ -129,6 +147,7 @@ module clu_splitter
   logic                        scan_drop;
   logic                        scan_split;
   logic                        scan_done;
+  logic                        read_done;
 
   logic [CELLS_PER_ROW-1:0] entry_taken;
 
@@ -147,7 +166,7 @@ module clu_splitter
   assign pass_through = (state == SPLIT_IDLE) && bank_ready && (entry_flagged == '0);
   assign scan_drop = (state == SPLIT_SCAN) && (examine != '0) && bank_full;
   assign scan_split = (state == SPLIT_SCAN) && (examine != '0) && !bank_full && !split_busy[allocate];
-  assign scan_done = ((state == SPLIT_SCAN) && (examine == '0)) || pass_through;
+  assign scan_done = ((state == SPLIT_SCAN) && (examine == '0)) || pass_through || read_done;
 
   // slots taken by the entry
   logic [31:0] slot_match;
@@ -219,20 +238,21 @@ module clu_splitter
   assign fresh_move_time = (hole != '0) ? $signed({3'd0, fresh_seed_time}) + gap_offset : middle_time;
 
   // split records
-  logic       write_stay;
-  logic [0:0] stay_split;
+  logic [0:0] gather_split;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       split_busy <= '0;
       allocate <= 1'b0;
+      tail_split <= 1'b1;
     end else begin
       if (scan_split) begin
         split_busy[allocate] <= 1'b1;
         allocate <= !allocate;
       end
-      if (write_move) begin
-        split_busy[move_split] <= 1'b0;
+      if (gather_valid && gather_first) begin
+        split_busy[gather_split] <= 1'b0;
+        tail_split <= gather_split;
       end
     end
   end
@@ -242,10 +262,14 @@ module clu_splitter
       split_bank[allocate] <= bank_select;
       stay_index[allocate] <= entry;
       move_index[allocate] <= free_entry;
-      seed_time[allocate] <= entry_state[STATE_SEED_TIME_LSB +: 9];
     end
     if (fresh) begin
       move_time[fresh_split] <= fresh_move_time;
+    end
+    if (gather_valid && gather_first) begin
+      tail_bank <= split_bank[gather_split];
+      tail_stay_index <= stay_index[gather_split];
+      tail_move_index <= move_index[gather_split];
     end
   end
 
@@ -260,6 +284,9 @@ module clu_splitter
 
   assign slot_left = slot_pending & ~(32'd1 << slot);
   assign request = (state == SPLIT_READ);
+
+  // The scan of a bank is over with the last read of its last split.
+  assign read_done = request && (slot_left == '0) && (examine == '0);
 
   always_ff @(posedge clk) begin
     if (scan_split) begin
@@ -281,7 +308,6 @@ module clu_splitter
   logic        pipe3_valid;
   logic        pipe4_valid;
   logic        pipe5_valid;
-  logic        gather_valid;
   logic [4:0]  pipe1_slot;
   logic [1:0]  pipe1_queue;
   logic [0:0]  pipe1_split;
@@ -333,7 +359,6 @@ module clu_splitter
   logic                    pipe3_last;
   logic [8:0]              pipe3_time;
   logic [7:0]              pipe3_tot;
-  logic signed [9:0]       hit_offset;
   logic                    hit_move;
 
   assign queue_word = queue_read_data[pipe2_queue*32 + QUEUE_TOT_LSB +: 32 - QUEUE_TOT_LSB];
@@ -349,19 +374,18 @@ module clu_splitter
     pipe3_tot <= queue_word[QUEUE_TOT_LSB +: 8];
   end
 
-  assign hit_offset = $signed({1'b0, pipe3_time}) - $signed({1'b0, seed_time[pipe3_split]});
   assign hit_move = $signed({3'd0, pipe3_time}) >= move_time[pipe3_split];
 
   logic [4:0]        pipe4_slot;
   logic [0:0]        pipe4_split;
   logic              pipe4_last;
-  logic signed [9:0] pipe4_offset;
+  logic [8:0]        pipe4_time;
   logic [7:0]        pipe4_tot;
   logic              pipe4_move;
   logic [4:0]        pipe5_slot;
   logic [0:0]        pipe5_split;
   logic              pipe5_last;
-  logic signed [9:0] pipe5_offset;
+  logic [8:0]        pipe5_time;
   logic [7:0]        pipe5_tot;
   logic              pipe5_move;
 
@@ -369,14 +393,14 @@ module clu_splitter
     pipe4_slot <= pipe3_slot;
     pipe4_split <= pipe3_split;
     pipe4_last <= pipe3_last;
-    pipe4_offset <= hit_offset;
+    pipe4_time <= pipe3_time;
     pipe4_tot <= pipe3_tot;
     pipe4_move <= hit_move;
 
     pipe5_slot <= pipe4_slot;
     pipe5_split <= pipe4_split;
     pipe5_last <= pipe4_last;
-    pipe5_offset <= pipe4_offset;
+    pipe5_time <= pipe4_time;
     pipe5_tot <= pipe4_tot;
     pipe5_move <= pipe4_move;
   end
@@ -385,9 +409,8 @@ module clu_splitter
   // capture register sits beside the map, across the floorplan from here. The
   // dead bit is not looked at, since the reader has already let these hits in.
   logic [4:0]        gather_slot;
-  logic [0:0]        gather_split;
   logic              gather_last;
-  logic signed [9:0] gather_offset;
+  logic [8:0]        gather_time;
   logic [7:0]        gather_tot;
   logic              gather_move;
   logic [5:0]        gather_row;
@@ -401,7 +424,7 @@ module clu_splitter
     gather_slot <= pipe5_slot;
     gather_split <= pipe5_split;
     gather_last <= pipe5_last;
-    gather_offset <= pipe5_offset;
+    gather_time <= pipe5_time;
     gather_tot <= pipe5_tot;
     gather_move <= pipe5_move;
     gather_row <= map_port0_read_data[MAP_ROW_LSB +: 6];
@@ -409,61 +432,67 @@ module clu_splitter
     gather_region <= map_port0_read_data[MAP_REGION_LSB +: 3];
   end
 
-  // the parts of each split: 0 stays in the entry, 1 moves to the free entry
-  logic [5:0]         part_count [SPLITS][2];
-  logic [12:0]        part_energy [SPLITS][2];
-  logic signed [14:0] part_sum [SPLITS][2];
-  logic [5:0]         part_row_min [SPLITS][2];
-  logic [5:0]         part_row_max [SPLITS][2];
-  logic [5:0]         part_column_min [SPLITS][2];
-  logic [5:0]         part_column_max [SPLITS][2];
-  logic [2:0]         part_region [SPLITS][2];
+  // the parts of the split: 0 stays in the entry, 1 moves to the free entry
+  // A part's sum is the sum of its hit times, so it is written with seed time 0
+  // and gives the averager the same total as a seed time and offsets would.
+  logic [5:0]         part_count [2];
+  logic [12:0]        part_energy [2];
+  logic signed [14:0] part_sum [2];
+  logic [5:0]         part_row_min [2];
+  logic [5:0]         part_row_max [2];
+  logic [5:0]         part_column_min [2];
+  logic [5:0]         part_column_max [2];
+  logic [2:0]         part_region [2];
 
-  for (genvar d = 0; d < SPLITS; d++) begin : g_split
-    for (genvar p = 0; p < 2; p++) begin : g_part
-      logic here;
-      logic first;
+  assign gather_first = (gather_split != tail_split);
 
-      assign here = gather_valid && (gather_split == 1'(d)) && (gather_move == 1'(p));
-      assign first = (part_count[d][p] == 6'd0);
+  for (genvar p = 0; p < 2; p++) begin : g_part
+    logic here;
+    logic first;
 
-      always_ff @(posedge clk) begin
-        if (scan_split && (allocate == 1'(d))) begin
-          part_count[d][p] <= 6'd0;
-          part_energy[d][p] <= 13'd0;
-          part_sum[d][p] <= 15'sd0;
-        end else if (here) begin
-          part_count[d][p] <= part_count[d][p] + 6'd1;
-          part_energy[d][p] <= part_energy[d][p] + 13'(gather_tot);
-          part_sum[d][p] <= part_sum[d][p] + 15'(gather_offset);
-          if (first || (gather_row < part_row_min[d][p])) begin
-            part_row_min[d][p] <= gather_row;
-          end
-          if (first || (gather_row > part_row_max[d][p])) begin
-            part_row_max[d][p] <= gather_row;
-          end
-          if (first || (gather_column < part_column_min[d][p])) begin
-            part_column_min[d][p] <= gather_column;
-          end
-          if (first || (gather_column > part_column_max[d][p])) begin
-            part_column_max[d][p] <= gather_column;
-          end
-          if (first) begin
-            part_region[d][p] <= gather_region;
-          end
+    assign here = gather_valid && (gather_move == 1'(p));
+    assign first = gather_first || (part_count[p] == 6'd0);
+
+    always_ff @(posedge clk) begin
+      if (here) begin
+        part_count[p] <= first ? 6'd1 : part_count[p] + 6'd1;
+        part_energy[p] <= first ? 13'(gather_tot) : part_energy[p] + 13'(gather_tot);
+        part_sum[p] <= first ? 15'(gather_time) : part_sum[p] + 15'(gather_time);
+        if (first || (gather_row < part_row_min[p])) begin
+          part_row_min[p] <= gather_row;
         end
+        if (first || (gather_row > part_row_max[p])) begin
+          part_row_max[p] <= gather_row;
+        end
+        if (first || (gather_column < part_column_min[p])) begin
+          part_column_min[p] <= gather_column;
+        end
+        if (first || (gather_column > part_column_max[p])) begin
+          part_column_max[p] <= gather_column;
+        end
+        if (first) begin
+          part_region[p] <= gather_region;
+        end
+      end else if (gather_valid && gather_first) begin
+        part_count[p] <= 6'd0;
       end
     end
   end
 
   // moved slots name the new entry
+  logic                        slot_bank;
+  logic [CELL_INDEX_WIDTH-1:0] slot_move_index;
+
+  assign slot_bank = gather_first ? split_bank[gather_split] : tail_bank;
+  assign slot_move_index = gather_first ? move_index[gather_split] : tail_move_index;
+
   always_comb begin
     bank_slot_write_valid = '0;
-    bank_slot_write_valid[split_bank[gather_split]] = gather_valid && gather_move;
+    bank_slot_write_valid[slot_bank] = gather_valid && gather_move;
   end
 
   assign slot_write_index = gather_slot;
-  assign slot_write_entry = {1'b1, move_index[gather_split]};
+  assign slot_write_entry = {1'b1, slot_move_index};
 
   // write back, the staying part in the cycle after the last hit and the moving
   // part in the cycle after that
@@ -477,40 +506,30 @@ module clu_splitter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gather_valid && gather_last) begin
-      stay_split <= gather_split;
-    end
-    move_split <= stay_split;
-  end
-
   // The offset range and mask of the parts are written as zero, because nothing
   // reads them once the entry has been examined.
-  logic [0:0] write_split;
-  logic       write_part;
+  logic write_part;
 
-  assign write_split = write_move ? move_split : stay_split;
   assign write_part = write_move;
 
   always_comb begin
     write_state = '0;
-    write_state[STATE_VALID_BIT] = (part_count[write_split][write_part] != 6'd0);
-    write_state[STATE_SEED_TIME_LSB +: 9] = seed_time[write_split];
-    write_state[STATE_ROW_MIN_LSB +: 6] = part_row_min[write_split][write_part];
-    write_state[STATE_ROW_MAX_LSB +: 6] = part_row_max[write_split][write_part];
-    write_state[STATE_COLUMN_MIN_LSB +: 6] = part_column_min[write_split][write_part];
-    write_state[STATE_COLUMN_MAX_LSB +: 6] = part_column_max[write_split][write_part];
-    write_state[STATE_COUNT_LSB +: 6] = part_count[write_split][write_part];
-    write_state[STATE_ENERGY_LSB +: 13] = part_energy[write_split][write_part];
-    write_state[STATE_SUM_LSB +: 15] = part_sum[write_split][write_part];
-    write_state[STATE_REGION_LSB +: 3] = part_region[write_split][write_part];
+    write_state[STATE_VALID_BIT] = (part_count[write_part] != 6'd0);
+    write_state[STATE_ROW_MIN_LSB +: 6] = part_row_min[write_part];
+    write_state[STATE_ROW_MAX_LSB +: 6] = part_row_max[write_part];
+    write_state[STATE_COLUMN_MIN_LSB +: 6] = part_column_min[write_part];
+    write_state[STATE_COLUMN_MAX_LSB +: 6] = part_column_max[write_part];
+    write_state[STATE_COUNT_LSB +: 6] = part_count[write_part];
+    write_state[STATE_ENERGY_LSB +: 13] = part_energy[write_part];
+    write_state[STATE_SUM_LSB +: 15] = part_sum[write_part];
+    write_state[STATE_REGION_LSB +: 3] = part_region[write_part];
   end
 
-  assign write_index = write_move ? move_index[write_split] : stay_index[write_split];
+  assign write_index = write_move ? tail_move_index : tail_stay_index;
 
   always_comb begin
     bank_write_valid = '0;
-    bank_write_valid[split_bank[write_split]] = write_stay || write_move;
+    bank_write_valid[tail_bank] = write_stay || write_move;
   end
 
   // split without a free entry
@@ -560,6 +579,21 @@ module clu_splitter
   end
 
   // scan sequence
+  // The next bank's scan starts in the cycle after the last read of this one, and
+  // a bank without a flagged entry is left to the idle state, which passes it.
+  logic                     next_ready;
+  logic [CELLS_PER_ROW-1:0] next_flagged;
+
+  assign next_ready = bank_split_pending[!bank_select] && !finish_waiting[!bank_select];
+  assign next_flagged = bank_entry_flagged[(!bank_select)*CELLS_PER_ROW +: CELLS_PER_ROW];
+
+  // The averager may read a bank's first entry while the splitter first looks
+  // at it, and keeps the read if the bank was passed.
+  always_comb begin
+    bank_split_look = '0;
+    bank_split_look[bank_select] = (state == SPLIT_IDLE) && !finish_waiting[bank_select];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SPLIT_IDLE;
@@ -587,7 +621,15 @@ module clu_splitter
           end
         end
         SPLIT_READ: begin
-          if (slot_left == '0) begin
+          if (read_done) begin
+            bank_select <= !bank_select;
+            if (next_ready && (next_flagged != '0)) begin
+              examine <= next_flagged;
+              state <= SPLIT_SCAN;
+            end else begin
+              state <= SPLIT_IDLE;
+            end
+          end else if (slot_left == '0) begin
             state <= SPLIT_SCAN;
           end
         end
@@ -623,7 +665,7 @@ module clu_splitter
     (state != SPLIT_IDLE) || bank_split_pending[bank_select] || !bank_split_pending[!bank_select]
     || finish_waiting[!bank_select]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(write_stay || write_move) || bank_split_pending[split_bank[write_split]]);
+    !(write_stay || write_move) || bank_split_pending[tail_bank]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !scan_split || (slot_match != '0));
 
 endmodule

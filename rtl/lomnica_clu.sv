@@ -166,6 +166,7 @@ module lomnica_clu
   logic [1:0]                        bank_average_overflow;
 
   logic [1:0]                        bank_split_finish;
+  logic [1:0]                        bank_split_look;
   logic [CELL_INDEX_WIDTH-1:0]       split_read_index;
   logic [1:0]                        bank_write_valid;
   logic [CELL_INDEX_WIDTH-1:0]       split_write_index;
@@ -179,6 +180,7 @@ module lomnica_clu
   logic [8:0]                        splitter_read_address;
 
   logic [1:0]                        bank_average_finish;
+  logic [1:0]                        bank_average_last;
   logic [CELL_INDEX_WIDTH-1:0]       average_read_index;
 
   // averager to collector
@@ -462,6 +464,7 @@ module lomnica_clu
     .hit_queue_overflow    (hit_queue_overflow),
     .row_empty             (row_empty),
     .bank_free             (copy_ready),
+    .bank_last_read        (bank_average_last),
     .row_copy              (copy_valid & copy_ready)
   );
 
@@ -639,6 +642,7 @@ module lomnica_clu
     .bank_slots            (bank_slots),
     .bank_read_state       (bank_split_state),
     .bank_split_finish     (bank_split_finish),
+    .bank_split_look       (bank_split_look),
     .read_index            (split_read_index),
     .bank_write_valid      (bank_write_valid),
     .write_index           (split_write_index),
@@ -664,6 +668,8 @@ module lomnica_clu
   clu_averager u_averager (
     .clk                  (clk),
     .rst_n                (averager_rst_n),
+    .bank_split_pending   (bank_split_pending),
+    .bank_split_look      (bank_split_look),
     .bank_average_pending (bank_average_pending),
     .bank_bucket          (bank_bucket),
     .bank_overflow        (bank_overflow),
@@ -673,6 +679,7 @@ module lomnica_clu
     .bank_read_overflow   (bank_average_overflow),
     .read_index           (average_read_index),
     .bank_average_finish  (bank_average_finish),
+    .bank_average_last    (bank_average_last),
     .sort_valid           (sort_valid),
     .sort_ready           (sort_ready),
     .sort_first           (sort_first),

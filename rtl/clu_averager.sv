@@ -62,6 +62,21 @@ module clu_averager
     return index;
   endfunction
 
+  // at most one bit set
+  function automatic logic at_most_one(input logic [CELLS_PER_ROW-1:0] vector);
+    logic seen;
+    logic result;
+    seen = 1'b0;
+    result = 1'b1;
+    for (int i = 0; i < CELLS_PER_ROW; i++) begin
+      if (vector[i] && seen) begin
+        result = 1'b0;
+      end
+      seen = seen || vector[i];
+    end
+    return result;
+  endfunction
+
   typedef enum logic {
     AVERAGE_IDLE,
     AVERAGE_ISSUE
@@ -125,22 +140,20 @@ module clu_averager
   end
 
   // last read of a bank, on which the reader may start the row's next bucket
-  // A bank read only from the idle state is left out, which costs the reader no
-  // more than a cycle.
-  logic at_most_one;
+  // Whether one entry is left is kept in a register, so that the path to the
+  // reader starts at flops and the collector's hold. A bank read only from the
+  // idle state is left out, which costs the reader no more than a cycle.
+  logic one_left;
 
-  always_comb begin
-    at_most_one = 1'b1;
-    for (int i = 0; i < CELLS_PER_ROW; i++) begin
-      if (remaining[i] && ((remaining & ((CELLS_PER_ROW'(1) << i) - 1'b1)) != '0)) begin
-        at_most_one = 1'b0;
-      end
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      one_left <= at_most_one(left);
     end
   end
 
   always_comb begin
     bank_average_last = '0;
-    bank_average_last[bank_select] = (state == AVERAGE_ISSUE) && pending && at_most_one && !hold;
+    bank_average_last[bank_select] = (state == AVERAGE_ISSUE) && pending && one_left && !hold;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

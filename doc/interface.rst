@@ -432,7 +432,10 @@ cycle later, a write is acknowledged on its grant's edge and a read returns its 
 holds the response and raises the acknowledge. The bridge then completes the APB access and drops its
 request. It starts the next request only after it has seen the acknowledge fall. The number of wait states is therefore
 not fixed. A register access ends between the 2nd and the 12th cycle of its access phase, back-to-back accesses
-included. A map access can take longer while map port 0 is held (see Where requests meet).
+included. A map access can take longer while map port 0 is held (see Where requests meet). The splitter holds the
+port for one ``clk`` cycle per hit of a cluster that it splits, at most 32 cycles in a row, so a map read ends at most
+32 ``clk`` cycles later than a register access. A map write also waits for a free cycle of port 0 whose edge after
+next has no lookup due (see Map port 0), and its wait has no bound while clusters are split.
 
 A write has taken effect on the ``clk`` side before its ``apb_ready``. Every use in a later ``clk`` cycle sees the new
 value.

@@ -566,3 +566,51 @@ small-bucket-rate-rtl-fault: $(RTL_FILES) tests/small_bucket_rate_tb.sv
 	        echo "small-bucket-rate-rtl-fault: a failure other than the rate"; grep '^SMALL BUCKET FAIL' $$log | head -5; \
 	        exit 1; fi; \
 	    echo "small-bucket-rate-rtl-fault: caught in $$(( $$(date +%s) - start )) s:"; grep '^SMALL BUCKET FAIL' $$log
+
+# bucket opening run of the RTL
+# The directed bench sends lone hits of even buckets on link 0, each with the marker that closes its bucket, in four
+# rounds through the bucket table. A cycle of delay before round 1 and another in the middle of round 2 make every
+# entry open once an odd and once an even number of cycles after its release. Every cluster must leave as many
+# cycles after its hit as the quickest. It passes only on exit 0 with BUCKET OPEN PASS and no BUCKET OPEN FAIL.
+BUCKET_OPEN_DIR := $(CHECK_DIR)/bucket_open_rtl
+BUCKET_OPEN_FAULT_DIR := $(CHECK_DIR)/bucket_open_rtl_fault
+BUCKET_OPEN_TIMEOUT ?= 120
+.PHONY: bucket-open-rtl bucket-open-rtl-fault
+
+# $(call bucket_open_run,RTL_FILES,LOG) runs the bench into LOG, with the exit of poppy as its status
+bucket_open_run = timeout $(BUCKET_OPEN_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) $(CELL_DEFINES) \
+    $(CELL_MODELS) $(SRAM_MODELS) $(1) tests/bucket_open_tb.sv --top bucket_open_tb --seed $(SEED) > $(2) 2>&1
+
+bucket-open-rtl: $(RTL_FILES) tests/bucket_open_tb.sv
+	@mkdir -p $(BUCKET_OPEN_DIR)
+	@start=$$(date +%s); log=$(BUCKET_OPEN_DIR)/bench.log; \
+	    if $(call bucket_open_run,$(RTL_FILES),$$log) && grep -q '^BUCKET OPEN PASS' $$log \
+	        && ! grep -q '^BUCKET OPEN FAIL' $$log; then status=0; else status=1; fi; \
+	    grep -E '^(BUCKET OPEN|bucket open:|ERROR)' $$log | head -20; \
+	    echo "bucket-open-rtl: exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status
+
+# bad input for the bucket opening run
+# A copy of the RTL inverts bit 0 of the next state of table entry 48 in every cycle, as the mutant drawn there
+# does, so that a free entry 48 reads open in every other cycle and its bucket may open a cycle late. The copy
+# also trips the distributor's table assertions, which synthesis leaves out, so the run must fail on the
+# latency of bucket 48 and on nothing else of its own.
+bucket-open-rtl-fault: $(RTL_FILES) tests/bucket_open_tb.sv
+	@rm -rf $(BUCKET_OPEN_FAULT_DIR)
+	@mkdir -p $(BUCKET_OPEN_FAULT_DIR)/rtl
+	@cp $(RTL_FILES) $(BUCKET_OPEN_FAULT_DIR)/rtl/
+	@sed -i -e "s/^          entry_state\[i\] <= \(ENTRY_[A-Z_]*\);$$/          entry_state[i] <= entry_state_t'(\1 ^ 2'(i == 48));/" \
+	    -e "s/^        if ((release_valid && release_index == 6'(i)) || /        entry_state[i] <= entry_state_t'(entry_state[i] ^ 2'(i == 48));\n&/" \
+	    $(BUCKET_OPEN_FAULT_DIR)/rtl/clu_distributor.sv
+	@test "$$(grep -c "^ *entry_state\[i\] <= entry_state_t'(.* ^ 2'(i == 48));$$" \
+	        $(BUCKET_OPEN_FAULT_DIR)/rtl/clu_distributor.sv)" -eq 5 \
+	    || { echo "bucket-open-rtl-fault: the next state of entry 48 was not changed"; exit 1; }
+	@start=$$(date +%s); log=$(BUCKET_OPEN_FAULT_DIR)/bench.log; \
+	    if $(call bucket_open_run,$(addprefix $(BUCKET_OPEN_FAULT_DIR)/,$(RTL_FILES)),$$log) \
+	        && grep -q '^BUCKET OPEN PASS' $$log; then \
+	        echo "bucket-open-rtl-fault: the run passed an entry that opens late"; exit 1; fi; \
+	    grep -q '^BUCKET OPEN FAIL round [0-9] bucket 48: cluster [0-9]* cycles after the hit, expected [0-9]*$$' $$log \
+	        || { echo "bucket-open-rtl-fault: no late cluster of bucket 48"; tail -5 $$log; exit 1; }; \
+	    if grep '^BUCKET OPEN FAIL' $$log | grep -qv ' bucket 48: cluster [0-9]* cycles after the hit'; then \
+	        echo "bucket-open-rtl-fault: a failure other than bucket 48's latency"; grep '^BUCKET OPEN FAIL' $$log | head -5; \
+	        exit 1; fi; \
+	    echo "bucket-open-rtl-fault: caught in $$(( $$(date +%s) - start )) s:"; grep '^BUCKET OPEN FAIL' $$log

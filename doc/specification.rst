@@ -1325,13 +1325,32 @@ products to random cycles (20 points on the frozen design and 21 on the ECO in r
 them as Booth-recoded adder trees on which its solver stops at its conflict limit. The bad input of the check, a
 NAND2 turned into a NOR2 on a path to a map address, must be reported not equivalent on both variants.
 
-The two survivors in control logic change no cluster and no counter:
+The draw on the present RTL catches 17 of the 20 mutants in control logic. Two of the survivors change no cluster
+and no counter:
 
 * ``word_marker`` inverted where the distributor picks the closing bound for a word two buckets ahead. The bound
   never stands above the newest bucket B once the first word is in, so both candidates, B+1 and B+2, are raises in
   every reachable state and the choice changes nothing.
 * ``pipe1_last`` in ``clu_splitter`` loaded in every cycle rather than only with a request. ``gather_last`` is read
   only together with the valid bit of a request, and in that cycle both versions load the same value.
+
+The third inverts bit 0 of the next state of bucket table entry 48 in every cycle. A free entry 48 then reads open in
+every other cycle, and always in the cycle after its release, so bucket 48 (modulo 64) can open a cycle late. In the
+bench's runs it changes no cluster and no counter, only the cycles in which words are taken and clusters leave, and
+the rate runs allow for that. The sparse phase of real_rate ends 33 cycles behind the pace instead of 2, within its
+40, and the workload's measured window takes 8 cycles more (0.9995 hits a cycle). The distributor's table assertions
+fail on it, but synthesis leaves them out, so the sign-off's runs never see them. The bucket opening testbench below
+catches it, and the sign-off, which runs the locked bench alone, still reports it as a survivor.
+
+The bucket opening testbench (``tests/bucket_open_tb.sv``, ``make bucket-open-rtl``) times lone hits through an idle
+block. Link 0 alone is enabled. It sends a hit of an even bucket b and then the marker of b+1, which closes b, and
+sends the next pair once the cluster of b has left and six more cycles have passed. Four rounds of 32 pairs go through
+the bucket table four times, the hits opening the even entries and the markers the odd ones. Round 1 starts a cycle
+late and round 2 waits a cycle more before its 17th pair, so that every entry opens once an odd and once an even
+number of cycles after its release. Every cluster must be exact and leave as many cycles after its hit as the quickest
+(24 cycles). A copy of the RTL with the change above on any one of the 64 entries fails. Its bad input
+(``make bucket-open-rtl-fault``) is that copy for entry 48, and the run must fail on the latency of bucket 48 alone,
+25 cycles in rounds 0 and 3.
 
 The map port 0 rule is checked by an assertion in ``clu_map_ram`` that fails any edge on which port 0 writes and
 port 1 reads one address, so every bench run checks it. The bench's map traffic rewrites entries with their own

@@ -671,8 +671,10 @@ to n+1. The reader waits whenever 4h < h + 6 + max(c, 2).
 
 A flagged entry costs its bank a cycle of scan and a re-read for each of its hits, so the splitter keeps pace only while
 these add up to no more than the bucket's hits. The record that a split takes at its scan is free again eight cycles
-later, so where two splits in a row have fewer than six hits together, the next split waits for it. Each re-read that
-falls in the queue the reader is working in also costs the reader a cycle (section Memories). The workload's buckets
+later, so where two splits in a row have fewer than six hits together, the next split waits for it. A bucket can also
+meet every condition of the table and still run slower: buckets of four flagged clusters of 3 hits meet the split
+load exactly but take 17 cycles, not 16, because the bank's turn then outlasts two buckets. Each re-read that falls
+in the queue the reader is working in also costs the reader a cycle (section Memories). The workload's buckets
 hide both losses. At the real pace they show, but the rate that the links offer there is far below one hit a cycle
 (about 0.38 in the real_rate run).
 

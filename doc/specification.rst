@@ -1394,7 +1394,7 @@ after its marker of a bucket was dropped against link 2's hit of the next. Every
 checked, and in every cycle the bench measures the lead of each word in the link inputs and FIFOs over B and of each
 link's newest word over the others'. The runs must reach the figures derived in the section Merge tree, 26 and 23,
 and never pass them. Its bad input (``make marker-lead-rtl-fault``) lets the FIFOs overwrite a marker up to 32
-buckets ahead of B, and the run must fail on the ten hits of the first case that then reach the distributor stale.
+buckets ahead of B, and the run must fail on ten hits that reach the distributor stale with 70 buckets held (in the case of 45 empty buckets).
 
 The two examples of the result banks and the split load in section Small buckets at the real pace are checked by a
 directed testbench (``tests/small_bucket_rate_tb.sv``, ``make small-bucket-rate-rtl``), since no run of the bench

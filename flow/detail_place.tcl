@@ -46,18 +46,19 @@ foreach bterm [[block] getBTerms] {
     set safe [string map {\[ _ \] _} $name]
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] port_buffer_$safe]
     set inner [odb::dbNet_create [block] port_net_$safe]
+    # The port keeps its net, which carries its name, and the cells move to the new one. An output port moved
+    # to a new net left its name on the inner net, and the sign-off, which joins a net to the port of its name,
+    # read a loop through the buffer (run 037).
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $inner
-        }
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $inner
     } else {
-        $bterm disconnect
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
     }
     set box [$bterm getBBox]
     set core [[block] getCoreArea]

@@ -182,3 +182,11 @@ clock-skew: clock_skew_report
 # feed points for sign-off's [power] sources, from a saved stage: make power-sources STAGE=6_final
 power-sources:
 	@$(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/power_sources.tcl 2>&1 | grep '^sources'
+
+# clock arrival at both stages of every synchroniser, at ss, for the MTBF's skew allowance
+.PHONY: sync-arrival
+sync-arrival: $(RUN_DIR)/6_final.odb
+	@CORNER=slow $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init scripts/sync_arrival.tcl \
+	    > $(REPORT_DIR)/sync_arrival.log 2>&1 || { tail -20 $(REPORT_DIR)/sync_arrival.log; exit 1; }
+	@grep '^u_' $(REPORT_DIR)/sync_arrival.log | tee $(REPORT_DIR)/sync_arrival.rpt | grep -q . \
+	    || { echo "sync-arrival: no synchroniser found"; exit 1; }

@@ -398,3 +398,13 @@ the sign-off deck's.
      - 0
      - 51.9%, 73.9%
      - release 1.4 signed off again: synthesis in four tries, register gate buffers before the tree, each macro gate fed from the level that matches its registers, port buffers restored after global placement; 46.99% at the floorplan; skew 0.470 / 0.420 ns (sign-off) and 0.437 ns over every sink (own check); 80 MHz signed off on both variants, 79.59 / 78.63 mW; 100 MHz power and drop pending on the locked workload's period
+   * - 037
+     - 35,198
+     - release run, both grades on eco and base (a first release run stopped on a port buffer's loop)
+     - +0.272
+     - 0
+     - 0.085
+     - 0
+     - 0
+     - 52.0%, 73.4%
+     - release 1.5: the register file ends an access whose request falls, link inputs judge a word by the enable of its take, merge FIFOs bound the marker lead at 16, the bank turn and split records reach the small-bucket rates; restored port buffers keep the port on its net; 80 MHz signed off on both variants, 80.04 / 79.01 mW; 100 MHz power and drop pending on the locked workload's period

@@ -5,9 +5,15 @@
 // multiply by ceil(2^19 / count) from a table and a shift by 19, which is exact for
 // every count from 1 to 32 and every T below 2^14. The pipeline holds as a whole
 // while the collector refuses the word at its end, so a bank is read and freed
-// without waiting for a sort buffer. The first entry is read while the splitter
-// first looks at the bank, and that read is dropped a cycle later unless the
-// splitter passed the bank.
+// without waiting for a sort buffer.
+//
+// A bank is read from the cycle in which the splitter passes it, or, if it has
+// splits, from the end of its scan, while the splits are still written back. An
+// entry that a split in flight will write waits until it is written, and the
+// others are read in index order. The collector ranks by time and entry, so the
+// order of reads does not reach the output. Since a later split may still add an
+// entry, the last word read stays in the first stage until the next read or the
+// bank's finish tells whether it is the bank's last.
 
 module clu_averager
   import clu_pkg::*;
@@ -17,7 +23,9 @@ module clu_averager
 
   // both result banks, bank b at [b]
   input  logic [1:0]                    bank_split_pending,
-  input  logic [1:0]                    bank_split_look,
+  input  logic [1:0]                    bank_split_pass,
+  input  logic [1:0]                    bank_split_scanned,
+  input  logic [2*CELLS_PER_ROW-1:0]    bank_unsettled,
   input  logic [1:0]                    bank_average_pending,
   input  logic [2*8-1:0]                bank_bucket,
   input  logic [1:0]                    bank_overflow,
@@ -28,12 +36,14 @@ module clu_averager
   output logic [CELL_INDEX_WIDTH-1:0]   read_index,
   output logic [1:0]                    bank_average_finish,
   output logic [1:0]                    bank_average_last,
+  output logic [1:0]                    bank_average_next,
 
   // to the collector
   output logic                          sort_valid,
   input  logic                          sort_ready,
   output logic                          sort_first,
   output logic                          sort_last,
+  output logic [CELL_INDEX_WIDTH-1:0]   sort_index,
   output logic [63:0]                   sort_data
 );
 
@@ -77,18 +87,13 @@ module clu_averager
     return result;
   endfunction
 
-  typedef enum logic {
-    AVERAGE_IDLE,
-    AVERAGE_ISSUE
-  } average_state_t;
-
-  average_state_t state;
-  logic           bank_select;
+  logic bank_select;
 
   // bank in service
   logic [5:0]                  bucket;
   logic                        overflow;
   logic [CELLS_PER_ROW-1:0]    entry_valid;
+  logic [CELLS_PER_ROW-1:0]    unsettled;
   logic [CELL_STATE_WIDTH-1:0] entry_state;
   logic                        entry_split;
   logic                        entry_overflow;
@@ -96,6 +101,7 @@ module clu_averager
   assign bucket = bank_bucket[bank_select*8 +: 6];
   assign overflow = bank_overflow[bank_select];
   assign entry_valid = bank_entry_valid[bank_select*CELLS_PER_ROW +: CELLS_PER_ROW];
+  assign unsettled = bank_unsettled[bank_select*CELLS_PER_ROW +: CELLS_PER_ROW];
   assign entry_state = bank_read_state[bank_select*CELL_STATE_WIDTH +: CELL_STATE_WIDTH];
   assign entry_split = bank_read_split[bank_select];
   assign entry_overflow = bank_read_overflow[bank_select];
@@ -105,95 +111,88 @@ module clu_averager
 
   assign hold = sort_valid && !sort_ready;
 
-  // entry order
-  // The first entry is read in the cycle the bank starts, straight from its
-  // valid bits. A start on a bank still in its split phase is a guess, which
-  // the next cycle keeps if the bank has moved on to the averager and drops
-  // otherwise. A guessed single entry finishes the bank in that next cycle.
-  logic [CELLS_PER_ROW-1:0]    remaining;
+  // reads
+  // A bank is complete once the splitter has handed it over, or in the cycle in
+  // which the splitter passes it; no split of it is in flight then. It is also
+  // read while its splits are written back, once its scan is over. Entries
+  // already read are marked until the bank finishes, which is with its last read,
+  // or, when its last word was read before it was complete, as soon as it is.
+  logic [CELLS_PER_ROW-1:0]    done;
   logic [CELLS_PER_ROW-1:0]    unread;
-  logic [CELLS_PER_ROW-1:0]    left;
-  logic                        pending;
-  logic                        guess;
-  logic                        start;
-  logic                        skip;
-  logic                        drop;
+  logic [CELLS_PER_ROW-1:0]    ready;
+  logic                        complete;
+  logic                        serving;
+  logic                        waiting;
   logic                        issue;
-  logic                        last;
   logic                        finish;
 
-  assign pending = bank_average_pending[bank_select];
-  assign guess = bank_split_pending[bank_select] && bank_split_look[bank_select];
-  assign unread = (state == AVERAGE_IDLE) ? entry_valid : remaining;
-  assign read_index = CELL_INDEX_WIDTH'(first_one(32'(unread)));
-  assign left = unread & ~(CELLS_PER_ROW'(1) << read_index);
-  assign start = (state == AVERAGE_IDLE) && (pending || guess) && (entry_valid != '0) && !hold;
-  assign skip = (state == AVERAGE_IDLE) && pending && (entry_valid == '0);
-  assign drop = (state == AVERAGE_ISSUE) && !pending;
-  assign issue = start || ((state == AVERAGE_ISSUE) && pending && (remaining != '0) && !hold);
-  assign last = (left == '0);
-  assign finish = skip || (issue && last && pending) || ((state == AVERAGE_ISSUE) && pending && (remaining == '0));
+  assign complete = bank_average_pending[bank_select]
+                 || (bank_split_pending[bank_select] && bank_split_pass[bank_select]);
+  assign serving = complete || (bank_split_pending[bank_select] && bank_split_scanned[bank_select]);
+  assign unread = entry_valid & ~done;
+  assign ready = unread & ~unsettled;
+  assign read_index = CELL_INDEX_WIDTH'(first_one(32'(ready)));
+  assign issue = serving && (ready != '0) && !hold;
+
+  // The first stage holds the bank's last word read while waiting is 1. The bank
+  // finishes without a read only when nothing is left to read, which the hold may
+  // delay unless no word waits.
+  assign finish = complete && at_most_one(unread) && (!hold || ((unread == '0) && !waiting));
 
   always_comb begin
     bank_average_finish = '0;
     bank_average_finish[bank_select] = finish;
   end
 
-  // last read of a bank, on which the reader may start the row's next bucket
-  // Whether one entry is left is kept in a register, so that the path to the
-  // reader starts at flops and the collector's hold. A bank read only from the
-  // idle state is left out, which costs the reader no more than a cycle.
-  logic one_left;
+  // The reader may start the row's next bucket in the cycle of a bank's finish,
+  // since the bank is free from the next one.
+  assign bank_average_last = bank_average_finish;
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      one_left <= at_most_one(left);
-    end
-  end
-
+  // The averager serves this bank in the next cycle, so an empty bank loaded now
+  // is finished then if the splitter passes it then.
   always_comb begin
-    bank_average_last = '0;
-    bank_average_last[bank_select] = (state == AVERAGE_ISSUE) && pending && one_left && !hold;
+    bank_average_next = '0;
+    bank_average_next[bank_select] = 1'b1;
+    bank_average_next[!bank_select] = finish;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= AVERAGE_IDLE;
       bank_select <= 1'b0;
-      remaining <= '0;
+      done <= '0;
     end else begin
-      if (issue) begin
-        remaining <= left;
-      end
-
       if (finish) begin
         bank_select <= !bank_select;
-      end
-
-      if (finish || drop) begin
-        state <= AVERAGE_IDLE;
-      end else if (start) begin
-        state <= AVERAGE_ISSUE;
+        done <= '0;
+      end else if (issue) begin
+        done <= done | (CELLS_PER_ROW'(1) << read_index);
       end
     end
   end
 
   // stage 1: entry read
+  // A word moves on when it is known to be the last of its bank, or when the
+  // next word is read.
   logic              read_valid;
   logic              read_first;
   logic              read_last;
+  logic              advance;
+  logic [CELL_INDEX_WIDTH-1:0] read_entry;
   logic [8:0]        read_seed;
   logic [5:0]        read_count;
   logic signed [14:0] read_sum;
   logic [53:0]       read_fields;
 
+  assign waiting = read_valid && !read_last;
+  assign advance = read_valid && (read_last || issue || finish) && !hold;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-    end else if (drop) begin
+    end else if (issue) begin
+      read_valid <= 1'b1;
+    end else if (advance) begin
       read_valid <= 1'b0;
-    end else if (!hold) begin
-      read_valid <= issue;
     end
   end
 
@@ -206,8 +205,9 @@ module clu_averager
   // fields are the cluster word without its time
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_first <= start;
-      read_last <= last;
+      read_first <= (done == '0);
+      read_last <= finish;
+      read_entry <= read_index;
       read_seed <= entry_state[STATE_SEED_TIME_LSB +: 9];
       read_count <= entry_state[STATE_COUNT_LSB +: 6];
       read_sum <= entry_state[STATE_SUM_LSB +: 15];
@@ -228,6 +228,7 @@ module clu_averager
   logic              split_valid;
   logic              split_first;
   logic              split_last;
+  logic [CELL_INDEX_WIDTH-1:0] split_entry;
   logic [14:0]       seed_product;
   logic signed [15:0] sum_half;
   logic [5:0]        split_count;
@@ -237,14 +238,15 @@ module clu_averager
     if (!rst_n) begin
       split_valid <= 1'b0;
     end else if (!hold) begin
-      split_valid <= read_valid && !drop;
+      split_valid <= advance;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid && !hold) begin
+    if (advance) begin
       split_first <= read_first;
-      split_last <= read_last;
+      split_last <= read_last || (finish && !issue);
+      split_entry <= read_entry;
       seed_product <= 15'(read_count) * 15'(read_seed);
       sum_half <= 16'(read_sum) + $signed({11'd0, read_count[5:1]});
       split_count <= read_count;
@@ -258,6 +260,7 @@ module clu_averager
   logic               total_valid;
   logic               total_first;
   logic               total_last;
+  logic [CELL_INDEX_WIDTH-1:0] total_entry;
   logic [13:0]        total_rounded;
   logic [19:0]        reciprocal;
   logic [53:0]        total_fields;
@@ -277,6 +280,7 @@ module clu_averager
     if (split_valid && !hold) begin
       total_first <= split_first;
       total_last <= split_last;
+      total_entry <= split_entry;
       total_rounded <= total[13:0];
       reciprocal <= RECIPROCAL[table_index*20 +: 20];
       total_fields <= split_fields;
@@ -287,6 +291,7 @@ module clu_averager
   logic        partial_valid;
   logic        partial_first;
   logic        partial_last;
+  logic [CELL_INDEX_WIDTH-1:0] partial_entry;
   logic [18:0] partial [4];
   logic [53:0] partial_fields;
 
@@ -302,6 +307,7 @@ module clu_averager
     if (total_valid && !hold) begin
       partial_first <= total_first;
       partial_last <= total_last;
+      partial_entry <= total_entry;
       for (int i = 0; i < 4; i++) begin
         partial[i] <= 19'(total_rounded) * 19'(reciprocal[5*i +: 5]);
       end
@@ -313,6 +319,7 @@ module clu_averager
   logic        pair_valid;
   logic        pair_first;
   logic        pair_last;
+  logic [CELL_INDEX_WIDTH-1:0] pair_entry;
   logic [23:0] pair_low;
   logic [23:0] pair_high;
   logic [53:0] pair_fields;
@@ -329,6 +336,7 @@ module clu_averager
     if (partial_valid && !hold) begin
       pair_first <= partial_first;
       pair_last <= partial_last;
+      pair_entry <= partial_entry;
       pair_low <= 24'(partial[0]) + {partial[1], 5'd0};
       pair_high <= 24'(partial[2]) + {partial[3], 5'd0};
       pair_fields <= partial_fields;
@@ -358,9 +366,14 @@ module clu_averager
     if (pair_valid && !hold) begin
       sort_first <= pair_first;
       sort_last <= pair_last;
+      sort_index <= pair_entry;
       sort_data <= {pair_fields[53:48], mean_time, pair_fields[47:0]};
     end
   end
+
+  // No split of a complete bank is in flight, so its finish needs no look at the
+  // entries that splits will write.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !complete || (unsettled == '0));
 
   // The time total is a sum of hit times, so it is never negative and stays
   // below 32 * 500, which the 14-bit multiplier input relies on.

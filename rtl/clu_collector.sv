@@ -1,6 +1,7 @@
-// The collector ranks each bucket's clusters by time in one of two sort buffers
-// and sends them out in that order, one bucket after the other. Each arriving
-// cluster is inserted behind those whose time is less than or equal to its own.
+// The collector ranks each bucket's clusters by time, and by entry on equal time,
+// in one of two sort buffers and sends them out in that order, one bucket after
+// the other. Each arriving cluster is inserted behind those that rank before it,
+// so the order in which the averager reads a bank's entries does not matter.
 // Once the bucket's last cluster is in, the buffer drains through the output
 // register. The two buffers together act as the output FIFO, so one bucket can
 // fill while the one before it drains. A bucket's first cluster waits at the
@@ -17,6 +18,7 @@ module clu_collector
   output logic        sort_ready,
   input  logic        sort_first,
   input  logic        sort_last,
+  input  logic [CELL_INDEX_WIDTH-1:0] sort_index,
   input  logic [63:0] sort_data,
 
   output logic        cluster_valid,
@@ -45,15 +47,18 @@ module clu_collector
   assign drain_last = (COUNT_WIDTH'(drain_index) == buffer_count[drain_pointer] - COUNT_WIDTH'(1));
 
   // sort buffers
-  logic [9:0] new_time;
+  // The rank is the time with the entry below it. Entries of one bank differ.
+  logic [9+CELL_INDEX_WIDTH:0] new_rank;
 
-  assign new_time = sort_data[CLUSTER_TIME_LSB +: 10];
+  assign new_rank = {sort_data[CLUSTER_TIME_LSB +: 10], sort_index};
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic                     insert;
     logic                     buffer_clk;
     logic [63:0]              entry [CELLS_PER_ROW];
     logic [63:0]              previous [CELLS_PER_ROW];
+    logic [CELL_INDEX_WIDTH-1:0] index [CELLS_PER_ROW];
+    logic [CELL_INDEX_WIDTH-1:0] previous_index [CELLS_PER_ROW];
     logic [CELLS_PER_ROW-1:0] later;
     logic [CELLS_PER_ROW-1:0] shift;
     logic [CELLS_PER_ROW-1:0] place;
@@ -71,14 +76,16 @@ module clu_collector
     // cluster goes into the first of them, or behind the last entry.
     for (genvar p = 0; p < CELLS_PER_ROW; p++) begin : g_rank
       assign later[p] = (COUNT_WIDTH'(p) < buffer_count[b])
-                     && (entry[p][CLUSTER_TIME_LSB +: 10] > new_time);
+                     && ({entry[p][CLUSTER_TIME_LSB +: 10], index[p]} > new_rank);
 
       if (p == 0) begin : g_head
         assign previous[p] = sort_data;
+        assign previous_index[p] = sort_index;
         assign shift[p] = 1'b0;
         assign place[p] = later[0] || (buffer_count[b] == '0);
       end else begin : g_tail
         assign previous[p] = entry[p-1];
+        assign previous_index[p] = index[p-1];
         assign shift[p] = later[p-1];
         assign place[p] = !later[p-1] && (later[p] || (buffer_count[b] == COUNT_WIDTH'(p)));
       end
@@ -88,8 +95,10 @@ module clu_collector
       for (int p = 0; p < CELLS_PER_ROW; p++) begin
         if (shift[p]) begin
           entry[p] <= previous[p];
+          index[p] <= previous_index[p];
         end else if (place[p]) begin
           entry[p] <= sort_data;
+          index[p] <= sort_index;
         end
       end
     end

@@ -44,7 +44,9 @@ module clu_reader
   input  logic [1:0]                row_empty,
   input  logic [1:0]                bank_free,
   input  logic [1:0]                bank_last_read,
-  input  logic [1:0]                row_copy
+  input  logic [1:0]                bank_pass_next,
+  input  logic [1:0]                row_copy,
+  input  logic [1:0]                row_copy_empty
 );
 
   // current bucket
@@ -53,6 +55,7 @@ module clu_reader
   logic [1:0] row_claimed;
   logic [1:0] row_rested;
   logic [1:0] row_alone;
+  logic [1:0] row_pair;
   logic [1:0] row_ready;
   logic [7:0] read_bucket;
   logic [5:0] read_count;
@@ -76,9 +79,13 @@ module clu_reader
   // bucket's last one therefore reaches the row just after the copy, and the row
   // counts as ready for it once it has rested a cycle from its last read. A bank
   // whose last entry the averager reads in this cycle is free from the next one,
-  // still in time for the copy.
+  // still in time for the copy. So is a bank that takes an empty bucket when the
+  // splitter and the averager both turn to it in the next cycle, since they pass
+  // it then. The row's other bucket, started after the empty one, copies out two
+  // cycles after it or later.
   assign row_ready = (row_empty & ~row_claimed)
-                   | (row_alone & (bank_free | bank_last_read) & ~row_copy & row_rested);
+                   | (row_alone & (bank_free | bank_last_read) & ~row_copy & row_rested)
+                   | (row_pair & row_copy & row_copy_empty & bank_pass_next & row_rested);
 
   // A new bucket can start in the cycle that the last slot of the current one is
   // read, so back-to-back buckets have no bubble.
@@ -309,6 +316,8 @@ module clu_reader
 
   assign row_alone[0] = (held_count[0] == 2'd1);
   assign row_alone[1] = (held_count[1] == 2'd1);
+  assign row_pair[0] = (held_count[0] == 2'd2);
+  assign row_pair[1] = (held_count[1] == 2'd2);
 
   assign row_claimed[0] = (claim_count[0] != 2'd0);
   assign row_claimed[1] = (claim_count[1] != 2'd0);

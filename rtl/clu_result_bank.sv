@@ -1,8 +1,10 @@
 // A result bank holds one bucket's closed row, copied from the row in one cycle.
 // The splitter works on it first, reading entries by index and writing back the
 // two parts of every split, and then hands it to the averager, which reads every
-// valid entry once and frees the bank. Each entry and the slot table have a gated
-// clock, so a loaded bank costs no clock power while it waits.
+// valid entry once and frees the bank. A bank that the splitter passes while the
+// averager reads its only entry, or finds it empty, goes from the split phase
+// straight to free. Each entry and the slot table have a gated clock, so a loaded
+// bank costs no clock power while it waits.
 
 module clu_result_bank
   import clu_pkg::*;
@@ -74,7 +76,9 @@ module clu_result_bank
           end
         end
         BANK_SPLIT: begin
-          if (split_finish) begin
+          if (split_finish && average_finish) begin
+            phase <= BANK_FREE;
+          end else if (split_finish) begin
             phase <= BANK_AVERAGE;
           end
         end
@@ -146,16 +150,23 @@ module clu_result_bank
     assign entry_state[i] = state;
     assign entry_valid[i] = state[STATE_VALID_BIT];
 
-    // split test: offset range wider than the spread, or a hole in the mask
-    logic signed [10:0] range_wide;
-    logic [7:0]         mask;
-    logic [7:0]         occupied_below;
-    logic [7:0]         occupied_above;
-    logic               hole;
+    // split test on the loaded state: offset range wider than the spread, or a
+    // hole in the mask
+    // The result is kept in a register, so that the splitter's pass of the bank
+    // starts at flops. A written part is never flagged, since its offset range and
+    // mask are zero.
+    logic [CELL_STATE_WIDTH-1:0] loaded;
+    logic signed [10:0]          range_wide;
+    logic [7:0]                  mask;
+    logic [7:0]                  occupied_below;
+    logic [7:0]                  occupied_above;
+    logic                        hole;
+    logic                        flagged;
 
-    assign range_wide = $signed({state[STATE_OFFSET_MAX_LSB + 9], state[STATE_OFFSET_MAX_LSB +: 10]})
-                      - $signed({state[STATE_OFFSET_MIN_LSB + 9], state[STATE_OFFSET_MIN_LSB +: 10]});
-    assign mask = state[STATE_MASK_LSB +: 8];
+    assign loaded = load_state[i*CELL_STATE_WIDTH +: CELL_STATE_WIDTH];
+    assign range_wide = $signed({loaded[STATE_OFFSET_MAX_LSB + 9], loaded[STATE_OFFSET_MAX_LSB +: 10]})
+                      - $signed({loaded[STATE_OFFSET_MIN_LSB + 9], loaded[STATE_OFFSET_MIN_LSB +: 10]});
+    assign mask = loaded[STATE_MASK_LSB +: 8];
 
     for (genvar b = 0; b < 8; b++) begin : g_bin
       localparam logic [7:0] BELOW = 8'((1 << b) - 1);
@@ -166,7 +177,12 @@ module clu_result_bank
     end
 
     assign hole = |(~mask & occupied_below & occupied_above);
-    assign entry_flagged[i] = entry_valid[i] && ((range_wide > $signed({1'b0, split_spread})) || hole);
+
+    always_ff @(posedge entry_clk) begin
+      flagged <= load && loaded[STATE_VALID_BIT] && ((range_wide > $signed({1'b0, split_spread})) || hole);
+    end
+
+    assign entry_flagged[i] = flagged;
   end
 
   // slot table
@@ -213,6 +229,7 @@ module clu_result_bank
   // The splitter and averager never touch a bank outside their own phase.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(split_write_valid || split_drop_valid || slot_write_valid || split_finish) || split_pending);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !average_finish || average_pending);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !average_finish || average_pending || (split_pending && split_finish));
 
 endmodule

@@ -34,7 +34,8 @@ module clu_row
   output logic [32*SLOT_ENTRY_WIDTH-1:0]            copy_slots,
   output logic [7:0]                                copy_bucket,
   output logic [5:0]                                copy_slot_count,
-  output logic                                      copy_overflow
+  output logic                                      copy_overflow,
+  output logic                                      copy_empty
 );
 
   localparam int LOW_CELLS = CELLS_PER_ROW / 2;
@@ -316,6 +317,15 @@ module clu_row
   assign empty = !active || clear;
   assign copy_valid = copy_pending;
   assign copy_overflow = queue_overflow || row_overflow;
+
+  // no cell holds a cluster, as when every hit of the bucket was dead
+  logic [CELLS_PER_ROW-1:0] cell_valid;
+
+  for (genvar i = 0; i < CELLS_PER_ROW; i++) begin : g_cell_valid
+    assign cell_valid[i] = copy_state[i*CELL_STATE_WIDTH + STATE_VALID_BIT];
+  end
+
+  assign copy_empty = (cell_valid == '0);
 
   // drop pulses
   always_ff @(posedge clk or negedge rst_n) begin

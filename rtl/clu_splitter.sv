@@ -25,7 +25,10 @@ module clu_splitter
   input  logic [2*32*SLOT_ENTRY_WIDTH-1:0]       bank_slots,
   input  logic [2*CELL_STATE_WIDTH-1:0]          bank_read_state,
   output logic [1:0]                             bank_split_finish,
-  output logic [1:0]                             bank_split_look,
+  output logic [1:0]                             bank_split_next,
+  output logic [1:0]                             bank_split_pass,
+  output logic [1:0]                             bank_split_scanned,
+  output logic [2*CELLS_PER_ROW-1:0]             bank_unsettled,
   output logic [CELL_INDEX_WIDTH-1:0]            read_index,
   output logic [1:0]                             bank_write_valid,
   output logic [CELL_INDEX_WIDTH-1:0]            write_index,
@@ -57,7 +60,10 @@ module clu_splitter
     SPLIT_READ
   } split_state_t;
 
-  localparam int SPLITS = 2;
+  // A split holds its record for eight cycles, from its scan until its first hit
+  // is back, and the smallest split, of two hits, takes three cycles of scan and
+  // reads, so three records let every split start at once.
+  localparam int SPLITS = 3;
 
   // lowest set bit of a vector, 0 when empty
   function automatic logic [4:0] first_one(input logic [31:0] vector);
@@ -94,17 +100,20 @@ module clu_splitter
   // back. From then on the tail names the split whose hits come in, until its
   // parts are written back. Hits come back in split order and the parts are
   // written before the next split's first hit lands, so one set of parts serves
-  // every split.
+  // every split. Records are taken in turn, 0, 1, 2, 0 and so on.
   logic [SPLITS-1:0]           split_busy;
   logic [SPLITS-1:0]           split_bank;
   logic [CELL_INDEX_WIDTH-1:0] stay_index [SPLITS];
   logic [CELL_INDEX_WIDTH-1:0] move_index [SPLITS];
   logic signed [11:0]          move_time [SPLITS];
-  logic                        allocate;
+  logic [1:0]                  allocate;
+  logic [1:0]                  allocate_next;
   logic [1:0]                  in_flight;
   logic [CELLS_PER_ROW-1:0]    reserved;
 
-  logic [0:0]                  tail_split;
+  assign allocate_next = (allocate == 2'(SPLITS - 1)) ? 2'd0 : allocate + 2'd1;
+
+  logic [1:0]                  tail_split;
   logic                        tail_bank;
   logic [CELL_INDEX_WIDTH-1:0] tail_stay_index;
   logic [CELL_INDEX_WIDTH-1:0] tail_move_index;
@@ -164,6 +173,11 @@ module clu_splitter
 
   assign bank_ready = bank_split_pending[bank_select] && !finish_waiting[bank_select];
   assign pass_through = (state == SPLIT_IDLE) && bank_ready && (entry_flagged == '0);
+
+  always_comb begin
+    bank_split_pass = '0;
+    bank_split_pass[bank_select] = pass_through;
+  end
   assign scan_drop = (state == SPLIT_SCAN) && (examine != '0) && bank_full;
   assign scan_split = (state == SPLIT_SCAN) && (examine != '0) && !bank_full && !split_busy[allocate];
   assign scan_done = ((state == SPLIT_SCAN) && (examine == '0)) || pass_through || read_done;
@@ -184,7 +198,7 @@ module clu_splitter
 
   // entry under split, held for a cycle while its split time is worked out
   logic                        fresh;
-  logic                        fresh_split;
+  logic [1:0]                  fresh_split;
   logic [8:0]                  fresh_seed_time;
   logic signed [9:0]           offset_min;
   logic signed [9:0]           offset_max;
@@ -238,17 +252,17 @@ module clu_splitter
   assign fresh_move_time = (hole != '0) ? $signed({3'd0, fresh_seed_time}) + gap_offset : middle_time;
 
   // split records
-  logic [0:0] gather_split;
+  logic [1:0] gather_split;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       split_busy <= '0;
-      allocate <= 1'b0;
-      tail_split <= 1'b1;
+      allocate <= 2'd0;
+      tail_split <= 2'(SPLITS - 1);
     end else begin
       if (scan_split) begin
         split_busy[allocate] <= 1'b1;
-        allocate <= !allocate;
+        allocate <= allocate_next;
       end
       if (gather_valid && gather_first) begin
         split_busy[gather_split] <= 1'b0;
@@ -280,7 +294,7 @@ module clu_splitter
   logic [4:0]  slot;
   logic [31:0] slot_left;
   logic        request;
-  logic [0:0]  request_split;
+  logic [1:0]  request_split;
 
   assign slot_left = slot_pending & ~(32'd1 << slot);
   assign request = (state == SPLIT_READ);
@@ -310,11 +324,11 @@ module clu_splitter
   logic        pipe5_valid;
   logic [4:0]  pipe1_slot;
   logic [1:0]  pipe1_queue;
-  logic [0:0]  pipe1_split;
+  logic [1:0]  pipe1_split;
   logic        pipe1_last;
   logic [4:0]  pipe2_slot;
   logic [1:0]  pipe2_queue;
-  logic [0:0]  pipe2_split;
+  logic [1:0]  pipe2_split;
   logic        pipe2_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -355,7 +369,7 @@ module clu_splitter
   // and energy are held a cycle here to meet it.
   logic [31:QUEUE_TOT_LSB] queue_word;
   logic [4:0]              pipe3_slot;
-  logic [0:0]              pipe3_split;
+  logic [1:0]              pipe3_split;
   logic                    pipe3_last;
   logic [8:0]              pipe3_time;
   logic [7:0]              pipe3_tot;
@@ -377,13 +391,13 @@ module clu_splitter
   assign hit_move = $signed({3'd0, pipe3_time}) >= move_time[pipe3_split];
 
   logic [4:0]        pipe4_slot;
-  logic [0:0]        pipe4_split;
+  logic [1:0]        pipe4_split;
   logic              pipe4_last;
   logic [8:0]        pipe4_time;
   logic [7:0]        pipe4_tot;
   logic              pipe4_move;
   logic [4:0]        pipe5_slot;
-  logic [0:0]        pipe5_split;
+  logic [1:0]        pipe5_split;
   logic              pipe5_last;
   logic [8:0]        pipe5_time;
   logic [7:0]        pipe5_tot;
@@ -494,6 +508,26 @@ module clu_splitter
   assign slot_write_index = gather_slot;
   assign slot_write_entry = {1'b1, slot_move_index};
 
+  // entries that splits in flight keep
+  // The entry that a split keeps is unsettled from the cycle after its scan until
+  // its part is written, so the averager leaves it until then. The mask is kept
+  // in a register, so that the averager's choice of entry starts at flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_unsettled <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        for (int i = 0; i < CELLS_PER_ROW; i++) begin
+          if (scan_split && (bank_select == 1'(b)) && (entry == CELL_INDEX_WIDTH'(i))) begin
+            bank_unsettled[b*CELLS_PER_ROW + i] <= 1'b1;
+          end else if (write_stay && (tail_bank == 1'(b)) && (tail_stay_index == CELL_INDEX_WIDTH'(i))) begin
+            bank_unsettled[b*CELLS_PER_ROW + i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // write back, the staying part in the cycle after the last hit and the moving
   // part in the cycle after that
   always_ff @(posedge clk or negedge rst_n) begin
@@ -560,6 +594,9 @@ module clu_splitter
     bank_split_finish[finish_pointer] = finish;
   end
 
+  // A bank whose scan is over but whose finish waits has no entry left to examine.
+  assign bank_split_scanned = finish_waiting;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finish_waiting <= '0;
@@ -587,11 +624,12 @@ module clu_splitter
   assign next_ready = bank_split_pending[!bank_select] && !finish_waiting[!bank_select];
   assign next_flagged = bank_entry_flagged[(!bank_select)*CELLS_PER_ROW +: CELLS_PER_ROW];
 
-  // The averager may read a bank's first entry while the splitter first looks
-  // at it, and keeps the read if the bank was passed.
+  // The splitter will look at a bank in the next cycle if the bank is loaded now:
+  // it waits for it, or moves on to it from the other bank.
   always_comb begin
-    bank_split_look = '0;
-    bank_split_look[bank_select] = (state == SPLIT_IDLE) && !finish_waiting[bank_select];
+    bank_split_next = '0;
+    bank_split_next[bank_select] = (state == SPLIT_IDLE) && !finish_waiting[bank_select];
+    bank_split_next[!bank_select] = scan_done && !finish_waiting[!bank_select];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -667,5 +705,24 @@ module clu_splitter
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_stay || write_move) || bank_split_pending[tail_bank]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !scan_split || (slot_match != '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate < 2'(SPLITS));
+
+  // The unsettled mask names exactly the kept entries of the split records in use
+  // and of the tail split until its write-back.
+  logic [2*CELLS_PER_ROW-1:0] kept_entries;
+
+  always_comb begin
+    kept_entries = '0;
+    for (int d = 0; d < SPLITS; d++) begin
+      if (split_busy[d]) begin
+        kept_entries[split_bank[d]*CELLS_PER_ROW + stay_index[d]] = 1'b1;
+      end
+    end
+    if (tail_in_flight) begin
+      kept_entries[tail_bank*CELLS_PER_ROW + tail_stay_index] = 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_unsettled == kept_entries);
 
 endmodule

@@ -150,6 +150,7 @@ module lomnica_clu
   logic [2*8-1:0]                                copy_bucket;
   logic [2*6-1:0]                                copy_slot_count;
   logic [1:0]                                    copy_overflow;
+  logic [1:0]                                    copy_empty;
 
   // banks to splitter and averager, bank b at [b]
   logic [1:0]                        bank_split_pending;
@@ -166,7 +167,10 @@ module lomnica_clu
   logic [1:0]                        bank_average_overflow;
 
   logic [1:0]                        bank_split_finish;
-  logic [1:0]                        bank_split_look;
+  logic [1:0]                        bank_split_next;
+  logic [1:0]                        bank_split_pass;
+  logic [1:0]                        bank_split_scanned;
+  logic [2*CELLS_PER_ROW-1:0]        bank_unsettled;
   logic [CELL_INDEX_WIDTH-1:0]       split_read_index;
   logic [1:0]                        bank_write_valid;
   logic [CELL_INDEX_WIDTH-1:0]       split_write_index;
@@ -181,6 +185,7 @@ module lomnica_clu
 
   logic [1:0]                        bank_average_finish;
   logic [1:0]                        bank_average_last;
+  logic [1:0]                        bank_average_next;
   logic [CELL_INDEX_WIDTH-1:0]       average_read_index;
 
   // averager to collector
@@ -188,6 +193,7 @@ module lomnica_clu
   logic        sort_ready;
   logic        sort_first;
   logic        sort_last;
+  logic [CELL_INDEX_WIDTH-1:0] sort_index;
   logic [63:0] sort_data;
   logic        collector_valid;
 
@@ -465,7 +471,9 @@ module lomnica_clu
     .row_empty             (row_empty),
     .bank_free             (copy_ready),
     .bank_last_read        (bank_average_last),
-    .row_copy              (copy_valid & copy_ready)
+    .bank_pass_next        (bank_split_next & bank_average_next),
+    .row_copy              (copy_valid & copy_ready),
+    .row_copy_empty        (copy_empty)
   );
 
   // geometry map, low and high byte
@@ -523,7 +531,8 @@ module lomnica_clu
     .copy_slots         (copy_slots[0 +: 32*SLOT_ENTRY_WIDTH]),
     .copy_bucket        (copy_bucket[0 +: 8]),
     .copy_slot_count    (copy_slot_count[0 +: 6]),
-    .copy_overflow      (copy_overflow[0])
+    .copy_overflow      (copy_overflow[0]),
+    .copy_empty         (copy_empty[0])
   );
 
   clu_row u_row1 (
@@ -549,7 +558,8 @@ module lomnica_clu
     .copy_slots         (copy_slots[32*SLOT_ENTRY_WIDTH +: 32*SLOT_ENTRY_WIDTH]),
     .copy_bucket        (copy_bucket[8 +: 8]),
     .copy_slot_count    (copy_slot_count[6 +: 6]),
-    .copy_overflow      (copy_overflow[1])
+    .copy_overflow      (copy_overflow[1]),
+    .copy_empty         (copy_empty[1])
   );
 
   // result banks
@@ -642,7 +652,10 @@ module lomnica_clu
     .bank_slots            (bank_slots),
     .bank_read_state       (bank_split_state),
     .bank_split_finish     (bank_split_finish),
-    .bank_split_look       (bank_split_look),
+    .bank_split_next       (bank_split_next),
+    .bank_split_pass       (bank_split_pass),
+    .bank_split_scanned    (bank_split_scanned),
+    .bank_unsettled        (bank_unsettled),
     .read_index            (split_read_index),
     .bank_write_valid      (bank_write_valid),
     .write_index           (split_write_index),
@@ -669,7 +682,9 @@ module lomnica_clu
     .clk                  (clk),
     .rst_n                (averager_rst_n),
     .bank_split_pending   (bank_split_pending),
-    .bank_split_look      (bank_split_look),
+    .bank_split_pass      (bank_split_pass),
+    .bank_split_scanned   (bank_split_scanned),
+    .bank_unsettled       (bank_unsettled),
     .bank_average_pending (bank_average_pending),
     .bank_bucket          (bank_bucket),
     .bank_overflow        (bank_overflow),
@@ -680,10 +695,12 @@ module lomnica_clu
     .read_index           (average_read_index),
     .bank_average_finish  (bank_average_finish),
     .bank_average_last    (bank_average_last),
+    .bank_average_next    (bank_average_next),
     .sort_valid           (sort_valid),
     .sort_ready           (sort_ready),
     .sort_first           (sort_first),
     .sort_last            (sort_last),
+    .sort_index           (sort_index),
     .sort_data            (sort_data)
   );
 
@@ -696,6 +713,7 @@ module lomnica_clu
     .sort_ready      (sort_ready),
     .sort_first      (sort_first),
     .sort_last       (sort_last),
+    .sort_index      (sort_index),
     .sort_data       (sort_data),
     .cluster_valid   (collector_valid),
     .cluster_data    (cluster_data),

@@ -59,8 +59,8 @@ include tools/eco.mk
 # continuous integration
 # The sign-off runs without SDC_TEST_FREE, which frees scan_en for the layout flow alone. The functional checks
 # of the sign-off, the test-mode run of the RTL with the chip-select monitor and its bad input, the map port
-# conflict, presetn pulse, link enable, marker lead, small-bucket rate and bucket opening runs of the RTL with their
-# bad inputs, the flow through global placement with its own checks, the equivalence of that netlist with the RTL,
+# conflict, presetn pulse, link enable, marker lead, small-bucket rate and cost and bucket opening runs of the RTL
+# with their bad inputs, the flow through global placement with its own checks, the equivalence of that netlist with the RTL,
 # the early sign-off on it, the scan shift on the stitched netlist, and a bad input for each check of the project's
 # own.
 # The spare cases build the flow on through the tree and global route, where the spares go in.
@@ -75,6 +75,7 @@ ci:
 	$(MAKE) presetn-drop-rtl presetn-drop-rtl-fault
 	$(MAKE) link-disable-rtl link-disable-rtl-fault marker-lead-rtl marker-lead-rtl-fault
 	$(MAKE) small-bucket-rate-rtl small-bucket-rate-rtl-fault
+	$(MAKE) small-bucket-cost-rtl small-bucket-cost-rtl-fault
 	$(MAKE) bucket-open-rtl bucket-open-rtl-fault
 	$(MAKE) ci-flow
 	$(MAKE) $(RUN_DIR)/$(CI_STAGE).def $(SRAM_ANTENNA_LEFS) $(SRAM_MODEL_LIBS)

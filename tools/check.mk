@@ -532,22 +532,27 @@ small-bucket-rate-rtl: $(RTL_FILES) tests/small_bucket_rate_tb.sv
 	    echo "small-bucket-rate-rtl: exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status
 
 # bad input for the small-bucket rate run
-# A copy of the RTL goes back to the bank turn and split records of release 1.4: the averager waits for the
-# splitter to pass a bank, the reader waits for a bank to be free, a bank's scan ends in a cycle of its own
-# after its last read, and a split record is taken again only once its split is written back. Both phases
-# must fail on their rate.
+# A copy of the RTL goes back to the bank turn and split records of release 1.4: the averager serves a bank only
+# once the splitter has handed it over, the reader waits for a bank to be free, a bank's scan ends in a cycle of
+# its own after its last read, and a split record is taken again only once its split is written back. Both
+# phases must fail on their rate.
 small-bucket-rate-rtl-fault: $(RTL_FILES) tests/small_bucket_rate_tb.sv
 	@rm -rf $(SMALL_BUCKET_FAULT_DIR)
 	@mkdir -p $(SMALL_BUCKET_FAULT_DIR)/rtl
 	@cp $(RTL_FILES) $(SMALL_BUCKET_FAULT_DIR)/rtl/
-	@sed -i 's/^  assign start = (state == AVERAGE_IDLE) && (pending || guess) && /  assign start = (state == AVERAGE_IDLE) \&\& pending \&\& /' \
+	@sed -i -e 's/^  assign complete = bank_average_pending\[bank_select\]$$/  assign complete = bank_average_pending[bank_select];/' \
+	    -e '/^                 || (bank_split_pending\[bank_select\] && bank_split_pass\[bank_select\]);$$/d' \
+	    -e 's/^  assign serving = complete || .*;$$/  assign serving = complete;/' \
 	    $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_averager.sv
-	@sed -i 's/^                   | (row_alone & (bank_free | bank_last_read) & /                   | (row_alone \& bank_free \& /' \
+	@sed -i -e 's/^                   | (row_alone & (bank_free | bank_last_read) & ~row_copy & row_rested)$$/                   | (row_alone \& bank_free \& ~row_copy \& row_rested);/' \
+	    -e '/^                   | (row_pair & row_copy & row_copy_empty & bank_pass_next & row_rested);$$/d' \
 	    $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_reader.sv
 	@sed -i -e 's/^  assign read_done = request && (slot_left == .0) && (examine == .0);$$/  assign read_done = 1'"'"'b0;/' \
 	    -e 's/&& !split_busy\[allocate\];$$/\&\& !split_busy[allocate]\n                    \&\& !((tail_in_flight || write_move) \&\& (tail_split == allocate));/' \
 	    $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_splitter.sv
-	@grep -q '^  assign start = (state == AVERAGE_IDLE) && pending && ' $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_averager.sv \
+	@grep -q '^  assign complete = bank_average_pending\[bank_select\];$$' $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_averager.sv \
+	    && grep -q '^  assign serving = complete;$$' $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_averager.sv \
+	    && ! grep -q 'row_pair & row_copy' $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_reader.sv \
 	    && grep -q '^                   | (row_alone & bank_free & ~row_copy & row_rested);$$' \
 	        $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_reader.sv \
 	    && grep -q "^  assign read_done = 1'b0;$$" $(SMALL_BUCKET_FAULT_DIR)/rtl/clu_splitter.sv \
@@ -566,6 +571,67 @@ small-bucket-rate-rtl-fault: $(RTL_FILES) tests/small_bucket_rate_tb.sv
 	        echo "small-bucket-rate-rtl-fault: a failure other than the rate"; grep '^SMALL BUCKET FAIL' $$log | head -5; \
 	        exit 1; fi; \
 	    echo "small-bucket-rate-rtl-fault: caught in $$(( $$(date +%s) - start )) s:"; grep '^SMALL BUCKET FAIL' $$log
+
+# small-bucket cost run of the RTL
+# The directed bench streams 400 copies of one small bucket, each hit on a random link, with every link offering
+# every word and the output always ready, in four phases from a clk reset: one cluster of two hits, one hit, four
+# clusters that each split 1 + 1, and one hit on a dead crystal. It checks every cluster and the counters, and
+# fails when a phase costs more than max(4h, h + 6 + c) cycles for four buckets, or four cycles of scan and eight
+# re-reads a bucket. It passes only on exit 0 with SMALL BUCKET COST PASS.
+SMALL_COST_DIR := $(CHECK_DIR)/small_bucket_cost_rtl
+SMALL_COST_FAULT_DIR := $(CHECK_DIR)/small_bucket_cost_rtl_fault
+SMALL_COST_TIMEOUT ?= 300
+.PHONY: small-bucket-cost-rtl small-bucket-cost-rtl-fault
+
+# $(call small_cost_run,RTL_FILES,LOG) runs the bench into LOG, with the exit of poppy as its status
+small_cost_run = timeout $(SMALL_COST_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) $(CELL_DEFINES) \
+    $(CELL_MODELS) $(SRAM_MODELS) $(1) tests/small_bucket_cost_tb.sv --top small_bucket_cost_tb --seed $(SEED) \
+    > $(2) 2>&1
+
+small-bucket-cost-rtl: $(RTL_FILES) tests/small_bucket_cost_tb.sv
+	@mkdir -p $(SMALL_COST_DIR)
+	@start=$$(date +%s); log=$(SMALL_COST_DIR)/bench.log; \
+	    if $(call small_cost_run,$(RTL_FILES),$$log) && grep -q '^SMALL BUCKET COST PASS' $$log \
+	        && ! grep -q '^SMALL BUCKET COST FAIL' $$log; then status=0; else status=1; fi; \
+	    grep -E '^(SMALL BUCKET COST|small bucket cost|ERROR)' $$log | head -20; \
+	    echo "small-bucket-cost-rtl: exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status
+
+# bad input for the small-bucket cost run
+# A copy of the RTL takes back what release 1.6 added to the bank turn and the split records: the averager
+# serves a bank only once the splitter has handed it over, the reader starts no bucket on the copy of an empty
+# one, and the splitter has two split records. Every phase must fail on its cost, and on nothing else.
+small-bucket-cost-rtl-fault: $(RTL_FILES) tests/small_bucket_cost_tb.sv
+	@rm -rf $(SMALL_COST_FAULT_DIR)
+	@mkdir -p $(SMALL_COST_FAULT_DIR)/rtl
+	@cp $(RTL_FILES) $(SMALL_COST_FAULT_DIR)/rtl/
+	@sed -i -e 's/^  assign complete = bank_average_pending\[bank_select\]$$/  assign complete = bank_average_pending[bank_select];/' \
+	    -e '/^                 || (bank_split_pending\[bank_select\] && bank_split_pass\[bank_select\]);$$/d' \
+	    -e 's/^  assign serving = complete || .*;$$/  assign serving = complete;/' \
+	    $(SMALL_COST_FAULT_DIR)/rtl/clu_averager.sv
+	@sed -i -e 's/^                   | (row_alone & (bank_free | bank_last_read) & ~row_copy & row_rested)$$/&;/' \
+	    -e '/^                   | (row_pair & row_copy & row_copy_empty & bank_pass_next & row_rested);$$/d' \
+	    $(SMALL_COST_FAULT_DIR)/rtl/clu_reader.sv
+	@sed -i -e 's/^  localparam int SPLITS = 3;$$/  localparam int SPLITS = 2;/' $(SMALL_COST_FAULT_DIR)/rtl/clu_splitter.sv
+	@grep -q '^  assign complete = bank_average_pending\[bank_select\];$$' $(SMALL_COST_FAULT_DIR)/rtl/clu_averager.sv \
+	    && grep -q '^  assign serving = complete;$$' $(SMALL_COST_FAULT_DIR)/rtl/clu_averager.sv \
+	    && ! grep -q 'bank_split_pass\[bank_select\]' $(SMALL_COST_FAULT_DIR)/rtl/clu_averager.sv \
+	    && grep -q '^                   | (row_alone & (bank_free | bank_last_read) & ~row_copy & row_rested);$$' \
+	        $(SMALL_COST_FAULT_DIR)/rtl/clu_reader.sv \
+	    && ! grep -q 'row_pair & row_copy' $(SMALL_COST_FAULT_DIR)/rtl/clu_reader.sv \
+	    && grep -q '^  localparam int SPLITS = 2;$$' $(SMALL_COST_FAULT_DIR)/rtl/clu_splitter.sv \
+	    || { echo "small-bucket-cost-rtl-fault: the copy was not changed"; exit 1; }
+	@start=$$(date +%s); log=$(SMALL_COST_FAULT_DIR)/bench.log; \
+	    if $(call small_cost_run,$(addprefix $(SMALL_COST_FAULT_DIR)/,$(RTL_FILES)),$$log) \
+	        && grep -q '^SMALL BUCKET COST PASS' $$log; then \
+	        echo "small-bucket-cost-rtl-fault: the run passed the bank turn and split records of release 1.5"; exit 1; fi; \
+	    for phase in 'one cluster of two' 'one hit' 'four 1 + 1 splits' 'one dead hit'; do \
+	        grep -q "^SMALL BUCKET COST FAIL $$phase: [0-9]* cycles for buckets [0-9]* to [0-9]*, above [0-9]*$$" $$log \
+	            || { echo "small-bucket-cost-rtl-fault: no cost failure for $$phase"; tail -5 $$log; exit 1; }; \
+	    done; \
+	    if grep '^SMALL BUCKET COST FAIL' $$log | grep -qv 'cycles for buckets'; then \
+	        echo "small-bucket-cost-rtl-fault: a failure other than the cost"; grep '^SMALL BUCKET COST FAIL' $$log | head -5; \
+	        exit 1; fi; \
+	    echo "small-bucket-cost-rtl-fault: caught in $$(( $$(date +%s) - start )) s:"; grep '^SMALL BUCKET COST FAIL' $$log
 
 # bucket opening run of the RTL
 # The directed bench sends lone hits of even buckets on link 0, each with the marker that closes its bucket, in four

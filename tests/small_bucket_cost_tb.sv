@@ -1,5 +1,5 @@
-// Small-bucket costs at full load: the bank turn of a bank of one cluster or of none, and the splitter's cost of a
-// 1 + 1 split
+// Small-bucket costs at full load: the bank turn of a bank of one cluster or of none, and the splitter's cost of
+// small splits
 
 `timescale 1ns / 1ps
 
@@ -435,7 +435,19 @@ module small_bucket_cost_tb;
     end
     run_phase("four 1 + 1 splits", 12, 1, 4);
 
-    // (d) one hit on a dead crystal: h = 1, c = 0, max(4h, h + 6 + c) = 7 cycles for four buckets
+    // (d) four clusters of three hits, at t, t + 1 and t + 20, which split 2 + 1: four cycles of scan and twelve
+    // re-reads, 16 cycles a bucket
+    clear_bucket();
+    for (int k = 0; k < 4; k++) begin
+      add_hit(CRYSTAL + 128 * k, FINE, 20 + 2 * k);
+      add_hit(CRYSTAL + 128 * k, FINE + 1, 30 + 2 * k);
+      add_hit(CRYSTAL + 128 * k, FINE + 20, 21 + 2 * k);
+      bucket_clusters.push_back(cluster_word(0, FINE + 1, CRYSTAL + 128 * k, 2, 50 + 4 * k, 1'b1));
+      bucket_clusters.push_back(cluster_word(0, FINE + 20, CRYSTAL + 128 * k, 1, 21 + 2 * k, 1'b1));
+    end
+    run_phase("four 2 + 1 splits", 16, 1, 4);
+
+    // (e) one hit on a dead crystal: h = 1, c = 0, max(4h, h + 6 + c) = 7 cycles for four buckets
     clear_bucket();
     add_hit(DEAD_CRYSTAL, FINE, 20);
     run_phase("one dead hit", 7, 4, 0, 1'b1);

@@ -234,8 +234,8 @@ more than 26 buckets ahead of that newest bucket, and no link takes a word more 
 word taken on another link that the merge waits for, so the modulo-64 compares stay sound however long the others are
 held.
 
-A merged word whose bucket lies 32 or more buckets behind the newest bucket seen (modulo 64) is stale. It is dropped,
-and a stale hit is counted in STALE_WORDS. This catches a stray old word and the words of a link that lags the others.
+A merged word is stale when (bucket - B) mod 64 is 32 or more, B being the newest bucket seen, that is when it lies 1
+to 32 buckets behind B. It is dropped, and a stale hit is counted in STALE_WORDS. This catches a stray old word and the words of a link that lags the others.
 A stale marker is not counted, because the merge may already have dropped it behind a later word, depending on
 timing.
 
@@ -246,7 +246,7 @@ reset, and its count starts again when the reset ends. A link that offers words 
 The clusters depend only on the lists of words accepted on the enabled links, the settings and the map, never on when
 the words arrived, as long as the settings and the map are not written while hits flow (see Where requests meet).
 A hit that follows its own link's marker of the same bucket, which only a corrupted bucket field gives, is stored in
-that bucket or moved back into the one before, which one is free.
+that bucket, moved back into the one before, or dropped as stale and counted in STALE_WORDS, which one is free.
 Within a bucket the hits count as link 0's, then link 1's, 2's and 3's, each in its own order.
 
 With every link offering a word in every cycle, buckets of 8 to 32 hits and the output always ready, the block takes
@@ -390,7 +390,7 @@ Counters
    * - SEQUENCE_ERRORS n
      - words dropped by the sequence checks on enabled link n
    * - STALE_WORDS
-     - merged hits 32 or more buckets behind the newest
+     - merged hits 1 to 32 buckets behind the newest
    * - QUEUE_DROPS
      - hits dropped because their bucket already held 32
    * - DEAD_DROPS

@@ -180,8 +180,8 @@ a marker never overtakes a hit of its own bucket. Every later step (the late-hit
 cells) is a function of the merged hits, so with the settings and the map left alone the clusters depend only on the
 four links' word lists. The reference model relies on this and keeps every marker, which changes nothing but the
 cycle in which a bucket closes. There are two exceptions. A hit that follows its own link's marker of the same bucket,
-which only a corrupted bucket field gives, is stored in that bucket or moved back into the one before, which one is
-free. A map write while hits flow is the other: a split's parts take the map entry at
+which only a corrupted bucket field gives, is stored in that bucket, moved back into the one before, or dropped as
+stale and counted in STALE_WORDS, which one is free. A map write while hits flow is the other: a split's parts take the map entry at
 the splitter's re-read, so when the write lands can change them (Lomnica-CLU interface, section Where requests
 meet).
 

@@ -62,8 +62,9 @@ module clu_splitter
 
   // A split holds its record for eight cycles, from its scan until its first hit
   // is back, and the smallest split, of two hits, takes three cycles of scan and
-  // reads, so three records let every split start at once.
-  localparam int SPLITS = 3;
+  // reads, so three records let every split start at once. There are four, so
+  // that every value of a record number names one.
+  localparam int SPLITS = 4;
 
   // lowest set bit of a vector, 0 when empty
   function automatic logic [4:0] first_one(input logic [31:0] vector);
@@ -100,18 +101,15 @@ module clu_splitter
   // back. From then on the tail names the split whose hits come in, until its
   // parts are written back. Hits come back in split order and the parts are
   // written before the next split's first hit lands, so one set of parts serves
-  // every split. Records are taken in turn, 0, 1, 2, 0 and so on.
+  // every split. Records are taken in turn, 0, 1, 2, 3, 0 and so on.
   logic [SPLITS-1:0]           split_busy;
   logic [SPLITS-1:0]           split_bank;
   logic [CELL_INDEX_WIDTH-1:0] stay_index [SPLITS];
   logic [CELL_INDEX_WIDTH-1:0] move_index [SPLITS];
   logic signed [11:0]          move_time [SPLITS];
   logic [1:0]                  allocate;
-  logic [1:0]                  allocate_next;
   logic [1:0]                  in_flight;
   logic [CELLS_PER_ROW-1:0]    reserved;
-
-  assign allocate_next = (allocate == 2'(SPLITS - 1)) ? 2'd0 : allocate + 2'd1;
 
   logic [1:0]                  tail_split;
   logic                        tail_bank;
@@ -258,11 +256,11 @@ module clu_splitter
     if (!rst_n) begin
       split_busy <= '0;
       allocate <= 2'd0;
-      tail_split <= 2'(SPLITS - 1);
+      tail_split <= 2'd3;
     end else begin
       if (scan_split) begin
         split_busy[allocate] <= 1'b1;
-        allocate <= allocate_next;
+        allocate <= allocate + 2'd1;
       end
       if (gather_valid && gather_first) begin
         split_busy[gather_split] <= 1'b0;
@@ -705,7 +703,6 @@ module clu_splitter
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_stay || write_move) || bank_split_pending[tail_bank]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !scan_split || (slot_match != '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate < 2'(SPLITS));
 
   // The unsettled mask names exactly the kept entries of the split records in use
   // and of the tail split until its write-back.

@@ -600,7 +600,8 @@ small-bucket-cost-rtl: $(RTL_FILES) tests/small_bucket_cost_tb.sv
 # bad input for the small-bucket cost run
 # A copy of the RTL takes back what release 1.6 added to the bank turn and the split records: the averager
 # serves a bank only once the splitter has handed it over, the reader starts no bucket on the copy of an empty
-# one, and the splitter has two split records. Every phase must fail on its cost, and on nothing else.
+# one, and the splitter takes only two of its split records in turn. Every phase must fail on its cost, and on
+# nothing else.
 small-bucket-cost-rtl-fault: $(RTL_FILES) tests/small_bucket_cost_tb.sv
 	@rm -rf $(SMALL_COST_FAULT_DIR)
 	@mkdir -p $(SMALL_COST_FAULT_DIR)/rtl
@@ -612,14 +613,14 @@ small-bucket-cost-rtl-fault: $(RTL_FILES) tests/small_bucket_cost_tb.sv
 	@sed -i -e 's/^                   | (row_alone & (bank_free | bank_last_read) & ~row_copy & row_rested)$$/&;/' \
 	    -e '/^                   | (row_pair & row_copy & row_copy_empty & bank_pass_next & row_rested);$$/d' \
 	    $(SMALL_COST_FAULT_DIR)/rtl/clu_reader.sv
-	@sed -i -e 's/^  localparam int SPLITS = 3;$$/  localparam int SPLITS = 2;/' $(SMALL_COST_FAULT_DIR)/rtl/clu_splitter.sv
+	@sed -i -e "s/^        allocate <= allocate + 2'd1;$$/        allocate <= {1'b0, !allocate[0]};/" $(SMALL_COST_FAULT_DIR)/rtl/clu_splitter.sv
 	@grep -q '^  assign complete = bank_average_pending\[bank_select\];$$' $(SMALL_COST_FAULT_DIR)/rtl/clu_averager.sv \
 	    && grep -q '^  assign serving = complete;$$' $(SMALL_COST_FAULT_DIR)/rtl/clu_averager.sv \
 	    && ! grep -q 'bank_split_pass\[bank_select\]' $(SMALL_COST_FAULT_DIR)/rtl/clu_averager.sv \
 	    && grep -q '^                   | (row_alone & (bank_free | bank_last_read) & ~row_copy & row_rested);$$' \
 	        $(SMALL_COST_FAULT_DIR)/rtl/clu_reader.sv \
 	    && ! grep -q 'row_pair & row_copy' $(SMALL_COST_FAULT_DIR)/rtl/clu_reader.sv \
-	    && grep -q '^  localparam int SPLITS = 2;$$' $(SMALL_COST_FAULT_DIR)/rtl/clu_splitter.sv \
+	    && grep -q "^        allocate <= {1'b0, !allocate\[0\]};$$" $(SMALL_COST_FAULT_DIR)/rtl/clu_splitter.sv \
 	    || { echo "small-bucket-cost-rtl-fault: the copy was not changed"; exit 1; }
 	@start=$$(date +%s); log=$(SMALL_COST_FAULT_DIR)/bench.log; \
 	    if $(call small_cost_run,$(addprefix $(SMALL_COST_FAULT_DIR)/,$(RTL_FILES)),$$log) \

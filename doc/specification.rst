@@ -300,8 +300,9 @@ bank is free, and cleared. A row never waits for the splitter or the averager, o
 through the splitter and the averager in turn and is free again once the averager has read its last entry.
 
 The splitter takes the banks in bucket order and examines a bank's entries in index order. An entry is flagged when
-offset max - offset min exceeds SPLIT.spread, or when its mask has an empty bin with occupied bins below and above. A
-bank with no flagged entry passes the splitter in the cycle it is first seen.
+offset max - offset min exceeds SPLIT.spread, or when its mask has an empty bin with occupied bins below and above.
+The bank works out each entry's flag from the row's state as it loads it and keeps it in a register, and a written
+part is never flagged. A bank with no flagged entry passes the splitter in the cycle it is first seen.
 
 For a flagged entry the splitter takes the lowest free entry f, one that is neither valid nor reserved by a split still
 in flight. With a gap the split point is the lowest empty bin g above the lowest occupied bin, and a hit goes to the new
@@ -315,25 +316,33 @@ same total. They take the region of their first hit in slot order and carry the 
 cluster leaves whole with its overflow flag set. Entries made by a split are not examined again.
 
 Once a split's reads are issued, the scan moves on to the next flagged entry, or in the next cycle to the first one of
-the next bank, while the hits drain through the read pipeline. A split holds one of two records from its scan until
-its first hit reaches its part, seven cycles later. From then on the tail names it until its parts are written back,
-the staying part in the cycle after its last hit and the moving part in the cycle after that. Hits come back in split
-order, and the next split's first hit lands no earlier than the second of these writes, so one set of parts serves
-every split. The bucket is released in the table with the last read of its bank's scan, because every queue word of it
-has been read by then. The bank goes on to the averager when its splits are written back as well, and banks leave the
-splitter in bucket order.
+the next bank, while the hits drain through the read pipeline. A split holds one of four records, taken in turn,
+from its scan until its first hit reaches its part, seven cycles later; a split of two hits takes three cycles of scan
+and reads, so three records would let every split start at once, and the fourth makes every two-bit record number
+name one. From then on the tail names it until its parts are
+written back, the staying part in the cycle after its last hit and the moving part in the cycle after that. Hits come
+back in split order, and the next split's first hit lands no earlier than the second of these writes, so one set of
+parts serves every split. The entry that a split keeps is marked unsettled in a register from the cycle after its
+scan until its part is written. The bucket is released in the table with the last read of its bank's scan, because
+every queue word of it has been read by then. The bank goes on to the averager when its splits are written back as
+well, and banks leave the splitter in bucket order.
 
 The averager sets each cluster's time to the round-half-up mean of its hit times,
 floor((2 x (count x seed time + sum) + count) / (2 x count)), with a 32-entry reciprocal table and a multiplier that
 are exact for every count from 1 to 32. It reads one valid entry a cycle into a six-stage pipeline, which stalls as a
-whole while the collector refuses the word at its end. It reads a bank's first entry in the cycle in which the splitter
-first looks at the bank, and drops that read a cycle later unless the splitter has passed the bank, so a bank without
-a flagged entry loses no cycle in the splitter.
+whole while the collector refuses the word at its end. It takes the banks in bucket order and serves a bank from the
+cycle in which the splitter passes it, so a bank without a flagged entry loses no cycle in the splitter, and a bank
+of one entry, or of none, is finished in that cycle and goes from its split phase straight to free. A bank with
+splits is served from the end of its scan, while its splits are written back: the averager reads the lowest entry
+that is valid, unread and not unsettled, and finishes the bank once the splitter has handed it over and nothing is
+left to read. Since a split may still add an entry, the word read last waits in the pipeline's first stage until the
+next read or the bank's finish marks whether it is the bank's last.
 
 The collector has two insertion-sort buffers of CELLS_PER_ROW entries, which together are the block's output FIFO. One
 bucket's clusters are inserted into one buffer while the other buffer drains through the output register, and a
-bucket's first cluster waits at the averager's output until its buffer has drained. A bucket leaves in rising time,
-the lower entry first on a tie, and buckets leave in bucket order. A cluster's overflow flag is the OR of the bucket's
+bucket's first cluster waits at the averager's output until its buffer has drained. Each cluster carries its entry
+to the collector, which ranks by time and then entry, so a bucket leaves in rising time, the lower entry first on a
+tie, whatever the order of the averager's reads, and buckets leave in bucket order. A cluster's overflow flag is the OR of the bucket's
 queue overflow, the row's overflow and its own split overflow.
 
 Memories
@@ -611,8 +620,8 @@ its bank is free. A row therefore stops the reader only when its bank is still w
 Bank i receives every second bucket, about 32 cycles apart at 16 hits a bucket and at least 16 cycles apart in the
 workload. Its work is the splitter's pass and the averager's read. A bank without a flagged entry passes the splitter
 at once. A flagged entry costs a cycle of scan and one re-read a hit, and since the scan goes on while a split's hits
-drain through the read pipeline, splits overlap. The averager then reads one entry a cycle and frees the bank with
-its last read. The workload has about six clusters and 0.44 splits a bucket, so a bank with one split of eight hits is
+drain through the read pipeline, splits overlap. The averager reads one entry a cycle, from the end of the scan on
+while the splits are written back, and frees the bank with its last read. The workload has about six clusters and 0.44 splits a bucket, so a bank with one split of eight hits is
 free after about 1 + 8 + 6 cycles plus a few cycles of pipeline, well inside its 32.
 
 The output side
@@ -640,7 +649,7 @@ the block takes fewer hits a cycle, ``hitN_ready`` falls and the links hold the 
      - hits, plus floor(L / 2) for each run of L buckets empty on every link, at most one a cycle
      - buckets of 6 hits, each followed by two empty buckets: 7 cycles for 6 hits (0.86)
    * - Result banks
-     - 3h >= 6 + max(c, 2), for buckets of h hits and c clusters
+     - 3h >= 6 + c, for buckets of h hits and c clusters
      - h = 2 with two single-hit clusters: 0.80
    * - Split load
      - flagged entries plus their hits at most h in each bucket
@@ -662,21 +671,25 @@ links queue what is not taken. The run reports ``FIGURE sparse_hits_per_cycle``,
 two thirds of the run, and fails when the links end more than 40 cycles behind the pace or a cluster differs from the
 model. It measures 0.9991 (3,200 hits in 3,203 cycles, run 026), and the links end 2 cycles behind the pace.
 
-A row can start bucket n+2 in the cycle of its bank's last averager read of bucket n-2, because the bank takes bucket
-n in the next cycle and bucket n+2's first hit reaches the row five cycles after its start. Bucket n-2 takes h reads,
-six cycles of pipeline and copy, and c averager reads without a split, the first of them in the cycle in which the
-splitter passes the bank. A bank of a single cluster is freed a cycle after that read, once the pass is known. The
-start cycles s therefore obey s(n+2) >= s(n-2) + h + 6 + max(c, 2), while the reader needs 4h cycles for buckets n-2
-to n+1. The reader waits whenever 4h < h + 6 + max(c, 2).
+A row can start bucket n+2 only when its bank has finished bucket n-2, which takes h reads, six cycles of pipeline and
+copy, and c averager reads without a split. The start cycles s therefore obey s(n+2) >= s(n-2) + h + 6 + c, while
+the reader needs 4h cycles for buckets n-2 to n+1. The reader waits whenever 4h < h + 6 + c.
 
-A flagged entry costs its bank a cycle of scan and a re-read for each of its hits, so the splitter keeps pace only while
-these add up to no more than the bucket's hits. The record that a split takes at its scan is free again eight cycles
-later, so where two splits in a row have fewer than six hits together, the next split waits for it. A bucket can also
-meet every condition of the table and still run slower: buckets of four flagged clusters of 3 hits meet the split
-load exactly but take 17 cycles, not 16, because the bank's turn then outlasts two buckets. Each re-read that falls
-in the queue the reader is working in also costs the reader a cycle (section Memories). The workload's buckets
-hide both losses. At the real pace they show, but the rate that the links offer there is far below one hit a cycle
-(about 0.38 in the real_rate run).
+The bank takes bucket n in the cycle after its last averager read, and bucket n+2's first hit reaches the row five
+cycles after its start, so the reader starts bucket n+2 in the cycle of that read. The averager reads the first entry
+in the cycle in which the splitter passes the bank, and a bank of one cluster is finished by that read. A bank of no
+cluster, whose hits were all dead, is finished in that cycle without a read, and the reader starts bucket n+2 in the
+cycle of bucket n-2's copy when the splitter and the averager both turn to the bank in the next one.
+
+A flagged entry costs its bank a cycle of scan and a re-read for each of its hits, so the splitter keeps pace only
+while these add up to no more than the bucket's hits. A split holds one of four records from its scan until its
+first hit is back, eight cycles, and the smallest split, of two hits, takes three cycles of scan and reads, so no
+split waits for a record. The averager reads a bank with splits from the end of its scan, while the splits are still
+written back, and leaves each entry that a split in flight keeps until its part is written. The bank's turn therefore
+ends a few cycles after its last split's write-back, within the next bank's scan. Each re-read that falls in the
+queue the reader is working in also costs the reader a cycle (section Memories). The workload's buckets hide both
+losses. At the real pace they show, but the rate that the links offer there is far below one hit a cycle (about 0.38
+in the real_rate run).
 
 Occupancy at the real rate
 --------------------------
@@ -1327,8 +1340,11 @@ products to random cycles (20 points on the frozen design and 21 on the ECO in r
 them as Booth-recoded adder trees on which its solver stops at its conflict limit. The bad input of the check, a
 NAND2 turned into a NOR2 on a path to a map address, must be reported not equivalent on both variants.
 
-The draw on the present RTL catches 17 of the 20 mutants in control logic. Two of the survivors change no cluster
-and no counter:
+The draw on the present RTL catches 29 of the 30 mutants drawn over all modules and 17 of the 20 in control logic.
+The survivor over all modules holds the reader's ``bank_pass_next[0]`` at 0, so that row 0 never starts a bucket on
+an empty bucket's copy. That changes no cluster and no counter, only the pace of buckets whose hits are all dead,
+which the locked bench does not measure; the small-bucket cost testbench below catches it. Two of the survivors in
+control logic change no cluster and no counter:
 
 * ``word_marker`` inverted where the distributor picks the closing bound for a word two buckets ahead. The bound
   never stands above the newest bucket B once the first word is in, so both candidates, B+1 and B+2, are raises in
@@ -1404,9 +1420,28 @@ crystal each, two at fine time 100 and two at 120, which split 2 + 2 at the empt
 against the values that it works out itself and fails when buckets 100 to 300 take more than 500 cycles at the output
 in the first phase (0.80 hits a cycle) or more than 4,000 in the second (20 cycles a bucket). Its bad input
 (``make small-bucket-rate-rtl-fault``) is a copy of the RTL with the bank turn and the split records of release 1.4:
-the averager waits for the splitter's pass, the reader for a free bank, a bank's scan ends in a cycle of its own after
-its last read, and a split's record is taken again only once its parts are written back. Both phases must fail on
-their rate, and they take 600 and 5,200 cycles.
+the averager serves a bank only once the splitter has handed it over, the reader waits for a free bank, a bank's scan
+ends in a cycle of its own after its last read, and a split's record is taken again only once its parts are written
+back. Both phases must fail on their rate, and they take 600 and 4,400 cycles.
+
+The costs of the result banks and of small splits are checked by a second directed testbench
+(``tests/small_bucket_cost_tb.sv``, ``make small-bucket-cost-rtl``). With WINDOW 30, SPLIT.spread 40, SPLIT.bin_shift
+2, a map with crystal n at row n / 32 and column n % 32, every link offering all its words at once and the output
+always ready, each phase sends 400 copies of one bucket after a ``clk`` reset, each hit on a link drawn by the bench's
+own generator: (a) two hits on one crystal at fine time 100, h = 2 and c = 1, 9 cycles for four buckets; (b) one hit,
+8 cycles for four buckets; (c) four clusters of two hits on crystals four rows apart at t and t + 20, which split 1 +
+1, 12 cycles a bucket; (d) four clusters of three hits at t, t + 1 and t + 20, which split 2 + 1, 16 cycles a bucket;
+(e) one hit on a dead crystal, h = 1 and c = 0, 7 cycles for four buckets. The first four are timed at the output
+between the buckets at one third and at nine tenths of the stream, from when each begins to leave, and the fifth,
+which gives no cluster, at the links, from the mean cycle in which buckets 200 to 239 are taken to that of buckets 320
+to 359. A phase fails when it takes more than its cost plus one bucket's cost, since the window's ends fall anywhere
+in the pattern that repeats. Every cluster of each bucket and the counters are checked. It measures 9.00, 8.02, 12.00,
+16.00 and 7.03 cycles (for four buckets, or a bucket), where release 1.5 takes 10, 9, 16, 17 and 10. Its bad input
+(``make small-bucket-cost-rtl-fault``) is a copy of the RTL in which the averager serves a bank only once the splitter
+has handed it over, the reader starts no bucket on an empty bucket's copy and the splitter takes only two of its split
+records in turn, and every phase must fail on its cost and on nothing else. The copy takes 10, 9, 16, 17 and 9 cycles.
+The same bench catches the sign-off's surviving mutant of this RTL, the reader's ``bank_pass_next[0]`` stuck at 0, on
+a sed copy: the dead-hit phase then takes 8 cycles for four buckets.
 
 The chip-select hold is checked on the RTL and on both final netlists. The bench run test_mode follows reset_pclk in
 one simulation, as the design file has it. It loads the map, enters test mode with the block idle and both resets

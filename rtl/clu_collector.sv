@@ -1,7 +1,9 @@
 // The collector ranks each bucket's clusters by time, and by entry on equal time,
 // in one of two sort buffers and sends them out in that order, one bucket after
 // the other. Each arriving cluster is inserted behind those that rank before it,
-// so the order in which the averager reads a bank's entries does not matter.
+// so the order in which the averager reads a bank's entries does not matter. A
+// buffer keeps the bucket field once, from the bucket's first cluster, and each
+// entry the rest of the word with the cluster's entry in the bank.
 // Once the bucket's last cluster is in, the buffer drains through the output
 // register. The two buffers together act as the output FIFO, so one bucket can
 // fill while the one before it drains. A bucket's first cluster waits at the
@@ -55,8 +57,9 @@ module clu_collector
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic                     insert;
     logic                     buffer_clk;
-    logic [63:0]              entry [CELLS_PER_ROW];
-    logic [63:0]              previous [CELLS_PER_ROW];
+    logic [5:0]               bucket;
+    logic [57:0]              entry [CELLS_PER_ROW];
+    logic [57:0]              previous [CELLS_PER_ROW];
     logic [CELL_INDEX_WIDTH-1:0] index [CELLS_PER_ROW];
     logic [CELL_INDEX_WIDTH-1:0] previous_index [CELLS_PER_ROW];
     logic [CELLS_PER_ROW-1:0] later;
@@ -79,7 +82,7 @@ module clu_collector
                      && ({entry[p][CLUSTER_TIME_LSB +: 10], index[p]} > new_rank);
 
       if (p == 0) begin : g_head
-        assign previous[p] = sort_data;
+        assign previous[p] = sort_data[57:0];
         assign previous_index[p] = sort_index;
         assign shift[p] = 1'b0;
         assign place[p] = later[0] || (buffer_count[b] == '0);
@@ -97,9 +100,12 @@ module clu_collector
           entry[p] <= previous[p];
           index[p] <= previous_index[p];
         end else if (place[p]) begin
-          entry[p] <= sort_data;
+          entry[p] <= sort_data[57:0];
           index[p] <= sort_index;
         end
+      end
+      if (sort_first) begin
+        bucket <= sort_data[63:58];
       end
     end
 
@@ -108,7 +114,7 @@ module clu_collector
       buffer_head[b] = '0;
       for (int p = 0; p < CELLS_PER_ROW; p++) begin
         if (drain_index == INDEX_WIDTH'(p)) begin
-          buffer_head[b] = entry[p];
+          buffer_head[b] = {bucket, entry[p]};
         end
       end
     end

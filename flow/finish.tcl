@@ -15,6 +15,7 @@ if {$::env(ALLOW_CONGESTION)} {
 set detail_options [list -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $report_dir/6_final_repair.drc.rpt -verbose 1]
 reroute_detours 6_final_detours.rpt
+repair_routed_setup $rules_dir/rules.openrcx.sky130A.max.calibre 6_final_setup 0.7
 repair_routed_until_clean $rules_dir/rules.openrcx.sky130A.max.calibre 6_final_routed
 puts "decaps taken out for diodes: $decaps_removed"
 

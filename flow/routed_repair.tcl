@@ -1,4 +1,4 @@
-# Repairs on a routed layout: detoured nets and the slew and capacitance of the extracted wires
+# Repairs on a routed layout: detoured nets, and the slew, capacitance and setup of the extracted wires
 #
 # The procs read ::global_options and ::detail_options, the options of the caller's global and detailed routes.
 
@@ -77,29 +77,19 @@ proc reroute_detours {report} {
     return [llength $detoured]
 }
 
-# slew and capacitance on the extracted wires
+# repairs on the extracted wires
 # Global routing's estimate reads some nets under their extracted wires, so the routed layout is extracted at
-# ss and each net still over a limit is repaired. The decaps come out for the repair and go back where their
-# sites stay free, every cell that neither is new nor grew is locked while the legalizer places the rest, and
-# the nets whose pins changed or moved are routed again. Returns the number of violations found.
-proc repair_routed_electrical {rules report} {
+# ss and repaired on those parasitics. The decaps come out for the repair and go back where their sites stay
+# free, every cell that neither is new nor grew is locked while the legalizer places the rest, and the nets
+# whose pins changed or moved are routed again.
+proc extract_routed {rules report} {
     extract_parasitics -ext_model_file $rules
     write_spef $::run_dir/$report.spef
     read_spef -corner slow $::run_dir/$report.spef
-    with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
-    set channel [open $::report_dir/$report.rpt w]
-    puts $channel $violations
-    close $channel
-    set count [regexp -all {VIOLATED} $violations]
-    puts "routed repair: $count violations"
+}
 
-    # Extraction drops the router's patches, so a detailed route follows it even where nothing needs repair,
-    # as in the ECO.
-    if {!$count} {
-        detailed_route {*}$::detail_options
-        return 0
-    }
-
+# Runs the repair command on the extracted layout, then places and routes what it changed.
+proc repair_routed {command} {
     set start [dict create]
     foreach inst [[block] getInsts] {
         dict set start $inst [list [$inst getLocation] [[$inst getMaster] getWidth]]
@@ -112,8 +102,7 @@ proc repair_routed_electrical {rules report} {
     remove_fillers
     set saved [take_out_decaps]
     global_route -start_incremental {*}$::global_options
-    repair_electrical -slew_margin 10 -cap_margin 10
-
+    uplevel #0 $command
     set locked {}
     foreach inst [[block] getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start $inst]} continue
@@ -154,7 +143,35 @@ proc repair_routed_electrical {rules report} {
     global_route -end_incremental {*}$::global_options
     put_back_decaps $saved
     detailed_route {*}$::detail_options
+}
+
+# slew and capacitance: each net still over a limit is repaired. Returns the number of violations found.
+proc repair_routed_electrical {rules report} {
+    extract_routed $rules $report
+    with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
+    set channel [open $::report_dir/$report.rpt w]
+    puts $channel $violations
+    close $channel
+    set count [regexp -all {VIOLATED} $violations]
+    puts "routed repair: $count violations"
+    # Extraction drops the router's patches, so a detailed route follows it even where nothing needs repair,
+    # as in the ECO.
+    if {!$count} {
+        detailed_route {*}$::detail_options
+        return 0
+    }
+    repair_routed {repair_electrical -slew_margin 10 -cap_margin 10}
     return $count
+}
+
+# setup: the kit-update ECO holds the frozen cells at their size and reads about 12% more wire capacitance,
+# which took up to 0.57 ns from the map lookups from the east queues at 10 ns in run 038, more than the global
+# route's repair keeps in hand. So the paths within the margin on the extracted wires are repaired, on their
+# own cells alone, before the design is frozen.
+proc repair_routed_setup {rules report margin} {
+    extract_routed $rules $report
+    report_corners ${report}_before
+    repair_routed [list repair_timing -setup -setup_margin $margin -few_cells]
 }
 
 # The detailed route after a repair can slow a neighbouring net in turn, so the check and repair run again, up to

@@ -424,13 +424,16 @@ reroute_detours eco_detours.rpt
 
 # repair on the routed wires
 # The global-route estimate reads some long nets well under their extracted wires on the update's rules:
-# a clkbuf_16 driving 1.5 mm of wire read 0.78 ns of slew extracted in run 023's ECO (0.75 allowed). So the
-# routed layout is extracted at ss, each net still over a limit is repaired on those parasitics with the
-# frozen cells held at their size again, and the touched nets are routed once more.
+# a clkbuf_16 driving 1.5 mm of wire read 0.78 ns of slew extracted in run 023's ECO (0.75 allowed), and in
+# run 038 the map lookup from the east queues read +0.69 ns at 10 ns on the estimate and -0.52 ns extracted,
+# which the repair on the estimate could not see. So the routed layout is extracted at ss, each net still
+# over a limit and each path that misses setup are repaired on those parasitics with the frozen cells held at
+# their size again, by buffers alone, and the touched nets are routed once more.
 extract_parasitics {*}$extract_options -ext_model_file $update_dir/rules.openrcx.sky130A.max.rcx
 write_spef $run_dir/eco_routed_slow.spef
 read_spef -corner slow $run_dir/eco_routed_slow.spef
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_routed.electrical.rpt
+report_corners eco_4_routed
 foreach inst $held_cells {
     $inst setDoNotTouch 1
 }
@@ -438,6 +441,7 @@ remove_fillers
 set kept_decaps [take_out_decaps]
 global_route -start_incremental {*}$global_options
 repair_electrical -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -few_cells -skip_cell_moves -skip_buffer_removal -skip_remap
 foreach inst $held_cells {
     $inst setDoNotTouch 0
 }

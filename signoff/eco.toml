@@ -24,5 +24,5 @@ rcx = "build/kit_update/rules.openrcx.sky130A.min.rcx"
 [frozen]
 start = "build/lomnica_clu/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["hold*", "input*"]
-reason = "the frozen design's delay cells are dlygate and dlymetal instances, which the kit update bans and the ECO makes clkdlybuf4s25_1 or clkdlybuf4s50_1; these are up to one site wider than dlygate4sd1_1 and dlygate4sd2_1, so the legalizer moves those that have no free site beside them. Hold repair names its delay cells hold*, port buffers of the hit inputs that hold repair turned into delay cells keep their names input*, and delay cells that electrical repair built for slew keep its names load_slew*; in run 038 116 and 1 of the first two moved (all 117 clkdlybuf4s25_1), and no load_slew* or rebuffer* delay cell moved, so those names are not listed (run 037 moved 84 hold*, 3 input* and 1 load_slew*, run 036 49 hold*, 5 input* and 2 rebuffer*). The ECO's repair holds every other frozen cell at its size and place. The ECO also takes out some of the frozen layout's decaps (decap_*), whose sites its new and moved cells took; this check does not compare decaps, as it does not compare fill, and refuses an entry that matches no change, so decap_* is not listed"
+except = ["hold*", "rebuffer*"]
+reason = "the frozen design's delay cells are dlygate and dlymetal instances, which the kit update bans and the ECO makes clkdlybuf4s25_1 or clkdlybuf4s50_1; these are up to one site wider than dlygate4sd1_1 and dlygate4sd2_1, so the legalizer moves those that have no free site beside them. Hold repair names its delay cells hold*, and setup repair names the delay cells that it keeps on a path rebuffer*; in run 038 52 and 1 of them moved (all 53 clkdlybuf4s25_1), and no input* or load_slew* delay cell moved, so those names are not listed (run 037 moved 84 hold*, 3 input* and 1 load_slew*, run 036 49 hold*, 5 input* and 2 rebuffer*). The ECO's repair holds every other frozen cell at its size and place. The ECO also takes out some of the frozen layout's decaps (decap_*), whose sites its new and moved cells took; this check does not compare decaps, as it does not compare fill, and refuses an entry that matches no change, so decap_* is not listed"

@@ -408,3 +408,13 @@ the sign-off deck's.
      - 0
      - 52.0%, 73.4%
      - release 1.5: the register file ends an access whose request falls, link inputs judge a word by the enable of its take, merge FIFOs bound the marker lead at 16, the bank turn and split records reach the small-bucket rates; restored port buffers keep the port on its net; 80 MHz signed off on both variants, 80.04 / 79.01 mW; 100 MHz power and drop pending on the locked workload's period
+   * - 038
+     - 35,710
+     - release run, both grades on eco and base (a trial layout before it missed 10 ns on the ECO and the utilization band)
+     - +0.520
+     - 0
+     - 0.080
+     - 0
+     - 0
+     - 52.3%, 73.9%
+     - release 1.6: bank turn of h + 6 + c from the splitter's pass and on an empty copy, four split records, averager reads during split write-back, collector ranks by time and entry and keeps the bucket field once; setup repair on the extracted wires before the freeze and in the ECO; 80 MHz signed off on both variants, 80.10 / 79.06 mW; 100 MHz power and drop pending on the locked workload's period

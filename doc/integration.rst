@@ -143,8 +143,8 @@ than t_r beyond t_nom with probability T_w f_clk exp(-t_r/tau), which gives::
 Each data edge counts with half the rate. The time left to resolve is t_r = T - t_setup - t_cq - 0.5 ns, with T the
 capturing clock's period, t_setup the second stage's setup and t_cq the first stage's clock-to-Q from the cell's
 Liberty at the corner, and 0.5 ns for skew and wire between the two stages. The two stages of every synchroniser
-are clocked within 5 ps of each other at ss (``make sync-arrival``, run 037), though the whole ``clk`` tree's skew
-over every sink is 0.60 ns there. The Liberty clock-to-Q is about 100 ps longer than the simulated t_nom, because
+are clocked within 5 ps of each other at ss (``make sync-arrival``, run 038), though the whole ``clk`` tree's skew
+over every sink is 0.57 ns there. The Liberty clock-to-Q is about 100 ps longer than the simulated t_nom, because
 the kit's transistor netlist has no layout parasitics, so t_r is pessimistic by that much.
 
 .. list-table:: Flops at tt
@@ -331,16 +331,16 @@ exact positions are in the block's LEF. The block has no ring and uses nothing a
 The static IR drops of the levels add, and the limit of 2% per rail (32 mV at 1.60 V, ss, 100 C) holds for their sum
 at the cells. The block takes half. Its own drop, from the ends of its met5 straps to every cell and macro, is held to
 16 mV (1%), and the chip grid must keep its drop from the supply to the strap ends within the other 16 mV. The
-sign-off measures the block's drop at ss on the routed layout of the kit-update database at 80 MHz and finds 9.1 mV
-(0.57%, run 037). At 100 MHz the sign-off has not measured it (its workload runs at 12.5 ns); scaled with the power,
-it comes to about 10.3 mV.
+sign-off measures the block's drop at ss on the routed layout of the kit-update database at 80 MHz and finds 9.2 mV
+(0.57%, run 038). At 100 MHz the sign-off has not measured it (its workload runs at 12.5 ns); scaled with the power,
+it comes to about 10.4 mV.
 Its load is the logic's power from the workload and the macros' Liberty power plus 8 mW for each queue and 3 mW for
-each map, 80.0 mW in all at 80 MHz (44.9 mW in the macros), and about 90.4 mW at 100 MHz by scaling every part but
+each map, 80.1 mW in all at 80 MHz (44.9 mW in the macros), and about 90.5 mW at 100 MHz by scaling every part but
 the leakage and the macros' fixed allowance (an estimate). It uses the kit's resistances at nominal temperature. At 100 C
-met5's resistance is about 1.24 times higher, so the hot figure is about 1.24 times the met5 part, at most 11.3 mV.
+met5's resistance is about 1.24 times higher, so the hot figure is about 1.24 times the met5 part, at most 11.4 mV.
 
-Since release 1.1 the block holds its own decoupling capacitance: 39,642 decap cells in the free sites of the
-kit-update database (40,002 in the frozen design, run 037), about 1.42 nF between ``VPWR`` and ``VGND`` by an estimate from the
+Since release 1.1 the block holds its own decoupling capacitance: 39,880 decap cells in the free sites of the
+kit-update database (40,231 in the frozen design, run 038), about 1.43 nF between ``VPWR`` and ``VGND`` by an estimate from the
 cells' transistor sizes (the Lomnica-CLU specification, section Decoupling and spare cells, run 027). Dynamic drop is not
 analysed, in the block or for the chip, so the chip must plan its own decoupling for the switching of the block and
 its SRAMs without counting on a figure from us.

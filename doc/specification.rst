@@ -1279,8 +1279,8 @@ answers a class of that record, and the RTL freeze was lifted for these alone.
 Area binds. The outline is frozen, the floorplan check wants the starting utilization within 46% plus or minus one
 point, and the bay at 75% or less after placement. Mapped at 10 ns instead of 12.5 ns the block grows by about
 4,000 um2, which the shared subtractor pays for. Each change's area was taken at synthesis before layout (run 034).
-Synthesis builds in four tries and keeps the best by its estimate, which starts at 46.26%, 8,029 um2 below the band's
-edge (run 037).
+Synthesis builds in four tries and keeps the best by its estimate, which starts at 46.63%, about 4,000 um2 below the
+band's edge (run 038).
 Map port 0's request register sits in its wrapper's strip along the macro face, outside the bay.
 
 The clock tree serves the loop and the slew limit (section Timing budgets). Each row's R4 copies and its cells'

@@ -1,5 +1,5 @@
-// Small-bucket costs at full load: the bank turn of a bank of one cluster or of none, and the splitter's cost of
-// small splits
+// Small-bucket costs at full load: the bank turn of a bank of one cluster or of none, the splitter's cost of
+// small splits, and the hold of a bank with one split
 
 `timescale 1ns / 1ps
 
@@ -451,6 +451,29 @@ module small_bucket_cost_tb;
     clear_bucket();
     add_hit(DEAD_CRYSTAL, FINE, 20);
     run_phase("one dead hit", 7, 4, 0, 1'b1);
+
+    // (f) one cluster of two hits at t and t + 20, which splits 1 + 1: the bank is held from one load to the next
+    // for 11 cycles plus one flagged entry and its two hits, and the banks take alternate buckets, so 14 cycles
+    // for two buckets
+    clear_bucket();
+    add_hit(CRYSTAL, FINE, 20);
+    add_hit(CRYSTAL, FINE + 20, 21);
+    bucket_clusters.push_back(cluster_word(0, FINE, CRYSTAL, 1, 20, 1'b1));
+    bucket_clusters.push_back(cluster_word(0, FINE + 20, CRYSTAL, 1, 21, 1'b1));
+    run_phase("one 1 + 1 split alone", 14, 2, 1);
+
+    // (g) one cluster of eight hits, four at t and four at t + 20, which splits 4 + 4: 11 + 1 + 8 = 20 cycles for
+    // two buckets, 0.80 hits a cycle
+    clear_bucket();
+    for (int i = 0; i < 4; i++) begin
+      add_hit(CRYSTAL, FINE, 20 + i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      add_hit(CRYSTAL, FINE + 20, 30 + i);
+    end
+    bucket_clusters.push_back(cluster_word(0, FINE, CRYSTAL, 4, 86, 1'b1));
+    bucket_clusters.push_back(cluster_word(0, FINE + 20, CRYSTAL, 4, 126, 1'b1));
+    run_phase("one 4 + 4 split alone", 20, 2, 1);
 
     if (!failed) begin
       $display("SMALL BUCKET COST PASS");

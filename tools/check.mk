@@ -574,11 +574,12 @@ small-bucket-rate-rtl-fault: $(RTL_FILES) tests/small_bucket_rate_tb.sv
 
 # small-bucket cost run of the RTL
 # The directed bench streams 400 copies of one small bucket, each hit on a random link, with every link offering
-# every word and the output always ready, in five phases from a clk reset: one cluster of two hits, one hit, four
-# clusters that each split 1 + 1, four that each split 2 + 1, and one hit on a dead crystal. It checks every
-# cluster and the counters, and fails when a phase costs more than max(4h, h + 6 + c) cycles for four buckets, or
-# more than a cycle of scan for each flagged entry and a re-read for each of its hits. It passes only on exit 0
-# with SMALL BUCKET COST PASS.
+# every word and the output always ready, in seven phases from a clk reset: one cluster of two hits, one hit, four
+# clusters that each split 1 + 1, four that each split 2 + 1, one hit on a dead crystal, and one cluster alone that
+# splits 1 + 1 or 4 + 4. It checks every cluster and the counters, and fails when a phase costs more than
+# max(4h, h + 6 + c) cycles for four buckets, more than a cycle of scan for each flagged entry and a re-read for each
+# of its hits, or, for a bank with a split, more than half of 11 cycles plus its flagged entries and their hits. It
+# passes only on exit 0 with SMALL BUCKET COST PASS.
 SMALL_COST_DIR := $(CHECK_DIR)/small_bucket_cost_rtl
 SMALL_COST_FAULT_DIR := $(CHECK_DIR)/small_bucket_cost_rtl_fault
 SMALL_COST_TIMEOUT ?= 300
@@ -626,7 +627,8 @@ small-bucket-cost-rtl-fault: $(RTL_FILES) tests/small_bucket_cost_tb.sv
 	    if $(call small_cost_run,$(addprefix $(SMALL_COST_FAULT_DIR)/,$(RTL_FILES)),$$log) \
 	        && grep -q '^SMALL BUCKET COST PASS' $$log; then \
 	        echo "small-bucket-cost-rtl-fault: the run passed the bank turn and split records of release 1.5"; exit 1; fi; \
-	    for phase in 'one cluster of two' 'one hit' 'four 1 + 1 splits' 'four 2 + 1 splits' 'one dead hit'; do \
+	    for phase in 'one cluster of two' 'one hit' 'four 1 + 1 splits' 'four 2 + 1 splits' 'one dead hit' \
+	        'one 1 + 1 split alone' 'one 4 + 4 split alone'; do \
 	        grep -q "^SMALL BUCKET COST FAIL $$phase: [0-9]* cycles for buckets [0-9]* to [0-9]*, above [0-9]*$$" $$log \
 	            || { echo "small-bucket-cost-rtl-fault: no cost failure for $$phase"; tail -5 $$log; exit 1; }; \
 	    done; \

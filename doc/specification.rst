@@ -621,8 +621,9 @@ Bank i receives every second bucket, about 32 cycles apart at 16 hits a bucket a
 workload. Its work is the splitter's pass and the averager's read. A bank without a flagged entry passes the splitter
 at once. A flagged entry costs a cycle of scan and one re-read a hit, and since the scan goes on while a split's hits
 drain through the read pipeline, splits overlap. The averager reads one entry a cycle, from the end of the scan on
-while the splits are written back, and frees the bank with its last read. The workload has about six clusters and 0.44 splits a bucket, so a bank with one split of eight hits is
-free after about 1 + 8 + 6 cycles plus a few cycles of pipeline, well inside its 32.
+while the splits are written back, and frees the bank with its last read. The workload has about six clusters and
+0.44 splits a bucket, so a bank with one split of eight hits takes its next bucket 11 + 1 + 8 = 20 cycles after this
+one (section Small buckets at the real pace), well inside its 32.
 
 The output side
 ---------------
@@ -635,7 +636,7 @@ Small buckets at the real pace
 ------------------------------
 
 At the real pace a bucket arrives every two cycles and holds a few hits or none. The fixed costs per bucket then
-weigh against few hits, and the block takes one hit a cycle only while the four conditions below hold. When one fails,
+weigh against few hits, and the block takes one hit a cycle only while the five conditions below hold. When one fails,
 the block takes fewer hits a cycle, ``hitN_ready`` falls and the links hold the rest.
 
 .. list-table::
@@ -654,6 +655,9 @@ the block takes fewer hits a cycle, ``hitN_ready`` falls and the links hold the 
    * - Split load
      - flagged entries plus their hits at most h in each bucket
      - h = 16 with four flagged clusters of 4 hits: 20 cycles, 0.8
+   * - Split banks
+     - 11 + flagged entries plus their hits at most 2h in each bucket
+     - h = 8 with one flagged cluster of 8 hits: 10 cycles, 0.80
    * - Queue port 1
      - no re-read in the queue that the reader is reading
      - clusters of k hits split at the workload's 0.0345 splits a hit, every re-read in the reader's queue:
@@ -682,14 +686,23 @@ cluster, whose hits were all dead, is finished in that cycle without a read, and
 cycle of bucket n-2's copy when the splitter and the averager both turn to the bank in the next one.
 
 A flagged entry costs its bank a cycle of scan and a re-read for each of its hits, so the splitter keeps pace only
-while these add up to no more than the bucket's hits. A split holds one of four records from its scan until its
-first hit is back, eight cycles, and the smallest split, of two hits, takes three cycles of scan and reads, so no
-split waits for a record. The averager reads a bank with splits from the end of its scan, while the splits are still
-written back, and leaves each entry that a split in flight keeps until its part is written. The bank's turn therefore
-ends a few cycles after its last split's write-back, within the next bank's scan. Each re-read that falls in the
-queue the reader is working in also costs the reader a cycle (section Memories). The workload's buckets hide both
-losses. At the real pace they show, but the rate that the links offer there is far below one hit a cycle (about 0.38
-in the real_rate run).
+while these add up to no more than the bucket's hits. No split waits for a split record (section Result banks,
+splitter, averager and collector). Each re-read that falls in the queue the reader is working in also costs the
+reader a cycle (section Memories). The workload's buckets hide both losses. At the real pace they show, but the rate
+that the links offer there is far below one hit a cycle (about 0.38 in the real_rate run).
+
+The averager reads a bank with splits from the end of its scan, while the splits are still written back, and leaves
+each entry that a split in flight keeps until its part is written. The bank is still held well past its scan. Count
+from the cycle in which the bank takes its bucket, with F flagged entries holding K hits. The splitter scans the first
+flagged entry in cycle 2 and issues the last re-read in cycle 1 + F + K. That hit reaches its part six cycles later,
+the last split's staying part is written back in cycle 8 + F + K and its moving part in cycle 9 + F + K, the averager
+reads each in the cycle after its write, and the bank takes its next bucket in cycle 11 + F + K. A bank with splits
+is therefore held from one load to the next for 11 cycles plus its flagged entries and their hits, as long as the
+averager has read the bank's other entries by then. The banks take alternate buckets, so a stream of such buckets
+takes at least half of that a bucket: one flagged cluster of 2 hits alone takes 7 cycles a bucket (0.29 hits a
+cycle), and one flagged cluster of 8 hits alone 10 cycles (0.80), as phases (f) and (g) of the small-bucket cost
+testbench measure (section Verification). Where the bucket has more hits, as with four flagged clusters a bucket, the
+splitter's scan or the reader sets the pace instead.
 
 Occupancy at the real rate
 --------------------------
@@ -1431,15 +1444,19 @@ always ready, each phase sends 400 copies of one bucket after a ``clk`` reset, e
 own generator: (a) two hits on one crystal at fine time 100, h = 2 and c = 1, 9 cycles for four buckets; (b) one hit,
 8 cycles for four buckets; (c) four clusters of two hits on crystals four rows apart at t and t + 20, which split 1 +
 1, 12 cycles a bucket; (d) four clusters of three hits at t, t + 1 and t + 20, which split 2 + 1, 16 cycles a bucket;
-(e) one hit on a dead crystal, h = 1 and c = 0, 7 cycles for four buckets. The first four are timed at the output
-between the buckets at one third and at nine tenths of the stream, from when each begins to leave, and the fifth,
-which gives no cluster, at the links, from the mean cycle in which buckets 200 to 239 are taken to that of buckets 320
+(e) one hit on a dead crystal, h = 1 and c = 0, 7 cycles for four buckets; (f) one cluster of two hits at t and
+t + 20 alone, which splits 1 + 1, 14 cycles for two buckets; (g) one cluster of four hits at t and four at t + 20
+alone, which splits 4 + 4, 20 cycles for two buckets. The last two are the hold of a bank with splits, 11 cycles plus
+its flagged entries and their hits (section Small buckets at the real pace). All but (e) are timed at the output
+between the buckets at one third and at nine tenths of the stream, from when each begins to leave, and (e), which
+gives no cluster, at the links, from the mean cycle in which buckets 200 to 239 are taken to that of buckets 320
 to 359. A phase fails when it takes more than its cost plus one bucket's cost, since the window's ends fall anywhere
-in the pattern that repeats. Every cluster of each bucket and the counters are checked. It measures 9.00, 8.02, 12.00,
-16.00 and 7.03 cycles (for four buckets, or a bucket), where release 1.5 takes 10, 9, 16, 17 and 10. Its bad input
-(``make small-bucket-cost-rtl-fault``) is a copy of the RTL in which the averager serves a bank only once the splitter
-has handed it over, the reader starts no bucket on an empty bucket's copy and the splitter takes only two of its split
-records in turn, and every phase must fail on its cost and on nothing else. The copy takes 10, 9, 16, 17 and 9 cycles.
+in the pattern that repeats. Every cluster of each bucket and the counters are checked. On the RTL of release 1.6 it
+measures 9.00, 8.02, 12.00, 16.00, 7.03, 14.04 and 20.01 cycles (for four buckets, a bucket, or two buckets), in
+``make small-bucket-cost-rtl``. Its bad input (``make small-bucket-cost-rtl-fault``) is a copy of the RTL in which
+the averager serves a bank only once the splitter has handed it over, the reader starts no bucket on an empty
+bucket's copy and the splitter takes only two of its split records in turn, and every phase must fail on its cost
+and on nothing else. The copy takes 10, 9, 16, 17, 9, 15 and 21 cycles.
 The same bench catches the sign-off's surviving mutant of this RTL, the reader's ``bank_pass_next[0]`` stuck at 0, on
 a sed copy: the dead-hit phase then takes 8 cycles for four buckets.
 
